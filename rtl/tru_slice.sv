@@ -38,7 +38,7 @@ module tru_slice
 
   // event pulses
   output logic         evt_drop_return,
-  output logic         evt_drop_feedback,
+  output logic [2:0]   evt_drop_feedback,
   output logic         evt_parked,
 
   // issue from the sub-core

@@ -1,50 +1,132 @@
 Implementation plan
 ===================
 
+The texture residency unit (TRU) takes sample results from the texture pipe,
+writes them into the register files of the four sub-cores of a shader core,
+and reissues samples whose texels are not resident at a coarser level of
+detail (LOD). It also keeps the smallest requested LOD of each missing tile
+and writes that feedback to L1. It is built in ASAP7 at 1.06 GHz (943 ps) as
+one top level and four copies of one hardened slice, one for each sub-core.
+What you see at the ports and registers is given in the interface
+specification; this page gives how the unit is built.
+
+Levels
+------
+
+======= ================= ============================== =================================================
+Level   Module            Instances                      Macros
+======= ================= ============================== =================================================
+top     ``tru``           1                              2 x ``fakeram_256x64`` (feedback cache)
+slice   ``tru_slice``     ``u_slice0`` to ``u_slice3``   2 x ``fakeram7_64x256`` (staging),
+                                                         1 x ``fakeram7_64x256`` (fallback coordinates),
+                                                         1 x ``fakeram7_128x64`` (descriptors)
+======= ================= ============================== =================================================
+
+The block holds 18 macros and is planned at about 104,000 cells: 16,000 at the
+top and 22,000 in each slice. The slot count ``SLOTS`` (in ``tru_pkg``) was
+planned at 16 and may lie between 8 and 16; it is set from the first
+synthesis so that a slice comes nearest its planned size. Staging holds
+``SLOTS x 8`` quads, so both staging banks stay in use for any value above 8.
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``tru_sram_64x256``, ``tru_sram_128x64``, ``tru_sram_256x64``,
+``tru_clock_gate``, ``tru_sync`` and ``tru_reset_sync``.
+
+Data flow
+---------
+
+A sub-core writes one descriptor beat per active quad into its slice when it
+issues a sample instruction. The slice stores the beat in its descriptor SRAM
+at address ``{slot, quad}`` through a two-entry write buffer. A fallback read
+whose address matches a buffered beat takes the beat's data, so a return can
+follow its last descriptor beat in the next cycle.
+
+The texture pipe returns one quad per cycle. The top registers it at the pins,
+decodes the sub-core field of the tag and passes the quad through a register
+stage placed under the target slice. The slice writes every returned quad
+into staging as received, at word ``{slot, quad[2:1]}`` of bank ``quad[0]``.
+
+A quad with an active lane that is not resident also reads its descriptor and
+takes the LOD decision, once for the whole quad. The slot tracker keeps the
+quad's decided LOD, reissue lane mask and reissue count. The fallback issue
+writes the quad's coordinates into the fallback queue (the 64 x 256 SRAM,
+with tags in flops) unless it can bypass it, and offers the reissue to the
+top's arbiter. A reissue result is merged into its staging word by
+read-modify-write, because the macros have no write mask.
+
+Feedback records pass through a four-entry queue in each slice and a
+four-entry buffer in front of the top's cache, both merging records for one
+tile. A record that finds the slice queue full is dropped and counted, so the
+return and reissue paths never wait on feedback. The top's cache has two
+banks, indexed so that a read-modify-write in one overlaps one in the other,
+and forwards a pending write to a following read of the same index.
+
+When every active lane of a slot is resolved, the register write arbiter reads
+the slot out as four beats of eight lanes, two quads a beat, one from each
+bank, and drives them with the lanes' residency codes and, on the last beat,
+the predicate.
+
+The register port (four-phase request and acknowledge on ``cfg_clk``) holds
+control, the feedback list's base, size and write pointer, the flush command
+and the event counters. It drives quasi-static control to the slices.
+
+Hazards
+~~~~~~~
+
+* The return port never waits on the reissue port or on feedback. Staging
+  holds a word for every quad of every slot. A quad that finds the fallback
+  queue full is parked in the slot tracker and reissued later from its staged
+  copy, with its stored LOD and lane mask.
+* The input FIFO pops a quad only when its staging bank grants the write, or
+  the read of a merge. Credits carry any wait back to the texture pipe.
+* A slot is freed only after its last register-write beat, so no late return
+  can reach a reused slot. A return for a slot or quad that does not expect
+  one is dropped, counted, and its credit given back.
+* Descriptor reads for the fallback decision take priority over buffered
+  writes, but a write that has waited four cycles takes the next SRAM cycle.
+
 Slice boundary
 --------------
 
-Each sub-core has one slice (``tru_slice``), hardened once and placed four
-times as ``u_slice0`` to ``u_slice3``. Every slice port is registered next to
-its pin. The slice does not know its own sub-core number: the top removes the
-sub-core field from returns and adds it to reissues.
+The slice does not know its own sub-core number: the top removes the
+sub-core field from returns and adds it to reissues. Every slice port is
+registered next to its pin.
 
-===================== ===== ===== ============================================================
-Port                  Dir   Width Description
-===================== ===== ===== ============================================================
-``clk``               in    1     Core clock, from the top's trunk
-``rst_n``             in    1     Registered copy of the top's synchronized core reset
-``scan_en``           in    1     Scan shift enable, also the clock gates' test enable
-``scan_in``           in    8     Scan chain inputs
-``scan_out``          out   8     Scan chain outputs
-``ctl_fb_enable``     in    1     ``CTRL.fb_enable``, quasi-static
-``ctl_reissue_enable`` in   1     ``CTRL.reissue_enable``, quasi-static
-``ret_valid``         in    1     Return for this slice, one cycle per quad, no ready
-``ret_data``          in    256   As at the top
-``ret_resident``      in    4     As at the top
-``ret_active``        in    4     As at the top
-``ret_clamp``         in    32    As at the top
-``ret_slot``          in    4     Slot
-``ret_quad``          in    3     Quad
-``ret_credit``        out   1     One pulse for each return that left the input FIFO or was dropped
-``rsq_valid``         out   1     Reissue offered
-``rsq_ready``         in    1     Taken by the top's arbiter
-``rsq_data``          out   256   As at the top
-``rsq_desc``          out   62    Bits 61:0 of the top's reissue descriptor
-``fbr_valid``         out   1     Feedback record offered
-``fbr_ready``         in    1     Taken by the top's feedback buffer
-``fbr_record``        out   40    Feedback record
-``evt_drop_return``   out   1     A return was dropped this cycle
-``evt_drop_feedback`` out   3     Records dropped this cycle, 0 to 4
-``evt_parked``        out   1     A quad was parked this cycle
-``iss_*``             both        As ``issN_*`` at the top
-``rf_*``              both        As ``rfN_*`` at the top
-===================== ===== ===== ============================================================
+======================== ===== ===== ============================================================
+Port                     Dir   Width Description
+======================== ===== ===== ============================================================
+``clk``                  in    1     Core clock, from the top's trunk
+``rst_n``                in    1     Registered copy of the top's synchronized core reset
+``scan_en``              in    1     Scan shift enable, also the clock gates' test enable
+``scan_in``              in    8     Scan chain inputs
+``scan_out``             out   8     Scan chain outputs
+``ctl_fb_enable``        in    1     ``CTRL.fb_enable``, quasi-static
+``ctl_reissue_enable``   in    1     ``CTRL.reissue_enable``, quasi-static
+``ret_valid``            in    1     Return for this slice, one cycle per quad, no ready
+``ret_data``             in    256   As at the top
+``ret_resident``         in    4     As at the top
+``ret_active``           in    4     As at the top
+``ret_clamp``            in    32    As at the top
+``ret_slot``             in    4     Slot
+``ret_quad``             in    3     Quad
+``ret_credit``           out   1     One pulse for each return that left the input FIFO or was dropped
+``rsq_valid``            out   1     Reissue offered
+``rsq_ready``            in    1     Taken by the top's arbiter
+``rsq_data``             out   256   As at the top
+``rsq_desc``             out   62    Bits 61:0 of the top's reissue descriptor
+``fbr_valid``            out   1     Feedback record offered
+``fbr_ready``            in    1     Taken by the top's feedback buffer
+``fbr_record``           out   40    Feedback record
+``evt_drop_return``      out   1     A return was dropped this cycle
+``evt_drop_feedback``    out   3     Records dropped this cycle, 0 to 4
+``evt_parked``           out   1     A quad was parked this cycle
+``iss_*``                both        As ``issN_*`` at the top
+``rf_*``                 both        As ``rfN_*`` at the top
+======================== ===== ===== ============================================================
 
 The return, reissue, feedback and event ports face the top's register stage
 under the slice, on the slice's south edge. The issue and register-write ports
-face the sub-core, on the north edge, and pass the top without a register;
-the top only gates ``issN_ready`` and ``rfN_valid`` with its reset and buffers
+face the sub-core, on the north edge, and pass the top without a register.
+The top only gates ``issN_ready`` and ``rfN_valid`` with its reset and buffers
 the nets.
 
 Fallback loop
@@ -67,8 +149,189 @@ Cycle Where                        Work
 8     pins                         ``rsq_valid`` high
 ===== ============================ ==================================================
 
-Inside the slice, a return on its ``ret_valid`` in cycle 2 is offered on its
-``rsq_valid`` in cycle 6. The credit follows the same stages back: a quad
-that leaves the FIFO in cycle 3 is on the slice's ``ret_credit`` in cycle 4,
-in the register under the slice in cycle 5 and on the top's ``ret_credit`` in
-cycle 6.
+That is 8 cycles against the bound of 9, with one cycle of margin, when no
+other quad is in the FIFO, the fallback queue is empty and ``rsq_ready`` is
+high. The descriptor read takes 218 ps at the typical corner, or 240 ps with
+the 10% derate that its typical-only view needs, and the decision must fit in
+the rest of cycle 4.
+
+The credit follows the same stages back. A quad that leaves the FIFO in
+cycle 3 is on the slice's ``ret_credit`` in cycle 4, in the register under the
+slice in cycle 5 and on the top's ``ret_credit`` in cycle 6.
+
+Bandwidth
+---------
+
+Each staging bank does one access a cycle. One slice that receives a quad
+every cycle, in quad order, writes each bank every other cycle and reads each
+bank in the cycles between, so that a beat drains every two cycles. Both
+banks are then fully used, and the bank scheduler must interleave exactly.
+A merge or an arrival out of quad order slows that slice, and its FIFO then
+holds back credits. This is a limit of the two single-port staging banks.
+
+The credit pool is sized from the loop. A credit is held for six cycles
+inside the unit and, at most, four in the texture pipe, so ten credits carry
+one quad per cycle. The pool has 12, so two cycles of bank waits are absorbed
+in every round trip. Each slice's input FIFO has 12 entries, as deep as the
+pool, so no quad ever waits at the top.
+
+The descriptor SRAM does one access a cycle. All-resident traffic only writes
+it. A quad that needs a reissue adds one read, so a single slice whose every
+quad needs a reissue runs at about half rate, while traffic spread over the
+four slices reaches one reissue per cycle at the reissue port.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the southwest corner. The top builds its own trunk from the
+corner pin on M6 and M7 along the south strip to a central point. From there,
+branches of equal delay go to the four slice clock pins, at the middle of
+each slice's south edge, and to the top's leaf clusters.
+
+================================ ========
+Clock budget                     ps
+================================ ========
+Pin to each slice clock pin      330
+Slice clock pin to its sinks     200
+Margin                           65
+Insertion limit                  595
+Skew inside a slice              40
+Top registers to the slices'     30
+mean arrival
+Skew limit, both levels          100
+================================ ========
+
+The far slice then sees the same arrival as the near one, so the slice's own
+budgets hold for all four copies.
+
+``cfg_clk`` clocks only the register port's interface at the west end of the
+strip. The request, with address and write data held stable, crosses into
+``clk`` through a two-flop synchronizer. The acknowledge and read data cross
+back the same way.
+
+Each domain has its own reset synchronizer, which asserts at once and
+releases on the second edge. Each domain also takes the other domain's reset
+through a synchronizer of its own, followed by two ordinary flops on the
+receiving clock. Only their output clears that domain's half of the
+handshake and holds ``cfg_ack`` low, so a reset of one domain never drives
+an asynchronous edge into running logic of the other. The synchronizers are
+the only flops with an asynchronous reset and stay out of the scan chains.
+All other flops reset synchronously, because no ASAP7 scan flop has a reset.
+Each slice gets a registered copy of the synchronized core reset. Clock gates
+are enabled during reset, so that gated flops see the edges that reset them.
+
+The handshake outputs (``ret_credit``, ``rsq_valid``, ``l1_valid``,
+``rfN_valid``, ``issN_ready``) are gated at the block boundary by the
+synchronized core reset, which asserts at once, so no transfer completes in
+the cycles before the flops behind them have reset.
+
+Scan
+----
+
+In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` and
+``test_mode`` are high. Each slice has eight chains on its south edge. The
+top links chain ``k`` of the four slices in a row and adds its own ``clk``
+flops to those eight chains, so block chains 0 to 7 stay on ``clk``. Chain 8
+holds the ``cfg_clk`` flops. Block scan ports are on the west edge. With
+``test_mode`` high the reset synchronizers pass their reset pins through, so
+that capture controls the resets.
+
+Timing
+------
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast corners, with 5% on-chip variation early and late on cells and nets,
+30 ps of setup and 8 ps of hold uncertainty. The SRAM views are typical only
+and take a 10% derate, so figures that rest on them are estimates.
+
+================ ================ ========= =====================================
+Interface        Ports            Budget    Counted from
+================ ================ ========= =====================================
+Texture return   ``ret_*``        380 ps    Mean clock arrival at port registers
+Reissue          ``rsq_*``        380 ps    Mean clock arrival at port registers
+Register write   ``rfN_*``        330 ps    Mean clock arrival at port registers
+Issue            ``issN_*``       330 ps    Mean clock arrival at port registers
+L1 feedback      ``l1_*``         470 ps    Mean clock arrival at port registers
+Register port    ``cfg_*``        2.0 ns    ``cfg_clk``
+Scan (shift)     every port       3.0 ns    10 ns clocks
+================ ================ ========= =====================================
+
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. The only
+timing exceptions are the crossings between ``clk`` and ``cfg_clk``, each a
+``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold``, and
+the case analysis of the two modes.
+
+Flops and clock buffers are LVT. SLVT is used only where slack needs it, at
+most 35% of cells, and RVT where leakage can be saved.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle, 397.44 x 198.72 um until RTL freeze, with the
+four slices in a row along the north edge and a top strip along the south
+edge that faces the texture pipe and L1. Slice origins and sizes lie on
+multiples of 1.728 um in x (the common multiple of the 0.054 um site and the
+M3, M5 and M7 pitches) and of 2.16 um in y (rows and the M2 and M4 pitches),
+so that slice pins and the top's tracks line up on all four copies.
+
+============ ================ =========================================
+Item         Size (um)        Place
+============ ================ =========================================
+Block        397.44 x 198.72  Origin at 0, 0
+Slice        93.312 x 142.56  x = 1.728, 101.952, 202.176, 302.4; y = 51.84
+Channel      6.912            Between slices; 1.728 at the west and east edges
+Top strip    397.44 x 51.84   South edge
+North band   397.44 x 4.32    Gates and buffers of the rf and issue ports
+============ ================ =========================================
+
+The two feedback SRAMs (16.72 x 42 um) sit in the strip beneath slice macro
+columns, never beneath a slice's south pin window, with their pin edges
+facing the feedback writer. The strip leaves about 4.9 um above and below
+them.
+
+Inside a slice, a full-width band along the north edge holds the
+register-write output stage under its pins. The staging banks sit just south
+of it at the west and east edges, mirrored so that their pin edges face a
+central channel that carries quads north. The fallback-coordinate SRAM
+(southwest) and the descriptor SRAM (southeast) face the fallback logic near
+the south edge, where the return, reissue and feedback pins are. The LOD
+decision module is kept beside the descriptor SRAM, with spare cells there
+for the late change.
+
+The slice core is 13,303 um2. Its macros take 5,030 um2 (three of 1,556 and
+one of 361), so about 8,270 um2 less halos remain for cells. At the planned
+53% utilization (cell area with taps, clock and repair buffers, no fill, over
+the core less macros and halos) that is about 4,400 um2 of cells, or 22,000
+cells at about 0.2 um2 each.
+
+============ ====== ================================================
+Level        Edge   Ports
+============ ====== ================================================
+top          south  ``ret_*`` and ``rsq_*`` (middle), ``l1_*`` (east of them), ``clk`` and ``rst_n`` (west end)
+top          west   ``cfg_clk``, ``cfg_rst_n``, ``cfg_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+top          north  ``rfN_*`` and ``issN_*`` above slice N
+slice        north  ``rf_*``, ``iss_*``
+slice        south  ``ret_*``, ``rsq_*``, ``fbr_*``, ``evt_*``, ``ctl_*``, ``clk`` (middle), ``rst_n``, scan ports
+============ ====== ================================================
+
+Slices route and carry their grid on M1 to M5, with power pins on M5 straps.
+The top routes on M1 to M7, crossing the slices on M6 and M7 only, and its
+M8 and M9 mesh feeds the slices' M5 pins through via stacks. Block power pins
+are on M9.
+
+Power
+-----
+
+The static IR-drop limit of 2.5% of the supply is shared out between the
+levels, because their drops add: 1.5% inside a slice and 1.0% at the top.
+Each SRAM is counted at 2.5 mW.
+
+Late change
+-----------
+
+A later change makes lanes whose clamp LOD lies beyond the sampler's maximum
+LOD stop reissuing, return zero and report code ``11``. It touches only the
+LOD decision module and the code field. The spare code, the decision
+module's place beside the descriptor SRAM and the spare cells there are in
+the design from the first layout, so the change needs no pin or outline
+change and moves few instances.

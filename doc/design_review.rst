@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. A second reading
+of the plan against the requirements gave the cases R2-1 to R2-4. Each case
+below held against the plan as it then stood. The plan and the interface
+specification carry the fix, and the last column names the test or run that
+shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A quad straddles two tiles: lanes 0 and 1 clamp at 2.25, lanes 2 and 3
+       at 4.50, maximum LOD 8. A rule per lane wants LOD 3 and LOD 5, but a
+       reissue carries one LOD, so two lanes miss again and can end as zero.
+     - medium
+     - One decision per quad: the largest rounded clamp LOD among its
+       non-resident active lanes, saturated at the maximum LOD.
+     - Bench run ``test=review``: one reissue at LOD 5, all four lanes code
+       ``01``.
+   * - DR-2
+     - Records for one tile arrive at one a cycle, but a single-port cache
+       bank takes one every two cycles. With ``l1_ready`` low the writer
+       stops, a slice that waits on it stalls its FIFO and withholds credits,
+       and the texture pipe and L1 can deadlock.
+     - high
+     - Merging four-entry queues in each slice and at the top, write
+       forwarding in the cache, and records dropped and counted when a
+       slice queue is full. Returns and reissues never wait on feedback.
+     - Bench run ``test=feedback``: ``l1_ready`` low in mid-traffic, the
+       return rate holds and the drop counter moves; a burst for one tile.
+   * - DR-3
+     - ``iss_ready`` is registered, so it cannot stop beats already sent when
+       a fallback read needs the SRAM, and a return can arrive before its
+       descriptor is written, so the decision reads a stale descriptor.
+     - high
+     - Two-entry write buffer with address-match forwarding, ``iss_ready``
+       from free entries, a write that has waited four cycles wins the next
+       SRAM cycle, and a sample goes to the texture pipe only after its last
+       beat is accepted.
+     - Bench run ``test=review``: a return in the cycle after its last
+       descriptor beat. Pipeline model in ``make model``.
+   * - DR-4
+     - A register read completes on the ``clk`` side and then ``rst_n``
+       falls alone. The ``cfg`` side still sees the acknowledge one edge
+       later and captures cleared read data with ``cfg_ack`` high.
+     - medium
+     - Each domain takes the other's reset through its own synchronizer; the
+       handshake is cleared on both sides, ``cfg_ack`` is held low while
+       either domain is in reset, and a held request is served after both
+       resets end.
+     - Bench runs ``test=reset_core`` and ``test=reset_cfg``: each reset
+       alone during a read and a write, and an access in the first cycle
+       after it ends.
+   * - DR-5
+     - Synchronous-reset port registers clear only at the next edge, so
+       ``issN_ready``, ``rfN_valid``, ``rsq_valid`` and ``l1_valid`` can
+       complete transfers during reset, and flops behind a gate whose enable
+       is low never reset.
+     - medium
+     - Handshake outputs gated at the boundary by the synchronized reset,
+       which asserts at once; clock gates enabled during reset.
+     - Bench assertion that no handshake completes during reset, in every
+       run with a reset; four-state Icarus run after reset.
+   * - DR-6
+     - The fallback queue is full and another quad is parked. Its staging
+       word holds only u, v and texels, so its clamp values and decided LOD
+       are gone and it cannot be reissued correctly later.
+     - medium
+     - The slot tracker keeps each quad's decided LOD, reissue lane mask and
+       reissue count.
+     - Bench run ``test=review``: ``rsq_ready`` low until quads park, then
+       released.
+   * - DR-7
+     - A return for an idle slot is found in a slice, but no slice port
+       carries it to the top's counters, and the pins freeze for the late
+       change. The return port was also counted as 307 bits; it is 306.
+     - low
+     - Registered event port ``evt_*`` on each slice's south edge; width
+       corrected.
+     - Bench run ``test=review`` reads ``DROP_RETURN`` after a return to an
+       idle slot.
+   * - DR-8
+     - Eight merges to bank 0 in eight cycles need sixteen accesses; a FIFO
+       that pops every cycle would lose four of them.
+     - low
+     - The input FIFO pops only when its staging bank grants the write or a
+       merge's read; credits carry the wait back.
+     - Bench run ``test=review``: eight merges to one bank with a credit
+       count check.
+   * - DR-9
+     - One slice at one quad per cycle uses both staging banks fully, and the
+       plan had narrowed the throughput target to traffic spread over four
+       sub-cores.
+     - medium
+     - The target is measured both spread over four sub-cores and from one
+       sub-core in quad order. Out-of-order arrivals and merges in one slice
+       run slower, a stated limit of the two single-port banks.
+     - Bench run ``test=workload``, both phases; the figure is the lower.
+   * - DR-10
+     - The 42 um feedback SRAMs left 3 um halos in a 48 um strip, and at the
+       east end they sat beneath slice 3's south pin window.
+     - low
+     - Top strip 51.84 um; feedback SRAMs beneath slice macro columns, never
+       beneath a pin window.
+     - Floorplan check in CI (keep-outs, pin sides).
+   * - DR-11
+     - Slices at x = 102 um lie off the site and the M3 and M7 grids, so
+       three of the four copies would have pins and via stacks off track.
+     - low
+     - Slice origins and sizes on multiples of 1.728 um in x and 2.16 um in
+       y; outline 397.44 x 198.72 um.
+     - Floorplan check in CI (slice origins on grid).
+   * - R2-1
+     - ``cfg_rst_n`` falls alone just before a ``clk`` edge after a write.
+       The ``clk``-side done flop resets at that edge but the synchronized
+       request flop does not, which looks like a new request and repeats the
+       write or flush. ``rst_n`` alone likewise drops ``cfg_ack`` at any
+       point of a ``cfg_clk`` cycle.
+     - medium
+     - Each cross-domain reset synchronizer is followed by two ordinary flops
+       on the receiving clock, and only their output clears the handshake
+       and holds ``cfg_ack`` low.
+     - Bench runs ``test=reset_core`` and ``test=reset_cfg``; the crossing
+       structure is checked by sign-off's crossings check.
+   * - R2-2
+     - The address of a feedback write to L1 was not defined. Base plus
+       index loses one of two tiles that share an index, base plus tile lets
+       a later, higher LOD overwrite a minimum, and an append without a size
+       runs past the buffer.
+     - medium
+     - An appended list with base, size and write-pointer registers; records
+       beyond the size are lost and counted, and the reader takes the
+       minimum over repeated tiles.
+     - Bench run ``test=feedback``: list contents, list full and
+       ``FB_LOST``.
+   * - R2-3
+     - A late return for a quad with no active lane can overwrite the same
+       quad of a reused slot, or a tracker that waits for eight returns
+       hangs when the pipe skips empty quads.
+     - medium
+     - Only quads with an active lane get a descriptor beat and a return; the
+       tracker expects returns only for quads it has a beat for.
+     - Bench assertion at the return port; ``test=review`` sends
+       instructions with empty quads.
+   * - R2-4
+     - The credit loop is six cycles inside the unit. A texture pipe that
+       registers the pulse and then launches takes three more, so eight
+       credits give 8/9 of a quad per cycle.
+     - medium
+     - The texture pipe's turnaround is specified as at most four cycles and
+       the pool and FIFOs have 12 entries, two more than the loop needs.
+     - Bench run ``test=workload`` with the texture pipe at the four-cycle
+       turnaround.
+
+Checked and found to hold at the first review: the 9-cycle fallback bound
+(8 cycles, one spare), the 595 ps insertion and 100 ps skew budgets, the IR
+split of 1.5% in a slice and 1.0% at the top, and the pin counts against the
+edges.

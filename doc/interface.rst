@@ -337,8 +337,15 @@ The four counters stop at 0xFFFFFFFF. Any write to a counter (RC) clears it,
 and a clearing write wins over an event in the same cycle. ``STATUS.list_full``
 follows ``FB_WPTR`` and ``FB_SIZE``. ``flush_busy`` is high from the write
 that starts a flush until every record that reached the top before that write
-is in the list or lost. Change ``CTRL``, ``FB_BASE_*``, ``FB_SIZE`` and
-``FB_WPTR`` only while no sample is in flight and no flush is busy.
+is in the list or lost. A ``FLUSH`` write while a flush is busy either joins
+it or starts another when it ends, and the same holds when ``flush_busy``
+finally falls. Change ``CTRL``, ``FB_BASE_*``, ``FB_SIZE`` and ``FB_WPTR``
+only while no sample is in flight and no flush is busy.
+
+An event reaches its counter two cycles after the slice reports it, so read
+the counters once traffic has stopped for a few cycles. After a reset the
+cache clears itself for 256 cycles, and records wait in the buffers
+meanwhile.
 
 An access is a four-phase handshake on ``cfg_clk``: you raise ``cfg_req``
 with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, the unit performs
@@ -357,8 +364,12 @@ While ``rst_n`` is low, every handshake output (``ret_credit``, ``rsq_valid``,
 so no transfer completes. Everything on ``clk`` returns to its reset state:
 slots, staged data, queues, the cache and every register and counter. After
 ``rst_n`` rises, the handshake outputs stay low until the logic behind them
-is out of reset, and the credit pool is granted again. ``cfg_ack`` stays low
-while the ``clk`` domain is in reset.
+is out of reset, and the credit pool is granted again. ``cfg_ack`` is held
+low while the ``clk`` domain is in reset. The hold starts within three
+``cfg_clk`` cycles of ``rst_n`` falling, because the reset reaches the
+register interface through a synchronizer and two further flops. An
+acknowledge that is high in that window belongs to an access completed before
+the reset, and its read data is correct.
 
 While ``cfg_rst_n`` is low, ``cfg_ack`` is low and the ``clk`` side of the
 handshake is cleared. Registers, counters and traffic on ``clk`` go on

@@ -63,4 +63,351 @@ module tru_slice
   output logic [31:0]  rf_pred
 );
 
+  // head of the return FIFO
+  logic         head_go;
+  logic         head_merge;
+  logic         head_read;
+  logic [3:0]   head_slot;
+  logic [2:0]   head_quad;
+  logic [255:0] head_data;
+  logic [3:0]   head_resident;
+  logic [3:0]   head_active;
+  logic [31:0]  head_clamp;
+  logic [1:0]   head_count;
+  logic [3:0]   head_lod;
+  logic [1:0]   bank_blocked;
+  logic         descriptor_blocked;
+
+  // tracker lookups
+  logic [3:0]   lookup_slot;
+  logic [2:0]   lookup_quad;
+  logic         lookup_waiting;
+  logic [1:0]   lookup_count;
+  logic [3:0]   lookup_lod;
+
+  // descriptor store
+  logic         beat_valid;
+  logic [3:0]   beat_slot;
+  logic [2:0]   beat_quad;
+  logic         beat_last;
+  logic [3:0]   beat_active;
+  logic [7:0]   beat_dest;
+  logic         descriptor_free;
+  logic         descriptor_read;
+  logic [6:0]   descriptor_address;
+  logic [63:0]  descriptor;
+
+  // decision and result stages
+  logic [255:0] decide_data;
+  logic [3:0]   decide_active;
+  logic         result_valid;
+  logic [3:0]   result_slot;
+  logic [2:0]   result_quad;
+  logic         result_first;
+  logic [255:0] result_data;
+  logic [3:0]   result_missing;
+  logic         result_reissue;
+  logic [3:0]   result_lod;
+  logic [3:0]   result_mask;
+  logic [1:0]   result_number;
+  logic [3:0]   result_resolve;
+  logic [7:0]   result_codes;
+  logic [63:0]  result_descriptor;
+  logic         result_park;
+
+  // staging
+  logic         drain_first;
+  logic         drain_second;
+  logic         drain_second_bank;
+  logic [5:0]   drain_address;
+  logic [1:0]   drain_grant;
+  logic         park_request;
+  logic         park_bank;
+  logic [5:0]   park_address;
+  logic         park_grant;
+  logic [255:0] staging_data0;
+  logic [255:0] staging_data1;
+
+  // fallback readout
+  logic         parked_any;
+  logic [3:0]   parked_slot;
+  logic [2:0]   parked_quad;
+  logic         unpark_valid;
+  logic         readout_parked;
+  logic [3:0]   readout_slot;
+  logic [2:0]   readout_quad;
+  logic [3:0]   readout_lod;
+  logic [3:0]   readout_mask;
+  logic [1:0]   readout_number;
+
+  // register write
+  logic [SLOTS-1:0] finished;
+  logic [3:0]   drain_slot;
+  logic [1:0]   drain_beat;
+  logic [7:0]   drain_active;
+  logic [15:0]  drain_codes;
+  logic [31:0]  drain_pred;
+  logic [7:0]   drain_dest;
+  logic         drained_valid;
+  logic [3:0]   drained_slot;
+  logic         free_valid;
+  logic [3:0]   free_slot;
+
+  // scan chains are stitched after synthesis
+  logic         unused_scan;
+
+  assign unused_scan = scan_en ^ (^scan_in);
+  assign scan_out = 8'b0;
+
+  tru_return_fifo u_return (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .ret_valid          (ret_valid),
+    .ret_data           (ret_data),
+    .ret_resident       (ret_resident),
+    .ret_active         (ret_active),
+    .ret_clamp          (ret_clamp),
+    .ret_slot           (ret_slot),
+    .ret_quad           (ret_quad),
+    .ret_credit         (ret_credit),
+    .evt_drop_return    (evt_drop_return),
+    .lookup_slot        (lookup_slot),
+    .lookup_quad        (lookup_quad),
+    .lookup_waiting     (lookup_waiting),
+    .lookup_count       (lookup_count),
+    .lookup_lod         (lookup_lod),
+    .bank_blocked       (bank_blocked),
+    .descriptor_blocked (descriptor_blocked),
+    .head_go            (head_go),
+    .head_merge         (head_merge),
+    .head_read          (head_read),
+    .head_slot          (head_slot),
+    .head_quad          (head_quad),
+    .head_data          (head_data),
+    .head_resident      (head_resident),
+    .head_active        (head_active),
+    .head_clamp         (head_clamp),
+    .head_count         (head_count),
+    .head_lod           (head_lod)
+  );
+
+  tru_descriptor_store u_descriptor (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .iss_valid     (iss_valid),
+    .iss_ready     (iss_ready),
+    .iss_slot      (iss_slot),
+    .iss_quad      (iss_quad),
+    .iss_last      (iss_last),
+    .iss_desc      (iss_desc),
+    .iss_dest      (iss_dest),
+    .beat_valid    (beat_valid),
+    .beat_slot     (beat_slot),
+    .beat_quad     (beat_quad),
+    .beat_last     (beat_last),
+    .beat_active   (beat_active),
+    .beat_dest     (beat_dest),
+    .read_blocked  (descriptor_blocked),
+    .head_read     (head_go && head_read),
+    .head_address  ({head_slot, head_quad}),
+    .other_free    (descriptor_free),
+    .other_read    (descriptor_read),
+    .other_address (descriptor_address),
+    .read_data     (descriptor)
+  );
+
+  tru_staging u_staging (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .head_write        (head_go && !head_merge),
+    .head_merge        (head_go && head_merge),
+    .head_slot         (head_slot),
+    .head_quad         (head_quad),
+    .head_data         (head_data),
+    .bank_blocked      (bank_blocked),
+    .merge_data        (decide_data),
+    .merge_active      (decide_active),
+    .drain_first       (drain_first),
+    .drain_second      (drain_second),
+    .drain_second_bank (drain_second_bank),
+    .drain_address     (drain_address),
+    .drain_grant       (drain_grant),
+    .park_request      (park_request),
+    .park_bank         (park_bank),
+    .park_address      (park_address),
+    .park_grant        (park_grant),
+    .read_data0        (staging_data0),
+    .read_data1        (staging_data1)
+  );
+
+  tru_return_pipe u_pipe (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .ctl_reissue_enable (ctl_reissue_enable),
+    .head_go            (head_go),
+    .head_merge         (head_merge),
+    .head_slot          (head_slot),
+    .head_quad          (head_quad),
+    .head_data          (head_data),
+    .head_resident      (head_resident),
+    .head_active        (head_active),
+    .head_clamp         (head_clamp),
+    .head_count         (head_count),
+    .head_lod           (head_lod),
+    .descriptor         (descriptor),
+    .decide_data        (decide_data),
+    .decide_active      (decide_active),
+    .result_valid       (result_valid),
+    .result_slot        (result_slot),
+    .result_quad        (result_quad),
+    .result_first       (result_first),
+    .result_data        (result_data),
+    .result_missing     (result_missing),
+    .result_reissue     (result_reissue),
+    .result_lod         (result_lod),
+    .result_mask        (result_mask),
+    .result_number      (result_number),
+    .result_resolve     (result_resolve),
+    .result_codes       (result_codes),
+    .result_descriptor  (result_descriptor)
+  );
+
+  tru_slot_tracker u_tracker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .beat_valid     (beat_valid),
+    .beat_slot      (beat_slot),
+    .beat_quad      (beat_quad),
+    .beat_last      (beat_last),
+    .beat_active    (beat_active),
+    .beat_dest      (beat_dest),
+    .result_valid   (result_valid),
+    .result_slot    (result_slot),
+    .result_quad    (result_quad),
+    .result_reissue (result_reissue),
+    .result_park    (result_park),
+    .result_lod     (result_lod),
+    .result_mask    (result_mask),
+    .result_number  (result_number),
+    .result_resolve (result_resolve),
+    .result_codes   (result_codes),
+    .unpark_valid   (unpark_valid),
+    .unpark_slot    (readout_slot),
+    .unpark_quad    (readout_quad),
+    .drained_valid  (drained_valid),
+    .drained_slot   (drained_slot),
+    .free_valid     (free_valid),
+    .free_slot      (free_slot),
+    .lookup_slot    (lookup_slot),
+    .lookup_quad    (lookup_quad),
+    .lookup_waiting (lookup_waiting),
+    .lookup_count   (lookup_count),
+    .lookup_lod     (lookup_lod),
+    .reissue_slot   (readout_slot),
+    .reissue_quad   (readout_quad),
+    .reissue_lod    (readout_lod),
+    .reissue_mask   (readout_mask),
+    .reissue_number (readout_number),
+    .drain_slot     (drain_slot),
+    .drain_beat     (drain_beat),
+    .drain_active   (drain_active),
+    .drain_codes    (drain_codes),
+    .drain_pred     (drain_pred),
+    .drain_dest     (drain_dest),
+    .finished       (finished),
+    .exclude_valid  (readout_parked),
+    .exclude_slot   (readout_slot),
+    .exclude_quad   (readout_quad),
+    .parked_any     (parked_any),
+    .parked_slot    (parked_slot),
+    .parked_quad    (parked_quad)
+  );
+
+  tru_fallback_issue u_fallback (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .result_request     (result_valid && result_reissue),
+    .result_slot        (result_slot),
+    .result_quad        (result_quad),
+    .result_lod         (result_lod),
+    .result_mask        (result_mask),
+    .result_number      (result_number),
+    .result_data        (result_data),
+    .result_descriptor  (result_descriptor),
+    .result_park        (result_park),
+    .descriptor_free    (descriptor_free),
+    .descriptor_read    (descriptor_read),
+    .descriptor_address (descriptor_address),
+    .descriptor         (descriptor),
+    .parked_any         (parked_any),
+    .parked_slot        (parked_slot),
+    .parked_quad        (parked_quad),
+    .park_request       (park_request),
+    .park_bank          (park_bank),
+    .park_address       (park_address),
+    .park_grant         (park_grant),
+    .staging_data0      (staging_data0),
+    .staging_data1      (staging_data1),
+    .unpark_valid       (unpark_valid),
+    .readout_parked     (readout_parked),
+    .readout_slot       (readout_slot),
+    .readout_quad       (readout_quad),
+    .readout_lod        (readout_lod),
+    .readout_mask       (readout_mask),
+    .readout_number     (readout_number),
+    .rsq_valid          (rsq_valid),
+    .rsq_ready          (rsq_ready),
+    .rsq_data           (rsq_data),
+    .rsq_desc           (rsq_desc),
+    .evt_parked         (evt_parked)
+  );
+
+  tru_feedback u_feedback (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ctl_fb_enable     (ctl_fb_enable),
+    .result_valid      (result_valid),
+    .result_first      (result_first),
+    .result_missing    (result_missing),
+    .result_data       (result_data),
+    .result_descriptor (result_descriptor),
+    .fbr_valid         (fbr_valid),
+    .fbr_ready         (fbr_ready),
+    .fbr_record        (fbr_record),
+    .evt_drop_feedback (evt_drop_feedback)
+  );
+
+  tru_register_write u_register_write (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .finished          (finished),
+    .drain_slot        (drain_slot),
+    .drain_beat        (drain_beat),
+    .drain_active      (drain_active),
+    .drain_codes       (drain_codes),
+    .drain_pred        (drain_pred),
+    .drain_dest        (drain_dest),
+    .drained_valid     (drained_valid),
+    .drained_slot      (drained_slot),
+    .free_valid        (free_valid),
+    .free_slot         (free_slot),
+    .drain_first       (drain_first),
+    .drain_second      (drain_second),
+    .drain_second_bank (drain_second_bank),
+    .drain_address     (drain_address),
+    .drain_grant       (drain_grant),
+    .staging_data0     (staging_data0),
+    .staging_data1     (staging_data1),
+    .rf_valid          (rf_valid),
+    .rf_ready          (rf_ready),
+    .rf_data           (rf_data),
+    .rf_mask           (rf_mask),
+    .rf_codes          (rf_codes),
+    .rf_beat           (rf_beat),
+    .rf_dest           (rf_dest),
+    .rf_slot           (rf_slot),
+    .rf_last           (rf_last),
+    .rf_pred           (rf_pred)
+  );
+
 endmodule

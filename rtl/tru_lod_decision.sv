@@ -1,0 +1,75 @@
+// LOD decision
+
+module tru_lod_decision
+  import tru_pkg::*;
+(
+  input  logic        reissue_enable,
+  input  logic        first,
+  input  logic [3:0]  active,
+  input  logic [3:0]  resident,
+  input  logic [31:0] clamp,
+  input  logic [3:0]  req_level,
+  input  logic [3:0]  max_lod,
+  input  logic [3:0]  last_lod,
+  input  logic [1:0]  count,
+  output logic        reissue,
+  output logic [3:0]  lod,
+  output logic [3:0]  mask,
+  output logic [1:0]  number,
+  output logic [3:0]  resolve,
+  output logic [7:0]  codes
+);
+
+  logic [3:0] missing;
+  logic [3:0] previous;
+  logic [4:0] ceiling [4];
+  logic [4:0] largest;
+  logic [4:0] step;
+  logic [4:0] target;
+  logic       blocked;
+
+  assign missing = active & ~resident;
+  assign previous = first ? req_level : last_lod;
+
+  // round each clamp up to a whole level
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      ceiling[lane] = {1'b0, clamp[8*lane+4 +: 4]} + {4'b0, |clamp[8*lane +: 4]};
+    end
+  end
+
+  // take the coarsest level among the missing lanes
+  always_comb begin
+    largest = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (missing[lane] && ceiling[lane] > largest) begin
+        largest = ceiling[lane];
+      end
+    end
+  end
+
+  // clamp the new level between the next level and max_lod
+  assign step = {1'b0, previous} + 5'd1;
+  assign target = (largest > step) ? largest : step;
+  assign lod = (target > {1'b0, max_lod}) ? max_lod : target[3:0];
+
+  // decide for the whole quad
+  assign blocked = !reissue_enable || (previous >= max_lod) || (count == 2'(MAX_REISSUES));
+  assign reissue = (|missing) && !blocked;
+  assign mask = missing;
+  assign number = count + 2'd1;
+
+  // code the lanes that end with this return
+  assign resolve = (active & resident) | (reissue ? 4'b0000 : missing);
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (active[lane] && resident[lane]) begin
+        codes[2*lane +: 2] = first ? CODE_RESIDENT : CODE_FALLBACK;
+      end else begin
+        codes[2*lane +: 2] = CODE_ZERO;
+      end
+    end
+  end
+
+endmodule

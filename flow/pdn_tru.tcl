@@ -1,0 +1,52 @@
+# Top power grid
+
+source $::env(FLOW_DIR)/common.tcl
+load_checkpoint 2_floorplan
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid, with the M9 straps as the block's power pins.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# The M5 pitch divides the 100.224 um slice pitch, so that each channel
+# between slices holds one VDD and one VSS strap over its rows.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.608 -pitch 3.456 -offset 0.864
+
+# The M8 pairs repeat every 10.8 um down from the north band, which needs a
+# pair of its own between the slices' top at 194.4 um and the core's top.
+# Offsets count from the core's lower edge to the first strap's centre line.
+set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set band_pair 195.4
+set m8_pitch 10.8
+set m8_offset [expr {fmod($band_pair - $core_bottom, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.56 -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.32
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Stack vias from M5 to M8, with the V6 cuts spread for the deck's spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# Spread the V8 cuts, else the GDS check of the wires fails.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Slices: via stacks from the M8 straps down to their M5 power straps
+define_pdn_grid -name slices -macro -cells tru_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# Feedback SRAMs: their M4 pins to the M5 straps
+define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+check_supplies
+
+write_checkpoint 3_pdn

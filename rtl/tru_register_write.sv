@@ -123,11 +123,13 @@ module tru_register_write
         request_first = 1'b1;
       end
       SECOND: begin
-        request_second = 1'b1;
+        request_second = !rf_valid_q;
       end
       default: begin
-        if (first_land || !success) begin
+        if (first_land) begin
           request_second = 1'b1;
+        end else if (!success) begin
+          request_second = 1'b0;
         end else if (beat_q != 2'd3) begin
           request_first = 1'b1;
           request_beat = beat_q + 2'd1;
@@ -146,12 +148,13 @@ module tru_register_write
   assign drain_address = {request_slot, request_beat};
   assign granted = |drain_grant;
 
+  // retry a refused second half only once the output register is empty
   always_comb begin
     if (granted) begin
       state_next = WAIT;
     end else if (request_first) begin
       state_next = FIRST;
-    end else if (request_second) begin
+    end else if (request_second || (state_q == SECOND) || (second_land && !success)) begin
       state_next = SECOND;
     end else begin
       state_next = IDLE;

@@ -153,6 +153,20 @@ module tru_slice
   logic         free_valid;
   logic [3:0]   free_slot;
 
+  // quasi-static control, registered at the pins
+  logic         fb_enable_q;
+  logic         reissue_enable_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fb_enable_q <= 1'b1;
+      reissue_enable_q <= 1'b1;
+    end else begin
+      fb_enable_q <= ctl_fb_enable;
+      reissue_enable_q <= ctl_reissue_enable;
+    end
+  end
+
   // scan chains are stitched after synthesis
   logic         unused_scan;
 
@@ -243,7 +257,7 @@ module tru_slice
   tru_return_pipe u_pipe (
     .clk                (clk),
     .rst_n              (rst_n),
-    .ctl_reissue_enable (ctl_reissue_enable),
+    .ctl_reissue_enable (reissue_enable_q),
     .head_go            (head_go),
     .head_merge         (head_merge),
     .head_slot          (head_slot),
@@ -365,7 +379,7 @@ module tru_slice
   tru_feedback u_feedback (
     .clk               (clk),
     .rst_n             (rst_n),
-    .ctl_fb_enable     (ctl_fb_enable),
+    .ctl_fb_enable     (fb_enable_q),
     .result_valid      (result_valid),
     .result_first      (result_first),
     .result_missing    (result_missing),

@@ -70,7 +70,6 @@ module tru_slot_tracker
 );
 
   localparam int QUADS_ALL = SLOTS * QUADS;
-  localparam logic [7:0] CODES_IDLE = {4{CODE_ZERO}};
 
   logic [SLOTS-1:0]     slot_active_q;
   logic [SLOTS-1:0]     drained_q;
@@ -130,8 +129,10 @@ module tru_slot_tracker
       assign quad_result = result_valid && (result_slot == 4'(s)) && (result_quad == 3'(q));
       assign quad_unpark = unpark_valid && (unpark_slot == 4'(s)) && (unpark_quad == 3'(q));
 
+      // A slot is freed only when no quad waits, so only the lane mask
+      // needs clearing. Codes are read only for active lanes.
       always_ff @(posedge clk) begin
-        if (!rst_n || clear) begin
+        if (!rst_n) begin
           waiting_q[I] <= 1'b0;
         end else if (quad_beat) begin
           waiting_q[I] <= 1'b1;
@@ -141,9 +142,9 @@ module tru_slot_tracker
       end
 
       always_ff @(posedge clk) begin
-        if (!rst_n || clear) begin
+        if (!rst_n) begin
           parked_q[I] <= 1'b0;
-        end else if (quad_beat || quad_unpark) begin
+        end else if (quad_unpark) begin
           parked_q[I] <= 1'b0;
         end else if (quad_result) begin
           parked_q[I] <= result_park;
@@ -151,9 +152,7 @@ module tru_slot_tracker
       end
 
       always_ff @(posedge clk) begin
-        if (!rst_n || clear) begin
-          count_q[I] <= 2'd0;
-        end else if (quad_beat) begin
+        if (quad_beat) begin
           count_q[I] <= 2'd0;
         end else if (quad_result && result_reissue) begin
           count_q[I] <= result_number;
@@ -175,14 +174,10 @@ module tru_slot_tracker
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (!rst_n || clear || quad_beat) begin
-          codes_q[I] <= CODES_IDLE;
-        end else if (quad_result) begin
-          for (int lane = 0; lane < 4; lane++) begin
-            if (result_resolve[lane]) begin
-              codes_q[I][2*lane +: 2] <= result_codes[2*lane +: 2];
-            end
+      for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        always_ff @(posedge clk) begin
+          if (quad_result && result_resolve[lane]) begin
+            codes_q[I][2*lane +: 2] <= result_codes[2*lane +: 2];
           end
         end
       end
@@ -239,7 +234,12 @@ module tru_slot_tracker
   end
 
   assign drain_active = slot_active_lanes[8*drain_beat +: 8];
-  assign drain_codes = slot_codes[16*drain_beat +: 16];
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      drain_codes[2*lane +: 2] = drain_active[lane] ? slot_codes[16*drain_beat+2*lane +: 2] : CODE_ZERO;
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
@@ -261,13 +261,28 @@ module tru_slot_tracker
     end
   end
 
+  // find the first parked quad per slot, then the first slot
+  logic [SLOTS-1:0] slot_parked;
+  logic [2:0]       first_quad [SLOTS];
+
   always_comb begin
-    pick_any = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_parked[s] = |parked_open[QUADS*s +: QUADS];
+      first_quad[s] = 3'd0;
+      for (int q = QUADS - 1; q >= 0; q--) begin
+        if (parked_open[QUADS*s+q]) begin
+          first_quad[s] = 3'(q);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pick_any = |slot_parked;
     pick_index = 7'd0;
-    for (int i = QUADS_ALL - 1; i >= 0; i--) begin
-      if (parked_open[i]) begin
-        pick_any = 1'b1;
-        pick_index = 7'(i);
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_parked[s]) begin
+        pick_index = {4'(s), first_quad[s]};
       end
     end
   end

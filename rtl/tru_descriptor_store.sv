@@ -209,9 +209,10 @@ module tru_descriptor_store
 
   assign read_data = forward_q ? forward_data_q : sram_data;
 
-  // a forced write never meets a read
+  // a forced write never meets a read, and a beat always finds a place
   always_comb begin
-    assert (!(force_q && port_read));
+    assert (!rst_n || !(force_q && port_read));
+    assert (!rst_n || !(incoming.valid && kept[0].valid && kept[1].valid));
   end
 
 endmodule

@@ -21,15 +21,17 @@ module tru_lod_decision
 );
 
   logic [3:0] missing;
-  logic [3:0] previous;
   logic [4:0] ceiling [4];
   logic [4:0] largest;
+  logic [4:0] last_step;
+  logic [4:0] req_step;
   logic [4:0] step;
-  logic [4:0] target;
-  logic       blocked;
+  logic [4:0] limit;
+  logic       above_step;
+  logic       capped;
+  logic       exhausted;
 
   assign missing = active & ~resident;
-  assign previous = first ? req_level : last_lod;
 
   // round each clamp up to a whole level
   always_comb begin
@@ -48,14 +50,29 @@ module tru_lod_decision
     end
   end
 
-  // clamp the new level between the next level and max_lod
-  assign step = {1'b0, previous} + 5'd1;
-  assign target = (largest > step) ? largest : step;
-  assign lod = (target > {1'b0, max_lod}) ? max_lod : target[3:0];
+  // The descriptor arrives late from its SRAM, so both choices of the
+  // previous level are compared against it in parallel.
+  assign limit = {1'b0, max_lod};
+  assign last_step = {1'b0, last_lod} + 5'd1;
+  assign req_step = {1'b0, req_level} + 5'd1;
+  assign step = first ? req_step : last_step;
+  assign above_step = first ? (largest > req_step) : (largest > last_step);
+  assign capped = (largest >= limit) || (step >= limit);
+  assign exhausted = first ? (req_level >= max_lod) : (last_lod >= max_lod);
+
+  // new level: min(max(largest, previous + 1), max_lod)
+  always_comb begin
+    if (capped) begin
+      lod = max_lod;
+    end else if (above_step) begin
+      lod = largest[3:0];
+    end else begin
+      lod = step[3:0];
+    end
+  end
 
   // decide for the whole quad
-  assign blocked = !reissue_enable || (previous >= max_lod) || (count == 2'(MAX_REISSUES));
-  assign reissue = (|missing) && !blocked;
+  assign reissue = (|missing) && reissue_enable && !exhausted && (count != 2'(MAX_REISSUES));
   assign mask = missing;
   assign number = count + 2'd1;
 

@@ -209,6 +209,11 @@ module tru_return_fifo
     end
   end
 
+  // a return without a credit would overrun the FIFO
+  always_comb begin
+    assert (!rst_n || !(push && !pop_fifo && (fill_q == FILL_W'(CREDITS))));
+  end
+
   assign ret_credit = credit_q;
   assign evt_drop_return = drop_q;
 

@@ -146,7 +146,7 @@ module tru_staging (
 
   // the head never meets a merge write-back in its bank
   always_comb begin
-    assert (!(head_use[0] && writeback_use[0]) && !(head_use[1] && writeback_use[1]));
+    assert (!rst_n || !(|(head_use & writeback_use)));
   end
 
 endmodule

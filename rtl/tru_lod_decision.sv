@@ -24,8 +24,9 @@ module tru_lod_decision
   logic [4:0] ceiling [4];
   logic [4:0] largest;
   logic [4:0] last_step;
-  logic [4:0] req_step;
-  logic [4:0] step;
+  logic [3:0] req_step;
+  logic [3:0] step;
+  logic [4:0] largest_below;
   logic [4:0] limit;
   logic       above_step;
   logic       capped;
@@ -50,14 +51,16 @@ module tru_lod_decision
     end
   end
 
-  // The descriptor arrives late from its SRAM, so both choices of the
-  // previous level are compared against it in parallel.
+  // The descriptor arrives late from its SRAM, so the compares against it
+  // run in parallel. previous + 1 never exceeds max_lod when the quad is
+  // reissued, so only the largest clamp level needs capping.
   assign limit = {1'b0, max_lod};
   assign last_step = {1'b0, last_lod} + 5'd1;
-  assign req_step = {1'b0, req_level} + 5'd1;
-  assign step = first ? req_step : last_step;
-  assign above_step = first ? (largest > req_step) : (largest > last_step);
-  assign capped = (largest >= limit) || (step >= limit);
+  assign req_step = req_level + 4'd1;
+  assign largest_below = largest - 5'd1;
+  assign step = first ? req_step : last_step[3:0];
+  assign above_step = first ? ((largest != 5'd0) && (largest_below > {1'b0, req_level})) : (largest > last_step);
+  assign capped = (largest >= limit);
   assign exhausted = first ? (req_level >= max_lod) : (last_lod >= max_lod);
 
   // new level: min(max(largest, previous + 1), max_lod)
@@ -67,7 +70,7 @@ module tru_lod_decision
     end else if (above_step) begin
       lod = largest[3:0];
     end else begin
-      lod = step[3:0];
+      lod = step;
     end
   end
 

@@ -23,7 +23,7 @@ module tru_descriptor_store
   output logic [3:0]  beat_active,
   output logic [7:0]  beat_dest,
 
-  // reads: the return head first, then the reissue readout
+  // reads for the return head and the reissue readout
   output logic        read_blocked,
   input  logic        head_read,
   input  logic [6:0]  head_address,
@@ -35,13 +35,6 @@ module tru_descriptor_store
 
   localparam int WAIT_LIMIT = 4;
 
-  typedef struct packed {
-    logic        valid;
-    logic [6:0]  address;
-    logic [63:0] data;
-    logic [2:0]  waited;
-  } entry_t;
-
   logic        iss_valid_q;
   logic        ready_seen_q;
   logic [3:0]  iss_slot_q;
@@ -52,10 +45,20 @@ module tru_descriptor_store
   logic        ready_q;
   logic [6:0]  beat_address;
 
-  entry_t      buffer_q [2];
-  entry_t      kept [2];
-  entry_t      buffer_next [2];
-  entry_t      incoming;
+  // write buffer, oldest entry first
+  logic [1:0]  valid_q;
+  logic [6:0]  address_q [2];
+  logic [63:0] data_q [2];
+  logic [2:0]  waited_q [2];
+  logic [1:0]  kept_valid;
+  logic [6:0]  kept_address [2];
+  logic [63:0] kept_data [2];
+  logic [2:0]  kept_waited [2];
+  logic [1:0]  valid_next;
+  logic [6:0]  address_next [2];
+  logic [63:0] data_next [2];
+  logic [2:0]  waited_next [2];
+  logic        incoming;
   logic        force_q;
 
   logic        port_read;
@@ -100,16 +103,16 @@ module tru_descriptor_store
   assign beat_dest = iss_dest_q;
   assign beat_address = {iss_slot_q, iss_quad_q};
 
-  // arbitrate the port: forced write, head read, readout, then buffered write
+  // give the port to a forced write, a head read, a readout, then a buffered write
   assign read_blocked = force_q;
   assign other_free = !force_q && !head_read;
   assign port_read = head_read || other_read;
   assign read_address = head_read ? head_address : other_address;
 
-  assign do_write = force_q || (!port_read && (buffer_q[0].valid || beat_valid));
-  assign direct = do_write && !buffer_q[0].valid;
-  assign write_address = buffer_q[0].valid ? buffer_q[0].address : beat_address;
-  assign write_data = buffer_q[0].valid ? buffer_q[0].data : iss_desc_q;
+  assign do_write = force_q || (!port_read && (valid_q[0] || beat_valid));
+  assign direct = do_write && !valid_q[0];
+  assign write_address = valid_q[0] ? address_q[0] : beat_address;
+  assign write_data = valid_q[0] ? data_q[0] : iss_desc_q;
 
   tru_sram_128x64 u_descriptors (
     .clk        (clk),
@@ -121,55 +124,67 @@ module tru_descriptor_store
   );
 
   // shift out the written entry, then append the new beat
-  always_comb begin
-    incoming.valid = beat_valid && !direct;
-    incoming.address = beat_address;
-    incoming.data = iss_desc_q;
-    incoming.waited = 3'd1;
+  assign incoming = beat_valid && !direct;
 
-    if (do_write && buffer_q[0].valid) begin
-      kept[0] = buffer_q[1];
-      kept[1] = '0;
+  always_comb begin
+    if (do_write && valid_q[0]) begin
+      kept_valid = {1'b0, valid_q[1]};
+      kept_address[0] = address_q[1];
+      kept_data[0] = data_q[1];
+      kept_waited[0] = waited_q[1];
     end else begin
-      kept[0] = buffer_q[0];
-      kept[1] = buffer_q[1];
+      kept_valid = valid_q;
+      kept_address[0] = address_q[0];
+      kept_data[0] = data_q[0];
+      kept_waited[0] = waited_q[0];
     end
+    kept_address[1] = address_q[1];
+    kept_data[1] = data_q[1];
+    kept_waited[1] = waited_q[1];
 
     for (int i = 0; i < 2; i++) begin
-      if (kept[i].valid && kept[i].waited != 3'd7) begin
-        kept[i].waited = kept[i].waited + 3'd1;
+      if (kept_waited[i] != 3'd7) begin
+        kept_waited[i] = kept_waited[i] + 3'd1;
       end
     end
 
-    buffer_next[0] = kept[0];
-    buffer_next[1] = kept[1];
-    if (!kept[0].valid) begin
-      buffer_next[0] = incoming;
-    end else if (!kept[1].valid) begin
-      buffer_next[1] = incoming;
+    valid_next = kept_valid;
+    for (int i = 0; i < 2; i++) begin
+      address_next[i] = kept_address[i];
+      data_next[i] = kept_data[i];
+      waited_next[i] = kept_waited[i];
+    end
+    if (incoming && !kept_valid[0]) begin
+      valid_next[0] = 1'b1;
+      address_next[0] = beat_address;
+      data_next[0] = iss_desc_q;
+      waited_next[0] = 3'd1;
+    end else if (incoming && !kept_valid[1]) begin
+      valid_next[1] = 1'b1;
+      address_next[1] = beat_address;
+      data_next[1] = iss_desc_q;
+      waited_next[1] = 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_q[0].valid <= 1'b0;
-      buffer_q[1].valid <= 1'b0;
+      valid_q <= 2'b00;
       force_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      buffer_q[0].valid <= buffer_next[0].valid;
-      buffer_q[1].valid <= buffer_next[1].valid;
-      force_q <= buffer_next[0].valid && (buffer_next[0].waited >= 3'(WAIT_LIMIT));
-      ready_q <= !buffer_next[1].valid && !(buffer_next[0].valid && ready_q);
+      valid_q <= valid_next;
+      force_q <= valid_next[0] && (waited_next[0] >= 3'(WAIT_LIMIT));
+      ready_q <= !valid_next[1] && !(valid_next[0] && ready_q);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (buffer_next[i].valid) begin
-        buffer_q[i].address <= buffer_next[i].address;
-        buffer_q[i].data <= buffer_next[i].data;
-        buffer_q[i].waited <= buffer_next[i].waited;
+      if (valid_next[i]) begin
+        address_q[i] <= address_next[i];
+        data_q[i] <= data_next[i];
+        waited_q[i] <= waited_next[i];
       end
     end
   end
@@ -179,13 +194,13 @@ module tru_descriptor_store
   // forward a buffered beat to a read of its address, youngest first
   always_comb begin
     forward_hit = 1'b0;
-    forward_data = buffer_q[0].data;
-    if (buffer_q[0].valid && buffer_q[0].address == read_address) begin
+    forward_data = data_q[0];
+    if (valid_q[0] && address_q[0] == read_address) begin
       forward_hit = 1'b1;
     end
-    if (buffer_q[1].valid && buffer_q[1].address == read_address) begin
+    if (valid_q[1] && address_q[1] == read_address) begin
       forward_hit = 1'b1;
-      forward_data = buffer_q[1].data;
+      forward_data = data_q[1];
     end
     if (beat_valid && beat_address == read_address) begin
       forward_hit = 1'b1;
@@ -212,7 +227,7 @@ module tru_descriptor_store
   // a forced write never meets a read, and a beat always finds a place
   always_comb begin
     assert (!rst_n || !(force_q && port_read));
-    assert (!rst_n || !(incoming.valid && kept[0].valid && kept[1].valid));
+    assert (!rst_n || !(incoming && (&kept_valid)));
   end
 
 endmodule

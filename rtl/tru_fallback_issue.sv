@@ -103,7 +103,7 @@ module tru_fallback_issue
   // the output register takes a reissue when empty or being taken
   assign load_ready = !rsq_valid_q || rsq_ready;
 
-  // a readout lands first; a result bypasses only an empty, idle queue
+  // load a landing readout first, or let a result bypass an empty queue
   assign land = readout_q && load_ready;
   assign bypass = result_request && queue_empty && !readout_q && load_ready;
   assign queue_write = result_request && !bypass && !queue_full;

@@ -91,8 +91,10 @@ module tru_feedback
 
   always_ff @(posedge clk) begin
     if (|record_lanes) begin
-      tile_x_q <= tile_x;
-      tile_y_q <= tile_y;
+      for (int lane = 0; lane < 4; lane++) begin
+        tile_x_q[lane] <= tile_x[lane];
+        tile_y_q[lane] <= tile_y[lane];
+      end
       handle_q <= result_descriptor[DESC_HANDLE_LO +: 20];
       lod_q <= result_descriptor[DESC_REQ_LOD_LO+4 +: 4];
     end
@@ -102,8 +104,8 @@ module tru_feedback
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       distinct[i] = lanes_q[i];
-      for (int j = 0; j < i; j++) begin
-        if (lanes_q[j] && (tile_x_q[j] == tile_x_q[i]) && (tile_y_q[j] == tile_y_q[i])) begin
+      for (int j = 0; j < 4; j++) begin
+        if ((j < i) && lanes_q[j] && (tile_x_q[j] == tile_x_q[i]) && (tile_y_q[j] == tile_y_q[i])) begin
           distinct[i] = 1'b0;
         end
       end

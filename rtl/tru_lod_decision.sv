@@ -63,7 +63,7 @@ module tru_lod_decision
   assign capped = (largest >= limit);
   assign exhausted = first ? (req_level >= max_lod) : (last_lod >= max_lod);
 
-  // new level: min(max(largest, previous + 1), max_lod)
+  // pick min(max(largest, previous + 1), max_lod)
   always_comb begin
     if (capped) begin
       lod = max_lod;

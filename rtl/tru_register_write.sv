@@ -189,7 +189,7 @@ module tru_register_write
     end
   end
 
-  // build the beat; inactive lanes and code 10 lanes are zero
+  // build the beat with inactive and code 10 lanes at zero
   assign half0 = half_bank_q ? staging_data0 : half_q;
   assign half1 = half_bank_q ? half_q : staging_data1;
 

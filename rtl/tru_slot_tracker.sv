@@ -60,7 +60,7 @@ module tru_slot_tracker
   output logic [7:0]       drain_dest,
   output logic [SLOTS-1:0] finished,
 
-  // oldest-index parked quad, without the one being read
+  // lowest-index parked quad, not the one being read
   input  logic             exclude_valid,
   input  logic [3:0]       exclude_slot,
   input  logic [2:0]       exclude_quad,

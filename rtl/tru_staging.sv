@@ -4,7 +4,7 @@ module tru_staging (
   input  logic         clk,
   input  logic         rst_n,
 
-  // return head: first-return write or merge read
+  // first-return write or merge read of the head
   input  logic         head_write,
   input  logic         head_merge,
   input  logic [3:0]   head_slot,
@@ -52,7 +52,7 @@ module tru_staging (
 
   assign head_address = {head_slot, head_quad[2:1]};
 
-  // fixed order per bank: merge write-back, head, drain, parked read
+  // serve each bank in order (merge write-back, head, drain, parked read)
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       head_use[b] = (head_write || head_merge) && (head_quad[0] == b[0]);
@@ -63,7 +63,7 @@ module tru_staging (
 
   assign bank_blocked = writeback_use;
 
-  // drain: the first half takes whichever bank is free, the second its own
+  // give the drain's first half whichever bank is free, the second half its own
   always_comb begin
     drain_grant = 2'b00;
     if (drain_first) begin

@@ -60,6 +60,9 @@ module tru_fallback_issue
   logic         queue_empty;
   logic         queue_full;
   logic [6:0]   head_tag;
+  logic [5:0]   next_pointer;
+  logic [5:0]   launch_pointer;
+  logic         queued;
 
   logic         load_ready;
   logic         ready_seen_q;
@@ -98,7 +101,6 @@ module tru_fallback_issue
 
   assign queue_empty = (fill_q == 7'd0);
   assign queue_full = (fill_q == 7'(DEPTH));
-  assign head_tag = tag_q[read_pointer_q];
 
   // the output register takes a reissue when empty or being taken
   assign load_ready = !rsq_valid_q || rsq_ready;
@@ -111,9 +113,14 @@ module tru_fallback_issue
   assign queue_pop = land && !readout_parked_q;
   assign unpark_valid = land && readout_parked_q;
 
-  // start a readout, one at a time, when the output is likely to take it
+  // Start a readout when the output is likely to take it. Queue readouts
+  // follow each other every cycle, the next one issued as the last lands.
   assign hint = !rsq_valid_q || ready_seen_q;
-  assign queue_launch = !readout_q && hint && !queue_empty && !result_request && descriptor_free;
+  assign next_pointer = read_pointer_q + 6'd1;
+  assign launch_pointer = queue_pop ? next_pointer : read_pointer_q;
+  assign head_tag = queue_pop ? tag_q[next_pointer] : tag_q[read_pointer_q];
+  assign queued = queue_pop ? (fill_q > 7'd1) : !queue_empty;
+  assign queue_launch = (!readout_q || queue_pop) && hint && queued && !result_request && descriptor_free;
   assign park_request = !readout_q && hint && queue_empty && parked_any && descriptor_free;
   assign park_launch = park_request && park_grant;
   assign launch = queue_launch || park_launch;
@@ -127,7 +134,7 @@ module tru_fallback_issue
     .clk        (clk),
     .enable     (queue_write || queue_launch),
     .write      (queue_write),
-    .address    (queue_write ? write_pointer_q : read_pointer_q),
+    .address    (queue_write ? write_pointer_q : launch_pointer),
     .write_data (result_data),
     .read_data  (coordinate_data)
   );

@@ -1,0 +1,1327 @@
+// Texture residency unit testbench
+
+`timescale 1ns/1ps
+
+module tru_tb;
+  import tru_tb_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  real  period_ns = 0.943;
+  real  cfg_period_ns = 5.0;
+
+  // unit ports
+  logic [8:0]   scan_out;
+  logic         ret_valid;
+  logic [255:0] ret_data;
+  logic [3:0]   ret_resident;
+  logic [3:0]   ret_active;
+  logic [31:0]  ret_clamp;
+  logic [8:0]   ret_tag;
+  logic         ret_credit;
+  logic         rsq_valid;
+  logic         rsq_ready;
+  logic [255:0] rsq_data;
+  logic [63:0]  rsq_desc;
+  logic         l1_valid;
+  logic         l1_ready;
+  logic [36:0]  l1_addr;
+  logic [63:0]  l1_data;
+  logic         cfg_req;
+  logic         cfg_write;
+  logic [5:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+
+  logic         iss_valid [4];
+  logic         iss_ready [4];
+  logic [3:0]   iss_slot [4];
+  logic [2:0]   iss_quad [4];
+  logic         iss_last [4];
+  logic [63:0]  iss_desc [4];
+  logic [7:0]   iss_dest [4];
+  logic         rf_valid [4];
+  logic         rf_ready [4];
+  logic [511:0] rf_data [4];
+  logic [7:0]   rf_mask [4];
+  logic [15:0]  rf_codes [4];
+  logic [1:0]   rf_beat [4];
+  logic [7:0]   rf_dest [4];
+  logic [3:0]   rf_slot [4];
+  logic         rf_last [4];
+  logic [31:0]  rf_pred [4];
+
+  // agent control
+  logic [3:0]   start = '0;
+  int           first = 0;
+  int           count = 0;
+  int           rf_stall_percent = 0;
+  int           issue_gap_percent = 0;
+  logic         serial = 1'b0;
+  logic [3:0]   issued;
+  int           issued_inst [4];
+  logic [3:0]   issued_slot [4];
+  logic [2:0]   issued_quad [4];
+  int           done_count [4];
+  int           in_flight [4];
+
+  int           order = ORDER_RANDOM;
+  int           rsq_stall_percent = 0;
+  logic         rsq_hold = 1'b0;
+  logic         hold_results = 1'b0;
+  logic         release_held = 1'b0;
+  logic         clear_stats = 1'b0;
+  logic         inject = 1'b0;
+  logic [8:0]   inject_tag = '0;
+  logic [3:0]   inject_active = '0;
+
+  int           l1_stall_percent = 0;
+  logic         l1_hold_off = 1'b0;
+  logic         set_list = 1'b0;
+  logic [36:0]  list_base = '0;
+  logic [23:0]  list_size = '0;
+  logic [23:0]  list_pointer = '0;
+
+  logic         access_go = 1'b0;
+  logic         access_write = 1'b0;
+  logic [5:0]   access_addr = '0;
+  logic [31:0]  access_wdata = '0;
+  logic         access_done;
+  logic [31:0]  access_rdata;
+
+  string        test;
+  int           seed;
+  longint       watchdog_cycles = 400000;
+  logic [1:0]   ctrl_value;
+  int           drops_sent;
+
+  // Unit under test
+  tru dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cfg_clk      (cfg_clk),
+    .cfg_rst_n    (cfg_rst_n),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (9'd0),
+    .scan_out     (scan_out),
+    .ret_valid    (ret_valid),
+    .ret_data     (ret_data),
+    .ret_resident (ret_resident),
+    .ret_active   (ret_active),
+    .ret_clamp    (ret_clamp),
+    .ret_tag      (ret_tag),
+    .ret_credit   (ret_credit),
+    .rsq_valid    (rsq_valid),
+    .rsq_ready    (rsq_ready),
+    .rsq_data     (rsq_data),
+    .rsq_desc     (rsq_desc),
+    .l1_valid     (l1_valid),
+    .l1_ready     (l1_ready),
+    .l1_addr      (l1_addr),
+    .l1_data      (l1_data),
+    .cfg_req      (cfg_req),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_rdata    (cfg_rdata),
+    .iss0_valid   (iss_valid[0]),
+    .iss0_ready   (iss_ready[0]),
+    .iss0_slot    (iss_slot[0]),
+    .iss0_quad    (iss_quad[0]),
+    .iss0_last    (iss_last[0]),
+    .iss0_desc    (iss_desc[0]),
+    .iss0_dest    (iss_dest[0]),
+    .rf0_valid    (rf_valid[0]),
+    .rf0_ready    (rf_ready[0]),
+    .rf0_data     (rf_data[0]),
+    .rf0_mask     (rf_mask[0]),
+    .rf0_codes    (rf_codes[0]),
+    .rf0_beat     (rf_beat[0]),
+    .rf0_dest     (rf_dest[0]),
+    .rf0_slot     (rf_slot[0]),
+    .rf0_last     (rf_last[0]),
+    .rf0_pred     (rf_pred[0]),
+    .iss1_valid   (iss_valid[1]),
+    .iss1_ready   (iss_ready[1]),
+    .iss1_slot    (iss_slot[1]),
+    .iss1_quad    (iss_quad[1]),
+    .iss1_last    (iss_last[1]),
+    .iss1_desc    (iss_desc[1]),
+    .iss1_dest    (iss_dest[1]),
+    .rf1_valid    (rf_valid[1]),
+    .rf1_ready    (rf_ready[1]),
+    .rf1_data     (rf_data[1]),
+    .rf1_mask     (rf_mask[1]),
+    .rf1_codes    (rf_codes[1]),
+    .rf1_beat     (rf_beat[1]),
+    .rf1_dest     (rf_dest[1]),
+    .rf1_slot     (rf_slot[1]),
+    .rf1_last     (rf_last[1]),
+    .rf1_pred     (rf_pred[1]),
+    .iss2_valid   (iss_valid[2]),
+    .iss2_ready   (iss_ready[2]),
+    .iss2_slot    (iss_slot[2]),
+    .iss2_quad    (iss_quad[2]),
+    .iss2_last    (iss_last[2]),
+    .iss2_desc    (iss_desc[2]),
+    .iss2_dest    (iss_dest[2]),
+    .rf2_valid    (rf_valid[2]),
+    .rf2_ready    (rf_ready[2]),
+    .rf2_data     (rf_data[2]),
+    .rf2_mask     (rf_mask[2]),
+    .rf2_codes    (rf_codes[2]),
+    .rf2_beat     (rf_beat[2]),
+    .rf2_dest     (rf_dest[2]),
+    .rf2_slot     (rf_slot[2]),
+    .rf2_last     (rf_last[2]),
+    .rf2_pred     (rf_pred[2]),
+    .iss3_valid   (iss_valid[3]),
+    .iss3_ready   (iss_ready[3]),
+    .iss3_slot    (iss_slot[3]),
+    .iss3_quad    (iss_quad[3]),
+    .iss3_last    (iss_last[3]),
+    .iss3_desc    (iss_desc[3]),
+    .iss3_dest    (iss_dest[3]),
+    .rf3_valid    (rf_valid[3]),
+    .rf3_ready    (rf_ready[3]),
+    .rf3_data     (rf_data[3]),
+    .rf3_mask     (rf_mask[3]),
+    .rf3_codes    (rf_codes[3]),
+    .rf3_beat     (rf_beat[3]),
+    .rf3_dest     (rf_dest[3]),
+    .rf3_slot     (rf_slot[3]),
+    .rf3_last     (rf_last[3]),
+    .rf3_pred     (rf_pred[3])
+  );
+
+  // Agents
+  for (genvar n = 0; n < 4; n++) begin : g_subcore
+    tru_subcore_agent #(.ID(n)) u_agent (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .iss_valid         (iss_valid[n]),
+      .iss_ready         (iss_ready[n]),
+      .iss_slot          (iss_slot[n]),
+      .iss_quad          (iss_quad[n]),
+      .iss_last          (iss_last[n]),
+      .iss_desc          (iss_desc[n]),
+      .iss_dest          (iss_dest[n]),
+      .rf_valid          (rf_valid[n]),
+      .rf_ready          (rf_ready[n]),
+      .rf_data           (rf_data[n]),
+      .rf_mask           (rf_mask[n]),
+      .rf_codes          (rf_codes[n]),
+      .rf_beat           (rf_beat[n]),
+      .rf_dest           (rf_dest[n]),
+      .rf_slot           (rf_slot[n]),
+      .rf_last           (rf_last[n]),
+      .rf_pred           (rf_pred[n]),
+      .start             (start[n]),
+      .first             (first),
+      .count             (count),
+      .rf_stall_percent  (rf_stall_percent),
+      .issue_gap_percent (issue_gap_percent),
+      .serial            (serial),
+      .issued            (issued[n]),
+      .issued_inst       (issued_inst[n]),
+      .issued_slot       (issued_slot[n]),
+      .issued_quad       (issued_quad[n]),
+      .done_count        (done_count[n]),
+      .in_flight         (in_flight[n])
+    );
+  end
+
+  tru_tex_pipe u_pipe (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ret_valid         (ret_valid),
+    .ret_data          (ret_data),
+    .ret_resident      (ret_resident),
+    .ret_active        (ret_active),
+    .ret_clamp         (ret_clamp),
+    .ret_tag           (ret_tag),
+    .ret_credit        (ret_credit),
+    .rsq_valid         (rsq_valid),
+    .rsq_ready         (rsq_ready),
+    .rsq_data          (rsq_data),
+    .rsq_desc          (rsq_desc),
+    .issued            (issued),
+    .issued_inst       (issued_inst),
+    .issued_slot       (issued_slot),
+    .issued_quad       (issued_quad),
+    .order             (order),
+    .rsq_stall_percent (rsq_stall_percent),
+    .rsq_hold          (rsq_hold),
+    .hold_results      (hold_results),
+    .release_held      (release_held),
+    .clear_stats       (clear_stats),
+    .inject            (inject),
+    .inject_tag        (inject_tag),
+    .inject_active     (inject_active)
+  );
+
+  tru_l1_agent u_l1 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .l1_valid      (l1_valid),
+    .l1_ready      (l1_ready),
+    .l1_addr       (l1_addr),
+    .l1_data       (l1_data),
+    .stall_percent (l1_stall_percent),
+    .hold_off      (l1_hold_off),
+    .set_list      (set_list),
+    .base          (list_base),
+    .size          (list_size),
+    .write_pointer (list_pointer)
+  );
+
+  tru_cfg_master u_cfg (
+    .cfg_clk   (cfg_clk),
+    .rst_n     (rst_n),
+    .cfg_rst_n (cfg_rst_n),
+    .cfg_req   (cfg_req),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata),
+    .go        (access_go),
+    .write     (access_write),
+    .addr      (access_addr),
+    .wdata     (access_wdata),
+    .done      (access_done),
+    .rdata     (access_rdata)
+  );
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(1.3);
+    forever begin
+      #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // Handshake outputs stay low while rst_n is low
+  function automatic void check_quiet(string when);
+    logic busy = ret_credit || rsq_valid || l1_valid;
+    for (int n = 0; n < 4; n++) begin
+      busy |= rf_valid[n] || iss_ready[n];
+    end
+    if (busy !== 1'b0) begin
+      fail($sformatf("handshake output high with rst_n low (%s): credit %b rsq %b l1 %b rf %b%b%b%b iss_ready %b%b%b%b",
+                     when, ret_credit, rsq_valid, l1_valid, rf_valid[0], rf_valid[1], rf_valid[2],
+                     rf_valid[3], iss_ready[0], iss_ready[1], iss_ready[2], iss_ready[3]));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_quiet("clock edge");
+    end
+  end
+
+  always @(negedge rst_n) begin
+    #0.02;
+    if (!rst_n) begin
+      check_quiet("falling edge");
+    end
+  end
+
+  always @(negedge cfg_rst_n) begin
+    #0.02;
+    if (!cfg_rst_n && cfg_ack) begin
+      fail("cfg_ack high after cfg_rst_n fell");
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (u_pipe.cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Register accesses
+  //
+  // Tasks are inlined at every call, and each call with timing controls
+  // grows the test coroutine and its compile time. Accesses and phase
+  // steps are therefore served by processes and started by small tasks.
+
+  task automatic reg_access(logic write, logic [5:0] addr, logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    access_write = write;
+    access_addr = addr;
+    access_wdata = wdata;
+    access_go = 1'b1;
+    wait (access_done);
+    rdata = access_rdata;
+    access_go = 1'b0;
+    wait (!access_done);
+  endtask
+
+  task automatic reg_write(logic [5:0] addr, logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_read(logic [5:0] addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, 32'd0, rdata);
+  endtask
+
+  task automatic reg_expect(logic [5:0] addr, logic [31:0] value, string what);
+    logic [31:0] rdata;
+    reg_access(1'b0, addr, 32'd0, rdata);
+    if (rdata !== value) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, rdata, value));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Phase steps
+
+  localparam int STEP_RUN = 1;
+  localparam int STEP_FINISH = 2;
+  localparam int STEP_SETTLED = 3;
+  localparam int STEP_COUNTERS = 4;
+  localparam int STEP_FEEDBACK = 5;
+  localparam int STEP_FLUSH = 6;
+  localparam int STEP_LIST = 7;
+
+  logic         step_go = 1'b0;
+  logic         step_done = 1'b0;
+  int           step_code;
+  int           step_phase;
+  int           step_args [4];
+  int           step_results [2];
+  logic [36:0]  step_base;
+  int           entry_mark;
+
+  task automatic step(int code, int phase, int arg0 = 0, int arg1 = 0, int arg2 = 0,
+                      int arg3 = 0);
+    step_code = code;
+    step_phase = phase;
+    step_args[0] = arg0;
+    step_args[1] = arg1;
+    step_args[2] = arg2;
+    step_args[3] = arg3;
+    step_go = 1'b1;
+    wait (step_done);
+    step_go = 1'b0;
+    wait (!step_done);
+  endtask
+
+  task automatic cycles(int number);
+    repeat (number) @(negedge clk);
+  endtask
+
+  function automatic longint now();
+    return u_pipe.cycle;
+  endfunction
+
+  function automatic int done_total();
+    return done_count[0] + done_count[1] + done_count[2] + done_count[3];
+  endfunction
+
+  function automatic int phase_instructions(int phase, logic [3:0] subcores);
+    int total = 0;
+    for (int inst = phase_first(phase); inst < phase_first(phase) + phase_size(phase); inst++) begin
+      if (subcores[inst_subcore(inst)]) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic int phase_reissues(int phase, int subcore);
+    int total = 0;
+    for (int inst = phase_first(phase); inst < phase_first(phase) + phase_size(phase); inst++) begin
+      if (subcore < 0 || inst_subcore(inst) == subcore) begin
+        for (int q = 0; q < 8; q++) begin
+          total += quad_reissue_count(inst, q);
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  // Parking is possible only where a slice gets more reissues than its queue holds
+  function automatic int park_limit(int phase);
+    int total = 0;
+    for (int s = 0; s < 4; s++) begin
+      int reissues = phase_reissues(phase, s);
+      if (reissues > 64) begin
+        total += reissues - 64;
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic int steady_rate();
+    int total = u_pipe.returns;
+    int low = total / 8;
+    int high = total - total / 8 - 1;
+    longint span = u_pipe.return_log[high] - u_pipe.return_log[low];
+    if (total < 16 || span <= 0) begin
+      return 0;
+    end
+    return int'(((high - low) * 1000 + span / 2) / span);
+  endfunction
+
+  task automatic pulse_clear_stats();
+    @(negedge clk);
+    clear_stats = 1'b1;
+    @(negedge clk);
+    clear_stats = 1'b0;
+  endtask
+
+  task automatic pulse_release();
+    @(negedge clk);
+    release_held = 1'b1;
+    @(negedge clk);
+    release_held = 1'b0;
+  endtask
+
+  task automatic inject_return(logic [1:0] subcore, logic [3:0] slot, logic [2:0] quad,
+                               logic [3:0] active);
+    @(negedge clk);
+    inject_tag = {subcore, slot, quad};
+    inject_active = active;
+    inject = 1'b1;
+    @(negedge clk);
+    inject = 1'b0;
+    drops_sent++;
+  endtask
+
+  task automatic wait_done(int target, int limit);
+    longint begin_cycle = now();
+    while (done_total() < target && now() - begin_cycle <= limit) begin
+      @(negedge clk);
+    end
+    if (done_total() < target) begin
+      fail($sformatf("%0d instructions still open after %0d cycles", target - done_total(), limit));
+    end
+  endtask
+
+  task automatic wait_reissues(int target);
+    while (u_pipe.reissues < target && now() < watchdog_cycles) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_returns(int target);
+    while (u_pipe.returns < target && now() < watchdog_cycles) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Start a phase's instructions on the chosen sub-cores
+  task automatic do_start(int phase, logic [3:0] subcores);
+    if (phase_ctrl(phase) != ctrl_value) begin
+      reg_write(REG_CTRL, {30'd0, phase_ctrl(phase)});
+      ctrl_value = phase_ctrl(phase);
+    end
+    $display("[%0d] phase %0d: %0d instructions on sub-cores %b, CTRL %b", now(), phase,
+             phase_instructions(phase, subcores), subcores, phase_ctrl(phase));
+    @(negedge clk);
+    first = phase_first(phase);
+    count = phase_size(phase);
+    start = subcores;
+    @(negedge clk);
+    start = '0;
+  endtask
+
+  // Every expected reissue seen and every credit back
+  task automatic do_settled(int phase);
+    longint begin_cycle = now();
+    for (int inst = phase_first(phase); inst < phase_first(phase) + phase_size(phase); inst++) begin
+      for (int q = 0; q < 8; q++) begin
+        if (u_pipe.reissues_seen[inst * 8 + q] != quad_reissue_count(inst, q)) begin
+          fail($sformatf("inst %0d quad %0d: %0d reissues seen, %0d expected", inst, q,
+                         u_pipe.reissues_seen[inst * 8 + q], quad_reissue_count(inst, q)));
+        end
+      end
+    end
+    while (u_pipe.credit_count != 12 && now() - begin_cycle < 200) begin
+      @(negedge clk);
+    end
+    if (u_pipe.credit_count != 12) begin
+      fail($sformatf("phase %0d: %0d of 12 credits back at idle", phase, u_pipe.credit_count));
+    end
+  endtask
+
+  // Read a counter, then clear it with a write
+  task automatic take_counter(logic [5:0] addr, output logic [31:0] value);
+    reg_read(addr, value);
+    if (value != 0) begin
+      reg_write(addr, $urandom);
+      reg_read(addr, value);
+      if (value != 0) begin
+        fail($sformatf("counter %h reads %h after a clearing write", addr, value));
+      end
+      reg_read(addr, value);
+    end
+  endtask
+
+  task automatic do_counters(int phase, int drops, int parked_min, int parked_max);
+    logic [31:0] drop_count;
+    logic [31:0] parked;
+    reg_read(REG_DROP_RETURN, drop_count);
+    reg_read(REG_PARKED, parked);
+    if (drop_count != drops) begin
+      fail($sformatf("phase %0d: DROP_RETURN %0d, the bench sent %0d returns to drop", phase,
+                     drop_count, drops));
+    end
+    if (int'(parked) < parked_min || int'(parked) > parked_max) begin
+      fail($sformatf("phase %0d: PARKED %0d, expected %0d to %0d", phase, parked, parked_min,
+                     parked_max));
+    end
+    for (int n = 0; n < 2; n++) begin
+      logic [5:0] addr = (n == 0) ? REG_DROP_RETURN : REG_PARKED;
+      if ((n == 0 ? drop_count : parked) != 0) begin
+        reg_write(addr, $urandom);
+        reg_read(addr, parked);
+        if (parked != 0) begin
+          fail($sformatf("counter %h reads %h after a clearing write", addr, parked));
+        end
+      end
+    end
+  endtask
+
+  task automatic do_flush(bit l1_held);
+    logic [31:0] status;
+    longint begin_cycle = now();
+    reg_write(REG_FLUSH, 32'd1);
+    if (l1_held) begin
+      reg_read(REG_STATUS, status);
+      if (!status[0]) begin
+        fail("STATUS.flush_busy low while a flush waits on L1");
+      end
+      reg_read(REG_FLUSH, status);
+      if (status != 0) begin
+        fail($sformatf("FLUSH reads %h", status));
+      end
+      @(negedge clk);
+      l1_hold_off = 1'b0;
+    end
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (status[0] && now() - begin_cycle < 20000);
+    if (status[0]) begin
+      fail("flush still busy after 20000 cycles");
+    end
+  endtask
+
+  // Compare the list entries written in a phase with the model's minima
+  task automatic do_feedback(int phase, bit lossy, bit flush_first);
+    logic [3:0]  expected [logic [35:0]];
+    logic [3:0]  found [logic [35:0]];
+    logic [31:0] value;
+    logic [35:0] key;
+    int          dropped;
+    int          lost;
+
+    if (flush_first) begin
+      do_flush(1'b0);
+    end
+    reg_read(REG_FB_WPTR, value);
+    if (value !== {8'd0, u_l1.next_index}) begin
+      fail($sformatf("FB_WPTR %h after flush, the list has %h", value, u_l1.next_index));
+    end
+    take_counter(REG_DROP_FEEDBACK, value);
+    dropped = int'(value);
+    take_counter(REG_FB_LOST, value);
+    lost = int'(value);
+
+    for (int n = 0; n < feedback_count(); n++) begin
+      if (int'(feedback_words[n][63:56]) == phase) begin
+        key = {feedback_words[n][35:16], feedback_words[n][15:8], feedback_words[n][7:0]};
+        expected[key] = feedback_words[n][51:48];
+      end
+    end
+
+    for (int n = entry_mark; n < u_l1.entry_count; n++) begin
+      logic [63:0] entry = u_l1.entries[n];
+      key = {entry[19:0], entry[27:20], entry[35:28]};
+      if (!expected.exists(key)) begin
+        fail($sformatf("phase %0d: list entry %h names a tile that no quad requested", phase, entry));
+      end else if (entry[39:36] < expected[key]) begin
+        fail($sformatf("phase %0d: list entry %h has lod %0d below the minimum %0d", phase, entry,
+                       entry[39:36], expected[key]));
+      end
+      if (!found.exists(key) || entry[39:36] < found[key]) begin
+        found[key] = entry[39:36];
+      end
+    end
+
+    if (!lossy && dropped == 0 && lost == 0) begin
+      foreach (expected[k]) begin
+        if (!found.exists(k)) begin
+          fail($sformatf("phase %0d: tile %h (lod %0d) missing from the list", phase, k, expected[k]));
+        end else if (found[k] != expected[k]) begin
+          fail($sformatf("phase %0d: tile %h listed with lod %0d, minimum is %0d", phase, k,
+                         found[k], expected[k]));
+        end
+      end
+    end
+    $display("[%0d] phase %0d feedback: %0d tiles, %0d entries, %0d dropped, %0d lost%s",
+             now(), phase, expected.size(), u_l1.entry_count - entry_mark, dropped, lost,
+             (lossy || dropped != 0 || lost != 0) ? ", minima checked as bounds" : "");
+    step_results[0] = dropped;
+    step_results[1] = lost;
+    entry_mark = u_l1.entry_count;
+  endtask
+
+  task automatic do_list(logic [36:0] base, int size, int pointer);
+    reg_write(REG_FB_BASE_LO, base[31:0]);
+    reg_write(REG_FB_BASE_HI, {27'd0, base[36:32]});
+    reg_write(REG_FB_SIZE, size);
+    reg_write(REG_FB_WPTR, pointer);
+    @(negedge clk);
+    list_base = base;
+    list_size = 24'(size);
+    list_pointer = 24'(pointer);
+    set_list = 1'b1;
+    @(negedge clk);
+    set_list = 1'b0;
+  endtask
+
+  // Serve the phase steps
+  always begin
+    wait (step_go);
+    case (step_code)
+      STEP_RUN: begin
+        int target;
+        target = done_total() + phase_instructions(step_phase, 4'(step_args[0]));
+        do_start(step_phase, 4'(step_args[0]));
+        wait_done(target, 20000 + 200 * phase_size(step_phase));
+      end
+      STEP_FINISH: begin
+        cycles(40);
+        do_settled(step_phase);
+        do_counters(step_phase, step_args[0], step_args[1],
+                    step_args[2] < 0 ? park_limit(step_phase) : step_args[2]);
+        do_feedback(step_phase, step_args[3] != 0, 1'b1);
+      end
+      STEP_SETTLED: do_settled(step_phase);
+      STEP_COUNTERS: do_counters(step_phase, step_args[0], step_args[1], step_args[2]);
+      STEP_FEEDBACK: do_feedback(step_phase, step_args[0] != 0, step_args[1] != 0);
+      STEP_FLUSH: do_flush(step_args[0] != 0);
+      STEP_LIST: do_list(step_base, step_args[0], step_args[1]);
+      default: do_start(step_phase, 4'(step_args[0]));
+    endcase
+    step_done = 1'b1;
+    wait (!step_go);
+    step_done = 1'b0;
+  end
+
+  // short names for the runs
+  task automatic run_phase(int phase, logic [3:0] subcores = 4'hF);
+    step(STEP_RUN, phase, int'(subcores));
+  endtask
+
+  task automatic start_phase(int phase, logic [3:0] subcores = 4'hF);
+    step(0, phase, int'(subcores));
+  endtask
+
+  task automatic finish_phase(int phase, int drops = 0, int parked_min = 0, int parked_max = -1,
+                              int lossy = 0);
+    step(STEP_FINISH, phase, drops, parked_min, parked_max, lossy);
+  endtask
+
+  task automatic program_list(logic [36:0] base, int size, int pointer);
+    step_base = base;
+    step(STEP_LIST, 0, size, pointer);
+  endtask
+
+  task automatic random_stalls();
+    @(negedge clk);
+    order = ORDER_RANDOM;
+    rsq_stall_percent = 30;
+    rf_stall_percent = 30;
+    l1_stall_percent = 20;
+    issue_gap_percent = 20;
+  endtask
+
+  // Bring both domains out of reset and set up the list
+  task automatic power_up();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    cycles(10);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    // let the cache clear itself before traffic
+    cycles(300);
+    ctrl_value = 2'b11;
+    entry_mark = 0;
+    program_list(37'h1F_2345_6000, 32'h4000, 0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  task automatic test_workload();
+    int return_rate [2];
+    int reissue_rate;
+    int target;
+    int reissues;
+    longint span;
+
+    // all resident, spread over the four sub-cores, then one sub-core in quad order
+    for (int phase = 0; phase < 2; phase++) begin
+      @(negedge clk);
+      order = phase == 0 ? ORDER_SPREAD : ORDER_FIFO;
+      pulse_clear_stats();
+      run_phase(phase);
+      return_rate[phase] = steady_rate();
+      $display("[%0d] phase %0d: %0d returns, %0d quads per 1000 cycles in steady state", now(),
+               phase, u_pipe.returns, return_rate[phase]);
+      finish_phase(phase);
+    end
+
+    // reissue burst with results held back until it has left
+    @(negedge clk);
+    order = ORDER_SPREAD;
+    hold_results = 1'b1;
+    pulse_clear_stats();
+    reissues = phase_reissues(2, -1);
+    target = done_total() + phase_size(2);
+    start_phase(2);
+    wait_reissues(reissues);
+    span = u_pipe.last_reissue - u_pipe.first_reissue + 1;
+    reissue_rate = int'((longint'(u_pipe.reissues) * 1000 + span / 2) / span);
+    $display("[%0d] phase 2: burst of %0d reissues in %0d cycles", now(), u_pipe.reissues, span);
+    @(negedge clk);
+    hold_results = 1'b0;
+    wait_done(target, 20000);
+    finish_phase(2);
+
+    // lone quads, one at a time
+    @(negedge clk);
+    order = ORDER_FIFO;
+    serial = 1'b1;
+    pulse_clear_stats();
+    for (int s = 0; s < 4; s++) begin
+      run_phase(3, 4'(1 << s));
+      cycles(30);
+    end
+    if (u_pipe.latency_samples != phase_size(3)) begin
+      fail($sformatf("fallback latency measured on %0d quads, expected %0d", u_pipe.latency_samples,
+                     phase_size(3)));
+    end
+    finish_phase(3);
+
+    // mixed traffic
+    @(negedge clk);
+    serial = 1'b0;
+    order = ORDER_RANDOM;
+    run_phase(4);
+    finish_phase(4);
+
+    $display("FIGURE return_quads_per_kcycle %0d",
+             return_rate[0] < return_rate[1] ? return_rate[0] : return_rate[1]);
+    $display("FIGURE reissue_quads_per_kcycle %0d", reissue_rate);
+    $display("FIGURE fallback_latency_cycles %0d", u_pipe.latency_max);
+    $display("FIGURE cycles %0d", now());
+  endtask
+
+  task automatic test_random();
+    random_stalls();
+    for (int phase = 0; phase < phase_count(); phase++) begin
+      run_phase(phase);
+      finish_phase(phase);
+    end
+  endtask
+
+  task automatic test_directed();
+    int target;
+    logic [3:0] slot;
+    logic [31:0] status;
+    logic [31:0] pointer;
+    int written;
+
+    // DR-1: tile-straddling quad
+    order = ORDER_FIFO;
+    run_phase(0);
+    finish_phase(0);
+
+    // DR-3: a return in the cycle after the last descriptor beat
+    @(negedge clk);
+    order = ORDER_LIFO;
+    serial = 1'b1;
+    pulse_clear_stats();
+    for (int s = 0; s < 4; s++) begin
+      run_phase(1, 4'(1 << s));
+      cycles(10);
+    end
+    if (u_pipe.next_to_last_beat_hits < phase_size(1)) begin
+      fail($sformatf("only %0d of %0d instructions had a return in the cycle after the last beat",
+                     u_pipe.next_to_last_beat_hits, phase_size(1)));
+    end
+    finish_phase(1);
+
+    // DR-7: returns to a quad not waiting, to another sub-core's idle slot and to an idle slot
+    @(negedge clk);
+    order = ORDER_FIFO;
+    pulse_clear_stats();
+    drops_sent = 0;
+    target = done_total() + 1;
+    start_phase(2);
+    wait_returns(1);
+    cycles(20);
+    slot = u_pipe.last_slot[0];
+    inject_return(2'd0, slot, 3'd0, 4'hF);
+    inject_return(2'd1, slot, 3'd0, 4'h5);
+    cycles(30);
+    if (done_total() >= target) begin
+      fail("held instruction finished before its last quad returned");
+    end
+    pulse_release();
+    wait_done(target, 2000);
+    cycles(10);
+    inject_return(2'd0, slot, 3'd1, 4'h3);
+    inject_return(2'd3, 4'd15, 3'd7, 4'h8);
+    finish_phase(2, drops_sent);
+
+    // DR-8: eight reissue results merged into bank 0 back to back
+    @(negedge clk);
+    serial = 1'b0;
+    hold_results = 1'b1;
+    pulse_clear_stats();
+    target = done_total() + phase_size(3);
+    start_phase(3);
+    wait_reissues(8);
+    cycles(20);
+    hold_results = 1'b0;
+    wait_done(target, 2000);
+    if (u_pipe.return_log[u_pipe.returns - 1] - u_pipe.return_log[u_pipe.returns - 8] != 7) begin
+      fail("the eight reissue results did not return on consecutive cycles");
+    end
+    finish_phase(3);
+
+    // flush with L1 held off
+    @(negedge clk);
+    order = ORDER_RANDOM;
+    run_phase(4);
+    cycles(60);
+    step(STEP_SETTLED, 4);
+    step(STEP_COUNTERS, 4, 0, 0, park_limit(4));
+    @(negedge clk);
+    l1_hold_off = 1'b1;
+    cycles(5);
+    step(STEP_FLUSH, 4, 1);
+    step(STEP_FEEDBACK, 4, 0, 0);
+
+    // list full and lost records
+    reg_read(REG_FB_WPTR, pointer);
+    reg_write(REG_FB_SIZE, pointer + 3);
+    @(negedge clk);
+    list_size = 24'(pointer + 3);
+    list_base = u_l1.list_base;
+    list_pointer = pointer[23:0];
+    set_list = 1'b1;
+    @(negedge clk);
+    set_list = 1'b0;
+    written = u_l1.entry_count;
+    run_phase(5);
+    cycles(40);
+    step(STEP_SETTLED, 5);
+    step(STEP_FEEDBACK, 5, 0, 1);
+    written = u_l1.entry_count - written;
+    reg_read(REG_STATUS, status);
+    if (written != 3 || !status[1] || step_results[1] == 0) begin
+      fail($sformatf("list of 3 entries: %0d written, list_full %0d, FB_LOST %0d", written,
+                     status[1], step_results[1]));
+    end
+    if (step_results[0] == 0 && 3 + step_results[1] < 16) begin
+      fail($sformatf("16 tiles gave 3 entries and %0d lost records", step_results[1]));
+    end
+    reg_write(REG_FB_SIZE, pointer + 100);
+    reg_read(REG_STATUS, status);
+    if (status[1]) begin
+      fail("STATUS.list_full still set after FB_SIZE was raised");
+    end
+  endtask
+
+  task automatic test_feedback();
+    int rate [2];
+
+    // same-tile bursts merge without a drop
+    order = ORDER_SPREAD;
+    for (int phase = 0; phase < 2; phase++) begin
+      run_phase(phase);
+      finish_phase(phase, 0, 0, 0);
+      if (step_results[0] != 0) begin
+        fail($sformatf("phase %0d: %0d records of one tile dropped", phase, step_results[0]));
+      end
+    end
+
+    // DR-2: return rate with L1 open, then with L1 held off
+    for (int phase = 2; phase < 4; phase++) begin
+      @(negedge clk);
+      l1_hold_off = (phase == 3);
+      pulse_clear_stats();
+      run_phase(phase);
+      rate[phase - 2] = steady_rate();
+      $display("[%0d] phase %0d: %0d returns per 1000 cycles with L1 %s", now(), phase,
+               rate[phase - 2], l1_hold_off ? "held off" : "open");
+      cycles(40);
+      @(negedge clk);
+      l1_hold_off = 1'b0;
+      finish_phase(phase, 0, 0, 0);
+      if (phase == 3 && step_results[0] == 0) begin
+        fail("DROP_FEEDBACK did not move while L1 was held off");
+      end
+    end
+    if (rate[1] * 100 < rate[0] * 98) begin
+      fail($sformatf("return rate fell from %0d to %0d per 1000 cycles with L1 held off",
+                     rate[0], rate[1]));
+    end
+  endtask
+
+  task automatic test_park();
+    int target;
+    int sent;
+    logic [31:0] parked;
+
+    // DR-6: reissue port held until the fallback queue overflows
+    @(negedge clk);
+    order = ORDER_FIFO;
+    rsq_hold = 1'b1;
+    pulse_clear_stats();
+    sent = 0;
+    for (int inst = phase_first(0); inst < phase_first(0) + phase_size(0); inst++) begin
+      for (int q = 0; q < 8; q++) begin
+        sent += (quad_active(inst, q) != 0);
+      end
+    end
+    target = done_total() + phase_size(0);
+    start_phase(0);
+    wait_returns(sent);
+    cycles(40);
+    reg_read(REG_PARKED, parked);
+    $display("[%0d] phase 0: %0d quads parked of %0d held against the queue", now(), parked, sent);
+    if (int'(parked) > sent - 64 || int'(parked) < sent - 64 - 8) begin
+      fail($sformatf("PARKED %0d with %0d quads held against a 64-entry queue", parked, sent));
+    end
+    @(negedge clk);
+    rsq_hold = 1'b0;
+    wait_done(target, 20000);
+    finish_phase(0, 0, int'(parked), sent - 64);
+
+    // heavy reissue traffic with a mostly stalled port
+    @(negedge clk);
+    order = ORDER_SPREAD;
+    rsq_stall_percent = 80;
+    run_phase(1);
+    finish_phase(1);
+
+    random_stalls();
+    rsq_stall_percent = 60;
+    run_phase(2);
+    finish_phase(2);
+  endtask
+
+  // A register access with a reset pulse on one domain part-way through
+  realtime reset_fall;
+  realtime reset_rise;
+
+  task automatic access_across_reset(bit core, bit write, logic [5:0] addr, logic [31:0] wdata,
+                                     int delay, output logic [31:0] rdata);
+    fork
+      reg_access(write, addr, wdata, rdata);
+      begin
+        wait (cfg_req === 1'b1);
+        if (core) begin
+          cycles(delay);
+          reset_fall = $realtime;
+          // Hold the reset past the three cfg_clk cycles in which an
+          // acknowledge of an access completed before it may still show.
+          rst_n = 1'b0;
+          cycles(25);
+          reset_rise = $realtime;
+          rst_n = 1'b1;
+        end else begin
+          #(delay * period_ns);
+          reset_fall = $realtime;
+          cfg_rst_n = 1'b0;
+          #(3 * cfg_period_ns);
+          reset_rise = $realtime;
+          cfg_rst_n = 1'b1;
+        end
+      end
+    join
+    if (u_cfg.ack_time > reset_rise && u_cfg.ack_time - reset_rise > 20 * cfg_period_ns) begin
+      fail($sformatf("access held across a reset served %0.1f ns after the reset ended",
+                     u_cfg.ack_time - reset_rise));
+    end
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    int target;
+
+    // DR-4: rst_n alone during a read and during a write, then cfg_rst_n alone
+    for (int n = 0; n < 48; n++) begin
+      bit core = (n < 24);
+      int delay = n % 24;
+      logic [31:0] value = core ? 32'hA5A50000 + n : 32'h0BADF000 + n;
+      reg_write(REG_FB_BASE_LO, value);
+      access_across_reset(core, 1'b0, REG_FB_BASE_LO, 32'd0, delay, rdata);
+      expected = (!core || u_cfg.ack_time < reset_rise) ? value : 32'd0;
+      if (rdata !== expected) begin
+        fail($sformatf("read across %s (delay %0d): %h, expected %h", core ? "rst_n" : "cfg_rst_n",
+                       delay, rdata, expected));
+      end
+      access_across_reset(core, 1'b1, REG_FB_SIZE, 32'h55 + n, delay, rdata);
+      expected = (core && u_cfg.ack_time < reset_rise) ? 32'd0 : 32'h55 + n;
+      reg_read(REG_FB_SIZE, rdata);
+      if (rdata !== expected) begin
+        fail($sformatf("write across %s (delay %0d): FB_SIZE %h, expected %h",
+                       core ? "rst_n" : "cfg_rst_n", delay, rdata, expected));
+      end
+    end
+    $display("[%0d] register accesses across rst_n and cfg_rst_n done", now());
+
+    // an access in the first cycle after each reset ends
+    reg_write(REG_FB_SIZE, 32'h4000);
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(6);
+    rst_n = 1'b1;
+    reg_expect(REG_FB_SIZE, 32'd0, "first access after rst_n");
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    #(2 * cfg_period_ns);
+    cfg_rst_n = 1'b1;
+    reg_write(REG_FB_SIZE, 32'h4000);
+    reg_expect(REG_FB_SIZE, 32'h4000, "first access after cfg_rst_n");
+    reg_expect(REG_CTRL, 32'd3, "CTRL after reset");
+    ctrl_value = 2'b11;
+    program_list(37'h1F_2345_6000, 32'h4000, 0);
+    entry_mark = u_l1.entry_count;
+
+    // rst_n alone in mid-traffic
+    random_stalls();
+    start_phase(0);
+    cycles(300);
+    if (in_flight[0] + in_flight[1] + in_flight[2] + in_flight[3] == 0) begin
+      fail("no traffic in flight when rst_n fell");
+    end
+    $display("[%0d] rst_n pulse in mid-traffic", now());
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(5);
+    rst_n = 1'b1;
+    reg_expect(REG_ID, ID_VALUE, "first access after rst_n in traffic");
+    // STATUS.list_full follows FB_WPTR equal to FB_SIZE, both zero after reset
+    for (int addr = 1; addr < 12; addr++) begin
+      reg_expect(6'(addr), addr == 1 ? 32'd3 : (addr == 3 ? 32'd2 : 32'd0),
+                 "register after rst_n in traffic");
+    end
+    cycles(300);
+    if (u_pipe.credit_count != 12) begin
+      fail($sformatf("%0d credits granted after rst_n, expected 12", u_pipe.credit_count));
+    end
+    // Only entries written before the reset count: the cache is cleared with it.
+    step(STEP_FEEDBACK, 0, 1, 0);
+    ctrl_value = 2'b11;
+    program_list(37'h0A_0000_0100, 32'h4000, 0);
+    entry_mark = u_l1.entry_count;
+
+    // traffic after the reset
+    run_phase(1);
+    finish_phase(1);
+
+    // cfg_rst_n alone in mid-traffic, with a read held across it
+    target = done_total() + phase_size(2);
+    start_phase(2);
+    cycles(200);
+    $display("[%0d] cfg_rst_n pulse in mid-traffic", now());
+    access_across_reset(1'b0, 1'b0, REG_FB_BASE_LO, 32'd0, 3, rdata);
+    if (rdata !== 32'h00000100) begin
+      fail($sformatf("FB_BASE_LO reads %h across cfg_rst_n in traffic", rdata));
+    end
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    #(2 * cfg_period_ns);
+    cfg_rst_n = 1'b1;
+    reg_expect(REG_FB_SIZE, 32'h4000, "first access after cfg_rst_n in traffic");
+    wait_done(target, 40000);
+    finish_phase(2);
+  endtask
+
+  // register, value written, value read back
+  localparam int RW_CHECKS = 14;
+  localparam logic [69:0] RW_TABLE [RW_CHECKS] = '{
+    {REG_CTRL, 32'hFFFFFFFF, 32'h00000003},
+    {REG_CTRL, 32'hFFFFFFFE, 32'h00000002},
+    {REG_CTRL, 32'h00000001, 32'h00000001},
+    {REG_CTRL, 32'h00000000, 32'h00000000},
+    {REG_FB_BASE_LO, 32'hFFFFFFFF, 32'hFFFFFFFF},
+    {REG_FB_BASE_LO, 32'h5A5AA5A5, 32'h5A5AA5A5},
+    {REG_FB_BASE_HI, 32'hFFFFFFFF, 32'h0000001F},
+    {REG_FB_BASE_HI, 32'h0000000A, 32'h0000000A},
+    {REG_FB_SIZE, 32'hFFFFFFFF, 32'h00FFFFFF},
+    {REG_FB_SIZE, 32'h00A55A5A, 32'h00A55A5A},
+    {REG_FB_WPTR, 32'hFFFFFFFF, 32'h00FFFFFF},
+    {REG_FB_WPTR, 32'h00001234, 32'h00001234},
+    {REG_ID, 32'h00000000, ID_VALUE},
+    {REG_FLUSH, 32'h00000000, 32'h00000000}
+  };
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] expected [12];
+    int target;
+    logic [3:0] slot;
+
+    // reset values, after a reset of both domains
+    @(negedge clk);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    cycles(10);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    cycles(300);
+    // STATUS.list_full is set, because FB_WPTR and FB_SIZE both reset to zero.
+    expected = '{ID_VALUE, 32'd3, 32'd0, 32'd2, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    for (int addr = 0; addr < 12; addr++) begin
+      reg_read(6'(addr), value);
+      if (value !== expected[addr]) begin
+        fail($sformatf("register %h reset value %h, expected %h", addr, value, expected[addr]));
+      end
+    end
+
+    // read and write, read-only, write-only
+    for (int n = 0; n < RW_CHECKS; n++) begin
+      reg_write(RW_TABLE[n][69:64], RW_TABLE[n][63:32]);
+      reg_read(RW_TABLE[n][69:64], value);
+      if (value !== RW_TABLE[n][31:0]) begin
+        fail($sformatf("register %h written %h reads %h, expected %h", RW_TABLE[n][69:64],
+                       RW_TABLE[n][63:32], value, RW_TABLE[n][31:0]));
+      end
+    end
+    for (int n = 0; n < 2; n++) begin
+      reg_write(REG_FB_WPTR, n == 0 ? 32'h00A55A5A : 32'h00001234);
+      reg_read(REG_STATUS, status);
+      if (status[1] != (n == 0)) begin
+        fail($sformatf("STATUS.list_full %0d with FB_WPTR %s FB_SIZE", status[1],
+                       n == 0 ? "equal to" : "below"));
+      end
+    end
+    reg_read(REG_STATUS, status);
+    if (status != 0) begin
+      fail($sformatf("STATUS %h with FB_WPTR below FB_SIZE and no flush", status));
+    end
+    reg_write(REG_STATUS, 32'hFFFFFFFF);
+    reg_read(REG_STATUS, value);
+    if (value !== status) begin
+      fail($sformatf("STATUS changed by a write: %h, was %h", value, status));
+    end
+
+    // unused addresses
+    for (int addr = 12; addr < 64; addr++) begin
+      reg_write(6'(addr), 32'hFFFFFFFF);
+    end
+    for (int addr = 12; addr < 64; addr++) begin
+      reg_read(6'(addr), value);
+      if (value != 0) begin
+        fail($sformatf("unused address %h reads %h", addr, value));
+      end
+    end
+    expected = '{ID_VALUE, 32'd0, 32'd0, 32'd0, 32'h5A5AA5A5, 32'h0A, 32'h00A55A5A, 32'h1234,
+                 32'd0, 32'd0, 32'd0, 32'd0};
+    for (int addr = 0; addr < 12; addr++) begin
+      reg_read(6'(addr), value);
+      if (value !== expected[addr]) begin
+        fail($sformatf("register %h reads %h after writes to unused addresses, expected %h", addr,
+                       value, expected[addr]));
+      end
+    end
+
+    // counter clear: raise DROP_RETURN with returns to idle slots
+    program_list(37'h00_0000_0800, 32'h100, 0);
+    reg_write(REG_CTRL, 32'd3);
+    ctrl_value = 2'b11;
+    order = ORDER_FIFO;
+    drops_sent = 0;
+    target = done_total() + 1;
+    start_phase(0);
+    wait_returns(1);
+    cycles(20);
+    slot = u_pipe.last_slot[1];
+    inject_return(2'd1, slot, 3'd0, 4'hF);
+    inject_return(2'd0, slot, 3'd0, 4'hF);
+    inject_return(2'd2, 4'd7, 3'd5, 4'h1);
+    cycles(30);
+    pulse_release();
+    wait_done(target, 2000);
+    cycles(40);
+    reg_expect(REG_DROP_RETURN, 32'd3, "DROP_RETURN after three dropped returns");
+    finish_phase(0, 3);
+    reg_expect(REG_DROP_RETURN, 32'd0, "DROP_RETURN after a clearing write");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    name = test;
+    if ($value$plusargs("seed=%d", seed)) begin
+      name = $sformatf("%s_%0d", test, seed);
+    end else begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("test %s, cases tests/cases/%s, clk %0.3f ns", test, name, period_ns);
+    load_cases(name);
+    if (phase_count() == 0) begin
+      fail($sformatf("no cases read for %s", name));
+    end
+
+    power_up();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+
+    case (test)
+      "workload":  test_workload();
+      "random":    test_random();
+      "directed":  test_directed();
+      "feedback":  test_feedback();
+      "park":      test_park();
+      "reset":     test_reset();
+      "registers": test_registers();
+      default:     fail($sformatf("unknown test %s", test));
+    endcase
+
+    cycles(20);
+    if (!failed) begin
+      $display("[%0d] %0d register accesses, %0d instructions finished", now(), u_cfg.accesses,
+               done_total());
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

@@ -19,7 +19,7 @@ bench-build: $(TB_BUILD)/obj/V$(TB_TOP)
 
 $(TB_BUILD)/obj/V$(TB_TOP): $(TB_RTL) $(TB_MODELS) $(TB_FILES)
 	mkdir -p $(TB_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -j $(THREADS) \
 	  --top-module $(TB_TOP) --Mdir $(TB_BUILD)/obj $(TB_RTL) $(TB_MODELS) $(TB_FILES) \
 	  > $(TB_BUILD)/build.log 2>&1 || (tail -40 $(TB_BUILD)/build.log; exit 1)
 
@@ -30,7 +30,7 @@ bench: bench-build
 	  test=$${run%%:*}; args="+test=$$test"; log=$(TB_BUILD)/$$test.log; \
 	  case $$run in *:*) seed=$${run#*:}; args="$$args +seed=$$seed"; log=$(TB_BUILD)/$${test}_$$seed.log;; esac; \
 	  start=$$(date +%s.%N); \
-	  $(TB_BUILD)/obj/V$(TB_TOP) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $(TB_BUILD)/obj/V$(TB_TOP) +verilator+seed+1 $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$args ($$seconds s)"; \

@@ -8,8 +8,8 @@ module tru_tb;
   // clocks and resets
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
   real  period_ns = 0.943;
   real  cfg_period_ns = 5.0;
 
@@ -616,6 +616,8 @@ module tru_tb;
       if (status != 0) begin
         fail($sformatf("FLUSH reads %h", status));
       end
+      // a second flush while busy joins it or follows it
+      reg_write(REG_FLUSH, 32'd1);
       @(negedge clk);
       l1_hold_off = 1'b0;
     end
@@ -759,7 +761,10 @@ module tru_tb;
   endtask
 
   // Bring both domains out of reset and set up the list
+  // The resets fall after time zero, so that flops with an asynchronous
+  // reset see an edge.
   task automatic power_up();
+    #0.1;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     cycles(10);

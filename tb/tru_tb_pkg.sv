@@ -38,7 +38,7 @@ package tru_tb_pkg;
   logic [167:0] lane_words [0:MAX_INSTS*32-1];
   logic [63:0]  feedback_words [0:MAX_FEEDBACK-1];
 
-  bit failed;
+  bit failed = 1'b0;
 
   function automatic void load_cases(string name);
     string prefix = {"tests/cases/", name};

@@ -1,8 +1,8 @@
 # Texture residency unit top constraints
 
 # The sign-off mode files set tru_mode to func or shift before they source
-# this file. The flow reads it alone and leaves scan_en and test_mode free,
-# so that shift paths get hold repair.
+# this file. The flow reads it alone and leaves scan_en free, so that shift
+# paths get hold repair.
 if {![info exists tru_mode]} {
   set tru_mode flow
 }
@@ -21,13 +21,13 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls
+set test_value [expr {$tru_mode eq "shift"}]
 if {$tru_mode ne "flow"} {
-  set test_value [expr {$tru_mode eq "shift"}]
   # Hold scan_en low in func, where the chain flops capture functional data, and high in shift.
   set_case_analysis $test_value [get_ports scan_en]
-  # Hold test_mode low in func, where the reset synchronizers drive the resets, and high in shift, where the reset pins pass through them.
-  set_case_analysis $test_value [get_ports test_mode]
 }
+# Hold test_mode low in func and in the flow, where the reset synchronizers drive the resets, and high in shift, where the reset pins pass through them.
+set_case_analysis $test_value [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -90,7 +90,12 @@ if {$tru_mode eq "shift"} {
   budget $register_port $config_scan_ports 0
 }
 if {$tru_mode eq "flow"} {
-  budget $core $test_ports 0
+  budget $core scan_en 0
+}
+
+if {$tru_mode eq "flow"} {
+  # scan_en switches only in shift, at 10 ns with 3.0 ns of input budget. Bound its paths in the flow to the 7 ns that shift leaves, so that its tree is timed without being built for the core clock.
+  set_max_delay 7000 -from [get_ports scan_en]
 }
 
 # resets

@@ -23,6 +23,9 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 
+# Top signals route on M2 to M7, and only M6 and M7 cross the slices.
+set_routing_layers -signal M2-M7
+
 # Find the slices by master and order them west to east by name.
 set slices {}
 foreach inst [$block getInsts] {
@@ -86,17 +89,18 @@ set bank0 [find_macro fakeram_256x64 *feedback_bank0*]
 set bank1 [find_macro fakeram_256x64 *feedback_bank1*]
 
 # The feedback writer sits in the strip between slices 2 and 3, next to the
-# l1 pins. Bank 0 goes under the southeast SRAM of slice 2, mirrored so that
-# its pins face east, and bank 1 under the southwest SRAM of slice 3, with
-# its pins facing west. The slice keeps its side SRAMs this far in from its
-# edges.
-set slice_macro_inset 3.456
+# l1 pins. Bank 0 goes under the descriptor SRAM at the southeast of slice 2,
+# mirrored so that its pins face east. Bank 1 goes under the east end of the
+# fallback-coordinate SRAM at the southwest of slice 3, with its pins facing
+# west. The offsets are those of the slice floorplan, from the slice origin.
+set descriptor_x 75.492
+set coordinates_right 34.33
 set sram_y 4.32
 set slice2_x [expr {[[[lindex $slices 2] getBBox] xMin] / double($dbu)}]
 set slice3_x [expr {[[[lindex $slices 3] getBBox] xMin] / double($dbu)}]
 set sram_width [expr {[[$bank0 getMaster] getWidth] / double($dbu)}]
-set bank0_x [expr {$slice2_x + $slice_width - $slice_macro_inset - $sram_width}]
-set bank1_x [expr {$slice3_x + $slice_macro_inset}]
+set bank0_x [expr {$slice2_x + $descriptor_x}]
+set bank1_x [expr {$slice3_x + $coordinates_right - $sram_width}]
 place_macro -macro_name [$bank0 getName] -location [list $bank0_x $sram_y] -orientation MY -exact
 place_macro -macro_name [$bank1 getName] -location [list $bank1_x $sram_y] -orientation R0 -exact
 
@@ -133,37 +137,69 @@ foreach slice $slices {
   }
 }
 
-# Place each slice's register stage under it. The stage is the per-slice
-# copy of the return router, the reissue input, the credit register and the
-# reset copy, all named with the slice index. The database keeps the escapes
-# of bus brackets in instance names, so they are dropped before matching.
-set stage_patterns {
-  {*g_stage\[%d\]*}
-  {*g_input\[%d\]*}
-  {*g_credit\[%d\]*}
-  {*g_slice_reset\[%d\]*}
+# Place each slice's register stage in a region under its pin window: the
+# flops that face the slice's south pins, and the few gates between them.
+# High-fanout nets (enables, resets) are not followed, and a cell that two
+# slices reach stays free.
+set stage_depth 2
+set stage_fanout 24
+set index 0
+set reached {}
+foreach slice $slices {
+  set frontier {}
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND CLOCK} || $net eq "NULL" || [[$mterm getBBox] yMin] >= [um 1.0]} {
+      continue
+    }
+    lappend frontier $net
+  }
+  set members {}
+  for {set depth 0} {$depth <= $stage_depth && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[$net getITermCount] > $stage_fanout} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isBlock] || [dict exists $members $inst]} {
+          continue
+        }
+        dict set members $inst 1
+        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || $depth == $stage_depth} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getNet] ne $net} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  foreach inst [dict keys $members] {
+    dict lappend reached $inst $index
+  }
+  incr index
 }
+
 set index 0
 foreach slice $slices {
-  set box [$slice getBBox]
+  set slice_x [expr {[[$slice getBBox] xMin] / double($dbu)}]
   set region [odb::dbRegion_create $block "stage$index"]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region \
-    [expr {[$box xMin] + [um 20.736]}] [um 19.44] \
-    [expr {[$box xMax] - [um 20.736]}] [expr {[$box yMin] - [um $halo_y]}]
+    [um [expr {$slice_x + $window_left}]] [um 19.44] \
+    [um [expr {$slice_x + $window_right}]] [um [expr {$strip_height - $halo_y}]]
   set group [odb::dbGroup_create $region "stage$index"]
   set members 0
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock]} {
-      continue
-    }
-    set name [string map {\\ {}} [$inst getName]]
-    foreach pattern $stage_patterns {
-      if {[string match [format $pattern $index] $name]} {
-        $group addInst $inst
-        incr members
-        break
-      }
+  dict for {inst slices_reached} $reached {
+    if {$slices_reached eq $index} {
+      $group addInst $inst
+      incr members
     }
   }
   puts "Region stage$index under [$slice getName]: $members cells"
@@ -182,7 +218,7 @@ place_pin -pin_name rst_n -layer M5 -pin_size {0.024 0.192} \
   -location [list [expr {$m5_offset + 60 * $m5_pitch}] 0.096]
 
 # Texture pipe ports in the middle of the south edge, L1 east of them
-set_io_pin_constraint -pin_names [get_ports {ret_* rsq_*}] -region bottom:108.0-290.0
+set_io_pin_constraint -pin_names [get_ports {ret_* rsq_*}] -region bottom:100.0-275.0
 set_io_pin_constraint -pin_names [get_ports {l1_*}] -region bottom:296.0-340.0
 
 # Register port and test ports on the west edge, the register port beside the strip

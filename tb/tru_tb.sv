@@ -1117,6 +1117,15 @@ module tru_tb;
     cfg_rst_n = 1'b1;
     reg_write(REG_FB_SIZE, 32'h4000);
     reg_expect(REG_FB_SIZE, 32'h4000, "first access after cfg_rst_n");
+    // STATUS.list_full follows FB_WPTR equal to FB_SIZE, both zero after rst_n
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(6);
+    rst_n = 1'b1;
+    for (int addr = 0; addr < 12; addr++) begin
+      reg_expect(6'(addr), addr == 0 ? ID_VALUE : (addr == 1 ? 32'd3 : (addr == 3 ? 32'd2 : 32'd0)),
+                 "register after rst_n");
+    end
     reg_expect(REG_CTRL, 32'd3, "CTRL after reset");
     ctrl_value = 2'b11;
     program_list(37'h1F_2345_6000, 32'h4000, 0);
@@ -1134,25 +1143,24 @@ module tru_tb;
     rst_n = 1'b0;
     cycles(5);
     rst_n = 1'b1;
-    reg_expect(REG_ID, ID_VALUE, "first access after rst_n in traffic");
-    // STATUS.list_full follows FB_WPTR equal to FB_SIZE, both zero after reset
-    for (int addr = 1; addr < 12; addr++) begin
-      reg_expect(6'(addr), addr == 1 ? 32'd3 : (addr == 3 ? 32'd2 : 32'd0),
-                 "register after rst_n in traffic");
-    end
-    cycles(300);
-    if (u_pipe.credit_count != 12) begin
-      fail($sformatf("%0d credits granted after rst_n, expected 12", u_pipe.credit_count));
-    end
+
+    // Offer beats from the first cycle after the reset, while the unit may still be
+    // in reset, with the list left full (FB_SIZE zero) so every record is lost.
+    fork
+      reg_expect(REG_ID, ID_VALUE, "first access after rst_n in traffic");
+      run_phase(1);
+    join
+    cycles(40);
+    step(STEP_SETTLED, 1);
+    step(STEP_COUNTERS, 1, 0, 0, park_limit(1));
     // Only entries written before the reset count: the cache is cleared with it.
-    step(STEP_FEEDBACK, 0, 1, 0);
+    step(STEP_FEEDBACK, 0, 1, 1);
+    if (step_results[0] + step_results[1] == 0) begin
+      fail("records after rst_n neither dropped nor lost with the list full");
+    end
     ctrl_value = 2'b11;
     program_list(37'h0A_0000_0100, 32'h4000, 0);
     entry_mark = u_l1.entry_count;
-
-    // traffic after the reset
-    run_phase(1);
-    finish_phase(1);
 
     // cfg_rst_n alone in mid-traffic, with a read held across it
     target = done_total() + phase_size(2);

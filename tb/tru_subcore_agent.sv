@@ -44,7 +44,8 @@ module tru_subcore_agent
   output logic [2:0]   issued_quad,
 
   output int           done_count,
-  output int           in_flight
+  output int           in_flight,
+  output int           beats_checked
 );
 
   int          todo [$];
@@ -192,6 +193,7 @@ module tru_subcore_agent
       // register-write beat
       if (rf_valid && rf_ready) begin
         check_beat();
+        beats_checked++;
         rf_open = (rf_beat != 2'd3);
         rf_open_slot = rf_slot;
         rf_next_beat = rf_beat + 2'd1;
@@ -262,6 +264,7 @@ module tru_subcore_agent
   initial begin
     done_count = 0;
     in_flight = 0;
+    beats_checked = 0;
     iss_valid = 1'b0;
     rf_ready = 1'b1;
   end

@@ -68,6 +68,7 @@ module tru_tb;
   logic [2:0]   issued_quad [4];
   int           done_count [4];
   int           in_flight [4];
+  int           beats_checked [4];
 
   int           order = ORDER_RANDOM;
   int           rsq_stall_percent = 0;
@@ -233,7 +234,8 @@ module tru_tb;
       .issued_slot       (issued_slot[n]),
       .issued_quad       (issued_quad[n]),
       .done_count        (done_count[n]),
-      .in_flight         (in_flight[n])
+      .in_flight         (in_flight[n]),
+      .beats_checked     (beats_checked[n])
     );
   end
 
@@ -1329,9 +1331,12 @@ module tru_tb;
     endcase
 
     cycles(20);
+    begin
+      $display("[%0d] %0d instructions finished, %0d register-write beats, %0d reissues and %0d list entries checked, %0d register accesses",
+               now(), done_total(), beats_checked[0] + beats_checked[1] + beats_checked[2] + beats_checked[3],
+               u_pipe.reissues_checked, u_l1.entry_count, u_cfg.accesses);
+    end
     if (!failed) begin
-      $display("[%0d] %0d register accesses, %0d instructions finished", now(), u_cfg.accesses,
-               done_total());
       $display("BENCH PASS");
     end
     $finish;

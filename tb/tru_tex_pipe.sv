@@ -73,6 +73,7 @@ module tru_tex_pipe
   int          returns;
   int          injected;
   int          reissues;
+  int          reissues_checked;
   longint      first_reissue;
   longint      last_reissue;
   longint      return_log [LOG_SIZE];
@@ -140,6 +141,7 @@ module tru_tex_pipe
     end
     reissues_seen[index] = number + 1;
     reissues++;
+    reissues_checked++;
     if (reissues == 1) begin
       first_reissue = cycle;
     end
@@ -424,6 +426,7 @@ module tru_tex_pipe
     returns = 0;
     injected = 0;
     reissues = 0;
+    reissues_checked = 0;
     latency_max = 0;
     latency_samples = 0;
     next_to_last_beat_hits = 0;

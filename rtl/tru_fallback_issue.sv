@@ -63,6 +63,9 @@ module tru_fallback_issue
   logic [5:0]   next_pointer;
   logic [5:0]   launch_pointer;
   logic         queued;
+  logic         ahead;
+  logic         arriving;
+  logic [5:0]   readout_pointer_q;
 
   logic         load_ready;
   logic         ready_seen_q;
@@ -106,21 +109,25 @@ module tru_fallback_issue
   assign load_ready = !rsq_valid_q || rsq_ready;
 
   // load a landing readout first, or let a result bypass an empty queue
-  assign land = readout_q && load_ready;
+  assign arriving = readout_q && (readout_parked_q || (readout_pointer_q == read_pointer_q));
+  assign land = arriving && load_ready;
   assign bypass = result_request && queue_empty && !readout_q && load_ready;
   assign queue_write = result_request && !bypass && !queue_full;
   assign result_park = result_request && !bypass && queue_full;
   assign queue_pop = land && !readout_parked_q;
   assign unpark_valid = land && readout_parked_q;
 
-  // Start a readout when the output is likely to take it. Queue readouts
-  // follow each other every cycle, the next one issued as the last lands.
+  // Start a readout when the output is likely to take it. The next queue
+  // entry is read while the previous one lands; if that landing is refused,
+  // the read behind it is dropped and the head is read again, so that the
+  // reissue port's ready stays out of the SRAM address path.
   assign hint = !rsq_valid_q || ready_seen_q;
+  assign ahead = readout_q && !readout_parked_q && (readout_pointer_q == read_pointer_q);
   assign next_pointer = read_pointer_q + 6'd1;
-  assign launch_pointer = queue_pop ? next_pointer : read_pointer_q;
-  assign head_tag = queue_pop ? tag_q[next_pointer] : tag_q[read_pointer_q];
-  assign queued = queue_pop ? (fill_q > 7'd1) : !queue_empty;
-  assign queue_launch = (!readout_q || queue_pop) && hint && queued && !result_request && descriptor_free;
+  assign launch_pointer = ahead ? next_pointer : read_pointer_q;
+  assign head_tag = tag_q[launch_pointer];
+  assign queued = ahead ? (fill_q > 7'd1) : !queue_empty;
+  assign queue_launch = !(readout_q && readout_parked_q) && hint && queued && !result_request && descriptor_free;
   assign park_request = !readout_q && hint && queue_empty && parked_any && descriptor_free;
   assign park_launch = park_request && park_grant;
   assign launch = queue_launch || park_launch;
@@ -184,6 +191,7 @@ module tru_fallback_issue
   always_ff @(posedge clk) begin
     if (launch) begin
       readout_parked_q <= park_launch;
+      readout_pointer_q <= launch_pointer;
       {readout_slot_q, readout_quad_q} <= descriptor_address;
     end
   end

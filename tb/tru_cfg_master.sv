@@ -23,7 +23,6 @@ module tru_cfg_master
 );
 
   realtime ack_time;
-  realtime request_time;
   int      accesses;
 
   // Four-phase access: the request stays up through any reset until it is acknowledged.
@@ -35,7 +34,6 @@ module tru_cfg_master
     cfg_addr <= address;
     cfg_wdata <= data;
     cfg_req <= 1'b1;
-    request_time = $realtime;
     do begin
       @(posedge cfg_clk);
       waited++;

@@ -80,7 +80,6 @@ module tru_return_fifo
   logic               push;
   logic               pop_fifo;
 
-  logic [FILL_W-1:0]  owed_q;
   logic               credit_q;
   logic               drop_q;
 
@@ -188,16 +187,13 @@ module tru_return_fifo
     end
   end
 
-  // return one credit for each quad that leaves, after the initial pool
+  // Return one credit for each quad that leaves. The top grants the pool
+  // after reset, so the slice owes nothing then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed_q <= FILL_W'(CREDITS);
       credit_q <= 1'b0;
     end else begin
-      credit_q <= pop || (owed_q != '0);
-      if (!pop && (owed_q != '0)) begin
-        owed_q <= owed_q - 1'b1;
-      end
+      credit_q <= pop;
     end
   end
 

@@ -569,14 +569,14 @@ module tru_tb;
 
   // Read a counter, then clear it with a write
   task automatic take_counter(logic [5:0] addr, output logic [31:0] value);
+    logic [31:0] after;
     reg_read(addr, value);
     if (value != 0) begin
       reg_write(addr, $urandom);
-      reg_read(addr, value);
-      if (value != 0) begin
-        fail($sformatf("counter %h reads %h after a clearing write", addr, value));
+      reg_read(addr, after);
+      if (after != 0) begin
+        fail($sformatf("counter %h reads %h after a clearing write", addr, after));
       end
-      reg_read(addr, value);
     end
   endtask
 

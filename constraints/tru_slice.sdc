@@ -1,0 +1,99 @@
+# Texture residency unit slice constraints
+
+# The sign-off mode files set tru_mode to func or shift before they source
+# this file. The flow reads it alone and leaves scan_en free, so that shift
+# paths get hold repair. Timing views are written with port_drivers 0.
+if {![info exists tru_mode]} {
+  set tru_mode flow
+}
+if {![info exists port_drivers]} {
+  set port_drivers 1
+}
+
+# clock
+if {$tru_mode eq "shift"} {
+  set clk_period 10000
+} else {
+  set clk_period 943
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test control
+if {$tru_mode ne "flow"} {
+  # Hold scan_en low in func, where the chain flops capture functional data, and high in shift.
+  set_case_analysis [expr {$tru_mode eq "shift"}] [get_ports scan_en]
+}
+
+# drivers and loads
+if {$port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAMs have a typical view only, so they take 10%.
+set sram_cells [get_lib_cells -quiet {*/fakeram7_64x256 */fakeram7_128x64}]
+if {[llength $sram_cells]} {
+  set_timing_derate -early -cell_delay 0.90 $sram_cells
+  set_timing_derate -late -cell_delay 1.10 $sram_cells
+}
+
+# Port delays count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+proc budget {reference patterns max min} {
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  if {[llength $inputs]} {
+    set_input_delay {*}$reference -max [lindex $max 0] $inputs
+    set_input_delay {*}$reference -min [lindex $min 0] $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$reference -max [lindex $max end] $outputs
+    set_output_delay {*}$reference -min [lindex $min end] $outputs
+  }
+}
+
+# South ports face the top's register stage under the slice, a flop and one
+# buffer a short wire away. Measured at SS on LVT cells: clock to QN 49 ps,
+# BUFx4 with a short wire 33 ps, setup 17 ps. At FF: clock to QN 24 ps, hold
+# 9 ps. The top's registers may arrive 30 ps off the slice's mean.
+#   input max  49 + 33 + 30 = 112, with 5% derate and wire margin: 150
+#   input min  24 x 0.95 - 30 = -7: -10
+#   output max 33 + 17 + 30 = 80, with derate and wire margin: 120
+#   output min -(9 + 30) = -39: -40
+set south_ports {ret_* rsq_* fbr_* evt_* ctl_* rst_n}
+
+# North ports pass the top without a register to its sub-core pins, whose
+# budget is 330 ps in and out with a minimum of 0. The top's port band adds
+# a gate and a buffer (35 ps at SS, 15 ps at FF) and the 30 ps offset.
+#   input and output max 330 + 35 + 30 = 395: 400
+#   input and output min 0 + 15 - 30 = -15
+set north_ports {iss_* rf_*}
+
+set scan_ports {scan_in* scan_out*}
+
+# functional ports
+if {$tru_mode eq "shift"} {
+  budget $core [concat $south_ports $north_ports] 3000 {0 0}
+} else {
+  budget $core $south_ports {150 120} {-10 -40}
+  budget $core $north_ports 400 -15
+}
+
+# Scan ports carry no functional data. Outside shift they get the whole
+# cycle, so that the chain ends need no exception.
+if {$tru_mode eq "shift"} {
+  budget $core [concat $scan_ports scan_en] 3000 {0 0}
+} else {
+  budget $core $scan_ports 0 {0 0}
+}
+if {$tru_mode eq "flow"} {
+  budget $core scan_en 150 -10
+}

@@ -1,0 +1,121 @@
+# Common setup
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set flow_dir $::env(FLOW_DIR)
+set sdc_file $::env(SDC_FILE)
+file mkdir $build/reports
+
+# Technology and cell views
+source $platform/liberty_suppressions.tcl
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# Timing views: the slow corner unless CORNERS names others
+set corners ss
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set tag [string toupper $corner]
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  if {$corner eq "ff"} {
+    lappend libs {*}$::env(MACRO_LIBS_FF)
+  } else {
+    lappend libs {*}$::env(MACRO_LIBS)
+  }
+  foreach lib $libs {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
+}
+
+# Cells that the tools must not pick
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+proc load_checkpoint {name} {
+  global build
+  read_db $build/$name.odb
+}
+
+proc read_constraints {} {
+  global sdc_file platform
+  read_sdc $sdc_file
+  source $platform/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc write_checkpoint {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+# Fail on any endpoint that no clock or port delay constrains
+proc check_constrained {report} {
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
+    -no_clock -loops -multiple_clock > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {[string trim $text] ne ""} {
+    puts $text
+    error "Unconstrained or unclocked timing points, see $report"
+  }
+}
+
+# Fail on an instance supply pin without a net
+proc check_supplies {} {
+  set missing 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        if {$missing < 10} {
+          puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr missing
+      }
+    }
+  }
+  if {$missing} {
+    error "$missing supply pins are not connected"
+  }
+}
+
+proc report_stage {name} {
+  global build
+  set report $build/reports/$name.rpt
+  report_tns > $report
+  report_wns >> $report
+  report_worst_slack -max >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    -digits 1 >> $report
+  report_design_area >> $report
+  report_tns
+  report_wns
+  report_design_area
+}

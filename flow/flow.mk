@@ -1,0 +1,98 @@
+# Physical flow
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR := $(CURDIR)/flow
+CLOCK_PERIOD ?= 943
+OPENROAD ?= openroad
+YOSYS ?= yosys
+export PLATFORM_DIR FLOW_DIR CLOCK_PERIOD
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Sources, with the clock gate wrapper mapped to the library cell
+RTL_FILES := rtl/tru_pkg.sv \
+  $(filter-out rtl/tru_pkg.sv rtl/tru_clock_gate.sv,$(wildcard rtl/*.sv)) \
+  flow/cells/tru_clock_gate.sv
+
+# Macros and kept modules of each level
+MACROS_tru_slice := fakeram7_64x256 fakeram7_128x64
+KEEP_INSTANCES_tru_slice := u_lod_decision
+MACRO_LIBS_tru_slice := $(foreach m,$(MACROS_tru_slice),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS_tru_slice := $(foreach m,$(MACROS_tru_slice),$(LEF_DIR)/$(m).lef)
+
+MACROS_tru := fakeram_256x64
+MACRO_LIBS_tru := $(foreach m,$(MACROS_tru),$(LIB_DIR)/$(m).lib) build/tru_slice/tru_slice_ss.lib
+MACRO_LIBS_FF_tru := $(foreach m,$(MACROS_tru),$(LIB_DIR)/$(m).lib) build/tru_slice/tru_slice_ff.lib
+MACRO_LEFS_tru := $(foreach m,$(MACROS_tru),$(LEF_DIR)/$(m).lef) build/tru_slice/tru_slice.lef
+
+# Environment of a stage of level $(1)
+stage_env = LEVEL=$(1) BUILD=build/$(1) \
+  RTL_FILES="$(RTL_FILES)" \
+  MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+  MACRO_LIBS_FF="$(or $(MACRO_LIBS_FF_$(1)),$(MACRO_LIBS_$(1)))" \
+  MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+  KEEP_INSTANCES="$(KEEP_INSTANCES_$(1))" \
+  SDC_FILE=constraints/$(1).sdc
+
+# Run OpenROAD stage $(2) of level $(1) with script $(3) and extra
+# variables $(4), then fail on an SDC object that matched nothing
+define openroad_stage
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "== $(1) $(2)"
+	$(call stage_env,$(1)) $(4) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  -log build/$(1)/logs/$(2).log $(3) > /dev/null
+	@! grep -E "STA-[0-9]+\].* not found" build/$(1)/logs/$(2).log
+endef
+
+.PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_pdn.odb build/%/4_scan.odb \
+  build/%/5_1_gpl.odb build/%/5_place.odb
+.PHONY: synth place ci-flow
+synth: synth-tru_slice
+place: place-tru_slice
+
+synth-%: build/%/1_synth.v ;
+floorplan-%: build/%/2_floorplan.odb ;
+pdn-%: build/%/3_pdn.odb ;
+scan-%: build/%/4_scan.odb ;
+global-place-%: build/%/5_1_gpl.odb ;
+place-%: build/%/5_place.odb ;
+
+build/%/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script
+	@mkdir -p build/$*/logs build/$*/reports
+	@echo "== $* 1_synth"
+	$(call stage_env,$*) $(YOSYS) -c flow/synth.tcl -l build/$*/logs/1_synth.log > /dev/null
+	python3 scripts/synth_summary.py build/$*/reports/synth_stat.json | tee build/$*/reports/synth_summary.txt
+
+build/%/2_floorplan.odb: build/%/1_synth.v flow/common.tcl flow/floorplan_%.tcl constraints/%.sdc
+	$(call openroad_stage,$*,2_floorplan,flow/floorplan_$*.tcl)
+
+build/%/3_pdn.odb: build/%/2_floorplan.odb flow/pdn_%.tcl
+	$(call openroad_stage,$*,3_pdn,flow/pdn_$*.tcl)
+
+build/%/4_scan.odb: build/%/3_pdn.odb flow/scan.tcl
+	$(call openroad_stage,$*,4_scan,flow/scan.tcl)
+
+build/%/5_1_gpl.odb: build/%/4_scan.odb flow/global_place.tcl
+	$(call openroad_stage,$*,5_1_gpl,flow/global_place.tcl)
+
+build/%/5_place.odb: build/%/5_1_gpl.odb flow/place.tcl
+	$(call openroad_stage,$*,5_place,flow/place.tcl)
+
+# Slice views for the top: abstract, and timing one corner a session
+.PHONY: abstract-tru_slice
+abstract-tru_slice: build/tru_slice/tru_slice.lef build/tru_slice/tru_slice_ss.lib build/tru_slice/tru_slice_ff.lib
+
+build/tru_slice/tru_slice.lef: build/tru_slice/5_place.odb flow/abstract.tcl
+	$(call openroad_stage,tru_slice,6_abstract,flow/abstract.tcl)
+
+build/tru_slice/tru_slice_%.lib: build/tru_slice/5_place.odb flow/timing_model.tcl constraints/tru_slice.sdc
+	$(call openroad_stage,tru_slice,6_model_$*,flow/timing_model.tcl,CORNERS=$*)
+
+# CI: the slice through global placement, then the early sign-off checks
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory build/tru_slice/5_1_gpl.odb && \
+	signoff run signoff/tru_slice.toml --early build/tru_slice/5_1_gpl.odb --out build/signoff/tru_slice.early; \
+	status=$$?; echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status

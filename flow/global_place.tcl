@@ -1,0 +1,15 @@
+# Global placement
+
+source $::env(FLOW_DIR)/common.tcl
+load_checkpoint 4_scan
+read_constraints
+
+# Timing-driven, from the rough placement of the scan step
+global_placement -timing_driven -skip_initial_place -density 0.65
+estimate_parasitics -placement
+
+report_stage 5_1_gpl
+check_constrained $build/reports/5_1_gpl_unconstrained.rpt
+global_connect
+check_supplies
+write_checkpoint 5_1_gpl

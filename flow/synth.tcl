@@ -1,0 +1,115 @@
+# Synthesis
+
+yosys -import
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+file mkdir $build/reports
+
+# Read the slow-corner cells
+set logic_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend logic_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach lib $logic_libs {
+  read_liberty -lib $lib
+}
+foreach vt {LVT RVT SLVT} {
+  read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# Read macros and hardened blocks as black boxes
+set blackboxes {}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty -lib $lib
+  set file [open $lib]
+  foreach {- name} [regexp -all -inline -line {^\s*cell\s*\(\s*"?([\w]+)"?\s*\)} [read $file]] {
+    lappend blackboxes --blackboxed-module $name
+  }
+  close $file
+}
+
+# Elaborate
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $level \
+  {*}$blackboxes {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $level
+
+# Keep the modules that the floorplan places as groups
+foreach name $::env(KEEP_INSTANCES) {
+  set found [tee -q -s result.string select -list */$name */*.$name]
+  if {[string trim $found] eq ""} {
+    log "Note: no instance $name to keep"
+    continue
+  }
+  setattr -set keep_hierarchy 1 */$name */*.$name
+}
+
+# Coarse synthesis and clock gating. The pass gates $dffe and $sdffce
+# groups by their enable and leaves $sdffe, whose reset overrides the
+# enable, ungated, so that gated flops still see their reset edges.
+synth -top $level -flatten -run :fine
+tee -o $build/reports/synth_clock_gating.txt stat t:\$*ff*
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+tee -a $build/reports/synth_clock_gating.txt stat t:\$*ff* t:ICG*
+synth -top $level -run fine: -noabc
+opt -purge
+
+# Name each flop after its register bit
+splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+
+# Map flops to cells that have a scan twin
+set flop_dont_use {DFFHQx4_* DFFLQx4_*}
+set dont_use_args {}
+foreach cell [concat $flop_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}] {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# Map logic on all three Vt flavours
+set constraints $build/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $file "set_load 3.898"
+close $file
+set liberty_args {}
+foreach lib $logic_libs {
+  lappend liberty_args -liberty $lib
+}
+abc -script $::env(FLOW_DIR)/abc.script {*}$liberty_args {*}$dont_use_args \
+  -constr $constraints -D $::env(CLOCK_PERIOD)
+
+# Clean up for the netlist
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+
+# Give kept modules their source name
+set modules [split [string trim [tee -q -s result.string select -list-mod *]] "\n"]
+foreach module $modules {
+  if {[regexp {^([A-Za-z_]\w*)\$} $module -> plain]} {
+    yosys rename $module $plain
+    chtype -map $module $plain
+  }
+}
+
+# Report and write
+tee -o $build/reports/synth_check.txt check -mapped
+set stat_args {}
+foreach lib [concat $logic_libs $flop_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $::env(MACRO_LIBS)] {
+  lappend stat_args -liberty $lib
+}
+tee -o $build/reports/synth_stat.txt stat -top $level {*}$stat_args
+tee -q -o $build/reports/synth_stat.json stat -json -top $level {*}$stat_args
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

@@ -171,6 +171,22 @@ def feedback_instruction(rng, subcore, phase, geometry, tiles, level_range):
     return inst
 
 
+def sparse_feedback_instruction(rng, subcore, phase, geometry, tiles):
+    """About half the quads miss one lane, in a tile from a shared pool."""
+    inst = new_instruction(rng, subcore, phase, FLAG_ORDERED)
+    dx, dy = spans(geometry)
+    for quad in range(8):
+        req_lod = rng.randrange(0, 12) * 16 + rng.randrange(16)
+        inst.descs[quad] = make_desc(geometry, 15, req_lod, 0xF)
+        missing = rng.randrange(8)
+        for i in range(4):
+            tile_x, tile_y = rng.choice(tiles)
+            clamp = 0xFF if i == missing else rng.randrange((req_lod >> 4) * 16 + 1)
+            inst.lanes[quad * 4 + i] = model.Lane(coordinate_in_tile(rng, tile_x, dx),
+                                                  coordinate_in_tile(rng, tile_y, dy), [clamp] * 4)
+    return inst
+
+
 # Review cases
 
 def straddle_instruction(rng, subcore, phase):
@@ -314,6 +330,14 @@ def run_feedback(rng):
             tiles = [(rng.randrange(256), rng.randrange(256)) for _ in range(4)]
             instructions.append(feedback_instruction(rng, n % 4, phase, geometry, tiles, (0, 8)))
         phases.append((CTRL_FB, instructions))
+
+    # records at a rate the slices can pass on, over a pool of tiles that
+    # share cache entries, so that the minima are exact across evictions
+    geometries = [dict(plain_geometry(rng), tex_width_log2=12, tex_height_log2=12,
+                       tile_width_log2=4, tile_height_log2=4) for _ in range(2)]
+    pool = [(rng.randrange(256), rng.randrange(256)) for _ in range(150)]
+    phases.append((CTRL_FB, [sparse_feedback_instruction(rng, n % 4, 4, geometries[n % 2], pool)
+                             for n in range(64)]))
     return phases
 
 

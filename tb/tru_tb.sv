@@ -71,6 +71,7 @@ module tru_tb;
   int           beats_checked [4];
 
   int           order = ORDER_RANDOM;
+  int           gap_percent = 0;
   int           rsq_stall_percent = 0;
   logic         rsq_hold = 1'b0;
   logic         hold_results = 1'b0;
@@ -258,6 +259,7 @@ module tru_tb;
     .issued_slot       (issued_slot),
     .issued_quad       (issued_quad),
     .order             (order),
+    .gap_percent       (gap_percent),
     .rsq_stall_percent (rsq_stall_percent),
     .rsq_hold          (rsq_hold),
     .hold_results      (hold_results),
@@ -999,6 +1001,14 @@ module tru_tb;
       fail($sformatf("return rate fell from %0d to %0d per 1000 cycles with L1 held off",
                      rate[0], rate[1]));
     end
+
+    // sparse records over shared cache entries, returns at half rate
+    @(negedge clk);
+    order = ORDER_RANDOM;
+    gap_percent = 50;
+    run_phase(4);
+    finish_phase(4, 0, 0, 0);
+    gap_percent = 0;
   endtask
 
   task automatic test_park();

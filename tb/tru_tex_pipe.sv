@@ -29,6 +29,7 @@ module tru_tex_pipe
 
   // test control
   input  int           order,
+  input  int           gap_percent,
   input  int           rsq_stall_percent,
   input  logic         rsq_hold,
   input  logic         hold_results,
@@ -385,7 +386,8 @@ module tru_tex_pipe
         inject_pending--;
         void'(credits.pop_front());
         drive(entry);
-      end else if (credits.size() > 0 && credits[0] <= cycle + 1 && pick() >= 0) begin
+      end else if (credits.size() > 0 && credits[0] <= cycle + 1 && pick() >= 0
+                   && !(gap_percent > 0 && $urandom_range(99) < gap_percent)) begin
         int n;
         work_t entry;
         n = pick();

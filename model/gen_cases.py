@@ -307,6 +307,10 @@ def run_directed(rng):
     tiles = [(x, y) for x in range(4) for y in range(4)]
     phases.append((CTRL_FB, [feedback_instruction(rng, n % 4, 5, geometry, tiles, (2, 6))
                              for n in range(4)]))
+
+    # returns right after the last beat while fallback reads keep the descriptor memory busy
+    phases.append((both, [reissue_instruction(rng, 0, 6, 0, quads=rng.sample(range(8), rng.randrange(4, 9)))
+                          for _ in range(16)]))
     return phases
 
 
@@ -338,6 +342,19 @@ def run_feedback(rng):
     pool = [(rng.randrange(256), rng.randrange(256)) for _ in range(150)]
     phases.append((CTRL_FB, [sparse_feedback_instruction(rng, n % 4, 4, geometries[n % 2], pool)
                              for n in range(64)]))
+
+    # sub-core 0 streams one tile while the others flood their slices
+    single = plain_geometry(rng)
+    instructions = []
+    for n in range(48):
+        if n % 4 == 0:
+            instructions.append(feedback_instruction(rng, 0, 5, single, [(1, 1)], (0, 12)))
+        else:
+            geometry = dict(plain_geometry(rng), tex_width_log2=12, tex_height_log2=12,
+                            tile_width_log2=4, tile_height_log2=4)
+            tiles = [(rng.randrange(256), rng.randrange(256)) for _ in range(4)]
+            instructions.append(feedback_instruction(rng, n % 4, 5, geometry, tiles, (0, 8)))
+    phases.append((CTRL_FB, instructions))
     return phases
 
 
@@ -390,6 +407,26 @@ def write_hex(path, header, lines):
             handle.write(line + "\n")
 
 
+def single_tile_streams(instructions):
+    """Tiles whose records all come from sub-cores that name no other tile.
+
+    A slice queue merges records for a held tile, so such a stream never
+    fills it, and the top never drops a record.
+    """
+    tiles = {}
+    for inst in instructions:
+        for handle, tile_x, tile_y, _ in inst.records:
+            tiles.setdefault(inst.subcore, set()).add((handle, tile_x, tile_y))
+    exact = set()
+    for subcore_tiles in tiles.values():
+        if len(subcore_tiles) == 1:
+            exact |= subcore_tiles
+    for subcore_tiles in tiles.values():
+        if len(subcore_tiles) > 1:
+            exact -= subcore_tiles
+    return exact
+
+
 def reissue_field(reissue):
     return (1 << 16) | (reissue.number << 12) | (reissue.final << 8) | (reissue.lod << 4) | reissue.mask
 
@@ -409,8 +446,12 @@ def write_run(directory, name, phases):
             instructions.append(inst)
         phase_words.append((ctrl << 24) | (first << 12) | len(phase_instructions))
         minima = model.feedback_minima(phase_instructions)
-        for (handle, tile_x, tile_y), lod in sorted(minima.items()):
-            feedback.append((number << 56) | (lod << 48) | (handle << 16) | (tile_x << 8) | tile_y)
+        exact = single_tile_streams(phase_instructions)
+        for key, lod in sorted(minima.items()):
+            handle, tile_x, tile_y = key
+            flags = 1 if key in exact else 0
+            feedback.append((number << 56) | (flags << 52) | (lod << 48) | (handle << 16)
+                            | (tile_x << 8) | tile_y)
 
     meta = [len(instructions), len(feedback), len(phases)] + phase_words
     write_hex(os.path.join(directory, name + ".meta.hex"), header,

@@ -487,6 +487,16 @@ module tru_tb;
     return int'(((high - low) * 1000 + span / 2) / span);
   endfunction
 
+  // A lone quad is valid on rsq_valid 8 cycles after its return
+  task automatic check_lone_latency(int phase);
+    $display("[%0d] phase %0d: fallback latency of %0d lone quads %0d to %0d cycles", now(), phase,
+             u_pipe.lone_count, u_pipe.lone_latency_min, u_pipe.lone_latency_max);
+    if (u_pipe.lone_count > 0 && (u_pipe.lone_latency_min != 8 || u_pipe.lone_latency_max != 8)) begin
+      fail($sformatf("phase %0d: lone quads reissued %0d to %0d cycles after their return, not 8",
+                     phase, u_pipe.lone_latency_min, u_pipe.lone_latency_max));
+    end
+  endtask
+
   task automatic pulse_clear_stats();
     @(negedge clk);
     clear_stats = 1'b1;
@@ -636,11 +646,13 @@ module tru_tb;
   // Compare the list entries written in a phase with the model's minima
   task automatic do_feedback(int phase, bit lossy, bit flush_first);
     logic [3:0]  expected [logic [35:0]];
+    logic        single [logic [35:0]];
     logic [3:0]  found [logic [35:0]];
     logic [31:0] value;
     logic [35:0] key;
     int          dropped;
     int          lost;
+    int          exact;
 
     if (flush_first) begin
       do_flush(1'b0);
@@ -658,6 +670,7 @@ module tru_tb;
       if (int'(feedback_words[n][63:56]) == phase) begin
         key = {feedback_words[n][35:16], feedback_words[n][15:8], feedback_words[n][7:0]};
         expected[key] = feedback_words[n][51:48];
+        single[key] = feedback_words[n][52];
       end
     end
 
@@ -675,8 +688,15 @@ module tru_tb;
       end
     end
 
-    if (!lossy && dropped == 0 && lost == 0) begin
+    // A sub-core that names one tile never fills its slice queue, so that
+    // tile stays exact whatever the others drop.
+    exact = 0;
+    if (!lossy && lost == 0) begin
       foreach (expected[k]) begin
+        if (dropped != 0 && !single[k]) begin
+          continue;
+        end
+        exact++;
         if (!found.exists(k)) begin
           fail($sformatf("phase %0d: tile %h (lod %0d) missing from the list", phase, k, expected[k]));
         end else if (found[k] != expected[k]) begin
@@ -685,9 +705,8 @@ module tru_tb;
         end
       end
     end
-    $display("[%0d] phase %0d feedback: %0d tiles, %0d entries, %0d dropped, %0d lost%s",
-             now(), phase, expected.size(), u_l1.entry_count - entry_mark, dropped, lost,
-             (lossy || dropped != 0 || lost != 0) ? ", minima checked as bounds" : "");
+    $display("[%0d] phase %0d feedback: %0d tiles, %0d entries, %0d dropped, %0d lost, %0d minima exact and the rest as bounds",
+             now(), phase, expected.size(), u_l1.entry_count - entry_mark, dropped, lost, exact);
     step_results[0] = dropped;
     step_results[1] = lost;
     entry_mark = u_l1.entry_count;
@@ -829,8 +848,9 @@ module tru_tb;
       run_phase(3, 4'(1 << s));
       cycles(30);
     end
-    if (u_pipe.latency_samples != phase_size(3)) begin
-      fail($sformatf("fallback latency measured on %0d quads, expected %0d", u_pipe.latency_samples,
+    check_lone_latency(3);
+    if (u_pipe.lone_count != phase_size(3)) begin
+      fail($sformatf("fallback latency measured on %0d quads, expected %0d", u_pipe.lone_count,
                      phase_size(3)));
     end
     finish_phase(3);
@@ -845,13 +865,15 @@ module tru_tb;
     $display("FIGURE return_quads_per_kcycle %0d",
              return_rate[0] < return_rate[1] ? return_rate[0] : return_rate[1]);
     $display("FIGURE reissue_quads_per_kcycle %0d", reissue_rate);
-    $display("FIGURE fallback_latency_cycles %0d", u_pipe.latency_max);
+    $display("FIGURE fallback_latency_cycles %0d", u_pipe.lone_latency_max);
     $display("FIGURE cycles %0d", now());
   endtask
 
   task automatic test_random();
     random_stalls();
     for (int phase = 0; phase < phase_count(); phase++) begin
+      @(negedge clk);
+      order = (phase == 0) ? ORDER_RANDOM : (phase == 1) ? ORDER_LIFO : (phase == 2) ? ORDER_FIFO : ORDER_SPREAD;
       run_phase(phase);
       finish_phase(phase);
     end
@@ -882,6 +904,7 @@ module tru_tb;
       fail($sformatf("only %0d of %0d instructions had a return in the cycle after the last beat",
                      u_pipe.next_to_last_beat_hits, phase_size(1)));
     end
+    check_lone_latency(1);
     finish_phase(1);
 
     // DR-7: returns to a quad not waiting, to another sub-core's idle slot and to an idle slot
@@ -960,11 +983,23 @@ module tru_tb;
     if (step_results[0] == 0 && 3 + step_results[1] < 16) begin
       fail($sformatf("16 tiles gave 3 entries and %0d lost records", step_results[1]));
     end
-    reg_write(REG_FB_SIZE, pointer + 100);
+    reg_write(REG_FB_SIZE, pointer + 4096);
     reg_read(REG_STATUS, status);
     if (status[1]) begin
       fail("STATUS.list_full still set after FB_SIZE was raised");
     end
+    @(negedge clk);
+    list_size = 24'(pointer + 4096);
+    list_pointer = u_l1.next_index;
+    set_list = 1'b1;
+    @(negedge clk);
+    set_list = 1'b0;
+
+    // DR-3 under load: newest quads first while fallback reads fill the descriptor memory
+    @(negedge clk);
+    order = ORDER_LIFO;
+    run_phase(6);
+    finish_phase(6);
   endtask
 
   task automatic test_feedback();
@@ -1009,6 +1044,15 @@ module tru_tb;
     run_phase(4);
     finish_phase(4, 0, 0, 0);
     gap_percent = 0;
+
+    // one sub-core streams a single tile while the others flood their slices
+    @(negedge clk);
+    order = ORDER_SPREAD;
+    run_phase(5);
+    finish_phase(5, 0, 0, 0);
+    if (step_results[0] == 0) begin
+      fail("phase 5: no record dropped while three slices were flooded");
+    end
   endtask
 
   task automatic test_park();

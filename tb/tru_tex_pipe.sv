@@ -66,6 +66,7 @@ module tru_tex_pipe
 
   // per quad of every instruction
   int          returns_sent [MAX_INSTS*8];
+  longint      first_return [MAX_INSTS*8];
   int          reissues_seen [MAX_INSTS*8];
 
   // statistics for the test program
@@ -78,16 +79,14 @@ module tru_tex_pipe
   longint      first_reissue;
   longint      last_reissue;
   longint      return_log [LOG_SIZE];
-  longint      last_return;
-  logic        last_return_missing;
-  int          latency_max;
-  int          latency_samples;
+  int          lone_latency_max;
+  int          lone_latency_min;
+  int          lone_count;
   int          next_to_last_beat_hits;
   int          spread_next;
   bit          verbose;
   logic        rsq_held;
   logic [319:0] rsq_held_payload;
-  logic        rsq_valid_before;
 
   // Check a reissue against the model and queue its result
   function automatic void take_reissue();
@@ -138,6 +137,18 @@ module tru_tex_pipe
       if (rsq_data[64*i +: 64] !== want) begin
         fail($sformatf("inst %0d quad %0d lane %0d: reissue data %h, expected %h", inst, quad, i,
                        rsq_data[64*i +: 64], want));
+      end
+    end
+    if (number == 0) begin
+      int quads = 0;
+      for (int q = 0; q < 8; q++) begin
+        quads += (quad_active(inst, q) != 0);
+      end
+      if (quads == 1) begin
+        int latency = int'(cycle - first_return[index]);
+        lone_latency_max = (lone_count == 0 || latency > lone_latency_max) ? latency : lone_latency_max;
+        lone_latency_min = (lone_count == 0 || latency < lone_latency_min) ? latency : lone_latency_min;
+        lone_count++;
       end
     end
     reissues_seen[index] = number + 1;
@@ -258,13 +269,14 @@ module tru_tex_pipe
           clamp[8*i +: 8] = lane_level;
         end
       end
+      if (entry.sample == 0) begin
+        first_return[entry.inst * 8 + entry.quad] = cycle + 1;
+      end
       returns_sent[entry.inst * 8 + entry.quad]++;
       returns++;
       if (returns <= LOG_SIZE) begin
         return_log[returns - 1] = cycle + 1;
       end
-      last_return = cycle + 1;
-      last_return_missing = (entry.sample == 0) && ((resident & entry.active) != entry.active);
     end else begin
       injected++;
     end
@@ -287,8 +299,9 @@ module tru_tex_pipe
       returns = 0;
       injected = 0;
       reissues = 0;
-      latency_max = 0;
-      latency_samples = 0;
+      lone_latency_max = 0;
+      lone_latency_min = 0;
+      lone_count = 0;
       next_to_last_beat_hits = 0;
       max_credits = credit_count;
     end
@@ -299,7 +312,6 @@ module tru_tex_pipe
       inject_pending = 0;
       credit_count = 0;
       rsq_held = 1'b0;
-      rsq_valid_before = 1'b0;
       for (int s = 0; s < 4; s++) begin
         for (int n = 0; n < 16; n++) begin
           slot_inst[s][n] = -1;
@@ -332,16 +344,6 @@ module tru_tex_pipe
       end
       rsq_held = rsq_valid && !rsq_ready;
       rsq_held_payload = {rsq_data, rsq_desc};
-
-      // fallback latency of a lone quad
-      if (rsq_valid && !rsq_valid_before && last_return_missing) begin
-        if (int'(cycle - last_return) > latency_max) begin
-          latency_max = int'(cycle - last_return);
-        end
-        latency_samples++;
-        last_return_missing = 1'b0;
-      end
-      rsq_valid_before = rsq_valid;
 
       if (rsq_valid && rsq_ready) begin
         take_reissue();
@@ -429,12 +431,12 @@ module tru_tex_pipe
     injected = 0;
     reissues = 0;
     reissues_checked = 0;
-    latency_max = 0;
-    latency_samples = 0;
+    lone_latency_max = 0;
+    lone_latency_min = 0;
+    lone_count = 0;
     next_to_last_beat_hits = 0;
     spread_next = 0;
     verbose = $test$plusargs("verbose");
-    last_return_missing = 1'b0;
     ret_valid = 1'b0;
     rsq_ready = 1'b1;
     for (int s = 0; s < 4; s++) begin

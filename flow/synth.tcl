@@ -51,14 +51,21 @@ foreach name $::env(KEEP_INSTANCES) {
   setattr -set keep_hierarchy 1 */$name */*.$name
 }
 
-# Coarse synthesis and clock gating. The pass gates $dffe and $sdffce
-# groups by their enable and leaves $sdffe, whose reset overrides the
-# enable, ungated, so that gated flops still see their reset edges.
+# Coarse and fine synthesis, then clock gating. clockgate only sees
+# fine-grained flops, and it leaves a flop ungated when its reset overrides
+# the enable, so such flops are first recast as reset-under-enable flops
+# whose enable includes the reset. Their gates then open during reset.
 synth -top $level -flatten -run :fine
-tee -o $build/reports/synth_clock_gating.txt stat t:\$*ff*
+synth -top $level -run fine:check -noabc
+dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFFE_PP_ 01 \
+  -cell \$_SDFF_PN0_ 01 -cell \$_SDFF_PN1_ 01 -cell \$_SDFF_PP0_ 01 -cell \$_SDFF_PP1_ 01 \
+  -cell \$_SDFFCE_PN0P_ 01 -cell \$_SDFFCE_PN1P_ 01 -cell \$_SDFFCE_PP0P_ 01 -cell \$_SDFFCE_PP1P_ 01 \
+  -cell \$_DFF_PN0_ 01 -cell \$_DFF_PN1_ 01 -cell \$_DFFE_PN0P_ 01 -cell \$_DFFE_PN1P_ 01
+opt_merge
+opt_clean
+tee -o $build/reports/synth_clock_gating.txt stat t:\$_*DFF*
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
-tee -a $build/reports/synth_clock_gating.txt stat t:\$*ff* t:ICG*
-synth -top $level -run fine: -noabc
+tee -a $build/reports/synth_clock_gating.txt stat t:\$_*DFF* t:ICG*
 opt -purge
 
 # Name each flop after its register bit

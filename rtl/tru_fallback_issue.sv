@@ -53,6 +53,10 @@ module tru_fallback_issue
 
   localparam int DEPTH = 64;
 
+  // With eight slots or fewer the queue holds every quad in flight, so a
+  // quad is never parked and the parking path is left out.
+  localparam bit PARKING = (SLOTS * QUADS) > DEPTH;
+
   logic [6:0]   tag_q [DEPTH];
   logic [5:0]   write_pointer_q;
   logic [5:0]   read_pointer_q;
@@ -113,7 +117,7 @@ module tru_fallback_issue
   assign land = arriving && load_ready;
   assign bypass = result_request && queue_empty && !readout_q && load_ready;
   assign queue_write = result_request && !bypass && !queue_full;
-  assign result_park = result_request && !bypass && queue_full;
+  assign result_park = PARKING && result_request && !bypass && queue_full;
   assign queue_pop = land && !readout_parked_q;
   assign unpark_valid = land && readout_parked_q;
 

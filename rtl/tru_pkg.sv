@@ -3,7 +3,7 @@
 package tru_pkg;
 
   // sizing
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 8;
   localparam int QUADS = 8;
   localparam int CREDITS = 12;
   localparam int SUBCORES = 4;

@@ -136,7 +136,7 @@ module tru_subcore_agent
     int slot;
     int inst;
     int quads [$];
-    for (int s = 0; s < 16; s++) begin
+    for (int s = 0; s < tru_pkg::SLOTS; s++) begin
       if (!slot_busy[s]) begin
         free.push_back(s);
       end

@@ -1071,6 +1071,11 @@ module tru_tb;
         sent += (quad_active(inst, q) != 0);
       end
     end
+    // A sub-core holds at most SLOTS instructions, so only that many quads
+    // can wait against the queue; with eight slots none can park.
+    if (sent > tru_pkg::SLOTS * 8) begin
+      sent = tru_pkg::SLOTS * 8;
+    end
     target = done_total() + phase_size(0);
     start_phase(0);
     wait_returns(sent);

@@ -17,7 +17,9 @@ Conventions
 
 A quad is four lanes of one sample instruction. An instruction has 32 lanes,
 so eight quads (``quad`` 0 to 7, lanes ``4*quad`` to ``4*quad+3``). Each
-sub-core has 16 slots, one for each instruction in flight.
+sub-core has 8 slots (0 to 7), one for each instruction in flight. A return
+for slot 8 to 15 is dropped and counted, and a descriptor beat for one is
+taken and ignored.
 
 LOD values come in two forms. A fractional LOD is unsigned 4.4 fixed point
 (8 bits, the integer level in the upper four bits). A whole LOD is a 4-bit

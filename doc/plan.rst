@@ -22,11 +22,14 @@ slice   ``tru_slice``     ``u_slice0`` to ``u_slice3``   2 x ``fakeram7_64x256``
                                                          1 x ``fakeram7_128x64`` (descriptors)
 ======= ================= ============================== =================================================
 
-The block holds 18 macros and is planned at about 104,000 cells: 16,000 at the
-top and 22,000 in each slice. The slot count ``SLOTS`` (in ``tru_pkg``) was
-planned at 16 and may lie between 8 and 16; it is set from the first
-synthesis so that a slice comes nearest its planned size. Staging holds
-``SLOTS x 8`` quads, so both staging banks stay in use for any value above 8.
+The block holds 18 macros. The slot count ``SLOTS`` (in ``tru_pkg``) was
+planned at 16 and may lie between 8 and 16. It is set from the first
+synthesis so that a slice comes nearest the 22,000 cells of the plan. That
+synthesis gave 38,865 cells at 16 slots and 31,203 at 8 (see the run record
+of the slot count), so ``SLOTS`` is 8. Staging holds ``SLOTS x 8`` quads,
+one word a quad, in both banks. With eight slots the 64-entry fallback queue
+holds every quad in flight, so a quad is never parked. The parking path is
+kept for larger slot counts and switched off by the parameter.
 SRAMs, clock gates and synchronizers sit behind the wrappers
 ``tru_sram_64x256``, ``tru_sram_128x64``, ``tru_sram_256x64``,
 ``tru_clock_gate``, ``tru_sync`` and ``tru_reset_sync``.
@@ -267,21 +270,24 @@ most 35% of cells, and RVT where leakage can be saved.
 Floorplan
 ---------
 
-The block is a 2:1 rectangle, 397.44 x 198.72 um until RTL freeze, with the
-four slices in a row along the north edge and a top strip along the south
-edge that faces the texture pipe and L1. Slice origins and sizes lie on
-multiples of 1.728 um in x (the common multiple of the 0.054 um site and the
-M3, M5 and M7 pitches) and of 2.16 um in y (rows and the M2 and M4 pitches),
-so that slice pins and the top's tracks line up on all four copies.
+The block is a 2:1 rectangle with the four slices in a row along the north
+edge and a top strip along the south edge that faces the texture pipe and L1.
+Slice origins and sizes lie on multiples of 1.728 um in x (the common
+multiple of the 0.054 um site and the M3, M5 and M7 pitches) and of 2.16 um
+in y (rows and the M2 and M4 pitches), so that slice pins and the top's
+tracks line up on all four copies. A 2:1 outline with these grids, 6.912 um
+channels and 1.728 um edges needs a slice width of ``1.728 * k`` with ``k``
+equal to 4 modulo 5. The outline below, with ``k = 74``, is the first one set
+from synthesis; it is fixed at RTL freeze.
 
 ============ ================ =========================================
 Item         Size (um)        Place
 ============ ================ =========================================
-Block        397.44 x 198.72  Origin at 0, 0
-Slice        93.312 x 142.56  x = 1.728, 101.952, 202.176, 302.4; y = 51.84
+Block        535.68 x 267.84  Origin at 0, 0
+Slice        127.872 x 211.68 x = 1.728, 136.512, 271.296, 406.08; y = 51.84
 Channel      6.912            Between slices; 1.728 at the west and east edges
-Top strip    397.44 x 51.84   South edge
-North band   397.44 x 4.32    Gates and buffers of the rf and issue ports
+Top strip    535.68 x 51.84   South edge
+North band   535.68 x 4.32    Gates and buffers of the rf and issue ports
 ============ ================ =========================================
 
 The two feedback SRAMs (16.72 x 42 um) sit in the strip beneath slice macro
@@ -298,11 +304,14 @@ the south edge, where the return, reissue and feedback pins are. The LOD
 decision module is kept beside the descriptor SRAM, with spare cells there
 for the late change.
 
-The slice core is 13,303 um2. Its macros take 5,030 um2 (three of 1,556 and
-one of 361), so about 8,270 um2 less halos remain for cells. At the planned
-53% utilization (cell area with taps, clock and repair buffers, no fill, over
-the core less macros and halos) that is about 4,400 um2 of cells, or 22,000
-cells at about 0.2 um2 each.
+The slice is sized from its first synthesis. At eight slots it maps to
+9,641 um2 of cells. Scan flops and repair buffers add about a fifth, so about
+11,600 um2 of cells must be placed. At the planned 53% utilization (cell area
+with taps, clock and repair buffers, no fill, over the core less macros and
+halos) that needs 21,800 um2. The four macros with 2 um halos take about
+6,200 um2, so a slice needs about 28,000 um2. The outline gives 27,068 um2,
+and the utilization measured after placement decides the outline at RTL
+freeze.
 
 ============ ====== ================================================
 Level        Edge   Ports

@@ -1,8 +1,8 @@
 Protocol models
 ===============
 
-Two Murphi models check the slot, reissue and credit protocol of one slice
-before the RTL exists. ``model/murphi/slot_protocol.m`` treats every port as
+Two Murphi models check the slot, reissue and credit protocol of one slice.
+``model/murphi/slot_protocol.m`` treats every port as
 a message channel and lets any enabled event happen next.
 ``model/murphi/slice_pipeline.m`` steps the slice pipeline one clock at a
 time, with its staging banks, descriptor write buffer and fallback queue.

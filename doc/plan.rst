@@ -275,19 +275,19 @@ edge and a top strip along the south edge that faces the texture pipe and L1.
 Slice origins and sizes lie on multiples of 1.728 um in x (the common
 multiple of the 0.054 um site and the M3, M5 and M7 pitches) and of 2.16 um
 in y (rows and the M2 and M4 pitches), so that slice pins and the top's
-tracks line up on all four copies. A 2:1 outline with these grids, 6.912 um
-channels and 1.728 um edges needs a slice width of ``1.728 * k`` with ``k``
-equal to 4 modulo 5. The outline below, with ``k = 74``, is the first one set
-from synthesis; it is fixed at RTL freeze.
+tracks line up on all four copies. A 2:1 outline on these grids, with
+6.912 um channels and 3.456 um edges, needs a slice width of ``1.728 * k``
+with ``k`` equal to 1 modulo 5. The outline below, with ``k = 61``, is set
+from the first placement; it is fixed at RTL freeze.
 
 ============ ================ =========================================
 Item         Size (um)        Place
 ============ ================ =========================================
-Block        535.68 x 267.84  Origin at 0, 0
-Slice        127.872 x 211.68 x = 1.728, 136.512, 271.296, 406.08; y = 51.84
-Channel      6.912            Between slices; 1.728 at the west and east edges
-Top strip    535.68 x 51.84   South edge
-North band   535.68 x 4.32    Gates and buffers of the rf and issue ports
+Block        449.28 x 224.64  Origin at 0, 0
+Slice        105.408 x 164.16 x = 3.456, 115.776, 228.096, 340.416; y = 56.16
+Channel      6.912            Between slices; 3.456 at the west and east edges
+Top strip    449.28 x 56.16   South edge
+North band   449.28 x 4.32    Gates and buffers of the rf and issue ports
 ============ ================ =========================================
 
 The two feedback SRAMs (16.72 x 42 um) sit in the strip beneath slice macro
@@ -304,14 +304,14 @@ the south edge, where the return, reissue and feedback pins are. The LOD
 decision module is kept beside the descriptor SRAM, with spare cells there
 for the late change.
 
-The slice is sized from its first synthesis. At eight slots it maps to
-9,641 um2 of cells. Scan flops and repair buffers add about a fifth, so about
-11,600 um2 of cells must be placed. At the planned 53% utilization (cell area
-with taps, clock and repair buffers, no fill, over the core less macros and
-halos) that needs 21,800 um2. The four macros with 2 um halos take about
-6,200 um2, so a slice needs about 28,000 um2. The outline gives 27,068 um2,
-and the utilization measured after placement decides the outline at RTL
-freeze.
+The slice is sized from its first placement. At eight slots its cells,
+with scan flops and taps, take 5,385 um2 after placement. The four macros
+with their halos take about 6,600 um2 of the core. A slice of 105.408 x
+164.16 um (17,304 um2) then leaves about 10,700 um2 of rows, so placement
+sits near 50% and the clock tree and hold buffers bring it to the planned
+53% (cell area with taps, clock and repair buffers, no fill, over the core
+less macros and halos). The top strip is 56.16 um tall so that the slices
+keep this size in a 2:1 block.
 
 ============ ====== ================================================
 Level        Edge   Ports

@@ -1,19 +1,13 @@
 Slot count from the first synthesis
-===================================
-
-The slice was synthesized with the project flow (``flow/synth.tcl``, ASAP7
-slow corner, LVT, RVT and SLVT, clock gating after fine mapping) at 16 and at
-8 slots, with the macros as black boxes. The counts exclude the macros.
-
-===================== ============ ============
-Figure                SLOTS = 16   SLOTS = 8
-===================== ============ ============
-Cells                 38,865       31,203
-Flops                 10,243       8,626
-Clock gates           378          242
-Logic cells           27,996       22,216
-Cell area (um2)       10,752       9,641
-===================== ============ ============
+======================== ============ ============
+Figure                   SLOTS = 16   SLOTS = 8
+======================== ============ ============
+Cells                    38,865       31,203
+Flops                    10,243       8,626
+Clock gates              378          242
+Logic cells              27,996       22,216
+Area with macros (um2)   10,752       9,641
+======================== ============ ============
 
 Eight slots come nearest the planned 22,000 cells, so ``SLOTS`` is 8. The
 input FIFO (12 entries of 306 bits, about 4,100 flops) and the slot tracker

@@ -80,14 +80,14 @@ if {$tru_mode eq "shift"} {
   budget $register_port $config_ports 2000
 }
 
-# Scan ports carry no functional data. Outside shift they get the whole
-# cycle, so that the chain ends need no exception. Chain 8 is on cfg_clk.
+# Scan ports carry no functional data. Outside shift they leave the tester
+# 100 ps, so that the chain ends need no exception. Chain 8 is on cfg_clk.
 if {$tru_mode eq "shift"} {
   budget $core [concat $core_scan_ports $test_ports] 3000
   budget $register_port $config_scan_ports 3000
 } else {
-  budget $core $core_scan_ports 0
-  budget $register_port $config_scan_ports 0
+  budget $core $core_scan_ports 100
+  budget $register_port $config_scan_ports 100
 }
 if {$tru_mode eq "flow"} {
   budget $core scan_en 0

@@ -13,18 +13,9 @@ proc um {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# Leave one row at the south and north edges, whose rails would lie half
-# outside the die and lose their vias to the grid.
-set die_width 397.44
-set die_height 198.72
-set row_height 0.27
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
-source $platform/openRoad/make_tracks.tcl
-
-# Top signals route on M2 to M7, and only M6 and M7 cross the slices.
-set_routing_layers -signal M2-M7
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
 
 # Find the slices by master and order them west to east by name.
 set slices {}
@@ -38,18 +29,44 @@ if {[llength $slices] != 4} {
   error "expected 4 tru_slice instances, found [llength $slices]"
 }
 
-# Check the abstract against the planned slice outline.
+# The slice must lie on the 1.728 x 2.16 um grid.
 set slice_master [[lindex $slices 0] getMaster]
-set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
-set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
-if {abs($slice_width - 93.312) > 0.001 || abs($slice_height - 142.56) > 0.001} {
-  error "tru_slice is $slice_width x $slice_height um, planned 93.312 x 142.56"
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set steps_x [expr {$slice_width / 1.728}]
+set steps_y [expr {$slice_height / 2.16}]
+if {abs($steps_x - round($steps_x)) > 1e-6 || abs($steps_y - round($steps_y)) > 1e-6} {
+  error "tru_slice is $slice_width x $slice_height um, off the 1.728 x 2.16 um grid"
 }
 
-# place the slices
-set edge_channel 1.728
+# The outline follows the slice: four slices with 6.912 um channels and
+# 3.456 um edges, a 4.32 um band to the north, and a strip to the south that
+# makes the block twice as wide as it is tall.
+set edge_channel 3.456
 set slice_channel 6.912
-set strip_height 51.84
+set band_height 4.32
+set die_width [expr {2 * $edge_channel + 4 * $slice_width + 3 * $slice_channel}]
+set die_height [expr {$die_width / 2}]
+set strip_height [expr {$die_height - $slice_height - $band_height}]
+set steps_y [expr {$strip_height / 2.16}]
+if {$strip_height < 51.84 || abs($steps_y - round($steps_y)) > 1e-6} {
+  error "a 2:1 outline leaves a $strip_height um strip, under 51.84 um or off the 2.16 um grid"
+}
+puts [format "Outline %.3f x %.3f um, strip %.2f um, from a %.3f x %.3f um slice" \
+  $die_width $die_height $strip_height $slice_width $slice_height]
+
+# Leave one row at the south and north edges, whose rails would lie half
+# outside the die and lose their vias to the grid.
+set row_height 0.27
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Top signals route on M2 to M7, and only M6 and M7 cross the slices.
+set_routing_layers -signal M2-M7
+
+# place the slices
 set index 0
 foreach slice $slices {
   set x [expr {$edge_channel + $index * ($slice_width + $slice_channel)}]
@@ -66,8 +83,8 @@ foreach mterm [$slice_master getMTerms] {
   }
   set box [$mterm getBBox]
   if {[$box yMin] < [um 1.0]} {
-    set window_left [expr {min($window_left, [$box xMin] / double($dbu))}]
-    set window_right [expr {max($window_right, [$box xMax] / double($dbu))}]
+    set window_left [expr {min($window_left, [microns [$box xMin]])}]
+    set window_right [expr {max($window_right, [microns [$box xMax]])}]
   }
 }
 puts "Slice south pin window: $window_left to $window_right um from its west edge"
@@ -88,42 +105,43 @@ proc find_macro {master pattern} {
 set bank0 [find_macro fakeram_256x64 *feedback_bank0*]
 set bank1 [find_macro fakeram_256x64 *feedback_bank1*]
 
-# The feedback writer sits in the strip between slices 2 and 3, next to the
-# l1 pins. Bank 0 goes under the descriptor SRAM at the southeast of slice 2,
-# mirrored so that its pins face east. Bank 1 goes under the east end of the
-# fallback-coordinate SRAM at the southwest of slice 3, with its pins facing
-# west. The offsets are those of the slice floorplan, from the slice origin.
-set descriptor_x 75.492
-set coordinates_right 34.33
+# The feedback writer gathers records from all four slices, so it sits at
+# the middle of the strip, between slices 1 and 2. Bank 0 goes under the
+# descriptor SRAM at the southeast of slice 1, mirrored so that its pins face
+# east. Bank 1 goes under the east end of the fallback-coordinate SRAM at the
+# southwest of slice 2, with its pins facing west. The slice floorplan keeps
+# its core 1.08 um in from its edges and puts both SRAMs against the core.
+set slice_inset 1.08
+set coordinates_width 33.25
+set site 0.054
 set sram_y 4.32
-set slice2_x [expr {[[[lindex $slices 2] getBBox] xMin] / double($dbu)}]
-set slice3_x [expr {[[[lindex $slices 3] getBBox] xMin] / double($dbu)}]
-set sram_width [expr {[[$bank0 getMaster] getWidth] / double($dbu)}]
-set bank0_x [expr {$slice2_x + $descriptor_x}]
-set bank1_x [expr {$slice3_x + $coordinates_right - $sram_width}]
+set slice1_x [microns [[[lindex $slices 1] getBBox] xMin]]
+set slice2_x [microns [[[lindex $slices 2] getBBox] xMin]]
+set sram_width [microns [[$bank0 getMaster] getWidth]]
+set bank0_x [expr {$slice1_x + floor(($slice_width - $slice_inset - $sram_width) / $site) * $site}]
+set bank1_x [expr {$slice2_x + $slice_inset + $coordinates_width - $sram_width}]
 place_macro -macro_name [$bank0 getName] -location [list $bank0_x $sram_y] -orientation MY -exact
 place_macro -macro_name [$bank1 getName] -location [list $bank1_x $sram_y] -orientation R0 -exact
 
 # Keep the SRAMs out from under every slice's south pin window.
 foreach bank [list $bank0 $bank1] {
-  set left [expr {[[$bank getBBox] xMin] / double($dbu)}]
-  set right [expr {[[$bank getBBox] xMax] / double($dbu)}]
+  set left [microns [[$bank getBBox] xMin]]
+  set right [microns [[$bank getBBox] xMax]]
   foreach slice $slices {
-    set slice_x [expr {[[$slice getBBox] xMin] / double($dbu)}]
+    set slice_x [microns [[$slice getBBox] xMin]]
     if {$right > $slice_x + $window_left && $left < $slice_x + $window_right} {
       error "[$bank getName] lies under the south pin window of [$slice getName]"
     }
   }
 }
 
-# Cut rows under the macros and their halos, then add taps.
+# Cut rows under the macros and their halos, then add taps. Rows narrower
+# than a channel's 3.456 um, such as those beside the slices at the west and
+# east edges, go too: the M5 straps can't reach both rails there.
 set halo_x 1.728
 set halo_y 1.08
-tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $halo_x \
-  -halo_width_y $halo_y
+cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 3.4
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # Keep the top's own wiring on M6 and M7 over the slices. The blockages stop
 # short of the north and south edges, where the slice pins are.
@@ -137,29 +155,14 @@ foreach slice $slices {
   }
 }
 
-# Place each slice's register stage in a region under its pin window: the
-# flops that face the slice's south pins, and the few gates between them.
-# High-fanout nets (enables, resets) are not followed, and a cell that two
-# slices reach stays free.
-set stage_depth 2
-set stage_fanout 24
-set index 0
-set reached {}
-foreach slice $slices {
-  set frontier {}
-  foreach iterm [$slice getITerms] {
-    set net [$iterm getNet]
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND CLOCK} || $net eq "NULL" || [[$mterm getBBox] yMin] >= [um 1.0]} {
-      continue
-    }
-    lappend frontier $net
-  }
+# Collect the cells within a few gates of some nets, stopping at flops and
+# skipping high-fanout nets such as enables and resets.
+proc reach {frontier depth_limit fanout_limit} {
   set members {}
-  for {set depth 0} {$depth <= $stage_depth && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth <= $depth_limit && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
-      if {[$net getITermCount] > $stage_fanout} {
+      if {[$net getITermCount] > $fanout_limit} {
         continue
       }
       foreach iterm [$net getITerms] {
@@ -168,7 +171,7 @@ foreach slice $slices {
           continue
         }
         dict set members $inst 1
-        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || $depth == $stage_depth} {
+        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || $depth == $depth_limit} {
           continue
         }
         foreach other [$inst getITerms] {
@@ -180,7 +183,24 @@ foreach slice $slices {
     }
     set frontier $next
   }
-  foreach inst [dict keys $members] {
+  return [dict keys $members]
+}
+
+# Place each slice's register stage in a region under its pin window: the
+# flops that face the slice's south pins, and the gates between them. A cell
+# that two slices reach stays free.
+set reached {}
+set index 0
+foreach slice $slices {
+  set south_nets {}
+  foreach iterm [$slice getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND CLOCK} && [$iterm getNet] ne "NULL"
+        && [[$mterm getBBox] yMin] < [um 1.0]} {
+      lappend south_nets [$iterm getNet]
+    }
+  }
+  foreach inst [reach $south_nets 2 24] {
     dict lappend reached $inst $index
   }
   incr index
@@ -188,7 +208,7 @@ foreach slice $slices {
 
 set index 0
 foreach slice $slices {
-  set slice_x [expr {[[$slice getBBox] xMin] / double($dbu)}]
+  set slice_x [microns [[$slice getBBox] xMin]]
   set region [odb::dbRegion_create $block "stage$index"]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region \
@@ -217,21 +237,27 @@ place_pin -pin_name clk -layer M5 -pin_size {0.024 0.192} \
 place_pin -pin_name rst_n -layer M5 -pin_size {0.024 0.192} \
   -location [list [expr {$m5_offset + 60 * $m5_pitch}] 0.096]
 
-# Texture pipe ports in the middle of the south edge, L1 east of them
-set_io_pin_constraint -pin_names [get_ports {ret_* rsq_*}] -region bottom:100.0-275.0
-set_io_pin_constraint -pin_names [get_ports {l1_*}] -region bottom:296.0-340.0
+# Texture pipe ports in the middle of the south edge, up to the first
+# feedback SRAM, and the L1 ports east of them under the feedback writer.
+set texture_left [format %.3f [expr {$die_width / 2 - 90.0}]]
+set texture_right [format %.3f [microns [[$bank0 getBBox] xMax]]]
+set feedback_left [format %.3f [expr {$texture_right + 4.0}]]
+set feedback_right [format %.3f [microns [[$bank1 getBBox] xMax]]]
+set_io_pin_constraint -pin_names [get_ports {ret_* rsq_*}] -region bottom:$texture_left-$texture_right
+set_io_pin_constraint -pin_names [get_ports {l1_*}] -region bottom:$feedback_left-$feedback_right
 
-# Register port and test ports on the west edge, the register port beside the strip
-set_io_pin_constraint -pin_names [get_ports {cfg_*}] -region left:2.0-50.0
-set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region left:54.0-196.0
+# Register port and test ports on the west edge beside the strip, where
+# their logic is. Pins further north would need buffers over the slices,
+# far from any row.
+set_io_pin_constraint -pin_names [get_ports {cfg_* scan_* test_mode}] \
+  -region left:2.0-[expr {$strip_height - 2.0}]
 
 # Sub-core ports on the north edge, above their slice
 set index 0
 foreach slice $slices {
   set box [$slice getBBox]
-  set left [expr {[$box xMin] / double($dbu)}]
-  set right [expr {[$box xMax] / double($dbu)}]
-  set_io_pin_constraint -pin_names [get_ports "rf${index}_* iss${index}_*"] -region top:$left-$right
+  set_io_pin_constraint -pin_names [get_ports "rf${index}_* iss${index}_*"] \
+    -region top:[microns [$box xMin]]-[microns [$box xMax]]
   incr index
 }
 

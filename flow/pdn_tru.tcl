@@ -14,15 +14,23 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# The M5 pitch divides the 100.224 um slice pitch, so that each channel
-# between slices holds one VDD and one VSS strap over its rows.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.608 -pitch 3.456 -offset 0.864
+# A pair of M5 straps every 3.12 um, so that the 3.456 um of rows in each
+# channel between slices hold a whole VDD and a whole VSS strap.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.44 -pitch 3.12 -offset 0.864
 
 # The M8 pairs repeat every 10.8 um down from the north band, which needs a
-# pair of its own between the slices' top at 194.4 um and the core's top.
-# Offsets count from the core's lower edge to the first strap's centre line.
-set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set band_pair 195.4
+# pair of its own between the slices' top and the core's top. Offsets count
+# from the core's lower edge to the first strap's centre line.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set slice_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tru_slice"} {
+    set slice_top [expr {max($slice_top, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+set band_pair [expr {$slice_top + 1.0}]
 set m8_pitch 10.8
 set m8_offset [expr {fmod($band_pair - $core_bottom, $m8_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.56 -pitch $m8_pitch -offset $m8_offset

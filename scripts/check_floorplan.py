@@ -14,8 +14,13 @@ UTILIZATION_TOLERANCE = 0.03
 KEEP_OUT = 1.0
 GRID_X = 1.728
 GRID_Y = 2.16
-SLICE_SIZE = (93.312, 142.56)
-TOP_SIZE = (397.44, 198.72)
+SLICE_SIZE = (105.408, 164.16)
+EDGE_CHANNEL = 3.456
+SLICE_CHANNEL = 6.912
+STRIP_HEIGHT = 56.16
+BAND_HEIGHT = 4.32
+TOP_SIZE = (2 * EDGE_CHANNEL + 4 * SLICE_SIZE[0] + 3 * SLICE_CHANNEL, STRIP_HEIGHT + SLICE_SIZE[1] + BAND_HEIGHT)
+SLICE_ORIGINS = [(EDGE_CHANNEL + index * (SLICE_SIZE[0] + SLICE_CHANNEL), STRIP_HEIGHT) for index in range(4)]
 MACROS = {"tru_slice": {"fakeram7_64x256": 3, "fakeram7_128x64": 1},
           "tru": {"fakeram_256x64": 2, "tru_slice": 4}}
 LAYER_LIMIT = {"tru_slice": "M5", "tru": "M7"}
@@ -294,7 +299,7 @@ def check_outline(facts, level, report):
     height = facts["die"][3] - facts["die"][1]
     planned = SLICE_SIZE if level == "tru_slice" else TOP_SIZE
     report.item("outline", abs(width - planned[0]) < 0.001 and abs(height - planned[1]) < 0.001,
-                f"{width:.3f} x {height:.3f} um, planned {planned[0]} x {planned[1]}")
+                f"{width:.3f} x {height:.3f} um, planned {planned[0]:.3f} x {planned[1]:.3f}")
 
 
 def check_utilization(facts, level, report):
@@ -350,8 +355,11 @@ def check_orientation(facts, report):
 
 def check_slices(facts, report):
     slices = sorted((m for m in facts["macros"] if m["master"] == "tru_slice"), key=lambda m: m["box"][0])
-    for macro in slices:
+    for index, macro in enumerate(slices):
         x, y = macro["location"]
+        planned = SLICE_ORIGINS[index] if index < len(SLICE_ORIGINS) else (None, None)
+        report.item(f"origin {macro['name']}", planned[0] is not None and abs(x - planned[0]) < 0.001
+                    and abs(y - planned[1]) < 0.001, f"planned {planned[0]:.3f}, {planned[1]:.3f}")
         width = macro["box"][2] - macro["box"][0]
         height = macro["box"][3] - macro["box"][1]
         ok = on_grid(x, GRID_X) and on_grid(y, GRID_Y) and on_grid(width, GRID_X) and on_grid(height, GRID_Y)

@@ -87,12 +87,12 @@ if {$tru_mode eq "shift"} {
   budget $core $north_ports 400 -15
 }
 
-# Scan ports carry no functional data. Outside shift they get the whole
-# cycle, so that the chain ends need no exception.
+# Scan ports face the top's chain wiring on the south edge and take the
+# south budget outside shift.
 if {$tru_mode eq "shift"} {
   budget $core [concat $scan_ports scan_en] 3000 {0 0}
 } else {
-  budget $core $scan_ports 0 {0 0}
+  budget $core $scan_ports {150 120} {-10 -40}
 }
 if {$tru_mode eq "flow"} {
   budget $core scan_en 150 -10

@@ -64,6 +64,10 @@ proc read_constraints {} {
   read_sdc $sdc_file
   source $platform/setRC.tcl
   set_dont_use $::dont_use_cells
+
+  # Limit fanout in the flow only. Without it repair_design buffers scan_en
+  # and the reset along their Steiner trees, a chain of 60 buffers.
+  set_max_fanout 24 [current_design]
 }
 
 proc write_checkpoint {name} {
@@ -79,7 +83,7 @@ proc check_constrained {report} {
   set text [read $file]
   close $file
   if {[string trim $text] ne ""} {
-    puts $text
+    puts [join [lrange [split $text "\n"] 0 40] "\n"]
     error "Unconstrained or unclocked timing points, see $report"
   }
 }
@@ -115,7 +119,33 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
     -digits 1 >> $report
   report_design_area >> $report
+  set file [open $report a]
+  puts $file [report_utilization]
+  close $file
   report_tns
   report_wns
-  report_design_area
+}
+
+# Utilization: cells with taps and buffers, no fill, over the rows, which
+# cover the core less the macros and their halos
+proc report_utilization {} {
+  set block [ord::get_db_block]
+  set cell_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set row_area 0
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    set row_area [expr {$row_area + double([$row getSiteCount]) * [$site getWidth] * [$site getHeight]}]
+  }
+  set scale [expr {pow([$block getDbUnitsPerMicron], 2)}]
+  set result [format "Utilization %.1f%% (cells %.1f um2 over rows %.1f um2)" \
+    [expr {100.0 * $cell_area / $row_area}] [expr {$cell_area / $scale}] [expr {$row_area / $scale}]]
+  puts $result
+  return $result
 }

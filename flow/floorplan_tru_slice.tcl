@@ -7,8 +7,8 @@ link_design $level
 read_constraints
 
 # Outline on the top's 1.728 x 2.16 um grid, rows inset by four row heights
-set die_width 93.312
-set die_height 142.56
+set die_width 127.872
+set die_height 211.68
 set core_left 1.08
 set core_bottom 1.08
 set core_right [expr {$die_width - 1.08}]
@@ -17,6 +17,11 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
+
+# Signal routing on M2 to M5, below the top's M6 and M7 crossings
+set_routing_layers -signal M2-M5 -clock M2-M5
+[ord::get_db_block] setMinRoutingLayer 2
+[ord::get_db_block] setMaxRoutingLayer 5
 
 # Macro rows and positions snap to 2.16 um in y, which is on both the rows
 # and the M4 tracks of the SRAM pins, and to the site in x.
@@ -121,9 +126,14 @@ foreach inst $macros {
   }
 }
 
-# Rows: cut around the macros, then taps and end caps
+# Halos: no rows within 2.16 um of a macro. Placement blockages there would
+# also keep global placement out, but the placer then counts them against
+# the LOD fence and finds no free area in it (GPL-0304).
 cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
+
+# Taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+report_utilization
 
 # LOD decision in a fence north of the descriptor SRAM, with room for spares
 set lod_cells {}

@@ -22,9 +22,12 @@ KEEP_INSTANCES_tru_slice := u_lod_decision
 MACRO_LIBS_tru_slice := $(foreach m,$(MACROS_tru_slice),$(LIB_DIR)/$(m).lib)
 MACRO_LEFS_tru_slice := $(foreach m,$(MACROS_tru_slice),$(LEF_DIR)/$(m).lef)
 
+# The top reads the slice's timing views once they are built, and takes it
+# as a black box from its RTL ports before that
 MACROS_tru := fakeram_256x64
-MACRO_LIBS_tru := $(foreach m,$(MACROS_tru),$(LIB_DIR)/$(m).lib) build/tru_slice/tru_slice_ss.lib
-MACRO_LIBS_FF_tru := $(foreach m,$(MACROS_tru),$(LIB_DIR)/$(m).lib) build/tru_slice/tru_slice_ff.lib
+BLACKBOXES_tru := tru_slice
+MACRO_LIBS_tru := $(foreach m,$(MACROS_tru),$(LIB_DIR)/$(m).lib) $(wildcard build/tru_slice/tru_slice_ss.lib)
+MACRO_LIBS_FF_tru := $(foreach m,$(MACROS_tru),$(LIB_DIR)/$(m).lib) $(wildcard build/tru_slice/tru_slice_ff.lib)
 MACRO_LEFS_tru := $(foreach m,$(MACROS_tru),$(LEF_DIR)/$(m).lef) build/tru_slice/tru_slice.lef
 
 # Environment of a stage of level $(1)
@@ -34,6 +37,7 @@ stage_env = LEVEL=$(1) BUILD=build/$(1) \
   MACRO_LIBS_FF="$(or $(MACRO_LIBS_FF_$(1)),$(MACRO_LIBS_$(1)))" \
   MACRO_LEFS="$(MACRO_LEFS_$(1))" \
   KEEP_INSTANCES="$(KEEP_INSTANCES_$(1))" \
+  BLACKBOXES="$(BLACKBOXES_$(1))" \
   SDC_FILE=constraints/$(1).sdc
 
 # Run OpenROAD stage $(2) of level $(1) with script $(3) and extra

@@ -26,6 +26,9 @@ foreach vt {LVT RVT SLVT} {
 
 # Read macros and hardened blocks as black boxes
 set blackboxes {}
+foreach name $::env(BLACKBOXES) {
+  lappend blackboxes --blackboxed-module $name
+}
 foreach lib $::env(MACRO_LIBS) {
   read_liberty -lib $lib
   set file [open $lib]

@@ -17,3 +17,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enable are added after synthesis"
+
+# Port budgets derived in constraints/tru_slice.sdc from the top's
+# register stage under the slice
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["ret_*", "rsq_*", "fbr_*", "evt_*", "ctl_*", "rst_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [-0.01, 0.15]
+output_ns = [-0.04, 0.12]
+
+[[timing.port]]
+name = ["iss_*", "rf_*"]
+modes = ["func"]
+input_ns = [-0.015, 0.4]
+output_ns = [-0.015, 0.4]
+
+[[timing.port]]
+name = ["ret_*", "rsq_*", "fbr_*", "evt_*", "ctl_*", "rst_n", "iss_*", "rf_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]

@@ -16,6 +16,7 @@ GENERATOR = "model/gen_cases.py"
 # instruction flags, as the testbench reads them
 FLAG_ORDERED = 1      # issue beats in quad order
 FLAG_HOLD = 2         # texture pipe holds the last quad's first return until released
+FLAG_HOLD_ALL = 4     # texture pipe holds every first return until released
 
 CTRL_FB = 1
 CTRL_REISSUE = 2
@@ -156,12 +157,13 @@ def random_instruction(rng, subcore, phase, handles, changing_percent=20):
     return inst
 
 
-def feedback_instruction(rng, subcore, phase, geometry, tiles, level_range):
+def feedback_instruction(rng, subcore, phase, geometry, tiles, level_range, level=None):
     """Every lane missing, with coordinates in the given tiles."""
     inst = new_instruction(rng, subcore, phase, FLAG_ORDERED)
     dx, dy = spans(geometry)
     for quad in range(8):
-        req_lod = rng.randrange(*level_range) * 16 + rng.randrange(16)
+        whole = rng.randrange(*level_range) if level is None else level
+        req_lod = whole * 16 + rng.randrange(16)
         inst.descs[quad] = make_desc(geometry, 15, req_lod, 0xF)
         for i in range(4):
             tile_x, tile_y = rng.choice(tiles)
@@ -182,6 +184,23 @@ def sparse_feedback_instruction(rng, subcore, phase, geometry, tiles):
         for i in range(4):
             tile_x, tile_y = rng.choice(tiles)
             clamp = 0xFF if i == missing else rng.randrange((req_lod >> 4) * 16 + 1)
+            inst.lanes[quad * 4 + i] = model.Lane(coordinate_in_tile(rng, tile_x, dx),
+                                                  coordinate_in_tile(rng, tile_y, dy), [clamp] * 4)
+    return inst
+
+
+def sparse_tiles_instruction(rng, subcore, phase, geometry, tiles):
+    """Quads that miss two or three lanes, each lane in its own tile."""
+    inst = new_instruction(rng, subcore, phase, FLAG_ORDERED)
+    dx, dy = spans(geometry)
+    for quad in range(8):
+        req_lod = rng.randrange(0, 12) * 16 + rng.randrange(16)
+        inst.descs[quad] = make_desc(geometry, 15, req_lod, 0xF)
+        missing = rng.sample(range(4), rng.randrange(2, 4))
+        chosen = rng.sample(tiles, 4)
+        for i in range(4):
+            tile_x, tile_y = chosen[i]
+            clamp = 0xFF if i in missing else rng.randrange((req_lod >> 4) * 16 + 1)
             inst.lanes[quad * 4 + i] = model.Lane(coordinate_in_tile(rng, tile_x, dx),
                                                   coordinate_in_tile(rng, tile_y, dy), [clamp] * 4)
     return inst
@@ -309,8 +328,17 @@ def run_directed(rng):
                              for n in range(4)]))
 
     # returns right after the last beat while fallback reads keep the descriptor memory busy
-    phases.append((both, [reissue_instruction(rng, 0, 6, 0, quads=rng.sample(range(8), rng.randrange(4, 9)))
-                          for _ in range(16)]))
+    phases.append((both, [reissue_instruction(rng, n // 8, 6, 0,
+                                              quads=rng.sample(range(8), rng.randrange(4, 9)))
+                          for n in range(32)]))
+
+    # a lone quad whose descriptor read meets the next instruction's beats
+    lone = []
+    for subcore in range(4):
+        lone.append(single_quad_instruction(rng, subcore, 7, rng.randrange(8), True))
+        held = resident_instruction(rng, subcore, 7, FLAG_ORDERED | FLAG_HOLD_ALL)
+        lone.append(held)
+    phases.append((both, lone))
     return phases
 
 
@@ -326,14 +354,19 @@ def run_feedback(rng):
                              for n in range(16)]))
 
     # distinct tiles with L1 open, then with L1 held off
-    for phase in (2, 3):
+    def flood(seed, phase):
+        local = random.Random(seed)
         instructions = []
         for n in range(48):
-            geometry = dict(plain_geometry(rng), tex_width_log2=12, tex_height_log2=12,
+            geometry = dict(plain_geometry(local), tex_width_log2=12, tex_height_log2=12,
                             tile_width_log2=4, tile_height_log2=4)
-            tiles = [(rng.randrange(256), rng.randrange(256)) for _ in range(4)]
-            instructions.append(feedback_instruction(rng, n % 4, phase, geometry, tiles, (0, 8)))
-        phases.append((CTRL_FB, instructions))
+            tiles = [(local.randrange(256), local.randrange(256)) for _ in range(32)]
+            instructions.append(feedback_instruction(local, n % 4, phase, geometry, tiles, (0, 8)))
+        return instructions
+
+    flood_seeds = [rng.randrange(1 << 30) for _ in range(2)]
+    for phase in (2, 3):
+        phases.append((CTRL_FB, flood(flood_seeds[phase - 2], phase)))
 
     # records at a rate the slices can pass on, over a pool of tiles that
     # share cache entries, so that the minima are exact across evictions
@@ -343,18 +376,30 @@ def run_feedback(rng):
     phases.append((CTRL_FB, [sparse_feedback_instruction(rng, n % 4, 4, geometries[n % 2], pool)
                              for n in range(64)]))
 
-    # sub-core 0 streams one tile while the others flood their slices
+    # sub-core 0 streams one tile after the others have flooded their slices
     single = plain_geometry(rng)
     instructions = []
     for n in range(48):
         if n % 4 == 0:
-            instructions.append(feedback_instruction(rng, 0, 5, single, [(1, 1)], (0, 12)))
+            # the smallest levels come last, so that a lost record shows
+            instructions.append(feedback_instruction(rng, 0, 5, single, [(1, 1)], (0, 1),
+                                                     level=11 - n // 4))
         else:
             geometry = dict(plain_geometry(rng), tex_width_log2=12, tex_height_log2=12,
                             tile_width_log2=4, tile_height_log2=4)
-            tiles = [(rng.randrange(256), rng.randrange(256)) for _ in range(4)]
+            tiles = [(rng.randrange(256), rng.randrange(256)) for _ in range(32)]
             instructions.append(feedback_instruction(rng, n % 4, 5, geometry, tiles, (0, 8)))
     phases.append((CTRL_FB, instructions))
+
+    # several tiles a quad, slowly enough that nothing drops
+    geometry = dict(plain_geometry(rng), tex_width_log2=12, tex_height_log2=12,
+                    tile_width_log2=4, tile_height_log2=4)
+    pool = [(rng.randrange(256), rng.randrange(256)) for _ in range(120)]
+    phases.append((CTRL_FB, [sparse_tiles_instruction(rng, n % 4, 6, geometry, pool)
+                             for n in range(16)]))
+
+    # the quads of phase 2 again with feedback off, for its reference return rate
+    phases.append((0, flood(flood_seeds[0], 7)))
     return phases
 
 

@@ -644,7 +644,10 @@ module tru_tb;
   endtask
 
   // Compare the list entries written in a phase with the model's minima
-  task automatic do_feedback(int phase, bit lossy, bit flush_first);
+  localparam int FEEDBACK_LOSSY = 1;
+  localparam int FEEDBACK_DROPPED = 2;
+
+  task automatic do_feedback(int phase, int mode, bit flush_first);
     logic [3:0]  expected [logic [35:0]];
     logic        single [logic [35:0]];
     logic [3:0]  found [logic [35:0]];
@@ -653,6 +656,7 @@ module tru_tb;
     int          dropped;
     int          lost;
     int          exact;
+    bit          lossy;
 
     if (flush_first) begin
       do_flush(1'b0);
@@ -663,6 +667,7 @@ module tru_tb;
     end
     take_counter(REG_DROP_FEEDBACK, value);
     dropped = int'(value);
+    lossy = (mode == FEEDBACK_LOSSY);
     take_counter(REG_FB_LOST, value);
     lost = int'(value);
 
@@ -693,7 +698,7 @@ module tru_tb;
     exact = 0;
     if (!lossy && lost == 0) begin
       foreach (expected[k]) begin
-        if (dropped != 0 && !single[k]) begin
+        if ((dropped != 0 || mode == FEEDBACK_DROPPED) && !single[k]) begin
           continue;
         end
         exact++;
@@ -704,6 +709,10 @@ module tru_tb;
                          found[k], expected[k]));
         end
       end
+    end
+    // A lone tile hits its own cache entry every time, so it is listed once.
+    if (!lossy && lost == 0 && expected.size() == 1 && u_l1.entry_count - entry_mark != 1) begin
+      fail($sformatf("phase %0d: one tile listed %0d times", phase, u_l1.entry_count - entry_mark));
     end
     $display("[%0d] phase %0d feedback: %0d tiles, %0d entries, %0d dropped, %0d lost, %0d minima exact and the rest as bounds",
              now(), phase, expected.size(), u_l1.entry_count - entry_mark, dropped, lost, exact);
@@ -741,11 +750,11 @@ module tru_tb;
         do_settled(step_phase);
         do_counters(step_phase, step_args[0], step_args[1],
                     step_args[2] < 0 ? park_limit(step_phase) : step_args[2]);
-        do_feedback(step_phase, step_args[3] != 0, 1'b1);
+        do_feedback(step_phase, step_args[3], 1'b1);
       end
       STEP_SETTLED: do_settled(step_phase);
       STEP_COUNTERS: do_counters(step_phase, step_args[0], step_args[1], step_args[2]);
-      STEP_FEEDBACK: do_feedback(step_phase, step_args[0] != 0, step_args[1] != 0);
+      STEP_FEEDBACK: do_feedback(step_phase, step_args[0], step_args[1] != 0);
       STEP_FLUSH: do_flush(step_args[0] != 0);
       STEP_LIST: do_list(step_base, step_args[0], step_args[1]);
       default: do_start(step_phase, 4'(step_args[0]));
@@ -765,8 +774,8 @@ module tru_tb;
   endtask
 
   task automatic finish_phase(int phase, int drops = 0, int parked_min = 0, int parked_max = -1,
-                              int lossy = 0);
-    step(STEP_FINISH, phase, drops, parked_min, parked_max, lossy);
+                              int feedback_mode = 0);
+    step(STEP_FINISH, phase, drops, parked_min, parked_max, feedback_mode);
   endtask
 
   task automatic program_list(logic [36:0] base, int size, int pointer);
@@ -862,6 +871,11 @@ module tru_tb;
     run_phase(4);
     finish_phase(4);
 
+    // one quad per cycle, for returns and for the reissue burst
+    if (return_rate[0] < 1000 || return_rate[1] < 1000 || reissue_rate < 1000) begin
+      fail($sformatf("below one quad per cycle: returns %0d and %0d, reissues %0d per 1000 cycles",
+                     return_rate[0], return_rate[1], reissue_rate));
+    end
     $display("FIGURE return_quads_per_kcycle %0d",
              return_rate[0] < return_rate[1] ? return_rate[0] : return_rate[1]);
     $display("FIGURE reissue_quads_per_kcycle %0d", reissue_rate);
@@ -998,12 +1012,33 @@ module tru_tb;
     // DR-3 under load: newest quads first while fallback reads fill the descriptor memory
     @(negedge clk);
     order = ORDER_LIFO;
-    run_phase(6);
+    for (int s = 0; s < 4; s++) begin
+      run_phase(6, 4'(1 << s));
+    end
     finish_phase(6);
+
+    // lone quads whose descriptor reads meet the next instruction's beats
+    @(negedge clk);
+    order = ORDER_FIFO;
+    pulse_clear_stats();
+    for (int s = 0; s < 4; s++) begin
+      int lone = u_pipe.lone_count;
+      target = done_total() + 2;
+      start_phase(7, 4'(1 << s));
+      while (u_pipe.lone_count == lone && now() < watchdog_cycles) begin
+        @(negedge clk);
+      end
+      pulse_release();
+      wait_done(target, 2000);
+    end
+    check_lone_latency(7);
+    finish_phase(7);
   endtask
 
   task automatic test_feedback();
     int rate [2];
+    int reference;
+    logic [31:0] value;
 
     // same-tile bursts merge without a drop
     order = ORDER_SPREAD;
@@ -1014,6 +1049,15 @@ module tru_tb;
         fail($sformatf("phase %0d: %0d records of one tile dropped", phase, step_results[0]));
       end
     end
+
+    // the same quads with feedback off give the reference return rate
+    @(negedge clk);
+    order = ORDER_SPREAD;
+    pulse_clear_stats();
+    run_phase(7);
+    reference = steady_rate();
+    $display("[%0d] phase 7: %0d returns per 1000 cycles with feedback off", now(), reference);
+    finish_phase(7, 0, 0, 0);
 
     // DR-2: return rate with L1 open, then with L1 held off
     for (int phase = 2; phase < 4; phase++) begin
@@ -1032,9 +1076,10 @@ module tru_tb;
         fail("DROP_FEEDBACK did not move while L1 was held off");
       end
     end
-    if (rate[1] * 100 < rate[0] * 98) begin
-      fail($sformatf("return rate fell from %0d to %0d per 1000 cycles with L1 held off",
-                     rate[0], rate[1]));
+    // Records never hold up returns, whether L1 takes them or not.
+    if (rate[0] * 100 < reference * 98 || rate[1] * 100 < reference * 98) begin
+      fail($sformatf("returns per 1000 cycles: %0d with feedback off, %0d with L1 open, %0d with L1 held off",
+                     reference, rate[0], rate[1]));
     end
 
     // sparse records over shared cache entries, returns at half rate
@@ -1045,14 +1090,36 @@ module tru_tb;
     finish_phase(4, 0, 0, 0);
     gap_percent = 0;
 
-    // one sub-core streams a single tile while the others flood their slices
+    // With L1 held off, the other sub-cores fill the cache and the top's
+    // buffer with their tiles first, so that sub-core 0's single tile then
+    // waits in its slice queue, where it must merge.
     @(negedge clk);
     order = ORDER_SPREAD;
-    run_phase(5);
-    finish_phase(5, 0, 0, 0);
-    if (step_results[0] == 0) begin
+    l1_hold_off = 1'b1;
+    run_phase(5, 4'b1110);
+    cycles(40);
+    reg_read(REG_DROP_FEEDBACK, value);
+    if (value == 0) begin
       fail("phase 5: no record dropped while three slices were flooded");
     end
+    reg_write(REG_DROP_FEEDBACK, 32'd0);
+    run_phase(5, 4'b0001);
+    cycles(40);
+    reg_read(REG_DROP_FEEDBACK, value);
+    if (value != 0) begin
+      fail($sformatf("phase 5: %0d records of a single-tile stream dropped", value));
+    end
+    @(negedge clk);
+    l1_hold_off = 1'b0;
+    finish_phase(5, 0, 0, 0, FEEDBACK_DROPPED);
+
+    // several tiles a quad at a low return rate
+    @(negedge clk);
+    order = ORDER_RANDOM;
+    gap_percent = 90;
+    run_phase(6);
+    finish_phase(6, 0, 0, 0);
+    gap_percent = 0;
   endtask
 
   task automatic test_park();
@@ -1108,7 +1175,7 @@ module tru_tb;
   realtime reset_rise;
 
   task automatic access_across_reset(bit core, bit write, logic [5:0] addr, logic [31:0] wdata,
-                                     int delay, output logic [31:0] rdata);
+                                     int delay, output logic [31:0] rdata, input bit drop = 0);
     fork
       reg_access(write, addr, wdata, rdata);
       begin
@@ -1126,6 +1193,9 @@ module tru_tb;
           #(delay * period_ns);
           reset_fall = $realtime;
           cfg_rst_n = 1'b0;
+          if (drop) begin
+            inject_return(2'd3, 4'd7, 3'd0, 4'hF);
+          end
           #(3 * cfg_period_ns);
           reset_rise = $realtime;
           cfg_rst_n = 1'b1;
@@ -1163,6 +1233,19 @@ module tru_tb;
                        core ? "rst_n" : "cfg_rst_n", delay, rdata, expected));
       end
     end
+    // A read held across cfg_rst_n is performed again after it: a counter
+    // raised during the reset shows the new value.
+    for (int delay = 0; delay < 12; delay++) begin
+      logic [31:0] previous;
+      reg_read(REG_DROP_RETURN, previous);
+      access_across_reset(1'b0, 1'b0, REG_DROP_RETURN, 32'd0, delay, rdata, 1'b1);
+      expected = (u_cfg.ack_time < reset_fall) ? previous : previous + 1;
+      if (rdata !== expected) begin
+        fail($sformatf("DROP_RETURN read across cfg_rst_n (delay %0d): %0d, expected %0d", delay,
+                       rdata, expected));
+      end
+    end
+    reg_write(REG_DROP_RETURN, 32'd0);
     $display("[%0d] register accesses across rst_n and cfg_rst_n done", now());
 
     // an access in the first cycle after each reset ends

@@ -9,6 +9,7 @@ package tru_tb_pkg;
 
   localparam int FLAG_ORDERED = 1;
   localparam int FLAG_HOLD = 2;
+  localparam int FLAG_HOLD_ALL = 4;
 
   // pipe return order
   localparam int ORDER_RANDOM = 0;

@@ -206,7 +206,7 @@ module tru_tex_pipe
       entry.lod = quad_desc(inst, q)[47:44];
       entry.active = quad_active(inst, q);
       entry.ready = cycle + 1;
-      entry.held = (q == hold_quad);
+      entry.held = (q == hold_quad) || ((inst_flags(inst) & FLAG_HOLD_ALL) != 0);
       entry.injected = 1'b0;
       entry.last_beat = (n == 8);
       work.push_back(entry);

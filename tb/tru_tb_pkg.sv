@@ -1,4 +1,4 @@
-// Testbench cases and helpers
+// Testbench cases and functions
 
 package tru_tb_pkg;
 

@@ -324,7 +324,7 @@ Address Name                Access Reset        Fields
 0x00    ``ID``              RO     0x54520001   Unit identifier
 0x01    ``CTRL``            RW     0x00000003   Bit 0 ``fb_enable``, bit 1 ``reissue_enable``
 0x02    ``FLUSH``           WO     -            Writing 1 to bit 0 starts a flush; reads zero
-0x03    ``STATUS``          RO     0x00000000   Bit 0 ``flush_busy``, bit 1 ``list_full``
+0x03    ``STATUS``          RO     0x00000002   Bit 0 ``flush_busy``, bit 1 ``list_full``
 0x04    ``FB_BASE_LO``      RW     0x00000000   List address, bits 31:0
 0x05    ``FB_BASE_HI``      RW     0x00000000   List address, bits 36:32 in bits 4:0
 0x06    ``FB_SIZE``         RW     0x00000000   List length in entries, bits 23:0
@@ -336,8 +336,11 @@ Address Name                Access Reset        Fields
 ======= =================== ====== ============ ==============================================
 
 The four counters stop at 0xFFFFFFFF. Any write to a counter (RC) clears it,
-and a clearing write wins over an event in the same cycle. ``STATUS.list_full``
-follows ``FB_WPTR`` and ``FB_SIZE``. ``flush_busy`` is high from the write
+and a clearing write wins over an event in the same cycle. ``PARKED`` counts
+each quad once when it is parked. ``STATUS.list_full`` is high exactly while
+``FB_WPTR`` equals ``FB_SIZE``, so it reads 1 after reset. Write ``FB_WPTR``
+no higher than ``FB_SIZE``. The list address ``FB_BASE + FB_WPTR`` wraps at
+37 bits. ``flush_busy`` is high from the write
 that starts a flush until every record that reached the top before that write
 is in the list or lost. A ``FLUSH`` write while a flush is busy either joins
 it or starts another when it ends, and the same holds when ``flush_busy``

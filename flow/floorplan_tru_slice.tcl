@@ -6,12 +6,14 @@ read_verilog $build/1_synth.v
 link_design $level
 read_constraints
 
-# Outline on the top's 1.728 x 2.16 um grid, rows inset by four row heights
-set die_width 127.872
-set die_height 211.68
-set core_left 1.08
+# Outline on the top's 1.728 x 2.16 um grid. Rows run the full width, so
+# that the abstract blocks M1 to M5 from edge to edge, and stop four row
+# heights short of the pin edges.
+set die_width 105.408
+set die_height 164.16
+set core_left 0.0
 set core_bottom 1.08
-set core_right [expr {$die_width - 1.08}]
+set core_right $die_width
 set core_top [expr {$die_height - 1.08}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -187,6 +189,7 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:$south_left-$south_r
 # Pull each port towards its logic: a quick connectivity placement, then
 # the pin placer, then the cells go back to unplaced
 global_placement -skip_io -skip_nesterov_place
+set_pin_length -hor_length 0.6 -ver_length 0.6
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 foreach inst [[ord::get_db_block] getInsts] {
   set type [[$inst getMaster] getType]

@@ -9,7 +9,7 @@ construction is in the implementation plan.
 Placement
 ---------
 
-The block is 449.28 x 224.64 um until RTL freeze. Put its north edge against the four
+The block is 432.0 x 216.0 um until RTL freeze. Put its north edge against the four
 sub-cores' register files, slice N under sub-core N, and its south edge
 against the texture pipe and L1. The register port and scan ports are on the
 west edge, and ``clk`` enters at the southwest corner, where the core's clock

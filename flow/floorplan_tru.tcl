@@ -40,9 +40,9 @@ if {abs($steps_x - round($steps_x)) > 1e-6 || abs($steps_y - round($steps_y)) > 
 }
 
 # The outline follows the slice: four slices with 6.912 um channels and
-# 3.456 um edges, a 4.32 um band to the north, and a strip to the south that
+# 1.728 um edges, a 4.32 um band to the north, and a strip to the south that
 # makes the block twice as wide as it is tall.
-set edge_channel 3.456
+set edge_channel 1.728
 set slice_channel 6.912
 set band_height 4.32
 set die_width [expr {2 * $edge_channel + 4 * $slice_width + 3 * $slice_channel}]

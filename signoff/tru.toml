@@ -1,4 +1,4 @@
-include = "signoff/tru.limits.toml"
+include = ["signoff/tru.limits.toml", "signoff/tru.flow.toml"]
 design = "design.json"
 
 [[macro]]

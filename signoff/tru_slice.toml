@@ -1,4 +1,4 @@
-include = "signoff/tru_slice.limits.toml"
+include = ["signoff/tru_slice.limits.toml", "signoff/tru_slice.flow.toml"]
 design = "designs/tru_slice.json"
 
 [[macro]]

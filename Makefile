@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 export THREADS
 
-.PHONY: all help
+.PHONY: all help ci check-floorplan-cases ci-top-early
 all: place
 
 help:
@@ -13,6 +13,19 @@ help:
 	@echo "make synth      synthesize both levels"
 	@echo "make place      take both levels through placement"
 	@echo "make ci         what CI runs"
+
+# Everything that CI checks, with a closing count of passed and failed steps
+ci:
+	bash scripts/ci.sh
+
+# The floorplan check passes its good case and catches every fault of its bad one
+check-floorplan-cases:
+	python3 scripts/check_floorplan.py tru --facts tests/cases/floorplan_top_good.json
+	python3 scripts/check_floorplan.py tru --facts tests/cases/floorplan_top_bad.json --expect-fail
+
+# The top's netlist and its early sign-off
+ci-top-early: build/tru/1_synth.v
+	signoff run signoff/tru.toml --early build/tru/1_synth.v --out build/signoff/tru.early
 
 include tb/tb.mk
 include model/model.mk

@@ -5,19 +5,23 @@ Each row is one run of the slice flow (``make place-tru_slice`` or the same
 scripts on a scratch outline). Slack and TNS are at SS with the 5% derates
 and 30 ps of setup uncertainty, before the clock tree, with ideal clocks.
 Utilization is the flow's figure (cells with taps and buffers over the
-rows). Hold, global routing and DRC have not been run on any of them yet.
+rows). Hold is the ideal-clock figure before the tree, where it is given.
+Global routing and DRC have not been run on any of these runs. Run 8 is
+``make place-tru_slice`` at commit 4013d48, timed afresh on
+``build/tru_slice/5_place.odb`` with placement parasitics.
 
-==== ====================== ============== ================ ========= ========== ====== =========================
-Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)   Util.  Record
-==== ====================== ============== ================ ========= ========== ====== =========================
-1    16 slots, 52,085 cells 93.3 x 142.6   floorplan, fail  ..        ..         120%   slice_outline_fit
-2    16 slots, 52,085 cells 93.3 x 194.4   global place     -1,876    -6,202     75%    slice_scan_enable_tree
-3    16 slots, 52,085 cells 93.3 x 194.4   repair_design    -380      -700       ..     slice_scan_enable_tree
-4    16 slots, 52,085 cells 93.3 x 194.4   placed           -2.1      -0.003     70.2%  slice_scan_enable_tree
-5    8 slots, 41,710 cells  93.3 x 142.6   scan, fail       ..        ..         104%   slice_outline_fit
-6    8 slots, 30,338 cells  127.9 x 211.7  placed           +6.6      0          26.3%  slice_first_placement
-7    8 slots, 30,338 cells  105.4 x 164.2  placed           +24.7     0          47.3%  slice_first_placement
-==== ====================== ============== ================ ========= ========== ====== =========================
+==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
+Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Util.  Record
+==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
+1    16 slots, 52,085 cells 93.3 x 142.6   floorplan, fail  ..        ..        ..        ..       ..    120%   slice_outline_fit
+2    16 slots, 52,085 cells 93.3 x 194.4   global place     -1,876    -6,202    ..        ..       ..    75%    slice_scan_enable_tree
+3    16 slots, 52,085 cells 93.3 x 194.4   repair_design    -380      -700      ..        ..       ..    ..     slice_scan_enable_tree
+4    16 slots, 52,085 cells 93.3 x 194.4   placed           -2.1      -0.003    ..        ..       ..    70.2%  slice_scan_enable_tree
+5    8 slots, 41,710 cells  93.3 x 142.6   scan, fail       ..        ..        ..        ..       ..    104%   slice_outline_fit
+6    8 slots, 30,338 cells  127.9 x 211.7  placed           +6.6      0         ..        ..       ..    26.3%  slice_first_placement
+7    8 slots, 30,338 cells  105.4 x 164.2  placed           +24.7     0         ..        ..       ..    47.3%  slice_first_placement
+8    8 slots, 30,338 cells  102.0 x 155.5  placed           +34.2     0         -20.6     ..       ..    54.1%  slice_first_placement
+==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Runs 1 to 5 used clock gating on coarse flops, runs 6 and 7 on
 fine-grained flops. Run 2 was timing-driven global placement without a

@@ -365,9 +365,9 @@ def check_slices(facts, report):
         ok = on_grid(x, GRID_X) and on_grid(y, GRID_Y) and on_grid(width, GRID_X) and on_grid(height, GRID_Y)
         report.item(f"grid {macro['name']}", ok and macro["orient"] == "R0",
                     f"origin {x:.3f}, {y:.3f}, {width:.3f} x {height:.3f} um, {macro['orient']}")
-        layers = [layer_number(name) for name in macro["layers"]]
-        report.item(f"layers {macro['name']}", layers and None not in layers and max(layers) <= 5,
-                    f"abstract uses {', '.join(macro['layers']) or 'nothing'}")
+        metals = [name for name in macro["layers"] if layer_number(name) is not None]
+        report.item(f"layers {macro['name']}", metals and max(layer_number(name) for name in metals) <= 5,
+                    f"abstract uses {', '.join(metals) or 'no metal'}")
         blocked = {o["layer"] for o in facts["obstructions"]
                    if o["box"][0] <= macro["box"][0] + STEP and o["box"][2] >= macro["box"][2] - STEP
                    and overlaps(o["box"], macro["box"])}

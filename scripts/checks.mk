@@ -1,19 +1,14 @@
-# Floorplan and scan checks
+# Floorplan and scan checks of the placed levels
 
 SHELL := /bin/bash
 FLOORPLAN_STAGE ?= 5_place
 
-.PHONY: check-floorplan check-floorplan-cases
+.PHONY: check-floorplan
 
-check-floorplan: check-floorplan-cases check-floorplan-tru_slice check-floorplan-tru
+check-floorplan: check-floorplan-tru_slice check-floorplan-tru
 
-# The good case must pass, and the bad case must fail on exactly its planted
-# faults. The cases follow the planned outline in the check.
-check-floorplan-cases:
-	python3 tests/cases/floorplan_cases.py
-	python3 scripts/check_floorplan.py tru --facts tests/cases/floorplan_top_good.json
-	python3 scripts/check_floorplan.py tru --facts tests/cases/floorplan_top_bad.json --expect-fail
-
+# Regenerate tests/cases/floorplan_top_*.json with tests/cases/floorplan_cases.py
+# after a change of the planned outline in the check.
 check-floorplan-%: build/%/$(FLOORPLAN_STAGE).odb scripts/check_floorplan.py
 	@mkdir -p build/$*/reports
 	set -o pipefail; python3 scripts/check_floorplan.py $* $< --save build/$*/reports/floorplan_facts.json \

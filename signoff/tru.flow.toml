@@ -25,3 +25,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
+
+# The slice as a hard block, by its abstract and its timing views
+[[macro]]
+name = "tru_slice"
+lef = "build/tru_slice/tru_slice.lef"
+lib = { slow = "build/tru_slice/tru_slice_ss.lib", typical = "build/tru_slice/tru_slice_tt.lib", fast = "build/tru_slice/tru_slice_ff.lib" }

@@ -53,6 +53,10 @@ module tru_feedback_writer
   logic [3:0][FBR_W-1:0]        hold_record;
   logic [3:0]                   hold_mask;
   logic [3:0]                   hold_choice;
+  logic                         take_valid;
+  logic [FBR_W-1:0]             take_record;
+  logic                         in_take;
+  logic                         in_consume;
   logic                         in_valid;
   logic [FBR_W-1:0]             in_record;
 
@@ -130,11 +134,33 @@ module tru_feedback_writer
         hold_choice = 4'b0001 << k;
       end
     end
-    hold_choice = hold_choice & {4{buffer_room}};
-    in_valid = hold_choice != '0;
-    in_record = '0;
+    hold_choice = hold_choice & {4{in_take}};
+    take_valid = hold_choice != '0;
+    take_record = '0;
     for (int k = 0; k < SUBCORES; k++) begin
-      in_record = in_record | ({FBR_W{hold_choice[k]}} & hold_record[k]);
+      take_record = take_record | ({FBR_W{hold_choice[k]}} & hold_record[k]);
+    end
+  end
+
+  // Register the chosen record before it meets the buffer, so that the
+  // merge compare starts from flops. A free place guarantees that the
+  // registered record leaves this cycle, so a new one may follow it.
+  assign in_take = !in_valid || buffer_room;
+  assign in_consume = in_valid && ((entry_match != '0) || buffer_room);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else if (in_take) begin
+      in_valid <= take_valid;
+    end else if (in_consume) begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_take && take_valid) begin
+      in_record <= take_record;
     end
   end
 
@@ -144,7 +170,7 @@ module tru_feedback_writer
       hold_mask <= '1;
     end else begin
       hold_valid <= (hold_valid & ~hold_choice) | (slice_valid & slice_ready);
-      if (in_valid) begin
+      if (take_valid) begin
         hold_mask <= ~((hold_choice << 1) - 4'b0001);
       end
     end
@@ -376,7 +402,7 @@ module tru_feedback_writer
           end
         end
         DRAIN: begin
-          if (hold_valid == '0 && entry_valid == '0 && !s1_valid && !s2_valid) begin
+          if (hold_valid == '0 && !in_valid && entry_valid == '0 && !s1_valid && !s2_valid) begin
             walk_index <= '0;
             phase <= WALK;
           end

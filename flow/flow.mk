@@ -100,3 +100,53 @@ ci-flow:
 	$(MAKE) --no-print-directory build/tru_slice/5_1_gpl.odb && \
 	signoff run signoff/tru_slice.toml --early build/tru_slice/5_1_gpl.odb --out build/signoff/tru_slice.early; \
 	status=$$?; echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# Clock tree, routing and final views of the slice. Repair sees SS for
+# setup and SS and FF for hold. With both corners loaded, OpenSTA warns of
+# arcs that the FF library has and the SS one lacks (STA-1111), so only
+# other missing objects fail a stage.
+define openroad_corners_stage
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "== $(1) $(2)"
+	$(call stage_env,$(1)) CORNERS="ss ff" $(4) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	  -log build/$(1)/logs/$(2).log $(3) > /dev/null
+	@! grep -E "STA-[0-9]+\].* not found" build/$(1)/logs/$(2).log | grep -v "STA-1111"
+endef
+
+.PRECIOUS: build/tru_slice/6_cts.odb build/tru_slice/7_route.odb build/tru_slice/8_final.odb
+.PHONY: cts-tru_slice route-tru_slice final-tru_slice gds-tru_slice
+cts-tru_slice: build/tru_slice/6_cts.odb ;
+route-tru_slice: build/tru_slice/7_route.odb ;
+final-tru_slice: build/tru_slice/8_final.odb ;
+gds-tru_slice: build/tru_slice/8_final.gds ;
+
+build/tru_slice/6_cts.odb: build/tru_slice/5_place.odb flow/cts.tcl flow/clock_report.tcl constraints/tru_slice.sdc
+	$(call openroad_corners_stage,tru_slice,6_cts,flow/cts.tcl)
+
+build/tru_slice/7_route.odb: build/tru_slice/6_cts.odb flow/route.tcl
+	$(call openroad_corners_stage,tru_slice,7_route,flow/route.tcl)
+
+build/tru_slice/8_final.odb: build/tru_slice/7_route.odb flow/final.tcl
+	$(call openroad_corners_stage,tru_slice,8_final,flow/final.tcl)
+
+build/tru_slice/8_final.def build/tru_slice/8_final.v: build/tru_slice/8_final.odb ;
+
+build/tru_slice/8_final.gds: build/tru_slice/8_final.odb flow/gds.py
+	@echo "== tru_slice 8_gds"
+	klayout -zz -r flow/gds.py -rd def=build/tru_slice/8_final.def -rd out=$@ -rd top=tru_slice \
+	  -rd platform=$(PLATFORM_DIR) -rd lefs="$(MACRO_LEFS_tru_slice)" > build/tru_slice/logs/8_gds.log 2>&1 \
+	  || { tail -20 build/tru_slice/logs/8_gds.log; exit 1; }
+	@tail -3 build/tru_slice/logs/8_gds.log
+
+# Slice views for the top from the routed slice, one corner a session
+.PHONY: final-views-tru_slice
+final-views-tru_slice: build/tru_slice/final/tru_slice.lef build/tru_slice/final/tru_slice_ss.lib \
+  build/tru_slice/final/tru_slice_ff.lib
+
+build/tru_slice/final/tru_slice.lef: build/tru_slice/8_final.odb flow/abstract.tcl
+	@mkdir -p build/tru_slice/final
+	$(call openroad_stage,tru_slice,8_abstract,flow/abstract.tcl,CHECKPOINT=8_final VIEW_DIR=build/tru_slice/final)
+
+build/tru_slice/final/tru_slice_%.lib: build/tru_slice/8_final.odb flow/timing_model.tcl constraints/tru_slice.sdc
+	@mkdir -p build/tru_slice/final
+	$(call openroad_stage,tru_slice,8_model_$*,flow/timing_model.tcl,CORNERS=$* CHECKPOINT=8_final VIEW_DIR=build/tru_slice/final)

@@ -1,14 +1,31 @@
 # Block timing view of one corner
 
 source $::env(FLOW_DIR)/common.tcl
-load_checkpoint 5_place
+set checkpoint 5_place
+if {[info exists ::env(CHECKPOINT)]} {
+  set checkpoint $::env(CHECKPOINT)
+}
+set view_dir $build
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
+load_checkpoint $checkpoint
 
 # Functional mode without port drivers: write_timing_model would count the
-# clock port's driving cell into every arc.
+# clock port's driving cell into every arc. A routed slice has its tree,
+# so its port budgets count from the mean arrival and its wires are
+# extracted.
+set routed [expr {[[[[ord::get_db_block] findBTerm clk] getNet] getWire] ne "NULL"}]
 set port_drivers 0
+set ::clock_tree_built $routed
 read_sdc [file rootname $sdc_file]_func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 set corner [lindex $corners 0]
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib

@@ -21,9 +21,15 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
 6    8 slots, 30,338 cells  127.9 x 211.7  placed           +6.6      0         ..        ..       ..    26.3%  slice_first_placement
 7    8 slots, 30,338 cells  105.4 x 164.2  placed           +24.7     0         ..        ..       ..    47.3%  slice_first_placement
 8    8 slots, 30,338 cells  102.0 x 155.5  placed           +34.2     0         -20.6     ..       ..    54.1%  slice_first_placement
+9    8 slots, 30,338 cells  102.0 x 155.5  clock tree       -14.6     -0.379    +1.3      ..       ..    61.5%  slice_route
+10   8 slots, 30,338 cells  102.0 x 155.5  routing, fail    ..        ..        ..        yes      ..    61.5%  slice_route
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Runs 1 to 5 used clock gating on coarse flops, runs 6 and 7 on
 fine-grained flops. Run 2 was timing-driven global placement without a
 fanout limit, runs 3 and 4 wirelength-driven placement with the limit, and
-runs 6 and 7 the committed flow.
+runs 6 and 7 the committed flow. Runs 9 and 10 continue run 8 with
+``make route-tru_slice``. Their slack is with the built tree, propagated
+clocks and placement parasitics, hold over SS and FF, and run 9's setup
+misses are all at clock-gate SE pins from ``scan_en``, which the flow leaves
+free.

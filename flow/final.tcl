@@ -1,0 +1,46 @@
+# Fill and final views
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+load_checkpoint 7_route
+set ::clock_tree_built 1
+read_constraints
+
+# Fill every free site. Decaps are left out: their M1 can clash with the
+# routed wires, while the plain fillers carry the rails only.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_supplies
+check_placement -verbose
+
+# Check the routing as it is written
+set antenna_nets [check_antennas -report_file $build/reports/8_antennas.rpt]
+if {$antenna_nets} {
+  error "$antenna_nets nets break antenna rules"
+}
+if {![design_is_routed]} {
+  error "Unrouted nets remain"
+}
+
+# Write the views before extraction, which drops the router's patches
+write_checkpoint 8_final
+write_def $build/8_final.def
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/8_final.v
+
+# Time the extracted layout at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/8_final.spef
+if {[llength $corners] > 1} {
+  foreach corner $corners {
+    read_spef -corner $corner $build/8_final.spef
+  }
+} else {
+  read_spef $build/8_final.spef
+}
+set_propagated_clock [all_clocks]
+report_insertion
+report_stage 8_final
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators

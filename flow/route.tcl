@@ -1,0 +1,74 @@
+# Global and detailed routing
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+load_checkpoint 6_cts
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use_cells
+
+# Route layers
+set_routing_layers -signal M2-M5 -clock M2-M5
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3-M5 0.25
+
+# Route globally
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/7_congestion.rpt
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_stage 7_1_grt_pre_repair
+
+# Repair on global-route parasitics, then route the moved nets again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+set_dont_use $dont_use_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_insertion
+report_stage 7_1_grt
+report_worst_slack -min
+report_tns -min
+
+# Repair antennas. The kit has no antenna rules, so this finds nothing
+# unless the technology LEF changes.
+set antenna_nets [check_antennas -report_file $build/reports/7_1_grt_antennas.rpt]
+if {$antenna_nets} {
+  repair_antennas -jumper_only -iterations 5 -ratio_margin 20
+  check_placement -verbose
+}
+write_guides $build/7_route.guide
+
+# Route in detail
+detailed_route -output_drc $build/reports/7_route_drc.rpt -output_maze $build/reports/7_maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+
+# Stop on any router marker, antenna or open net
+set markers 0
+if {[file exists $build/reports/7_route_drc.rpt]} {
+  set file [open $build/reports/7_route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "Router markers: $markers"
+set antenna_nets [check_antennas -report_file $build/reports/7_route_antennas.rpt]
+puts "Antenna violations: $antenna_nets"
+global_connect
+check_supplies
+write_checkpoint 7_route
+if {$markers || $antenna_nets} {
+  error "Routing left $markers markers and $antenna_nets antenna nets"
+}
+if {![design_is_routed]} {
+  error "Unrouted nets remain"
+}
+report_design_area

@@ -90,18 +90,23 @@ Routing
 
 Global routing on M2 to M5, with capacity cut by 35% on M2 and 25% on M3
 to M5, did not converge. Pin access took 13 minutes on four threads. The
-timing-driven global route then ran for over 40 minutes, most of it in
-maze routing with slack updates at both corners, and had not finished when
-it was stopped. A wirelength-driven global route of the same database on
-one thread still overflowed after 30 extra iterations, dropped the
-non-default rule of a clock net and started another 30.
+timing-driven global route then ran for 34 minutes in maze routing, with
+slack updates at both corners, and was stopped unfinished. A
+wirelength-driven global route
+of the same database on one thread still overflowed after 30 extra
+iterations, dropped the non-default rule of a clock net, started another
+30 and was stopped by its 20-minute limit. With the adjustments lowered to
+0.15 on every layer it still overflowed after 23 extra iterations (14
+minutes). None of these runs printed a final overflow figure or a
+congestion map, so where the overflow lies is not known yet.
 
-The slice is routed on four layers at 61.5% utilization, and about 8,000
+The slice routes its signals on four layers at 61.5% utilization, and about 8,000
 of its 37,600 instances are buffers, 5,250 of them for hold. The usual
 remedies are to give back routing capacity (fewer hold buffers through
 wider port hold budgets or an earlier hold margin in placement, or a
-larger outline) or to route with the adjustments lowered to 0.15 and
-leave the rest to the detailed router.
+larger outline), and to find the hot spots with a global route that
+stops after a few iterations with ``-allow_congestion`` and writes its
+congestion report.
 
 Not run
 -------

@@ -26,7 +26,10 @@ MACRO_LEFS_tru_slice := $(foreach m,$(MACROS_tru_slice),$(LEF_DIR)/$(m).lef)
 # as a black box from its RTL ports before that
 MACROS_tru := fakeram_256x64
 BLACKBOXES_tru := tru_slice
-MACRO_LIBS_tru := $(foreach m,$(MACROS_tru),$(LIB_DIR)/$(m).lib) $(wildcard build/tru_slice/tru_slice_ss.lib)
+# The slice's own SRAM views declare the macros that its wrappers name, so
+# that the slice's RTL files elaborate beside the black box.
+MACRO_LIBS_tru := $(foreach m,$(MACROS_tru) $(MACROS_tru_slice),$(LIB_DIR)/$(m).lib) \
+  $(wildcard build/tru_slice/tru_slice_ss.lib)
 MACRO_LIBS_FF_tru := $(foreach m,$(MACROS_tru),$(LIB_DIR)/$(m).lib) $(wildcard build/tru_slice/tru_slice_ff.lib)
 MACRO_LEFS_tru := $(foreach m,$(MACROS_tru),$(LEF_DIR)/$(m).lef) build/tru_slice/tru_slice.lef
 

@@ -69,7 +69,8 @@ of its instruction was accepted, and never a quad without an active lane.
 Hand-off views
 --------------
 
-``make views`` writes the block's GDS, abstract LEF, Liberty models for the
-slow and fast corners, the final netlist, SPEF and the sign-off SDC of each
-mode into ``build/views/``. The Liberty models are written from an SDC
-without a driving cell, one corner per session.
+The block's GDS, abstract LEF, Liberty models, final netlist, SPEF and
+sign-off SDC are not built yet, because neither level is routed. Until then
+``make abstract-tru_slice`` writes the slice's abstract LEF and its SS and FF
+Liberty models from the placed slice. They are written from an SDC without
+a driving cell, one corner per session, and carry no clock-tree latency.

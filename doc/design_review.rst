@@ -25,7 +25,7 @@ shows it.
      - medium
      - One decision per quad: the largest rounded clamp LOD among its
        non-resident active lanes, saturated at the maximum LOD.
-     - Bench run ``test=review``: one reissue at LOD 5, all four lanes code
+     - Bench run ``test=directed``: one reissue at LOD 5, all four lanes code
        ``01``.
    * - DR-2
      - Records for one tile arrive at one a cycle, but a single-port cache
@@ -47,7 +47,7 @@ shows it.
        from free entries, a write that has waited four cycles wins the next
        SRAM cycle, and a sample goes to the texture pipe only after its last
        beat is accepted.
-     - Bench run ``test=review``: a return in the cycle after its last
+     - Bench run ``test=directed``: a return in the cycle after its last
        descriptor beat. Pipeline model in ``make model``.
    * - DR-4
      - A register read completes on the ``clk`` side and then ``rst_n``
@@ -58,9 +58,8 @@ shows it.
        handshake is cleared on both sides, ``cfg_ack`` is held low while
        either domain is in reset, and a held request is served after both
        resets end.
-     - Bench runs ``test=reset_core`` and ``test=reset_cfg``: each reset
-       alone during a read and a write, and an access in the first cycle
-       after it ends.
+     - Bench run ``test=reset``: each reset alone during a read and a write,
+       in mid-traffic, and an access in the first cycle after it ends.
    * - DR-5
      - Synchronous-reset port registers clear only at the next edge, so
        ``issN_ready``, ``rfN_valid``, ``rsq_valid`` and ``l1_valid`` can
@@ -70,7 +69,7 @@ shows it.
      - Handshake outputs gated at the boundary by the synchronized reset,
        which asserts at once; clock gates enabled during reset.
      - Bench assertion that no handshake completes during reset, in every
-       run with a reset; four-state Icarus run after reset.
+       run. The four-state Icarus run after reset is not written yet.
    * - DR-6
      - The fallback queue is full and another quad is parked. Its staging
        word holds only u, v and texels, so its clamp values and decided LOD
@@ -78,8 +77,9 @@ shows it.
      - medium
      - The slot tracker keeps each quad's decided LOD, reissue lane mask and
        reissue count.
-     - Bench run ``test=review``: ``rsq_ready`` low until quads park, then
-       released.
+     - Bench run ``test=park``: ``rsq_ready`` held low while every slot waits
+       on a reissue, then released. At eight slots the queue holds every
+       quad, so ``PARKED`` must stay 0.
    * - DR-7
      - A return for an idle slot is found in a slice, but no slice port
        carries it to the top's counters, and the pins freeze for the late
@@ -87,7 +87,7 @@ shows it.
      - low
      - Registered event port ``evt_*`` on each slice's south edge; width
        corrected.
-     - Bench run ``test=review`` reads ``DROP_RETURN`` after a return to an
+     - Bench run ``test=directed`` reads ``DROP_RETURN`` after a return to an
        idle slot.
    * - DR-8
      - Eight merges to bank 0 in eight cycles need sixteen accesses; a FIFO
@@ -95,7 +95,7 @@ shows it.
      - low
      - The input FIFO pops only when its staging bank grants the write or a
        merge's read; credits carry the wait back.
-     - Bench run ``test=review``: eight merges to one bank with a credit
+     - Bench run ``test=directed``: eight merges to one bank with a credit
        count check.
    * - DR-9
      - One slice at one quad per cycle uses both staging banks fully, and the
@@ -130,8 +130,9 @@ shows it.
      - Each cross-domain reset synchronizer is followed by two ordinary flops
        on the receiving clock, and only their output clears the handshake
        and holds ``cfg_ack`` low.
-     - Bench runs ``test=reset_core`` and ``test=reset_cfg``; the crossing
-       structure is checked by sign-off's crossings check.
+     - Bench run ``test=reset``. The metastable case does not show in RTL
+       simulation; sign-off's crossings check reads the structure once a
+       final netlist exists.
    * - R2-2
      - The address of a feedback write to L1 was not defined. Base plus
        index loses one of two tiles that share an index, base plus tile lets
@@ -141,8 +142,8 @@ shows it.
      - An appended list with base, size and write-pointer registers; records
        beyond the size are lost and counted, and the reader takes the
        minimum over repeated tiles.
-     - Bench run ``test=feedback``: list contents, list full and
-       ``FB_LOST``.
+     - Bench runs ``test=feedback`` (list contents) and ``test=directed``
+       (list full and ``FB_LOST``).
    * - R2-3
      - A late return for a quad with no active lane can overwrite the same
        quad of a reused slot, or a tracker that waits for eight returns
@@ -150,8 +151,7 @@ shows it.
      - medium
      - Only quads with an active lane get a descriptor beat and a return; the
        tracker expects returns only for quads it has a beat for.
-     - Bench assertion at the return port; ``test=review`` sends
-       instructions with empty quads.
+     - Bench assertion at the return port, in every run.
    * - R2-4
      - The credit loop is six cycles inside the unit. A texture pipe that
        registers the pulse and then launches takes three more, so eight

@@ -216,7 +216,9 @@ Issue
 -----
 
 The sub-core writes one descriptor beat for each quad that has an active lane,
-in any quad order, and marks the last with ``issN_last``. Quads without an
+in any quad order, and marks the last with ``issN_last``. An instruction
+without an active lane is never issued, because it has no beat to carry
+``issN_last``. Quads without an
 active lane get no beat and are never returned. The sub-core owns slot
 allocation: it uses a slot only while it is free, that is, from reset or from
 the transfer of the slot's last register-write beat. It sends the instruction

@@ -74,6 +74,8 @@ Writer in a region around its SRAMs, over the    101.952 ..       ..        ..
 stage regions
 Writer in a region between the stages of         101.952 ..       ..        ..
 slices 1 and 2
+Writer record registered before the merge        101.952 -45.5    -0.048    54 of 54
+buffer (RTL), wirelength-driven global placement
 ================================================ ======= ======== ========= ============
 
 The committed run ends with::
@@ -104,12 +106,35 @@ stages of slices 1 and 2, the same region stopped timing-driven global
 placement with ``[CRITICAL RSZ-2008] buffering pin wire2180/Y: wire step
 options empty``. Neither is committed.
 
+Writer pipelined
+----------------
+
+The RTL then registered the writer's chosen record before the merge buffer
+(14,582 cells, 5,674 flops, 43 clock gates). Timing-driven global placement
+stopped twice on it, at the same step as before::
+
+    [CRITICAL RSZ-2008] buffering pin fanout2578/Y: wire step options empty
+
+so this run placed without ``-timing_driven`` and left timing to
+``repair_design`` and ``repair_timing``. It ends with::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    Utilization 16.1% (cells 3557.0 um2 over rows 22128.8 um2)
+    tns max -47.74
+    wns max -45.53
+
+Two endpoints fail: ``u_feedback_writer.in_record[30]`` at -45.5 ps (from
+``entry_valid[0]`` through 13 cells, four of them buffers on long wires)
+and one clock gate's enable at -2.2 ps. The floorplan check passes all 54
+items; the writer's logic now settles at x = 208 um, between the two SRAMs'
+pin edges.
+
 Open
 ----
 
-The writer's entry update must be split over two cycles in the RTL before
-the top can reach -47 ps; the floorplan alone does not close it. Once it
-is, the feedback SRAMs' orientation is to be set again from where the
-writer settles. The slice has no typical Liberty view yet, which signoff
-needs for its typical corner and to accept the 5% derate on the slices.
-Clock tree, hold, routing and the grid's IR drop have not been run.
+The run met the -47 ps goal with global placement that was not timing
+driven, so the flow's timing-driven step has to be made to survive
+RSZ-2008 or be dropped for the top. The slice has no typical Liberty view
+yet, which signoff needs for its typical corner and to accept the 5% derate
+on the slices. Clock tree, hold, routing and the grid's IR drop have not
+been run.

@@ -91,9 +91,6 @@ if {$tru_mode eq "shift"} {
 }
 if {$tru_mode eq "flow"} {
   budget $core scan_en 0
-}
-
-if {$tru_mode eq "flow"} {
   # scan_en switches only in shift, at 10 ns with 3.0 ns of input budget. Bound its paths in the flow to the 7 ns that shift leaves, so that its tree is timed without being built for the core clock.
   set_max_delay 7000 -from [get_ports scan_en]
 }

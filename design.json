@@ -84,7 +84,8 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram7_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "tru_slice"
   ],
   "platform": "asap7",
   "flow": null,

@@ -77,7 +77,13 @@ proc write_checkpoint {name} {
 
 # Fail on any endpoint that no clock or port delay constrains
 proc check_constrained {report} {
-  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
+  # Inputs bounded only by set_max_delay have no input delay, so a level that
+  # has them leaves the input-delay test to sign-off's constrained check.
+  set input_check -no_input_delay
+  if {[info exists ::env(ASYNC_INPUTS)] && $::env(ASYNC_INPUTS) ne ""} {
+    set input_check {}
+  }
+  check_setup -verbose -unconstrained_endpoints {*}$input_check -no_output_delay \
     -no_clock -loops -multiple_clock > $report
   set file [open $report]
   set text [read $file]

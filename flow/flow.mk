@@ -33,8 +33,22 @@ MACRO_LIBS_tru := $(foreach m,$(MACROS_tru) $(MACROS_tru_slice),$(LIB_DIR)/$(m).
 MACRO_LIBS_FF_tru := $(foreach m,$(MACROS_tru),$(LIB_DIR)/$(m).lib) $(wildcard build/tru_slice/tru_slice_ff.lib)
 MACRO_LEFS_tru := $(foreach m,$(MACROS_tru),$(LEF_DIR)/$(m).lef) build/tru_slice/tru_slice.lef
 
+# Settings that differ by level. The top's chains run through its own flops
+# and the slices, with one chain for cfg_clk. Timing-driven placement stops
+# on the top's netlist (RSZ-2008), so the top is placed by wirelength, and
+# repair buffers over the slices need a wide legalization window. The
+# top's reset inputs carry only set_max_delay, so they have no input delay.
+SCAN_CLOCKS_tru := clk 8 cfg_clk 1
+GPL_ARGS_tru_slice := -timing_driven
+DPL_ARGS_tru := -max_displacement {3000 800}
+ASYNC_INPUTS_tru := rst_n cfg_rst_n
+
 # Environment of a stage of level $(1)
 stage_env = LEVEL=$(1) BUILD=build/$(1) \
+  SCAN_CLOCKS="$(SCAN_CLOCKS_$(1))" \
+  GPL_ARGS="$(GPL_ARGS_$(1))" \
+  DPL_ARGS="$(DPL_ARGS_$(1))" \
+  ASYNC_INPUTS="$(ASYNC_INPUTS_$(1))" \
   RTL_FILES="$(RTL_FILES)" \
   MACRO_LIBS="$(MACRO_LIBS_$(1))" \
   MACRO_LIBS_FF="$(or $(MACRO_LIBS_FF_$(1)),$(MACRO_LIBS_$(1)))" \

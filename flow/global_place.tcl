@@ -4,8 +4,8 @@ source $::env(FLOW_DIR)/common.tcl
 load_checkpoint 4_scan
 read_constraints
 
-# Timing-driven, from the rough placement of the scan step
-global_placement -timing_driven -skip_initial_place -density 0.65
+# From the rough placement of the scan step, timing-driven where the level asks
+global_placement {*}$::env(GPL_ARGS) -skip_initial_place -density 0.65
 estimate_parasitics -placement
 
 report_stage 5_1_gpl

@@ -222,6 +222,11 @@ foreach {clock count} $scan_clocks {
   incr chain $count
 }
 
+# Let a level join its chains to those of its blocks
+if {[file exists $flow_dir/scan_$level.tcl]} {
+  source $flow_dir/scan_$level.tcl
+}
+
 # Drop the tie cells and buffers that the chain outputs replaced
 remove_idle_drivers
 

@@ -33,3 +33,24 @@ runs 6 and 7 the committed flow. Runs 9 and 10 continue run 8 with
 clocks and placement parasitics, hold over SS and FF, and run 9's setup
 misses are all at clock-gate SE pins from ``scan_en``, which the flow leaves
 free.
+
+Top
+---
+
+Each row is one run of the top's flow with the slice abstract of run 8
+(``build/tru_slice/tru_slice.lef`` and its SS Liberty model). Slack is at SS
+with the 5% derates and 30 ps of setup uncertainty, with ideal clocks and
+placement parasitics; paths into the slices rest on the slice's model.
+
+==== ========================== ============= ================ ========= ========= ====== ===============================
+Run  Netlist                    Outline (um)  Stage reached    WNS (ps)  TNS (ns)  Util.  Record
+==== ========================== ============= ================ ========= ========= ====== ===============================
+T1   14,852 cells               432 x 216     placed           -477      -5.69     14.6%  top_first_placement
+T2   writer record registered   432 x 216     placed           -45.5     -0.048    16.1%  top_first_placement
+==== ========================== ============= ================ ========= ========= ====== ===============================
+
+Run T1 and a first T2 ran the flow's scripts by hand. Run T2 was then
+repeated with ``make place-tru`` at commit f42d80f and gave the same
+figures (-45.53 ps, -47.74 ps of TNS). The floorplan check passes all 54
+items on that database.
+

@@ -9,23 +9,24 @@ to a feedback list in L1. It is built in ASAP7 at 1.06 GHz (943 ps) as one
 top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 18 SRAM macros.
 
-<img src="doc/images/tru_slice_placed.png" width="220" alt="Placed tru_slice">
+<img src="doc/images/tru_placed.png" width="480" alt="Placed tru">
 
-*The placed slice (`build/tru_slice/5_place.odb`, drawn by
-`scripts/layout_picture.py`): staging banks at the northwest and northeast,
-fallback coordinates at the southwest, descriptors at the southeast.*
+*The placed block (`build/tru/5_place.odb`, drawn by
+`scripts/layout_picture.py`): the four slices along the north edge, the
+top's register stages under each slice and the two feedback SRAMs in the
+middle of the south strip. The placed slice alone is
+`doc/images/tru_slice_placed.png`.*
 
 **Status: trial netlist, not signed off.** Both levels are synthesized at
-full size and placed. The slice meets setup at placement; the top's first
-placement missed setup by 477 ps in the feedback writer, whose RTL has since
-been pipelined and is not yet placed again. The slice's clock tree is built,
-but its global routing did not converge, so there is no routed database, GDS
-or whole sign-off run at either level yet.
+full size and placed, and both are within the 47 ps setup goal at
+placement. The slice's clock tree is built, but its global routing did not
+converge, so there is no routed database, GDS or whole sign-off run at
+either level yet.
 
 ## Targets and results
 
 Figures come from the commits named in the runs table (`runs/runs.rst`) and
-the bench at commit `2617d7d`. "Bench" is the testbench's workload run
+the bench at commit `f42d80f`. "Bench" is the testbench's workload run
 (`+test=workload`). Slice timing is at SS with 5% derates and 30 ps of setup
 uncertainty, with ideal clocks and placement parasitics unless the row says
 otherwise.
@@ -36,7 +37,7 @@ otherwise.
 | Reissue throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Fallback latency | at most 9 cycles | 8 | bench |
 | Setup at 943 ps, slice | slack not negative | +34.2 ps placed; -14.6 ps after the clock tree, all at clock-gate test enables | runs 8 and 9 |
-| Setup at 943 ps, top | slack not negative | -477 ps placed, in the feedback writer before its fix | `runs/top_first_placement.rst` |
+| Setup at 943 ps, top | slack not negative | -45.5 ps placed (TNS -0.048 ns) | runs table, run T2 |
 | Hold, slice | slack not negative | +1.3 ps after the clock tree, SS and FF | run 9 |
 | Slice utilization | 53% | 54.1% placed, 61.5% after the clock tree | runs 8 and 9 |
 | Channels between slices | at most 10 um | 6.912 um | floorplan |
@@ -71,7 +72,7 @@ sign-off on its netlist.
 | `make model` | Runs the Murphi protocol models (a few minutes; not in CI) |
 | `make place-tru_slice` | Synthesis, floorplan, power grid, scan and placement of the slice |
 | `make abstract-tru_slice` | The slice's LEF and its SS and FF Liberty models for the top |
-| `make pdn-tru` | Synthesis, floorplan and grid of the top, with the slice abstract |
+| `make place-tru` | The same for the top, with the slice abstract |
 | `make ci` | Everything that CI checks |
 
 Make `build/` a link to a folder outside the checkout if you want results to
@@ -90,8 +91,10 @@ survive a fresh clone; `make` rebuilds everything in it from committed files.
 
 ## Open items
 
-- Top setup after the feedback writer's new register stage, and the top's
-  clock tree, routing and grid drop, have not been measured.
+- The top misses setup by 45.5 ps at placement, in the feedback writer's
+  merge buffer; its clock tree, routing and grid drop have not been run.
+  Timing-driven global placement stops on the top's netlist (RSZ-2008), so
+  the top is placed by wirelength.
 - The slice's global routing overflows on M2 to M5 at 61.5% utilization,
   most of it from 5,250 hold buffers on ports whose hold budgets allow data to
   change 10 to 15 ps before the clock. Detailed routing, GDS, the hand-off

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 export THREADS
 
-.PHONY: all help ci check-floorplan-cases ci-top-early
+.PHONY: all help ci check-floorplan-cases ci-top-early signoff
 all: place
 
 help:
@@ -12,11 +12,17 @@ help:
 	@echo "make model      run the protocol models (Murphi, outside CI)"
 	@echo "make synth      synthesize both levels"
 	@echo "make place      take both levels through placement"
+	@echo "make signoff    both levels to GDS, whole sign-off and own checks (hours)"
 	@echo "make ci         what CI runs"
 
 # Everything that CI checks, with a closing count of passed and failed steps
 ci:
 	bash scripts/ci.sh
+
+# Both levels from a clean checkout to GDS, their whole sign-off, and the
+# project's own checks, with a summary in build/signoff/summary.txt
+signoff:
+	bash scripts/signoff.sh
 
 # The floorplan check passes its good case and catches every fault of its bad one
 check-floorplan-cases:
@@ -30,3 +36,4 @@ ci-top-early: build/tru/1_synth.v
 include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
+include scripts/flat_checks.mk

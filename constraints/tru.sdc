@@ -41,6 +41,14 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
+# So do the slices' SRAMs where the slices are read as netlists, in flat
+# timing.
+set slice_srams [get_lib_cells -quiet {*/fakeram7_64x256 */fakeram7_128x64}]
+if {[llength $slice_srams]} {
+  set_timing_derate -early -cell_delay 0.90 $slice_srams
+  set_timing_derate -late -cell_delay 1.10 $slice_srams
+}
+
 # Port delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

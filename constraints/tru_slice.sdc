@@ -62,38 +62,49 @@ proc budget {reference patterns max min} {
 
 # South ports face the top's register stage under the slice, a flop and one
 # buffer a short wire away. Measured at SS on LVT cells: clock to QN 49 ps,
-# BUFx4 with a short wire 33 ps, setup 17 ps. At FF: clock to QN 24 ps, hold
-# 9 ps. The top's registers may arrive 30 ps off the slice's mean.
-#   input max  49 + 33 + 30 = 112, with 5% derate and wire margin: 150
-#   input min  24 x 0.95 - 30 = -7: -10
-#   output max 33 + 17 + 30 = 80, with derate and wire margin: 120
-#   output min -(9 + 30) = -39: -40
+# BUFx4 with a short wire 33 ps, setup 17 ps. At FF: clock to QN 24 ps,
+# buffer 8 ps, hold 9 ps. The top's tree clocks that stage within 15 ps of
+# the slice's mean arrival, which the flat timing run checks.
+#   input max  49 + 33 + 15 = 97, with 5% derate and wire margin: 150
+#   input min  (24 + 8) x 0.95 - 15 = 15.4: 15
+#   output max 33 + 17 + 15 = 65, with derate and wire margin: 120
+#   output min -(9 + 15) = -24: -25
 set south_ports {ret_* rsq_* fbr_* evt_* ctl_* rst_n}
 
 # North ports pass the top without a register to its sub-core pins, whose
-# budget is 330 ps in and out with a minimum of 0. The top's port band adds
-# a gate and a buffer (35 ps at SS, 15 ps at FF) and the 30 ps offset.
-#   input and output max 330 + 35 + 30 = 395: 400
-#   input and output min 0 + 15 - 30 = -15
+# budget is 330 ps in and out with a minimum of 0 from the top's mean
+# arrival. The top's port band adds a gate and a buffer (35 ps at SS, 15 ps
+# at FF), and the top's mean lies within 10 ps of the slices' mean.
+#   input and output max 330 + 35 + 10 = 375: 400
+#   input min 0 + 15 x 0.95 - 10 = 4: 0
+#   output min -(0 - 15 x 0.95 + 10) = 4: 0
 set north_ports {iss_* rf_*}
 
 set scan_ports {scan_in* scan_out*}
 
-# functional ports
+# Functional ports. In shift the top's stage shifts on the same clock, so
+# the minimums stay and the maximums take shift's 3 ns.
 if {$tru_mode eq "shift"} {
-  budget $core [concat $south_ports $north_ports] 3000 {0 0}
+  budget $core $south_ports 3000 {15 -25}
+  budget $core $north_ports 3000 0
 } else {
-  budget $core $south_ports {150 120} {-10 -40}
-  budget $core $north_ports 400 -15
+  budget $core $south_ports {150 120} {15 -25}
+  budget $core $north_ports 400 0
 }
 
 # Scan ports face the top's chain wiring on the south edge and take the
-# south budget outside shift.
+# south budget.
 if {$tru_mode eq "shift"} {
-  budget $core [concat $scan_ports scan_en] 3000 {0 0}
+  budget $core [concat $scan_ports scan_en] 3000 {15 -25}
 } else {
-  budget $core $scan_ports {150 120} {-10 -40}
+  budget $core $scan_ports {150 120} {15 -25}
 }
+
+# In the flow scan_en stays free, so that shift paths get hold repair. It
+# switches only in shift mode, whose 10 ns cycle the shift mode times, so
+# the flow drops its setup check rather than buffer the clock gates' test
+# enables for a 943 ps cycle.
 if {$tru_mode eq "flow"} {
-  budget $core scan_en 150 -10
+  budget $core scan_en 150 15
+  set_false_path -setup -from [get_ports scan_en]
 }

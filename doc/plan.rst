@@ -275,19 +275,19 @@ edge and a top strip along the south edge that faces the texture pipe and L1.
 Slice origins and sizes lie on multiples of 1.728 um in x (the common
 multiple of the 0.054 um site and the M3, M5 and M7 pitches) and of 2.16 um
 in y (rows and the M2 and M4 pitches), so that slice pins and the top's
-tracks line up on all four copies. A 2:1 outline on these grids, with
-6.912 um channels and 1.728 um edges, needs a slice width of ``1.728 * k``
-with ``k`` equal to 4 modulo 5. The outline below, with ``k = 59``, is set
-from the first placement; it is fixed at RTL freeze.
+tracks line up on all four copies. With 6.912 um channels, a 2:1 outline
+on these grids needs west and east edges of ``1.728 * m`` that put the
+strip on the 2.16 um grid, and the floorplan script picks the smallest.
+The outline below is set from the slice's clock-tree and routing runs.
 
 ============ ================ =========================================
 Item         Size (um)        Place
 ============ ================ =========================================
-Block        432.0 x 216.0    Origin at 0, 0
-Slice        101.952 x 155.52 x = 1.728, 110.592, 219.456, 328.32; y = 56.16
-Channel      6.912            Between slices; 1.728 at the west and east edges
-Top strip    432.0 x 56.16    South edge
-North band   432.0 x 4.32     Gates and buffers of the rf and issue ports
+Block        449.28 x 224.64  Origin at 0, 0
+Slice        105.408 x 164.16 x = 3.456, 115.776, 228.096, 340.416; y = 56.16
+Channel      6.912            Between slices; 3.456 at the west and east edges
+Top strip    449.28 x 56.16   South edge
+North band   449.28 x 4.32    Gates and buffers of the rf and issue ports
 ============ ================ =========================================
 
 The two feedback SRAMs (16.72 x 42 um) sit in the strip beneath slice macro
@@ -304,13 +304,12 @@ the south edge, where the return, reissue and feedback pins are. The LOD
 decision module is kept beside the descriptor SRAM, with spare cells there
 for the late change.
 
-The slice is sized from its first placement. At eight slots its cells,
-with scan flops and taps, take 5,296 um2 after placement. On a slice of
-105.408 x 164.16 um they filled 47.3% of 11,197 um2 of rows, so about
-6,100 um2 of the slice went to macros, halos and row ends. A slice of
-101.952 x 155.52 um (15,855 um2) leaves about 9,750 um2 of rows, which puts
-placement at about 54% against the planned 53% (cell area with taps, clock
-and repair buffers, no fill, over the core less macros and halos).
+The slice is sized so that its routed utilization, with the clock tree and
+repair buffers, comes to 53% (cell area with taps, clock and repair
+buffers, no fill, over the core less macros and halos). A slice of
+101.952 x 155.52 um placed at 54.1% but reached 61.5% after the clock tree
+and hold repair, and its global routing on M2 to M5 did not converge. At
+105.408 x 164.16 um the slice has 11,193 um2 of rows.
 
 ============ ====== ================================================
 Level        Edge   Ports

@@ -39,3 +39,17 @@ proc report_insertion {{clock clk}} {
       [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
   }
 }
+
+# Write the mean register arrival of a clock at each corner, in ps, for
+# the level above
+proc write_clock_means {file_name {clock clk}} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    error "No propagated arrival for $clock"
+  }
+  set file [open $file_name w]
+  dict for {corner time} $means {
+    puts $file [format "mean %s %.1f" $corner [expr {$time * 1e12}]]
+  }
+  close $file
+}

@@ -40,6 +40,7 @@ if {[llength $corners] > 1} {
 }
 set_propagated_clock [all_clocks]
 report_insertion
+write_clock_means $build/reports/8_final_clock.txt
 report_stage 8_final
 report_worst_slack -min
 report_tns -min

@@ -39,16 +39,23 @@ if {abs($steps_x - round($steps_x)) > 1e-6 || abs($steps_y - round($steps_y)) > 
   error "tru_slice is $slice_width x $slice_height um, off the 1.728 x 2.16 um grid"
 }
 
-# The outline follows the slice: four slices with 6.912 um channels and
-# 1.728 um edges, a 4.32 um band to the north, and a strip to the south that
-# makes the block twice as wide as it is tall.
-set edge_channel 1.728
+# The outline follows the slice: four slices with 6.912 um channels, a
+# 4.32 um band to the north, and a strip to the south that makes the block
+# twice as wide as it is tall. The west and east edges take the smallest
+# multiple of 1.728 um that puts the strip on the 2.16 um grid.
 set slice_channel 6.912
 set band_height 4.32
-set die_width [expr {2 * $edge_channel + 4 * $slice_width + 3 * $slice_channel}]
-set die_height [expr {$die_width / 2}]
-set strip_height [expr {$die_height - $slice_height - $band_height}]
-set steps_y [expr {$strip_height / 2.16}]
+set edge_channel 0.0
+for {set steps 1} {$steps <= 5} {incr steps} {
+  set edge_channel [expr {1.728 * $steps}]
+  set die_width [expr {2 * $edge_channel + 4 * $slice_width + 3 * $slice_channel}]
+  set die_height [expr {$die_width / 2}]
+  set strip_height [expr {$die_height - $slice_height - $band_height}]
+  set steps_y [expr {$strip_height / 2.16}]
+  if {abs($steps_y - round($steps_y)) < 1e-6} {
+    break
+  }
+}
 if {$strip_height < 51.84 || abs($steps_y - round($steps_y)) > 1e-6} {
   error "a 2:1 outline leaves a $strip_height um strip, under 51.84 um or off the 2.16 um grid"
 }

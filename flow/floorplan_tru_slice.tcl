@@ -9,8 +9,8 @@ read_constraints
 # Outline on the top's 1.728 x 2.16 um grid. Rows run the full width, so
 # that the abstract blocks M1 to M5 from edge to edge, and stop four row
 # heights short of the pin edges.
-set die_width 101.952
-set die_height 155.52
+set die_width 105.408
+set die_height 164.16
 set core_left 0.0
 set core_bottom 1.08
 set core_right $die_width

@@ -89,6 +89,9 @@ build/%/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script
 build/%/2_floorplan.odb: build/%/1_synth.v flow/common.tcl flow/floorplan_%.tcl constraints/%.sdc
 	$(call openroad_stage,$*,2_floorplan,flow/floorplan_$*.tcl)
 
+# The top's floorplan follows the slice's outline and pins
+build/tru/2_floorplan.odb: build/tru_slice/tru_slice.lef
+
 build/%/3_pdn.odb: build/%/2_floorplan.odb flow/pdn_%.tcl
 	$(call openroad_stage,$*,3_pdn,flow/pdn_$*.tcl)
 
@@ -130,35 +133,56 @@ define openroad_corners_stage
 	@! grep -E "STA-[0-9]+\].* not found" build/$(1)/logs/$(2).log | grep -v "STA-1111"
 endef
 
-.PRECIOUS: build/tru_slice/6_cts.odb build/tru_slice/7_route.odb build/tru_slice/8_final.odb
-.PHONY: cts-tru_slice route-tru_slice final-tru_slice gds-tru_slice
-cts-tru_slice: build/tru_slice/6_cts.odb ;
-route-tru_slice: build/tru_slice/7_route.odb ;
-final-tru_slice: build/tru_slice/8_final.odb ;
-gds-tru_slice: build/tru_slice/8_final.gds ;
+# Settings of the later stages by level. The top builds its own trunk and
+# balances it against the slice's mean register arrival, and reads the
+# routed slice's views from here on.
+CTS_SCRIPT_tru_slice := flow/cts.tcl
+CTS_SCRIPT_tru := flow/cts_tru.tcl
+ROUTE_LAYERS_tru_slice := M2-M5
+ROUTE_LAYERS_tru := M2-M7
+CLOCK_LAYERS_tru_slice := M2-M5
+CLOCK_LAYERS_tru := M6-M7
+SLICE_VIEWS := build/tru_slice/final/tru_slice.lef build/tru_slice/final/tru_slice_ss.lib \
+  build/tru_slice/final/tru_slice_ff.lib build/tru_slice/final/tru_slice_tt.lib
+LATE_INPUTS_tru := $(SLICE_VIEWS) build/tru_slice/reports/8_final_clock.txt
+LATE_INPUTS_tru_slice :=
+LATE_ENV_tru := SLICE_CLOCK=build/tru_slice/reports/8_final_clock.txt \
+  MACRO_LEFS="$(LEF_DIR)/fakeram_256x64.lef build/tru_slice/final/tru_slice.lef" \
+  MACRO_LIBS="$(LIB_DIR)/fakeram_256x64.lib build/tru_slice/final/tru_slice_ss.lib" \
+  MACRO_LIBS_FF="$(LIB_DIR)/fakeram_256x64.lib build/tru_slice/final/tru_slice_ff.lib"
+GDS_MACROS_tru_slice :=
+GDS_MACROS_tru := build/tru_slice/8_final.gds
+late_env = ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) $(LATE_ENV_$(1))
 
-build/tru_slice/6_cts.odb: build/tru_slice/5_place.odb flow/cts.tcl flow/clock_report.tcl constraints/tru_slice.sdc
-	$(call openroad_corners_stage,tru_slice,6_cts,flow/cts.tcl)
+.PRECIOUS: build/%/6_cts.odb build/%/7_route.odb build/%/8_final.odb
+cts-%: build/%/6_cts.odb ;
+route-%: build/%/7_route.odb ;
+final-%: build/%/8_final.odb ;
+gds-%: build/%/8_final.gds ;
 
-build/tru_slice/7_route.odb: build/tru_slice/6_cts.odb flow/route.tcl
-	$(call openroad_corners_stage,tru_slice,7_route,flow/route.tcl)
+.SECONDEXPANSION:
+build/%/6_cts.odb: build/%/5_place.odb $$(CTS_SCRIPT_$$*) $$(LATE_INPUTS_$$*) flow/clock_tree.tcl flow/clock_report.tcl constraints/%.sdc
+	$(call openroad_corners_stage,$*,6_cts,$(CTS_SCRIPT_$*),$(call late_env,$*))
 
-build/tru_slice/8_final.odb: build/tru_slice/7_route.odb flow/final.tcl
-	$(call openroad_corners_stage,tru_slice,8_final,flow/final.tcl)
+build/%/7_route.odb: build/%/6_cts.odb flow/route.tcl
+	$(call openroad_corners_stage,$*,7_route,flow/route.tcl,$(call late_env,$*))
 
-build/tru_slice/8_final.def build/tru_slice/8_final.v: build/tru_slice/8_final.odb ;
+build/%/8_final.odb: build/%/7_route.odb flow/final.tcl
+	$(call openroad_corners_stage,$*,8_final,flow/final.tcl,$(call late_env,$*))
 
-build/tru_slice/8_final.gds: build/tru_slice/8_final.odb flow/gds.py
-	@echo "== tru_slice 8_gds"
-	klayout -zz -r flow/gds.py -rd def=build/tru_slice/8_final.def -rd out=$@ -rd top=tru_slice \
-	  -rd platform=$(PLATFORM_DIR) -rd lefs="$(MACRO_LEFS_tru_slice)" > build/tru_slice/logs/8_gds.log 2>&1 \
-	  || { tail -20 build/tru_slice/logs/8_gds.log; exit 1; }
-	@tail -3 build/tru_slice/logs/8_gds.log
+build/%/8_final.def build/%/8_final.v build/%/8_final.spef build/%/reports/8_final_clock.txt: build/%/8_final.odb ;
+
+build/%/8_final.gds: build/%/8_final.odb flow/gds.py $$(GDS_MACROS_$$*)
+	@echo "== $* 8_gds"
+	klayout -zz -r flow/gds.py -rd def=build/$*/8_final.def -rd out=$@ -rd top=$* \
+	  -rd platform=$(PLATFORM_DIR) -rd lefs="$(filter-out %tru_slice.lef,$(MACRO_LEFS_$*)) $(if $(GDS_MACROS_$*),build/tru_slice/final/tru_slice.lef)" \
+	  -rd gds="$(GDS_MACROS_$*)" > build/$*/logs/8_gds.log 2>&1 \
+	  || { tail -20 build/$*/logs/8_gds.log; exit 1; }
+	@tail -3 build/$*/logs/8_gds.log
 
 # Slice views for the top from the routed slice, one corner a session
 .PHONY: final-views-tru_slice
-final-views-tru_slice: build/tru_slice/final/tru_slice.lef build/tru_slice/final/tru_slice_ss.lib \
-  build/tru_slice/final/tru_slice_ff.lib
+final-views-tru_slice: $(SLICE_VIEWS)
 
 build/tru_slice/final/tru_slice.lef: build/tru_slice/8_final.odb flow/abstract.tcl
 	@mkdir -p build/tru_slice/final

@@ -1,7 +1,7 @@
 # GDS from the final DEF
 #
 # Run as: klayout -zz -r flow/gds.py -rd def=DEF -rd out=GDS -rd top=NAME
-#   -rd platform=PLATFORM_DIR -rd lefs="MACRO LEFS"
+#   -rd platform=PLATFORM_DIR -rd lefs="MACRO LEFS" -rd gds="BLOCK GDS"
 
 import os
 import sys
@@ -35,6 +35,21 @@ for cell in layout.each_cell():
         cell.clear()
 for path in cell_gds:
     layout.read(path)
+
+# Put each hardened block's own layout into its cell. Its cells come along
+# under names of their own, so that equal names with other content (vias)
+# never merge.
+for path in globals().get("gds", "").split():
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    source = block_layout.top_cell()
+    target = layout.cell(source.name)
+    if target is None:
+        print(f"Error: {path} holds {source.name}, which the DEF does not use")
+        sys.exit(1)
+    target.clear()
+    target.copy_tree(source)
+    print(f"Block {source.name} from {path}")
 
 # Keep the top cell's tree only
 output = pya.Layout()

@@ -8,13 +8,24 @@ read_constraints
 set_dont_use $dont_use_cells
 
 # Route layers
-set_routing_layers -signal M2-M5 -clock M2-M5
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3-M5 0.25
+set_global_routing_layer_adjustment M3-[lindex [split $::env(ROUTE_LAYERS) -] end] 0.25
+
+# Stop on overflow, with the congestion map kept for the layout viewer
+proc check_overflow {report} {
+  global build
+  if {[file exists $report] && [file size $report] > 0} {
+    write_checkpoint 7_1_grt_overflow
+    error "Global routing overflows, see $report and $build/7_1_grt_overflow.odb"
+  }
+}
 
 # Route globally
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/7_congestion.rpt
+file delete -force $build/reports/7_congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/reports/7_congestion.rpt
+check_overflow $build/reports/7_congestion.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage 7_1_grt_pre_repair
@@ -23,7 +34,9 @@ report_stage 7_1_grt_pre_repair
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair_design.rpt
+file delete -force $build/reports/7_congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_repair_design.rpt
+check_overflow $build/reports/7_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -31,7 +44,9 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 set_dont_use $dont_use_cells
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_congestion_repair_timing.rpt
+file delete -force $build/reports/7_congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_repair_timing.rpt
+check_overflow $build/reports/7_congestion_repair_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_insertion

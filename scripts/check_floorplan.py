@@ -10,12 +10,14 @@ import sys
 import tempfile
 
 SLICE_UTILIZATION = 0.53
+# Share of the rows that the clock tree and hold repair take after placement
+TREE_SHARE = 0.055
 UTILIZATION_TOLERANCE = 0.03
 KEEP_OUT = 1.0
 GRID_X = 1.728
 GRID_Y = 2.16
-SLICE_SIZE = (101.952, 155.52)
-EDGE_CHANNEL = 1.728
+SLICE_SIZE = (105.408, 164.16)
+EDGE_CHANNEL = 3.456
 SLICE_CHANNEL = 6.912
 STRIP_HEIGHT = 56.16
 BAND_HEIGHT = 4.32
@@ -310,8 +312,10 @@ def check_utilization(facts, level, report):
     utilization = facts["cell_area"] / row_area
     detail = f"{100 * utilization:.1f}% ({facts['cell_area']:.0f} um2 of cells in {row_area:.0f} um2 of rows)"
     if level == "tru_slice":
-        ok = abs(utilization - SLICE_UTILIZATION) <= UTILIZATION_TOLERANCE
-        report.item("utilization", ok, detail + f", target {100 * SLICE_UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}")
+        placed = SLICE_UTILIZATION - TREE_SHARE
+        ok = abs(utilization - placed) <= UTILIZATION_TOLERANCE
+        report.item("utilization", ok, detail + f", placed target {100 * placed:.1f} +- {100 * UTILIZATION_TOLERANCE:.0f}"
+                    f" ({100 * SLICE_UTILIZATION:.0f} with the clock tree and repair)")
     else:
         report.item("utilization", utilization < 1.0, detail)
     report.item("placed", facts["unplaced_cells"] == 0, f"{facts['unplaced_cells']} cells unplaced")

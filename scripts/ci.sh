@@ -28,9 +28,9 @@ step() {
 step floorplan_check_cases make check-floorplan-cases
 
 # Function at both levels (lock, design, bench and mutants), beside the flow
-step slice_function signoff run signoff/tru_slice.toml --only lock,design,bench,mutants \
+step slice_function signoff run signoff/tru_slice.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_tru_slice -j "$threads" &
-step top_function signoff run signoff/tru.toml --only lock,design,bench,mutants \
+step top_function signoff run signoff/tru.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff/ci_tru -j "$threads" &
 
 # Slice through global placement with the flow's checks and early sign-off,

@@ -10,7 +10,8 @@ sdc = ["constraints/tru_shift.sdc"]
 
 [files]
 synth = "build/tru/1_synth.v"
-odb = "build/tru/5_place.odb"
+odb = "build/tru/8_final.odb"
+gds = "build/tru/8_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -26,8 +27,9 @@ modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
-# The slice as a hard block, by its abstract and its timing views
+# The slice as a hard block, by the views of its routed layout
 [[macro]]
 name = "tru_slice"
-lef = "build/tru_slice/tru_slice.lef"
-lib = { slow = "build/tru_slice/tru_slice_ss.lib", typical = "build/tru_slice/tru_slice_tt.lib", fast = "build/tru_slice/tru_slice_ff.lib" }
+lef = "build/tru_slice/final/tru_slice.lef"
+gds = "build/tru_slice/8_final.gds"
+lib = { slow = "build/tru_slice/final/tru_slice_ss.lib", typical = "build/tru_slice/final/tru_slice_tt.lib", fast = "build/tru_slice/final/tru_slice_ff.lib" }

@@ -10,7 +10,8 @@ sdc = ["constraints/tru_slice_shift.sdc"]
 
 [files]
 synth = "build/tru_slice/1_synth.v"
-odb = "build/tru_slice/5_place.odb"
+odb = "build/tru_slice/8_final.odb"
+gds = "build/tru_slice/8_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -22,7 +23,7 @@ reason = "scan flops, chains and the clock gates' test enable are added after sy
 # register stage under the slice
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.0]
+input_ns = [0.015, 0.015]
 output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -30,17 +31,23 @@ load_ff = 4
 [[timing.port]]
 name = ["ret_*", "rsq_*", "fbr_*", "evt_*", "ctl_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.01, 0.15]
-output_ns = [-0.04, 0.12]
+input_ns = [0.015, 0.15]
+output_ns = [-0.025, 0.12]
 
 [[timing.port]]
 name = ["iss_*", "rf_*"]
 modes = ["func"]
-input_ns = [-0.015, 0.4]
-output_ns = [-0.015, 0.4]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 
 [[timing.port]]
-name = ["ret_*", "rsq_*", "fbr_*", "evt_*", "ctl_*", "rst_n", "iss_*", "rf_*", "scan_*"]
+name = ["ret_*", "rsq_*", "fbr_*", "evt_*", "ctl_*", "rst_n", "scan_*"]
+modes = ["shift"]
+input_ns = [0.015, 3.0]
+output_ns = [-0.025, 3.0]
+
+[[timing.port]]
+name = ["iss_*", "rf_*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]

@@ -1,0 +1,157 @@
+# Clock tree procedures shared by both levels
+
+proc pin_position {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+
+# Halve a group across its longer side until it is small and compact
+proc split_sinks {sinks limit span} {
+  set xs [lmap entry $sinks {lindex $entry 1}]
+  set ys [lmap entry $sinks {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width + $height <= $span || [llength $sinks] == 1} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+# Split every clock gate whose flops are more than limit or lie more than
+# span um apart (half perimeter) into copies, each with a compact group, and
+# move the gates to the given master. Each gate then drives its flops
+# straight as a leaf of the tree. Left whole, the builder hung a subtree of
+# two or three levels under every gate, and balancing them put 360 to 470 ps
+# of insertion on the flops.
+proc split_clock_gates {limit span master_name} {
+  set block [ord::get_db_block]
+  set span [ord::microns_to_dbu $span]
+  set gate_master [[ord::get_db] findMaster $master_name]
+  set gates 0
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst swapMaster $gate_master
+    incr gates
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm {*}[pin_position $iterm]]
+      }
+    }
+    set chunks [split_sinks $sinks $limit $span]
+    if {[llength $chunks] == 1} {
+      continue
+    }
+    set number 0
+    foreach chunk $chunks {
+      set x 0
+      set y 0
+      foreach entry $chunk {
+        set x [expr {$x + [lindex $entry 1]}]
+        set y [expr {$y + [lindex $entry 2]}]
+      }
+      set x [expr {$x / [llength $chunk]}]
+      set y [expr {$y / [llength $chunk]}]
+      if {$number == 0} {
+        $inst setLocation $x $y
+        incr number
+        continue
+      }
+      set clone [odb::dbInst_create $block $gate_master "[$inst getName]_clone$number"]
+      foreach pin {CLK ENA SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$clone findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_clone$number"]
+      [$clone findITerm GCLK] connect $net
+      foreach entry $chunk {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr number
+      incr clones
+    }
+  }
+  global_connect
+  detailed_placement {*}$::env(DPL_ARGS)
+  puts "Clock gates: $gates on $master_name, $clones copies added"
+}
+
+# Take the clock pins of macros (SRAMs, hardened blocks) off their nets and
+# return them with their net names
+proc hold_back_macro_clocks {pattern} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]]} {
+      set pin [$inst findITerm clk]
+      lappend held [list $pin [[$pin getNet] getName]]
+      $pin disconnect
+    }
+  }
+  return $held
+}
+
+# Leaf nets of a tree that drive registers, below buffers and inverters
+proc register_leaves {net} {
+  set leaves {}
+  set has_registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match CKINV* $master]} {
+      # Dummy loads from the builder drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[register_leaves $output]
+      }
+    } elseif {[string match *DF* $master]} {
+      set has_registers 1
+    }
+  }
+  if {$has_registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# Hang each held pin on the nearest of the leaf nets, so that its macro is
+# clocked with the flops around it
+proc hang_on_nearest_leaf {held leaves} {
+  foreach entry $held {
+    lassign $entry pin old_net
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach net $leaves {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+          set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+          }
+        }
+      }
+    }
+    $pin connect $best
+    puts [format "Macro %s clock on %s, %.1f um from its driver" [[$pin getInst] getName] \
+      [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+}

@@ -37,3 +37,4 @@ include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/flat_checks.mk
+include scripts/sim_checks.mk

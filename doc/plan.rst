@@ -295,14 +295,22 @@ columns, never beneath a slice's south pin window, with their pin edges
 facing the feedback writer. The strip leaves about 4.9 um above and below
 them.
 
-Inside a slice, a full-width band along the north edge holds the
-register-write output stage under its pins. The staging banks sit just south
-of it at the west and east edges, mirrored so that their pin edges face a
-central channel that carries quads north. The fallback-coordinate SRAM
-(southwest) and the descriptor SRAM (southeast) face the fallback logic near
-the south edge, where the return, reissue and feedback pins are. The LOD
-decision module is kept beside the descriptor SRAM, with spare cells there
-for the late change.
+Inside a slice, the three 64x256 SRAMs stand in one column along the west
+edge with their pins facing east: the fallback-coordinate SRAM at the
+southwest, then the two staging banks. Their read and write data then
+spread east over the slice's full height. The descriptor SRAM sits at the
+southeast, and with the fallback-coordinate SRAM it faces the fallback
+logic near the south edge, where the return, reissue and feedback pins
+are. The sub-core ports lie on the north edge east of the SRAM column,
+above the register-write output stage. The LOD decision module is kept in
+a fence north of the descriptor SRAM, with spare cells there for the late
+change.
+
+With the staging banks at the west and east edges and their pins facing a
+central channel, as first planned, the channel was 39 um wide and its M3
+overflowed in global routing: the banks' 1,044 pins, the read data that
+runs north to the register-write stage and south to the fallback logic,
+and the write data met there.
 
 The slice is sized so that its routed utilization, with the clock tree and
 repair buffers, comes to 53% (cell area with taps, clock and repair

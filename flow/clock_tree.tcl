@@ -155,3 +155,59 @@ proc hang_on_nearest_leaf {held leaves} {
       [$best getName] [ord::dbu_to_microns $best_distance]]
   }
 }
+
+# Nets of a buffer tree, from its root down to its leaves
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|CKINV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets {*}[tree_nets $output]
+      }
+    }
+  }
+  return $nets
+}
+
+# Hang each held pin on the tree net, among the six whose drivers lie
+# nearest, that brings its arrival at SS closest to a target in ps
+proc hang_by_arrival {held nets target} {
+  foreach entry $held {
+    set pin [lindex $entry 0]
+    lassign [$pin getAvgXY] found x y
+    set ranked {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] driver_x driver_y
+          lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+        }
+      }
+    }
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set best ""
+    set best_error 1e12
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+      set net [lindex $candidate 1]
+      $pin connect $net
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+      set time [expr {1e12 * [dict get $arrival clk ss]}]
+      if {abs($time - $target) < $best_error} {
+        set best_error [expr {abs($time - $target)}]
+        set best $net
+        set best_time $time
+      }
+      $pin disconnect
+    }
+    $pin connect $best
+    puts [format "Macro %s clock on %s, %.1f ps against %.1f ps" [[$pin getInst] getName] \
+      [$best getName] $best_time $target]
+  }
+}

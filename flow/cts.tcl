@@ -12,7 +12,9 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Split the clock gates into compact groups on ICGx4
+# Split the clock gates into compact groups on ICGx4. The builder then
+# clusters the gates like flops: with its macro settings it shared a leaf
+# among four gates up to 94 um apart and gave the gates five levels.
 split_clock_gates 16 30 ICGx4_ASAP7_75t_L
 
 # Take the SRAM clock pins off the clock. The builder would put them on a
@@ -26,7 +28,8 @@ puts "SRAM clock pins held back: [llength $sram_clocks]"
 set root_net [[$block findBTerm clk] getNet]
 clock_tree_synthesis -clk_nets [$root_net getName] -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 30 -macro_clustering_max_diameter 60
 
 # Move the root buffer up to the pin. At the sinks' centre it left the
 # port's driver a 75 um wire, 50 ps more than the root buffer takes to
@@ -40,11 +43,14 @@ lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
 $root_buffer setLocation $pin_x [expr {max($pin_y, [[$block getCoreArea] yMin])}]
 puts "Root buffer [$root_buffer getName] moved to the clock pin"
 
-# Hang each SRAM on the nearest leaf of the ungated register tree, so that
-# it is clocked with the flops around it
-set leaves [register_leaves $root_net]
-puts "Ungated register leaves: [llength $leaves]"
-hang_on_nearest_leaf $sram_clocks $leaves
+# Hang each SRAM on the net of the ungated tree, near it, that clocks it
+# closest to the flops' mean arrival. On the nearest leaf the SRAMs in the
+# west column were 45 to 58 um from their drivers and 31 ps late.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name pins means
+hang_by_arrival $sram_clocks [tree_nets $root_net] [expr {1e12 * [dict get $means ss]}]
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 

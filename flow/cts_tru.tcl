@@ -54,15 +54,73 @@ proc add_buffer {name master x y input_net} {
   return $output
 }
 
+# Put a delay buffer in front of an instance's input A
+proc delay_input {inst name} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set input [[$inst findITerm A] getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set delayed [odb::dbNet_create $block $name]
+  $delayed setSigType CLOCK
+  [$delay findITerm A] connect $input
+  [$delay findITerm Y] connect $delayed
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $delayed
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+}
+
+# Register clock pins below a net, through buffers, inverters and gates
+proc sink_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CKINV|INV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+      lappend pins "[$inst getName]/CLK"
+      continue
+    } else {
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend pins {*}[sink_registers $output]
+    }
+  }
+  return $pins
+}
+
+# Mean SS arrival in ps over named clock pins
+proc mean_arrival {pin_names} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach name $pin_names {
+    set pin [get_pins $name]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    lappend times [dict get $arrival clk ss]
+  }
+  return [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 # Build the register trees from the clock pins. Then lay the trunk from the
 # corner pin east along the strip to its middle, where one buffer drives
-# the register tree's roots. Buffers every 70 um keep each stage's wire
-# under 10 ps at SS on M6.
+# the register tree's roots. A BUFx16f drives 120 um of M6 in about
+# 15 ps of wire delay at SS, so the trunk needs a buffer every 120 um.
 set clk_net [[$block findBTerm clk] getNet]
 set cfg_clk_net [[$block findBTerm cfg_clk] getNet]
+# The gates cluster like flops: left to the builder's macro settings,
+# four gates shared a leaf across up to 328 um, and the gates' tree took
+# seven levels and 440 ps.
 clock_tree_synthesis -clk_nets [list [$clk_net getName] [$cfg_clk_net getName]] -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 30 -macro_clustering_max_diameter 60
 set root_pins {}
 foreach iterm [$clk_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -78,8 +136,8 @@ set x [microns $pin_x]
 set trunk_master BUFx16f_ASAP7_75t_L
 set index 0
 set net [add_buffer clk_trunk_$index $trunk_master $x 1.0 $clk_net]
-while {$center_x - $x > 70.0} {
-  set x [expr {$x + 70.0}]
+while {$center_x - $x > 120.0} {
+  set x [expr {$x + 120.0}]
   incr index
   set net [add_buffer clk_trunk_$index $trunk_master $x 1.0 $net]
 }
@@ -113,10 +171,36 @@ foreach side {west east} pair [list [lrange $sorted 0 1] [lrange $sorted 2 3]] {
 }
 detailed_placement {*}$::env(DPL_ARGS)
 
-# Hang each SRAM on the nearest leaf of the ungated register tree
-hang_on_nearest_leaf $sram_clocks [register_leaves $registers]
+# Hang each SRAM on the net of the register tree, near it, that clocks it
+# closest to the registers' mean arrival
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name pins means
+hang_by_arrival $sram_clocks [tree_nets $registers] [expr {1e12 * [dict get $means ss]}]
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement {*}$::env(DPL_ARGS)
+
+# The builder balances its tree of gates against its tree of flops
+# coarsely: the flops behind gates came out 75 ps ahead of the others.
+# Delay the early root until the two lie within half a delay buffer.
+set_propagated_clock [all_clocks]
+if {[llength $root_pins] == 2} {
+  set groups [lmap iterm $root_pins {sink_registers [[[$iterm getInst] findITerm Y] getNet]}]
+  for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set means [lmap group $groups {mean_arrival $group}]
+    set gap [expr {[lindex $means 0] - [lindex $means 1]}]
+    puts [format "Tree roots %d: %.1f ps (%d flops) and %.1f ps (%d flops)" $round \
+      [lindex $means 0] [llength [lindex $groups 0]] [lindex $means 1] [llength [lindex $groups 1]]]
+    if {abs($gap) <= 13.0} {
+      break
+    }
+    set early [lindex $root_pins [expr {$gap < 0 ? 0 : 1}]]
+    delay_input [$early getInst] clk_root_delay_$round
+    detailed_placement {*}$::env(DPL_ARGS)
+  }
+}
 
 # Mean arrival at SS, in ps, at the slice pins and at the top's own
 # registers on clk
@@ -144,14 +228,13 @@ proc branch_means {slice_pins} {
 # root of the branch that arrives early, one at a time, until the gap is
 # under half a buffer's delay.
 set_propagated_clock [all_clocks]
-set step_master BUFx4_ASAP7_75t_L
 set target [dict get $slice_latency ss]
 for {set round 0} {$round < 40} {incr round} {
   lassign [branch_means $slice_pins] slice_arrival top_arrival
   set gap [expr {$slice_arrival + $target - $top_arrival}]
   puts [format "Balance %2d: slice pins %.1f ps, top registers %.1f ps, gap %.1f ps" \
     $round $slice_arrival $top_arrival $gap]
-  if {abs($gap) < 8.0} {
+  if {abs($gap) <= 13.0} {
     break
   }
   if {abs($gap) > 500.0} {
@@ -159,17 +242,7 @@ for {set round 0} {$round < 40} {incr round} {
   }
   set branch [expr {$gap > 0 ? $root : [$block findInst clk_slices]}]
   set name [expr {$gap > 0 ? "clk_registers" : "clk_slices"}]
-  lassign [$branch getLocation] root_x root_y
-  set input [[$branch findITerm A] getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $step_master] ${name}_delay_$round]
-  set delayed [odb::dbNet_create $block ${name}_delay_$round]
-  $delayed setSigType CLOCK
-  [$delay findITerm A] connect $input
-  [$delay findITerm Y] connect $delayed
-  [$branch findITerm A] disconnect
-  [$branch findITerm A] connect $delayed
-  $delay setLocation $root_x $root_y
-  $delay setPlacementStatus PLACED
+  delay_input $branch ${name}_delay_$round
   detailed_placement {*}$::env(DPL_ARGS)
 }
 lassign [branch_means $slice_pins] slice_arrival top_arrival
@@ -181,6 +254,7 @@ detailed_placement {*}$::env(DPL_ARGS)
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
+set_wire_rc -clock -layer M6
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_insertion

@@ -30,10 +30,13 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 set site 0.054
 set macro_grid 2.16
 set halo 2.16
-set north_band 12.6
 
 proc snap {value grid} {
   return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0}]
+}
+
+proc snap_up {value grid} {
+  return [expr {round(ceil($value / $grid - 1e-6) * $grid * 1000) / 1000.0}]
 }
 
 proc find_macro {master pattern} {
@@ -67,24 +70,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Default pin windows for a design without macros
 set south_left [expr {$core_left + 33.25 + $halo}]
+set north_left $south_left
 set south_right [expr {$core_right - 16.72 - $halo}]
 set lod_bottom [expr {$macro_grid + 21.6 + $halo}]
 
 if {[llength $macros]} {
-  # Staging banks under the north band, pin edges facing the central channel
-  set bank_west [find_macro fakeram7_64x256 *u_staging_bank0*]
-  set bank_east [find_macro fakeram7_64x256 *u_staging_bank1*]
-  set bank_height [ord::dbu_to_microns [[$bank_west getMaster] getHeight]]
-  set bank_width [ord::dbu_to_microns [[$bank_west getMaster] getWidth]]
-  set bank_y [snap [expr {$core_top - $north_band - $bank_height}] $macro_grid]
-  place_at $bank_west $core_left $bank_y MY
-  set east_x [expr {$core_left + [snap [expr {$core_right - $bank_width - $core_left}] $site]}]
-  place_at $bank_east $east_x $bank_y R0
-
-  # Fallback coordinates at the southwest, descriptors at the southeast,
-  # both facing the fallback logic and the south pins
+  # The three 64x256 SRAMs stand in one column along the west edge, pins
+  # facing east: fallback coordinates at the southwest, then the two
+  # staging banks. Side by side with their pins facing a 39 um central
+  # channel, the banks' 1,044 pins and the read data that runs north and
+  # south overflowed M3 in that channel.
   set coords [find_macro fakeram7_64x256 *u_fallback_coords*]
-  place_at $coords $core_left $macro_grid MY
+  set bank_south [find_macro fakeram7_64x256 *u_staging_bank1*]
+  set bank_north [find_macro fakeram7_64x256 *u_staging_bank0*]
+  set bank_height [ord::dbu_to_microns [[$coords getMaster] getHeight]]
+  set y $macro_grid
+  foreach inst [list $coords $bank_south $bank_north] {
+    place_at $inst $core_left $y MY
+    set y [snap_up [expr {$y + $bank_height + 2 * $halo}] $macro_grid]
+  }
+  if {$y - 2 * $halo > $core_top - $halo} {
+    error "The SRAM column reaches [expr {$y - 2 * $halo}] um, above the core less its halo"
+  }
+
+  # Descriptors at the southeast, facing the fallback logic and the south pins
   set descriptors [find_macro fakeram7_128x64 *u_descriptors*]
   set descriptor_width [ord::dbu_to_microns [[$descriptors getMaster] getWidth]]
   set descriptor_height [ord::dbu_to_microns [[$descriptors getMaster] getHeight]]
@@ -92,6 +101,7 @@ if {[llength $macros]} {
   place_at $descriptors $descriptor_x $macro_grid R0
 
   set south_left [expr {[ord::dbu_to_microns [[$coords getBBox] xMax]] + $halo}]
+  set north_left $south_left
   set south_right [expr {$descriptor_x - $halo}]
   set lod_bottom [expr {$macro_grid + $descriptor_height + $halo}]
 
@@ -170,8 +180,9 @@ if {[llength $lod_cells]} {
   puts "Note: no u_lod_decision cells, no fence"
 }
 
-# Pins: clock at the middle of the south edge, sub-core ports north, the
-# rest south between the southwest and southeast SRAMs
+# Pins: clock at the middle of the south edge, sub-core ports north east
+# of the SRAM column, the rest south between the southwest and southeast
+# SRAMs
 set clk_x [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name clk -layer M5 -location [list $clk_x 0.0] -pin_size {0.024 0.6} -force_to_die_boundary
 
@@ -183,7 +194,7 @@ foreach port [get_ports *] {
     lappend south_pins $port
   }
 }
-set_io_pin_constraint -pin_names $north_pins -region top:*
+set_io_pin_constraint -pin_names $north_pins -region top:$north_left-$core_right
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_left-$south_right
 
 # Pull each port towards its logic: a quick connectivity placement, then

@@ -39,7 +39,12 @@ MACRO_LEFS_tru := $(foreach m,$(MACROS_tru),$(LEF_DIR)/$(m).lef) build/tru_slice
 # repair buffers over the slices need a wide legalization window. The
 # top's reset inputs carry only set_max_delay, so they have no input delay.
 SCAN_CLOCKS_tru := clk 8 cfg_clk 1
-GPL_ARGS_tru_slice := -timing_driven
+# The slice is placed at an even density near its utilization and
+# routability-driven. At a target of 65% its placer packed the middle to 70
+# to 80% and left the west and east edges nearly empty, and global routing
+# overflowed on M3 between the staging banks.
+GPL_ARGS_tru_slice := -timing_driven -routability_driven -density 0.52
+GPL_ARGS_tru := -density 0.65
 DPL_ARGS_tru := -max_displacement {3000 800}
 ASYNC_INPUTS_tru := rst_n cfg_rst_n
 

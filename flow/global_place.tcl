@@ -4,8 +4,9 @@ source $::env(FLOW_DIR)/common.tcl
 load_checkpoint 4_scan
 read_constraints
 
-# From the rough placement of the scan step, timing-driven where the level asks
-global_placement {*}$::env(GPL_ARGS) -skip_initial_place -density 0.65
+# From the rough placement of the scan step, in the mode and at the target
+# density that the level asks for
+global_placement {*}$::env(GPL_ARGS) -skip_initial_place
 estimate_parasitics -placement
 
 report_stage 5_1_gpl

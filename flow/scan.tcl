@@ -13,8 +13,9 @@ if {[info exists ::env(SCAN_CLOCKS)] && $::env(SCAN_CLOCKS) ne ""} {
   set scan_clocks $::env(SCAN_CLOCKS)
 }
 
-# A chain never ends on a synchronizer's first stage
-set no_chain_end *first_stage*
+# A chain never ends on a synchronizer's first stage, which the reset
+# handshakes name *_alive_first
+set no_chain_end {*first_stage* *_alive_first*}
 
 proc pin {inst name} {
   return [$inst findITerm $name]
@@ -199,8 +200,11 @@ foreach {clock count} $scan_clocks {
 
     # Move a synchronizer's first stage off the chain end
     set end [lindex $cells end]
-    if {[string match $no_chain_end [$end getName]]} {
-      set cells [linsert [lrange $cells 0 end-1] end-1 $end]
+    foreach pattern $no_chain_end {
+      if {[string match $pattern [$end getName]]} {
+        set cells [linsert [lrange $cells 0 end-1] end-1 $end]
+        break
+      }
     }
 
     # Stitch: QN of each flop into SI of the next, so the chain inverts

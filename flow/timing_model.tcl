@@ -17,14 +17,17 @@ load_checkpoint $checkpoint
 # extracted.
 set routed [expr {[[[[ord::get_db_block] findBTerm clk] getNet] getWire] ne "NULL"}]
 set port_drivers 0
-set ::clock_tree_built $routed
+set ::clock_tree_built [expr {$checkpoint ne "5_place"}]
 read_sdc [file rootname $sdc_file]_func.sdc
 source $platform/setRC.tcl
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set_propagated_clock [all_clocks]
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 set corner [lindex $corners 0]

@@ -23,13 +23,18 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
 8    8 slots, 30,338 cells  102.0 x 155.5  placed           +34.2     0         -20.6     ..       ..    54.1%  slice_first_placement
 9    8 slots, 30,338 cells  102.0 x 155.5  clock tree       -14.6     -0.379    +1.3      ..       ..    61.5%  slice_route
 10   8 slots, 30,338 cells  102.0 x 155.5  routing, fail    ..        ..        ..        yes      ..    61.5%  slice_route
+11   new port minimums      105.4 x 164.2  routing, stopped +1.2      0         +8.0      5,629    ..    52.9%  slice_congestion
+12   even density 52%       105.4 x 164.2  clock tree       ..        ..        ..        5,641    ..    53.7%  slice_congestion
+13   SRAM column, scratch   105.4 x 164.2  placed           0         0         ..        665      ..    47.4%  slice_congestion
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Runs 1 to 5 used clock gating on coarse flops, runs 6 and 7 on
 fine-grained flops. Run 2 was timing-driven global placement without a
 fanout limit, runs 3 and 4 wirelength-driven placement with the limit, and
 runs 6 and 7 the committed flow. Runs 9 and 10 continue run 8 with
-``make route-tru_slice``. Their slack is with the built tree, propagated
+``make route-tru_slice``. From run 11 on, the overflow column gives the
+diagnostic global route of ``runs/slice_congestion.rst`` (five congestion
+iterations) unless the row says otherwise. Their slack is with the built tree, propagated
 clocks and placement parasitics, hold over SS and FF, and run 9's setup
 misses are all at clock-gate SE pins from ``scan_en``, which the flow leaves
 free.
@@ -47,6 +52,8 @@ Run  Netlist                    Outline (um)  Stage reached    WNS (ps)  TNS (ns
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 T1   14,852 cells               432 x 216     placed           -477      -5.69     14.6%  top_first_placement
 T2   writer record registered   432 x 216     placed           -45.5     -0.048    16.1%  top_first_placement
+T3   outline of run 11          449.3 x 224.6 placed           -80.6     -0.115    15.7%  ..
+T4   slice of run 14            449.3 x 224.6 placed           -44.4     -0.169    15.8%  ..
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T1 and a first T2 ran the flow's scripts by hand. Run T2 was then

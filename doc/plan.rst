@@ -194,15 +194,22 @@ each slice's south edge, and to the top's leaf clusters.
 ================================ ========
 Clock budget                     ps
 ================================ ========
-Pin to each slice clock pin      330
-Slice clock pin to its sinks     200
-Margin                           65
+Pin to each slice clock pin      250
+Slice clock pin to its sinks     300
+Margin                           45
 Insertion limit                  595
-Skew inside a slice              40
-Top registers to the slices'     30
+Skew inside a slice              60
+Top registers to the slices'     20
 mean arrival
 Skew limit, both levels          100
 ================================ ========
+
+The first split gave the slice 200 ps and the trunk 330 ps. The slice's
+tree, with its 968 clock gates on a 105 x 164 um outline, reaches 292 ps
+at SS with a spread of 61 ps, while the top's trunk and branch reach the
+slice pins in 236 ps, so the split was moved to the figures above. The
+top's registers are balanced against the slice pins' arrival plus the
+slice's mean register arrival, so they sit within the slices' own spread.
 
 The far slice then sees the same arrival as the near one, so the slice's own
 budgets hold for all four copies.

@@ -104,58 +104,6 @@ proc hold_back_macro_clocks {pattern} {
   return $held
 }
 
-# Leaf nets of a tree that drive registers, below buffers and inverters
-proc register_leaves {net} {
-  set leaves {}
-  set has_registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match CKINV* $master]} {
-      # Dummy loads from the builder drive nothing
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend leaves {*}[register_leaves $output]
-      }
-    } elseif {[string match *DF* $master]} {
-      set has_registers 1
-    }
-  }
-  if {$has_registers} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
-# Hang each held pin on the nearest of the leaf nets, so that its macro is
-# clocked with the flops around it
-proc hang_on_nearest_leaf {held leaves} {
-  foreach entry $held {
-    lassign $entry pin old_net
-    lassign [$pin getAvgXY] found x y
-    set best ""
-    set best_distance 1e12
-    foreach net $leaves {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lassign [[$iterm getInst] getLocation] leaf_x leaf_y
-          set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-          if {$distance < $best_distance} {
-            set best_distance $distance
-            set best $net
-          }
-        }
-      }
-    }
-    $pin connect $best
-    puts [format "Macro %s clock on %s, %.1f um from its driver" [[$pin getInst] getName] \
-      [$best getName] [ord::dbu_to_microns $best_distance]]
-  }
-}
-
 # Nets of a buffer tree, from its root down to its leaves
 proc tree_nets {net} {
   set nets [list $net]

@@ -1,0 +1,76 @@
+Top: clock tree
+===============
+
+These runs built the top's clock tree with ``flow/cts_tru.tcl`` on the
+top's placement (run T4) before the slice was routed. The slice entered as
+its abstract and as timing views written from its clock-tree database
+(``build/tru_slice/6_cts.odb``, propagated clocks, placement parasitics),
+so every figure here is an estimate that the routed slice's views will
+replace. Latencies are at SS, midway between early and late, from the
+``clk`` pin.
+
+What the script builds
+----------------------
+
+1. Clock gates are split into groups of at most 16 flops within 30 um, as
+   in the slice (43 gates became 517).
+2. The slice clock pins and the two feedback SRAMs are taken off ``clk``.
+3. The tree builder makes the register trees of ``clk`` and ``cfg_clk``
+   from their pins, with gates clustered like flops.
+4. A trunk of BUFx16f runs from the corner pin east along the strip, one
+   buffer every 120 um, to the middle of the strip (224.6, 28.1 um). There
+   one buffer drives the roots of the register tree and another the slice
+   branch, which splits in two and in two again so that every slice pin
+   sees the same buffers and wire.
+5. Each SRAM hangs on the register tree's net, among the six nearest, that
+   clocks it closest to the registers' mean arrival.
+6. Delay buffers go in front of the early one of the builder's two roots
+   (gates and flops) until their flops' means lie within 13 ps, then in
+   front of the early branch until the top's registers lie within 13 ps of
+   the slice pins' arrival plus the slice's own mean register arrival.
+
+Findings
+--------
+
+The first attempt built the branches with the tree builder on the trunk's
+nets. It balanced nothing below them (``CTS-0179``, no paths found for the
+registers) and stopped in characterization::
+
+  [ERROR CTS-0065] Normalized values in the LUT should be in the range [1, 1023]
+
+With the builder on the clock pins and the trunk laid after it, the tree
+came out as follows. With the builder's macro settings four gates shared a
+leaf across up to 328 um, and the gates' tree took seven levels. Clustered
+like flops it took four.
+
+============================================ ==========
+Figure (SS)                                  Committed
+============================================ ==========
+Slice clock pins (ps)                        236
+Flops behind gates, mean (ps)                434
+Flops on the free tree, mean (ps)            465
+Latest top register (ps)                     522
+Hold buffers after repair                    4,524
+============================================ ==========
+
+An earlier run balanced the builder's two roots before the trunk and the
+clock-net repair, laid a buffer every 70 um, and hung the SRAMs on their
+nearest leaf. Its free flops then came out 75 ps behind the gated ones,
+its slice pins at 258 ps and its latest register at 598 ps.
+
+The slices' registers sit at the pin arrival plus their own mean, 244.6 ps
+at SS by the slice's clock-tree report, so the slices' flops arrive at
+about 481 ps and the latest at about 528 ps, within the 595 ps limit.
+
+After the tree the top misses setup by 146.5 ps (TNS -4.4 ns). The worst
+paths run from the core reset synchronizer's second stage, whose clock pin
+sees a 138 ps slew, through the gating of ``rfN_valid`` to the sub-core
+ports at the north edge, 330 ps before the clock::
+
+  556.0 ^ u_core_reset_sync.second_stage_reg/CLK (DFFASRHQNx1_ASAP7_75t_SL)
+ 1201.4 v rf1_valid (out)
+ -146.5   slack (VIOLATED)
+
+The feedback writer's merge path follows. These paths and the flat skew
+across both levels are open until the top is built on the routed slice's
+views.

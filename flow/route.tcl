@@ -61,14 +61,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage 7_1_grt_pre_repair
 
-# Repair on global-route parasitics, then route the moved nets again
+# Repair slew and fanout on global-route parasitics, then route the moved
+# nets again
 repair_design
 global_route -start_incremental
 detailed_placement
 file delete -force $build/reports/7_congestion_repair_design.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_repair_design.rpt
 check_overflow $build/reports/7_congestion_repair_design.rpt
-estimate_parasitics -global_routing
+
+# Timing repair runs on placement parasitics. On global-route parasitics
+# every hold buffer routed its nets again, and the slice's hold repair had
+# not ended after 20 minutes.
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40

@@ -26,6 +26,7 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
 11   new port minimums      105.4 x 164.2  routing, stopped +1.2      0         +8.0      5,629    ..    52.9%  slice_congestion
 12   even density 52%       105.4 x 164.2  clock tree       ..        ..        ..        5,641    ..    53.7%  slice_congestion
 13   SRAM column, scratch   105.4 x 164.2  placed           0         0         ..        665      ..    47.4%  slice_congestion
+14   run 13 by make         105.4 x 164.2  global route     0         0         -0.2      35       ..    52.5%  slice_congestion
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Runs 1 to 5 used clock gating on coarse flops, runs 6 and 7 on

@@ -83,3 +83,36 @@ What remained lay at the northwest corner, above the north bank, where
 the north ports west of x = 35 um had to come down over the SRAM column.
 The committed floorplan keeps the SRAM column and puts the north ports
 east of it (run 14).
+
+The committed flow (run 14)
+---------------------------
+
+``make route-tru_slice`` on the SRAM column, with the north ports east of
+it, an even 52% placement density and the clock-tree changes of
+``runs/top_clock_tree.rst`` applied to the slice (gates clustered like
+flops, SRAMs hung by arrival):
+
+=============================== ==========
+Figure                          Run 14
+=============================== ==========
+Utilization, placed             47.4%
+Utilization, after the tree     52.5%
+Hold buffers                    4,333
+Clock insertion, SS (ps)        292.2
+Skew, SS (ps)                   61.0
+Setup after repair (ps)         0 or better
+Hold after repair (ps)          -0.16
+=============================== ==========
+
+Its global route, timing-driven with 50 congestion iterations and 0.35 on
+M2, ended with 391 overflow, 246 gcells of it inside the north staging
+bank's outline at its pins and the rest in the north band just east of
+that bank's top corner. With the platform's 0.25 on M2 and 100 iterations
+it ended with::
+
+  Overflow gcells: 35 in the open, 7 on macro pins
+
+The 35 open gcells, each over by one or two tracks, lie in a 7 x 13 um
+corner (x = 30 to 37 um, y = 151 to 164 um). The flow now passes up to 64
+such gcells, and overflow on macro pins, to the detailed router, whose own
+count of shorts must then be zero.

@@ -11,41 +11,40 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 
 <img src="doc/images/tru_placed.png" width="480" alt="Placed tru">
 
-*The placed block (`build/tru/5_place.odb`, drawn by
+*The placed block (`build/tru/5_place.odb` of run T4, drawn by
 `scripts/layout_picture.py`): the four slices along the north edge, the
 top's register stages under each slice and the two feedback SRAMs in the
-middle of the south strip. The placed slice alone is
-`doc/images/tru_slice_placed.png`.*
+middle of the south strip. The slice with its clock tree (run 14, its three
+64x256 SRAMs in the west column) is `doc/images/tru_slice_placed.png`.*
 
-**Status: trial netlist, not signed off.** Both levels are synthesized at
-full size and placed, and both are within the 47 ps setup goal at
-placement. The slice's clock tree is built, but its global routing did not
-converge, so there is no routed database, GDS or whole sign-off run at
-either level yet.
+**Status: first full pass under way, not signed off.** The slice is
+placed, has its clock tree and is being routed on a floorplan that global
+routing accepts; the top is placed and its clock tree is built on the
+slice's clock-tree views. `signoff/pending` lists every miss that is known.
+RTL freeze is not declared yet.
 
 ## Targets and results
 
-Figures come from the commits named in the runs table (`runs/runs.rst`) and
-the bench at commit `f42d80f`. "Bench" is the testbench's workload run
-(`+test=workload`). Slice timing is at SS with 5% derates and 30 ps of setup
-uncertainty, with ideal clocks and placement parasitics unless the row says
-otherwise.
+Figures come from the runs named in the last column (`runs/runs.rst` and
+the records next to it) and the bench at commit `f42d80f`. "Bench" is the
+testbench's workload run (`+test=workload`). Timing is at SS with 5%
+derates and 30 ps of setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Return throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Fallback latency | at most 9 cycles | 8 | bench |
-| Setup at 943 ps, slice | slack not negative | +34.2 ps placed; -14.6 ps after the clock tree, all at clock-gate test enables | runs 8 and 9 |
-| Setup at 943 ps, top | slack not negative | -45.5 ps placed (TNS -0.048 ns) | runs table, run T2 |
-| Hold, slice | slack not negative | +1.3 ps after the clock tree, SS and FF | run 9 |
-| Slice utilization | 53% | 54.1% placed, 61.5% after the clock tree | runs 8 and 9 |
-| Channels between slices | at most 10 um | 6.912 um | floorplan |
-| SLVT share | at most 35% of cells | slice 7.2% placed, top 6.1% at synthesis | `slice_first_placement`, `make synth-tru` |
-| Clock insertion | at most 595 ps, 200 ps in a slice | slice 266 ps at SS; top not built | run 9 |
-| Clock skew | at most 100 ps, 40 ps in a slice | slice 43.7 ps at SS | run 9 |
+| Setup at 943 ps, slice | slack not negative | +1.2 ps after the clock tree and repair | run 14 |
+| Setup at 943 ps, top | slack not negative | -44.4 ps placed; -146.5 ps after the clock tree (estimate on the slice's clock-tree views) | run T4, `top_clock_tree` |
+| Hold, slice | slack not negative | not negative after repair at SS and FF (8 ps margin), 4,333 hold buffers | run 14 |
+| Slice utilization | 53% | 47.4% placed, 52.5% after the clock tree | run 14 |
+| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | floorplan |
+| SLVT share | at most 35% of cells | 6.8% slice, 6.9% top (development databases) | `make check-slvt` |
+| Clock insertion | at most 595 ps | slice 292 ps from its pin; about 528 ps from the top's pin (estimate) | run 14, `top_clock_tree` |
+| Clock skew | at most 100 ps | slice 61 ps at SS; flat figure not measured yet | run 14 |
 | Static IR drop | 2.5% (1.5% slice, 1.0% top) | not measured | |
-| Cells | slice 22,000, top 16,000 planned | slice 30,338, top 14,582 at synthesis | slot count record, `make synth-tru` |
+| Cells | slice 44,000, top 32,000 | slice 30,338, top 14,582 at synthesis | slot count record, `make synth-tru` |
 | Coverage, lines and branches | 90% | `tru` 98.3% and 97.1%, `tru_slice` 97.8% and 96.9% | `signoff run --only coverage` |
 | Mutants, all and control | 26 of 30, 14 of 20 | `tru` 27 and 20, `tru_slice` 28 and 15 | `signoff run --only mutants` |
 
@@ -61,9 +60,10 @@ otherwise.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the floorplan check on its good and bad cases, `signoff run
---only lock,design,bench,mutants` at both levels, the slice flow through
-placement with its early sign-off and floorplan check, and the top's early
-sign-off on its netlist.
+--only lock,design,bench,mutants,coverage` at both levels, the slice flow
+through placement with its early sign-off and floorplan check, and the
+top's early sign-off on its netlist. A clean clone passed it in 19 minutes
+at commit 047a473.
 
 | Command | What it does |
 |---|---|
@@ -71,12 +71,34 @@ sign-off on its netlist.
 | `make cases` | Regenerates the test cases in `tests/cases/` from the reference model |
 | `make model` | Runs the Murphi protocol models (a few minutes; not in CI) |
 | `make place-tru_slice` | Synthesis, floorplan, power grid, scan and placement of the slice |
-| `make abstract-tru_slice` | The slice's LEF and its SS and FF Liberty models for the top |
-| `make place-tru` | The same for the top, with the slice abstract |
+| `make cts-tru_slice`, `route-tru_slice`, `gds-tru_slice` | Clock tree, routing, fill and GDS of the slice |
+| `make final-views-tru_slice` | The routed slice's LEF and its SS, TT and FF Liberty, one corner a session |
+| `make place-tru`, `gds-tru` | The same for the top, with the slice's views |
+| `make signoff` | Both levels to GDS, `signoff run` on each and the own checks below, with a summary in `build/signoff/summary.txt` (hours) |
 | `make ci` | Everything that CI checks |
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh clone; `make` rebuilds everything in it from committed files.
+
+### Own checks
+
+`signoff` does not measure these targets, so the project checks them with
+scripts of its own. Each has a target that feeds it a bad input and passes
+only when the check fails on it.
+
+| Check | Command | Limit | Bad input |
+|---|---|---|---|
+| Scan shift through every chain, both levels | `make scan-shift-tru_slice scan-shift-tru` | every chain returns its pattern after its traced length | `make scan-shift-bad` |
+| Four-state reset (Icarus) | `make four-state-tru_slice four-state-tru` | no control output X or Z after reset | `make four-state-bad` |
+| Flat timing, both netlists and SPEFs | `make flat-timing` | setup at SS, hold at SS and FF not negative | `make flat-checks-bad` |
+| Flat insertion and skew | `make flat-clock` | 595 ps and 100 ps at SS | `make flat-checks-bad` |
+| Slice utilization | `make check-utilization` | 53% +- 3 on the routed slice | `make flat-checks-bad` |
+| Channel widths | `make check-channels` | at most 10 um | `make flat-checks-bad` |
+| SLVT share | `make check-slvt` | at most 35% of cells at each level | `make flat-checks-bad` |
+
+The top's four-state run uses its synthesized netlist, because Icarus does
+not compile `rtl/tru_feedback_writer.sv` (a variable index inside another
+index); the slices inside it run from RTL.
 
 ## Documents
 
@@ -91,15 +113,20 @@ survive a fresh clone; `make` rebuilds everything in it from committed files.
 
 ## Open items
 
-- The top misses setup by 45.5 ps at placement, in the feedback writer's
-  merge buffer; its clock tree, routing and grid drop have not been run.
-  Timing-driven global placement stops on the top's netlist (RSZ-2008), so
-  the top is placed by wirelength.
-- The slice's global routing overflows on M2 to M5 at 61.5% utilization,
-  most of it from 5,250 hold buffers on ports whose hold budgets allow data to
-  change 10 to 15 ps before the clock. Detailed routing, GDS, the hand-off
-  views, flat timing and a whole `signoff` run are still to do.
-- The slice's clock insertion (266 ps) is over the plan's 200 ps share.
+- Neither level has been through a whole `signoff run` yet. The slice's
+  function and logic groups ran on its synthesized netlist (bench, coverage,
+  mutants, gate simulation on the synthesized netlist pass); every check
+  that needs the routed database waits for it.
+- The slice's routing is the current step (run 14). Its global route
+  leaves 35 gcells over by one or two tracks beside the north staging bank,
+  which the flow passes to the detailed router.
+- The top's clock tree is built on the slice's clock-tree views, not yet on
+  the routed slice's, and misses setup by 146.5 ps (the core reset
+  synchronizer to `rfN_valid`, then the feedback writer). Its routing,
+  GDS, grid drop and the flat timing and clock checks are still to do.
+- Skew inside the slice is 61 ps at SS against the plan's 60 ps.
+- RTL freeze is not declared: the top's setup misses may still call for
+  RTL changes (a reset synchronizer stage near each slice's port band).
 - The slice is 38% over its planned cell count at eight slots; the
   specification's size limit for the slice (44,000 cells) holds.
 - With eight slots the fallback queue holds every quad in flight, so

@@ -3,8 +3,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 load_checkpoint 6_cts
-set ::clock_tree_built 1
-read_constraints
 set_dont_use $dont_use_cells
 
 # Route layers
@@ -52,11 +50,15 @@ proc check_overflow {report} {
   }
 }
 
-# Route globally
+# Route globally, before the constraints are read. With clocks known the
+# router updated slack in every maze-routing pass, and its first global
+# route of the slice took 13 minutes where it takes 3 without.
 pin_access
 file delete -force $build/reports/7_congestion.rpt
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/reports/7_congestion.rpt
 check_overflow $build/reports/7_congestion.rpt
+set ::clock_tree_built 1
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage 7_1_grt_pre_repair
@@ -70,15 +72,17 @@ file delete -force $build/reports/7_congestion_repair_design.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_repair_design.rpt
 check_overflow $build/reports/7_congestion_repair_design.rpt
 
-# Timing repair runs on placement parasitics. On global-route parasitics
-# every hold buffer routed its nets again, and the slice's hold repair had
-# not ended after 20 minutes.
+# Timing repair runs on placement parasitics, inside an incremental route
+# so that the router follows the new nets. On global-route parasitics every
+# hold buffer routed its nets again, and the slice's hold repair had not
+# ended after 20 minutes. Started after the repair, the incremental route
+# crashed in detailed placement on a net it did not know.
+global_route -start_incremental
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 set_dont_use $dont_use_cells
-global_route -start_incremental
 detailed_placement
 file delete -force $build/reports/7_congestion_repair_timing.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_repair_timing.rpt

@@ -43,10 +43,11 @@ free.
 Top
 ---
 
-Each row is one run of the top's flow with the slice abstract of run 8
-(``build/tru_slice/tru_slice.lef`` and its SS Liberty model). Slack is at SS
-with the 5% derates and 30 ps of setup uncertainty, with ideal clocks and
-placement parasitics; paths into the slices rest on the slice's model.
+Each row is one run of the top's flow with the slice abstract and SS
+Liberty model of the slice run that the notes below name (run 8 for T1
+and T2). Slack is at SS with the 5% derates and 30 ps of setup
+uncertainty, with ideal clocks and placement parasitics before the clock
+tree; paths into the slices rest on the slice's model.
 
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 Run  Netlist                    Outline (um)  Stage reached    WNS (ps)  TNS (ns)  Util.  Record
@@ -55,9 +56,14 @@ T1   14,852 cells               432 x 216     placed           -477      -5.69  
 T2   writer record registered   432 x 216     placed           -45.5     -0.048    16.1%  top_first_placement
 T3   outline of run 11          449.3 x 224.6 placed           -80.6     -0.115    15.7%  ..
 T4   slice of run 14            449.3 x 224.6 placed           -44.4     -0.169    15.8%  ..
+T5   T4, own trunk              449.3 x 224.6 clock tree       -146.5    -4.43     18.0%  top_clock_tree
+T6   T5                         449.3 x 224.6 routing, stopped ..        ..        18.0%  top_clock_tree
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
-Run T1 and a first T2 ran the flow's scripts by hand. Run T2 was then
+Runs T3 and T4 are ``make place-tru`` on the slice abstracts of runs 11
+and 14. Runs T5 and T6 ran ``flow/cts_tru.tcl`` and ``flow/route.tcl`` by
+hand on T4 with timing views of the slice's clock-tree database, before
+the slice was routed. Run T1 and a first T2 ran the flow's scripts by hand. Run T2 was then
 repeated with ``make place-tru`` at commit f42d80f and gave the same
 figures (-45.53 ps, -47.74 ps of TNS). The floorplan check passes all 54
 items on that database.

@@ -116,3 +116,27 @@ The 35 open gcells, each over by one or two tracks, lie in a 7 x 13 um
 corner (x = 30 to 37 um, y = 151 to 164 um). The flow now passes up to 64
 such gcells, and overflow on macro pins, to the detailed router, whose own
 count of shorts must then be zero.
+
+Routing attempts after the global route
+---------------------------------------
+
+Three runs of ``make route-tru_slice`` on run 14 got past the global route
+and stopped before detailed routing:
+
+- Timing repair on global-route parasitics routed the nets of every hold
+  buffer again as it went; its hold repair had not ended after 20 minutes
+  and was stopped.
+- With the repair on placement parasitics, the incremental route that
+  followed it crashed in detailed placement::
+
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::setOrient(odb::dbOrientType)
+    5# dpl::Opendp::updateDbInstLocations()
+
+  The repair had added nets before the incremental route started, so the
+  router did not know them. The repair now runs inside the incremental
+  route.
+- The first global route itself took 13 minutes with the constraints
+  read, because the router updated slack in every maze-routing pass; the
+  flow now routes globally before it reads them.

@@ -74,3 +74,11 @@ ports at the north edge, 330 ps before the clock::
 The feedback writer's merge path follows. These paths and the flat skew
 across both levels are open until the top is built on the routed slice's
 views.
+
+A global route of this database with ``flow/route.tcl`` (signals on M2 to
+M7, clock nets on M6 and M7) was stopped after 50 minutes in maze routing,
+before it printed an overflow figure or wrote its congestion map. Whether
+the clock nets' restriction to M6 and M7 or the crossings over the slices
+cause it has not been found; the next run should stop after a few
+congestion iterations with ``-allow_congestion`` and read the map, as the
+slice's runs did.

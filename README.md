@@ -18,9 +18,9 @@ middle of the south strip. The slice with its clock tree (run 14, its three
 64x256 SRAMs in the west column) is `doc/images/tru_slice_placed.png`.*
 
 **Status: first full pass under way, not signed off.** The slice is
-placed, has its clock tree and is being routed on a floorplan that global
-routing accepts; the top is placed and its clock tree is built on the
-slice's clock-tree views. `signoff/pending` lists every miss that is known.
+placed and has its clock tree on a floorplan that global routing accepts;
+its detailed routing, GDS and views are next. The top is placed and its
+clock tree is built on the slice's clock-tree views. `signoff/pending` lists every miss that is known.
 RTL freeze is not declared yet.
 
 ## Targets and results
@@ -117,9 +117,12 @@ index); the slices inside it run from RTL.
   function and logic groups ran on its synthesized netlist (bench, coverage,
   mutants, gate simulation on the synthesized netlist pass); every check
   that needs the routed database waits for it.
-- The slice's routing is the current step (run 14). Its global route
-  leaves 35 gcells over by one or two tracks beside the north staging bank,
-  which the flow passes to the detailed router.
+- The slice is not routed yet. Run 14's global route leaves 35 gcells
+  over by one or two tracks beside the north staging bank, which the flow
+  passes to the detailed router, but three routing runs stopped between
+  the global route and detailed routing (a slow hold repair, then a crash
+  in the incremental route); `runs/slice_congestion.rst` records them and
+  the script changes that followed.
 - The top's clock tree is built on the slice's clock-tree views, not yet on
   the routed slice's, and misses setup by 146.5 ps (the core reset
   synchronizer to `rfN_valid`, then the feedback writer). Its routing,

@@ -147,6 +147,8 @@ ROUTE_LAYERS_tru_slice := M2-M5
 ROUTE_LAYERS_tru := M2-M7
 CLOCK_LAYERS_tru_slice := M2-M5
 CLOCK_LAYERS_tru := M6-M7
+CLOCK_RC_LAYER_tru_slice := M5
+CLOCK_RC_LAYER_tru := M6
 SLICE_VIEWS := build/tru_slice/final/tru_slice.lef build/tru_slice/final/tru_slice_ss.lib \
   build/tru_slice/final/tru_slice_ff.lib build/tru_slice/final/tru_slice_tt.lib
 LATE_INPUTS_tru := $(SLICE_VIEWS) build/tru_slice/reports/8_final_clock.txt
@@ -157,7 +159,8 @@ LATE_ENV_tru := SLICE_CLOCK=build/tru_slice/reports/8_final_clock.txt \
   MACRO_LIBS_FF="$(LIB_DIR)/fakeram_256x64.lib build/tru_slice/final/tru_slice_ff.lib"
 GDS_MACROS_tru_slice :=
 GDS_MACROS_tru := build/tru_slice/8_final.gds
-late_env = ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) $(LATE_ENV_$(1))
+late_env = ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
+  CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) $(LATE_ENV_$(1))
 
 .PRECIOUS: build/%/6_cts.odb build/%/7_route.odb build/%/8_final.odb
 cts-%: build/%/6_cts.odb ;

@@ -73,11 +73,15 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 check_overflow $build/reports/7_congestion_repair_design.rpt
 
 # Timing repair runs on placement parasitics, inside an incremental route
-# so that the router follows the new nets. On global-route parasitics every
+# so that the router follows the new nets. Clock wires are estimated on the
+# layer that the clock-tree stage used: with the platform's figure the
+# slice's tree skewed by tens of ps more, and hold repair added 3,007
+# buffers for misses that the tree stage had not seen. On global-route parasitics every
 # hold buffer routed its nets again, and the slice's hold repair had not
 # ended after 20 minutes. Started after the repair, the incremental route
 # crashed in detailed placement on a net it did not know.
 global_route -start_incremental
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -140,3 +140,13 @@ and stopped before detailed routing:
 - The first global route itself took 13 minutes with the constraints
   read, because the router updated slack in every maze-routing pass; the
   flow now routes globally before it reads them.
+
+The fourth run, with both changes, passed the global route (37 open gcells
+and 10 on macro pins, within the flow's limit) and its repair, but the
+hold repair after the global route found 2,443 endpoints and added 3,007
+buffers. The constraints, read again after the global route, had put the
+platform's clock-wire figure (51 ohm/um) back in place of the M5 figure
+that the clock-tree stage used, so the placement estimate skewed the tree
+by tens of ps more than the tree stage had seen. The repair now estimates
+clock wires on the clock-tree stage's layer. That run went on into
+detailed routing with the extra buffers.

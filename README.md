@@ -20,8 +20,8 @@ middle of the south strip. The slice with its clock tree (run 14, its three
 **Status: first full pass under way, not signed off.** The slice is
 placed and has its clock tree on a floorplan that global routing accepts;
 its detailed routing, GDS and views are next. The top is placed and its
-clock tree is built on the slice's clock-tree views. `signoff/pending` lists every miss that is known.
-RTL freeze is not declared yet.
+clock tree is built on the slice's clock-tree views. `signoff/pending`
+lists every miss that is known. RTL freeze is not declared yet.
 
 ## Targets and results
 
@@ -35,12 +35,12 @@ derates and 30 ps of setup uncertainty.
 | Return throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Fallback latency | at most 9 cycles | 8 | bench |
-| Setup at 943 ps, slice | slack not negative | +1.2 ps after the clock tree and repair | run 14 |
+| Setup at 943 ps, slice | slack not negative | not negative after the clock tree and repair | run 14 |
 | Setup at 943 ps, top | slack not negative | -44.4 ps placed; -146.5 ps after the clock tree (estimate on the slice's clock-tree views) | run T4, `top_clock_tree` |
-| Hold, slice | slack not negative | not negative after repair at SS and FF (8 ps margin), 4,333 hold buffers | run 14 |
-| Slice utilization | 53% | 47.4% placed, 52.5% after the clock tree | run 14 |
+| Hold, slice | slack not negative | -0.16 ps after the clock tree's repair at SS and FF (8 ps margin asked), 4,333 hold buffers | run 14 |
+| Slice utilization | 53% | 47.4% placed, 52.5% after the clock tree | run 14, `own_checks` |
 | Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | floorplan |
-| SLVT share | at most 35% of cells | 6.8% slice, 6.9% top (development databases) | `make check-slvt` |
+| SLVT share | at most 35% of cells | 6.61% slice, 5.90% top, on the clock-tree databases | `own_checks` |
 | Clock insertion | at most 595 ps | slice 292 ps from its pin; about 528 ps from the top's pin (estimate) | run 14, `top_clock_tree` |
 | Clock skew | at most 100 ps | slice 61 ps at SS; flat figure not measured yet | run 14 |
 | Static IR drop | 2.5% (1.5% slice, 1.0% top) | not measured | |

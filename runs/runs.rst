@@ -26,7 +26,9 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
 11   new port minimums      105.4 x 164.2  routing, stopped +1.2      0         +8.0      5,629    ..    52.9%  slice_congestion
 12   even density 52%       105.4 x 164.2  clock tree       ..        ..        ..        5,641    ..    53.7%  slice_congestion
 13   SRAM column, scratch   105.4 x 164.2  placed           0         0         ..        665      ..    47.4%  slice_congestion
-14   run 13 by make         105.4 x 164.2  global route     0         0         -0.2      35       ..    52.5%  slice_congestion
+14   run 13 by make         105.4 x 164.2  clock tree       0         0         -0.2      35       ..    52.5%  slice_congestion
+15   run 14, fourth route   105.4 x 164.2  detailed route,  -199.8    -3.11     -19.1     37       ..    54.6%  slice_congestion
+                                           not finished
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Runs 1 to 5 used clock gating on coarse flops, runs 6 and 7 on
@@ -35,7 +37,9 @@ fanout limit, runs 3 and 4 wirelength-driven placement with the limit, and
 runs 6 and 7 the committed flow. Runs 9 and 10 continue run 8 with
 ``make route-tru_slice``. From run 11 on, the overflow column gives the
 diagnostic global route of ``runs/slice_congestion.rst`` (five congestion
-iterations) unless the row says otherwise. Their slack is with the built tree, propagated
+iterations) unless the row says otherwise. Run 14's overflow is its own
+global route with 100 iterations, and run 15's figures are at global
+route, with the router's parasitics, after its repair. Their slack is with the built tree, propagated
 clocks and placement parasitics, hold over SS and FF, and run 9's setup
 misses are all at clock-gate SE pins from ``scan_en``, which the flow leaves
 free.

@@ -150,3 +150,17 @@ that the clock-tree stage used, so the placement estimate skewed the tree
 by tens of ps more than the tree stage had seen. The repair now estimates
 clock wires on the clock-tree stage's layer. That run went on into
 detailed routing with the extra buffers.
+
+At global route, after that repair (run 15), the figures were::
+
+  Utilization 54.6% (cells 6108.6 um2 over rows 11193.1 um2)
+  Clock insertion ss  max  354.1 ps, skew  106.1 ps
+  wns max -199.78
+  worst slack min -19.06
+
+The worst setup path is the staging bank's read-modify-write: from
+``rd_out[204]`` of the south bank through five gates back to its
+``wd_in[204]``, where one INVx1 takes 548 ps on a 61.6 fF load. The clock
+figures rest on global-route parasitics of the clock nets, which detour
+on M2 to M5. Detailed routing of run 15 had started when this record was
+written and was not finished, so no router DRC count exists yet.

@@ -127,7 +127,9 @@ index); the slices inside it run from RTL.
   the routed slice's, and misses setup by 146.5 ps (the core reset
   synchronizer to `rfN_valid`, then the feedback writer). Its routing,
   GDS, grid drop and the flat timing and clock checks are still to do.
-- Skew inside the slice is 61 ps at SS against the plan's 60 ps.
+- Skew inside the slice is 61 ps at SS against the plan's 60 ps after its
+  clock tree, and 106 ps with global-route parasitics (run 15), where the
+  staging bank's read-modify-write path also misses setup by 199.8 ps.
 - RTL freeze is not declared: the top's setup misses may still call for
   RTL changes (a reset synchronizer stage near each slice's port band).
 - The slice is 38% over its planned cell count at eight slots; the

@@ -122,3 +122,10 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Drop hold from clk to cfg_clk, because the two clocks have no phase relation and the read data do not change while they are sampled.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# sub-core handshake gating
+
+# The core reset synchronizer's output reaches rfN_valid and issN_ready only through port_enable = slice_rst_n & core_rst_n (rtl/tru.sv, the gating of the pass-through ports). Outside shift, scan_en is low and each slice_rst_n flop takes core_rst_n on every edge, with no other driver. So on the edge at which core_rst_n rises, slice_rst_n takes its old value, 0, and keeps the port closed for the whole cycle that the launched rise could reach it in; the port opens one edge later through slice_rst_n, whose paths stay timed. core_rst_n falls only through the synchronizer's asynchronous clear, which no clock edge launches. No clock-launched change of the synchronizer's output can therefore change these ports within a cycle: drop setup on these paths. Hold stays, as on every clocked port. In shift, slice_rst_n holds scan data, so the paths stay timed there.
+if {$tru_mode ne "shift"} {
+  set_false_path -setup -from [get_cells {u_core_reset_sync.second_stage_reg}] -to [get_ports {rf*_valid iss*_ready}]
+}

@@ -113,20 +113,26 @@ set bank0 [find_macro fakeram_256x64 *feedback_bank0*]
 set bank1 [find_macro fakeram_256x64 *feedback_bank1*]
 
 # The feedback writer gathers records from all four slices, so it sits at
-# the middle of the strip, between slices 1 and 2. Bank 0 goes under the
-# descriptor SRAM at the southeast of slice 1, mirrored so that its pins face
-# east. Bank 1 goes under the east end of the fallback-coordinate SRAM at the
-# southwest of slice 2, with its pins facing west. The slice floorplan keeps
-# its core 1.08 um in from its edges and puts both SRAMs against the core.
+# the middle of the strip, between slices 1 and 2. Each 42 um bank leaves
+# only 14 um of the strip's height to M2 and M4, so a bank stands where
+# the fewest wires cross the strip: under the west SRAM column of slice 1,
+# mirrored so that its pins face east, and under the descriptor SRAM at the
+# southeast of slice 2, with its pins facing west. West of slice 1's south
+# pin window only slice 0's wires pass, and east of slice 2's only slice
+# 3's. With both banks beside the writer, between the pin windows of slices
+# 1 and 2 where the wires of two slices from each side meet, a global route
+# of run T6's database left 37,667 gcells of overflow, nine tenths of it
+# horizontal in those two columns and on M6 over the slices north of them.
+# The slice floorplan keeps its core 1.08 um in from its edges and puts its
+# SRAMs against the core.
 set slice_inset 1.08
-set coordinates_width 33.25
 set site 0.054
 set sram_y 4.32
 set slice1_x [microns [[[lindex $slices 1] getBBox] xMin]]
 set slice2_x [microns [[[lindex $slices 2] getBBox] xMin]]
 set sram_width [microns [[$bank0 getMaster] getWidth]]
-set bank0_x [expr {$slice1_x + floor(($slice_width - $slice_inset - $sram_width) / $site) * $site}]
-set bank1_x [expr {$slice2_x + $slice_inset + $coordinates_width - $sram_width}]
+set bank0_x [expr {$slice1_x + $slice_inset}]
+set bank1_x [expr {$slice2_x + floor(($slice_width - $slice_inset - $sram_width) / $site) * $site}]
 place_macro -macro_name [$bank0 getName] -location [list $bank0_x $sram_y] -orientation MY -exact
 place_macro -macro_name [$bank1 getName] -location [list $bank1_x $sram_y] -orientation R0 -exact
 
@@ -244,12 +250,13 @@ place_pin -pin_name clk -layer M5 -pin_size {0.024 0.192} \
 place_pin -pin_name rst_n -layer M5 -pin_size {0.024 0.192} \
   -location [list [expr {$m5_offset + 60 * $m5_pitch}] 0.096]
 
-# Texture pipe ports in the middle of the south edge, up to the first
-# feedback SRAM, and the L1 ports east of them under the feedback writer.
-set texture_left [format %.3f [expr {$die_width / 2 - 90.0}]]
-set texture_right [format %.3f [microns [[$bank0 getBBox] xMax]]]
+# Texture pipe ports on the south edge from the first feedback SRAM to the
+# middle, and the L1 ports east of them under the feedback writer, up to the
+# second SRAM.
+set texture_left [format %.3f [expr {[microns [[$bank0 getBBox] xMax]] + 4.0}]]
+set texture_right [format %.3f [expr {$die_width / 2}]]
 set feedback_left [format %.3f [expr {$texture_right + 4.0}]]
-set feedback_right [format %.3f [microns [[$bank1 getBBox] xMax]]]
+set feedback_right [format %.3f [expr {[microns [[$bank1 getBBox] xMin]] - 4.0}]]
 set_io_pin_constraint -pin_names [get_ports {ret_* rsq_*}] -region bottom:$texture_left-$texture_right
 set_io_pin_constraint -pin_names [get_ports {l1_*}] -region bottom:$feedback_left-$feedback_right
 
@@ -259,14 +266,61 @@ set_io_pin_constraint -pin_names [get_ports {l1_*}] -region bottom:$feedback_lef
 set_io_pin_constraint -pin_names [get_ports {cfg_* scan_* test_mode}] \
   -region left:2.0-[expr {$strip_height - 2.0}]
 
-# Sub-core ports on the north edge, above their slice
-set index 0
-foreach slice $slices {
-  set box [$slice getBBox]
-  set_io_pin_constraint -pin_names [get_ports "rf${index}_* iss${index}_*"] \
-    -region top:[microns [$box xMin]]-[microns [$box xMax]]
-  incr index
+# Sub-core ports on the north edge, each straight above the slice pin that
+# it meets, on the slice pin's layer (M3 or M5) and width, so that each
+# crosses the 4.32 um band as one straight segment. Spread over the slice's width by the pin
+# placer, a global route of the top left 17,414 gcells of M6 overflow in
+# the band, where some 650 wires a slice ran sideways.
+proc slice_iterm_x {net slice} {
+  set north [expr {[[$slice getBBox] yMax] - [um 1.0]}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $slice && [[$iterm getBBox] yMin] > $north} {
+      set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+      set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+      return [list [$iterm getBBox] $layer]
+    }
+  }
+  return {}
 }
+proc slice_pin_box {bterm slice} {
+  set net [$bterm getNet]
+  set box [slice_iterm_x $net $slice]
+  if {$box ne {}} {
+    return $box
+  }
+  # through the one gate or buffer between the port and the slice
+  foreach iterm [$net getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      set other_net [$other getNet]
+      if {$other_net ne "NULL" && $other_net ne $net && [$other_net getSigType] ni {POWER GROUND}} {
+        set box [slice_iterm_x $other_net $slice]
+        if {$box ne {}} {
+          return $box
+        }
+      }
+    }
+  }
+  return {}
+}
+set north_pins 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(rf|iss)([0-3])_} [$bterm getName] all kind index]} {
+    continue
+  }
+  set found [slice_pin_box $bterm [lindex $slices $index]]
+  if {$found eq {}} {
+    error "no slice pin found for port [$bterm getName]"
+  }
+  lassign $found box layer
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  place_pin -pin_name [$bterm getName] -layer $layer -force_to_die_boundary \
+    -location [list [microns $x] [expr {$die_height - [microns $height] / 2}]] \
+    -pin_size [list [microns $width] [microns $height]]
+  incr north_pins
+}
+puts "Sub-core ports placed above their slice pins: $north_pins"
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
 

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
-load_checkpoint 7_route
+load_checkpoint 7_eco
 set ::clock_tree_built 1
 read_constraints
 

@@ -162,9 +162,10 @@ GDS_MACROS_tru := build/tru_slice/8_final.gds
 late_env = ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
   CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) $(LATE_ENV_$(1))
 
-.PRECIOUS: build/%/6_cts.odb build/%/7_route.odb build/%/8_final.odb
+.PRECIOUS: build/%/6_cts.odb build/%/7_route.odb build/%/7_eco.odb build/%/8_final.odb
 cts-%: build/%/6_cts.odb ;
 route-%: build/%/7_route.odb ;
+eco-%: build/%/7_eco.odb ;
 final-%: build/%/8_final.odb ;
 gds-%: build/%/8_final.gds ;
 
@@ -175,7 +176,11 @@ build/%/6_cts.odb: build/%/5_place.odb $$(CTS_SCRIPT_$$*) $$(LATE_INPUTS_$$*) fl
 build/%/7_route.odb: build/%/6_cts.odb flow/route.tcl
 	$(call openroad_corners_stage,$*,7_route,flow/route.tcl,$(call late_env,$*))
 
-build/%/8_final.odb: build/%/7_route.odb flow/final.tcl
+# Timing ECO on the routed layout, with extracted parasitics
+build/%/7_eco.odb: build/%/7_route.odb flow/eco.tcl
+	$(call openroad_corners_stage,$*,7_eco,flow/eco.tcl,$(call late_env,$*))
+
+build/%/8_final.odb: build/%/7_eco.odb flow/final.tcl
 	$(call openroad_corners_stage,$*,8_final,flow/final.tcl,$(call late_env,$*))
 
 build/%/8_final.def build/%/8_final.v build/%/8_final.spef build/%/reports/8_final_clock.txt: build/%/8_final.odb ;

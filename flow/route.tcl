@@ -91,6 +91,21 @@ detailed_placement
 file delete -force $build/reports/7_congestion_repair_timing.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_repair_timing.rpt
 check_overflow $build/reports/7_congestion_repair_timing.rpt
+
+# Setup again on global-route parasitics. Run 15 met setup on placement
+# parasitics and missed it by 199.8 ps on the router's: the staging bank's
+# read data leaves its pins on a detour that the placement estimate does
+# not see. Setup repair makes few changes, which the router's parasitics
+# follow; hold is left as the repair above set it, with its margin. The
+# order is the one of repair_design above: inside an open incremental
+# route the estimate stops (EST-0005, run 16).
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
+global_route -start_incremental
+detailed_placement
+file delete -force $build/reports/7_congestion_repair_setup.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_repair_setup.rpt
+check_overflow $build/reports/7_congestion_repair_setup.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_insertion
@@ -106,10 +121,13 @@ if {$antenna_nets} {
   check_placement -verbose
 }
 write_guides $build/7_route.guide
+write_checkpoint 7_1_grt
 
-# Route in detail
+# Route in detail, for 30 passes. In run 17 three markers stood from the
+# router's 14th pass on, and its stubborn-tile passes from the 46th on took
+# about 20 minutes each.
 detailed_route -output_drc $build/reports/7_route_drc.rpt -output_maze $build/reports/7_maze.log \
-  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+  -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
 
 # Stop on any router marker, antenna or open net
 set markers 0

@@ -29,6 +29,10 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
 14   run 13 by make         105.4 x 164.2  clock tree       0         0         -0.2      35       ..    52.5%  slice_congestion
 15   run 14, fourth route   105.4 x 164.2  detailed route,  -199.8    -3.11     -19.1     37       ..    54.6%  slice_congestion
                                            not finished
+16   run 14, fifth route    105.4 x 164.2  global route,    ..        ..        ..        37       ..    ..     slice_first_route
+                                           fail (EST-0005)
+17   run 14, sixth route    105.4 x 164.2  detailed route,  -107.9    -0.19     -30.8     37       3     52.7%  slice_first_route
+                                           pass 53+ of 64
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Runs 1 to 5 used clock gating on coarse flops, runs 6 and 7 on
@@ -39,7 +43,9 @@ runs 6 and 7 the committed flow. Runs 9 and 10 continue run 8 with
 diagnostic global route of ``runs/slice_congestion.rst`` (five congestion
 iterations) unless the row says otherwise. Run 14's overflow is its own
 global route with 100 iterations, and run 15's figures are at global
-route, with the router's parasitics, after its repair. Their slack is with the built tree, propagated
+route, with the router's parasitics, after its repair, as are run 17's
+slack and hold; run 17's DRC column is the router's markers at its 50th
+pass. Run 14's slack is with the built tree, propagated
 clocks and placement parasitics, hold over SS and FF, and run 9's setup
 misses are all at clock-gate SE pins from ``scan_en``, which the flow leaves
 free.
@@ -62,6 +68,10 @@ T3   outline of run 11          449.3 x 224.6 placed           -80.6     -0.115 
 T4   slice of run 14            449.3 x 224.6 placed           -44.4     -0.169    15.8%  ..
 T5   T4, own trunk              449.3 x 224.6 clock tree       -146.5    -4.43     18.0%  top_clock_tree
 T6   T5                         449.3 x 224.6 routing, stopped ..        ..        18.0%  top_clock_tree
+T7   T5, diagnostic route       449.3 x 224.6 global route      ..        ..        18.0%  top_congestion
+T8   SRAMs beside one slice     449.3 x 224.6 placed           -37.0     -0.037    15.6%  top_congestion
+T9   ports above slice pins     449.3 x 224.6 placed           -38.8     -0.061    15.7%  top_congestion
+T10  T9, own trunk              449.3 x 224.6 clock tree       -85.5     -0.76     17.6%  ..
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Runs T3 and T4 are ``make place-tru`` on the slice abstracts of runs 11
@@ -72,3 +82,13 @@ repeated with ``make place-tru`` at commit f42d80f and gave the same
 figures (-45.53 ps, -47.74 ps of TNS). The floorplan check passes all 54
 items on that database.
 
+Runs T8 and T9 are ``make place-tru THREADS=4`` at the floorplan of commit
+76f03d0 (T8 with the SRAM move alone); their diagnostic global routes
+(five congestion iterations) left 18,183 and 363 gcells of overflow, T7's
+37,667. Run T10 ran ``flow/cts_tru.tcl`` by hand on T9 with six threads
+and the slice's clock-tree views of run 14 (``build/diag/top14``): slice
+pins 233.0 ps, top registers 482.9 ps and slice registers 492.3 ps at SS
+after balancing, 3,591 hold buffers, hold +1.5 ps. Its setup misses start
+at the core reset synchronizer, whose clock pin sees 575 ps and a 134 ps
+slew, and end at the feedback writer's registers and ``l1_valid``, then
+the writer's entry select (-66.4 ps).

@@ -1,0 +1,185 @@
+# Timing ECO on the routed database
+#
+# Setup and hold repair on extracted parasitics, then a detailed route of
+# the nets that the repair touched. The global route's parasitics read
+# setup and hold worse than the routed layout: this stage repairs what is
+# left on the layout that sign-off reads.
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+load_checkpoint 7_route
+set_dont_use $dont_use_cells
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-[lindex [split $::env(ROUTE_LAYERS) -] end] 0.25
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+
+# Extract and annotate every corner
+proc extract_all {spef} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+# Each instance's master and place, and each net's pins
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state inst [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set state net [$net getName] \
+      [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $state
+}
+
+extract_all $build/7_eco_before.spef
+report_insertion
+puts "Before the ECO:"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+set before [snapshot]
+
+# Nets on the router's markers. A marker that the router left after all
+# its passes stays unless the net changes: such a net loses its
+# non-default rule, and its wires go with the touched nets' below. In
+# run 17 two of the three markers lay between the root clock net, whose
+# rule asks for double spacing, and the slice pins on the tracks beside
+# the clock pin.
+proc marker_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+  }
+  return $net
+}
+
+# Repair, hold first with the delay cells freed, then setup, which keeps
+# the hold margin
+global_route -start_incremental
+set marked {}
+foreach name [marker_nets $build/reports/7_route_drc.rpt] {
+  set net [find_net $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts "ECO: net [$net getName] on a marker loses its non-default rule"
+    $net setNonDefaultRule NULL
+  }
+  # reconnect a pin so that the incremental route takes the net again
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend marked [$net getName]
+}
+puts "ECO: [llength $marked] nets on the route's markers"
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use $dont_use_cells
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
+detailed_placement
+check_placement -verbose
+
+# Destroy the wires of every net whose pins changed or whose cells were
+# resized or moved, so that the router routes them again
+set after [snapshot]
+set touched {}
+dict for {name now} [dict get $after net] {
+  if {![dict exists $before net $name] || [dict get $before net $name] ne $now} {
+    dict set touched $name 1
+  }
+}
+set moved 0
+dict for {name now} [dict get $after inst] {
+  if {[dict exists $before inst $name] && [dict get $before inst $name] eq $now} {
+    continue
+  }
+  incr moved
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name $marked {
+  dict set touched $name 1
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: $moved cells new, resized or moved; [dict size $touched] nets touched, $destroyed wires destroyed"
+
+file delete -force $build/reports/7_congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_eco.rpt
+
+# Route the touched nets in detail; the router keeps the others' wires
+detailed_route -output_drc $build/reports/7_eco_drc.rpt -output_maze $build/reports/7_eco_maze.log \
+  -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
+
+set markers 0
+if {[file exists $build/reports/7_eco_drc.rpt]} {
+  set file [open $build/reports/7_eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "Router markers: $markers"
+set antenna_nets [check_antennas -report_file $build/reports/7_eco_antennas.rpt]
+puts "Antenna violations: $antenna_nets"
+global_connect
+check_supplies
+write_checkpoint 7_eco
+
+extract_all $build/7_eco_after.spef
+report_insertion
+report_stage 7_eco
+report_worst_slack -min
+report_tns -min
+if {$markers || $antenna_nets} {
+  error "The ECO's routing left $markers markers and $antenna_nets antenna nets"
+}
+if {![design_is_routed]} {
+  error "Unrouted nets remain"
+}

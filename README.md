@@ -18,10 +18,12 @@ middle of the south strip. The slice with its clock tree (run 14, its three
 64x256 SRAMs in the west column) is `doc/images/tru_slice_placed.png`.*
 
 **Status: first full pass under way, not signed off.** The slice is
-placed and has its clock tree on a floorplan that global routing accepts;
-its detailed routing, GDS and views are next. The top is placed and its
-clock tree is built on the slice's clock-tree views. `signoff/pending`
-lists every miss that is known. RTL freeze is not declared yet.
+placed, has its clock tree and went through global routing (run 17); its
+detailed route was still running when this was written, with three
+router markers left. The top is placed on a floorplan that global routing
+accepts and has a development clock tree on the slice's clock-tree views.
+`signoff/pending` lists every miss that is known. RTL freeze is not
+declared yet.
 
 ## Targets and results
 
@@ -35,14 +37,14 @@ derates and 30 ps of setup uncertainty.
 | Return throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Fallback latency | at most 9 cycles | 8 | bench |
-| Setup at 943 ps, slice | slack not negative | not negative after the clock tree and repair | run 14 |
-| Setup at 943 ps, top | slack not negative | -44.4 ps placed; -146.5 ps after the clock tree (estimate on the slice's clock-tree views) | run T4, `top_clock_tree` |
-| Hold, slice | slack not negative | -0.16 ps after the clock tree's repair at SS and FF (8 ps margin asked), 4,333 hold buffers | run 14 |
+| Setup at 943 ps, slice | slack not negative | not negative after the clock tree and repair (run 14); -107.9 ps at global route (staging banks' read-modify-write) | runs 14, 17 |
+| Setup at 943 ps, top | slack not negative | -38.8 ps placed; -85.5 ps after the clock tree (on the slice's clock-tree views; core reset release to the feedback writer) | runs T9, T10 |
+| Hold, slice | slack not negative | -0.16 ps after the clock tree's repair at SS and FF (8 ps margin asked), 4,333 hold buffers (run 14); -30.8 ps at global route (run 17) | runs 14, 17 |
 | Slice utilization | 53% | 47.4% placed, 52.5% after the clock tree | run 14, `own_checks` |
 | Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | floorplan |
 | SLVT share | at most 35% of cells | 6.61% slice, 5.90% top, on the clock-tree databases | `own_checks` |
-| Clock insertion | at most 595 ps | slice 292 ps from its pin; about 528 ps from the top's pin (estimate) | run 14, `top_clock_tree` |
-| Clock skew | at most 100 ps | slice 61 ps at SS; flat figure not measured yet | run 14 |
+| Clock insertion | at most 595 ps | slice 292 ps from its pin after its tree, 354 ps at global route; top 550 ps to its latest register, slice registers' mean 492 ps (estimate on the clock-tree views) | runs 14, 17, T10 |
+| Clock skew | at most 100 ps | slice 61 ps at SS after its tree, 106 ps at global route; flat figure not measured yet | runs 14, 17 |
 | Static IR drop | 2.5% (1.5% slice, 1.0% top) | not measured | |
 | Cells | slice 44,000, top 32,000 | slice 30,338, top 14,582 at synthesis | slot count record, `make synth-tru` |
 | Coverage, lines and branches | 90% | `tru` 98.3% and 97.1%, `tru_slice` 97.8% and 96.9% | `signoff run --only coverage` |
@@ -71,7 +73,7 @@ at commit 047a473.
 | `make cases` | Regenerates the test cases in `tests/cases/` from the reference model |
 | `make model` | Runs the Murphi protocol models (a few minutes; not in CI) |
 | `make place-tru_slice` | Synthesis, floorplan, power grid, scan and placement of the slice |
-| `make cts-tru_slice`, `route-tru_slice`, `gds-tru_slice` | Clock tree, routing, fill and GDS of the slice |
+| `make cts-tru_slice`, `route-tru_slice`, `eco-tru_slice`, `gds-tru_slice` | Clock tree, routing, the timing ECO on the routed layout, fill and GDS of the slice |
 | `make final-views-tru_slice` | The routed slice's LEF and its SS, TT and FF Liberty, one corner a session |
 | `make place-tru`, `gds-tru` | The same for the top, with the slice's views |
 | `make signoff` | Both levels to GDS, `signoff run` on each and the own checks below, with a summary in `build/signoff/summary.txt` (hours) |
@@ -117,26 +119,36 @@ index); the slices inside it run from RTL.
   function and logic groups ran on its synthesized netlist (bench, coverage,
   mutants, gate simulation on the synthesized netlist pass); every check
   that needs the routed database waits for it.
-- The slice is not routed yet. Run 14's global route leaves 35 gcells
-  over by one or two tracks beside the north staging bank, which the flow
-  passes to the detailed router, but three routing runs stopped between
-  the global route and detailed routing (a slow hold repair, then a crash
-  in the incremental route); `runs/slice_congestion.rst` records them and
-  the script changes that followed.
-- The top's clock tree is built on the slice's clock-tree views, not yet on
-  the routed slice's, and misses setup by 146.5 ps (the core reset
-  synchronizer to `rfN_valid`, then the feedback writer). Its routing,
-  GDS, grid drop and the flat timing and clock checks are still to do.
-- Skew inside the slice is 61 ps at SS against the plan's 60 ps after its
-  clock tree, and 106 ps with global-route parasitics (run 15), where the
-  staging bank's read-modify-write path also misses setup by 199.8 ps.
-- RTL freeze is not declared: the top's setup misses may still call for
-  RTL changes (a reset synchronizer stage near each slice's port band).
+- The slice's first detailed route (run 17) was still running when this
+  was written, with three router markers left from its 13th pass on: two
+  between the root clock net's double-spacing rule and the pins beside the
+  clock pin, one at staging bank 0's north edge
+  (`runs/slice_first_route.rst`). The route script now stops after 30
+  passes, and a timing ECO stage on the routed layout (`flow/eco.tcl`,
+  `make eco-tru_slice`) takes those nets again and repairs hold and setup
+  on extracted parasitics; it has not run on a routed database yet.
+- At global route the slice misses setup by 107.9 ps in the staging banks'
+  read-modify-write (a read pin's 61.6 fF detour at the SRAM column's
+  crowded pin edge) and hold by 30.8 ps; skew is 106 ps at SS against the
+  plan's 60 ps inside the slice.
+- The top's floorplan changed (runs T7 to T9, `runs/top_congestion.rst`):
+  a diagnostic global route went from 37,667 gcells of overflow to 363. On
+  the slice's clock-tree views its development clock tree (run T10) misses
+  setup by 85.5 ps: the core reset synchronizer, clocked 130 ps after the
+  writer's registers behind a 134 ps slew, releases the feedback writer's
+  resets across the strip. Its routing, GDS, grid drop and the flat timing
+  and clock checks are still to do, on the routed slice's views.
+- RTL freeze is not declared: the top's reset release across the strip
+  may call for a registered copy of the core reset for the strip's units,
+  as each slice has.
 - The slice is 38% over its planned cell count at eight slots; the
   specification's size limit for the slice (44,000 cells) holds.
 - With eight slots the fallback queue holds every quad in flight, so
   parking, and the review case that overflows the queue, cannot occur; the
   parking path is switched off by a parameter.
+- Synthesis merges the four registered copies of the core reset (one for
+  each slice) into one register, which then drives all four slices' reset
+  pins; the plan asks for one copy each.
 - `signoff/pending` lists these misses under the project's own keys. The
   sign-off command accepts one list of open items, so there is no
   `tb/pending`; every bench run passes.

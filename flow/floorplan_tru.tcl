@@ -113,26 +113,24 @@ set bank0 [find_macro fakeram_256x64 *feedback_bank0*]
 set bank1 [find_macro fakeram_256x64 *feedback_bank1*]
 
 # The feedback writer gathers records from all four slices, so it sits at
-# the middle of the strip, between slices 1 and 2. Each 42 um bank leaves
-# only 14 um of the strip's height to M2 and M4, so a bank stands where
-# the fewest wires cross the strip: under the west SRAM column of slice 1,
-# mirrored so that its pins face east, and under the descriptor SRAM at the
-# southeast of slice 2, with its pins facing west. West of slice 1's south
-# pin window only slice 0's wires pass, and east of slice 2's only slice
-# 3's. With both banks beside the writer, between the pin windows of slices
-# 1 and 2 where the wires of two slices from each side meet, a global route
-# of run T6's database left 37,667 gcells of overflow, nine tenths of it
-# horizontal in those two columns and on M6 over the slices north of them.
-# The slice floorplan keeps its core 1.08 um in from its edges and puts its
-# SRAMs against the core.
+# the middle of the strip. Each 42 um bank leaves only 14 um of the strip's
+# height to M2 and M4, so the banks stand at the strip's ends, where no
+# slice's wires pass: bank 0 under slice 0's west SRAM column, mirrored so
+# that its pins face east, and bank 1 under slice 3's descriptor SRAM, with
+# its pins facing west, both towards the writer. With both banks beside
+# the writer, where the wires of two slices from each side meet, a global
+# route left 37,667 gcells of overflow (run T7); with them under slice 1's
+# west column and slice 2's descriptor SRAM, where one slice's wires pass,
+# 363 (run T9), in columns at each bank. The slice floorplan keeps its core
+# 1.08 um in from its edges and puts its SRAMs against the core.
 set slice_inset 1.08
 set site 0.054
 set sram_y 4.32
-set slice1_x [microns [[[lindex $slices 1] getBBox] xMin]]
-set slice2_x [microns [[[lindex $slices 2] getBBox] xMin]]
+set slice0_x [microns [[[lindex $slices 0] getBBox] xMin]]
+set slice3_x [microns [[[lindex $slices 3] getBBox] xMin]]
 set sram_width [microns [[$bank0 getMaster] getWidth]]
-set bank0_x [expr {$slice1_x + $slice_inset}]
-set bank1_x [expr {$slice2_x + floor(($slice_width - $slice_inset - $sram_width) / $site) * $site}]
+set bank0_x [expr {$slice0_x + $slice_inset}]
+set bank1_x [expr {$slice3_x + floor(($slice_width - $slice_inset - $sram_width) / $site) * $site}]
 place_macro -macro_name [$bank0 getName] -location [list $bank0_x $sram_y] -orientation MY -exact
 place_macro -macro_name [$bank1 getName] -location [list $bank1_x $sram_y] -orientation R0 -exact
 
@@ -250,21 +248,21 @@ place_pin -pin_name clk -layer M5 -pin_size {0.024 0.192} \
 place_pin -pin_name rst_n -layer M5 -pin_size {0.024 0.192} \
   -location [list [expr {$m5_offset + 60 * $m5_pitch}] 0.096]
 
-# Texture pipe ports on the south edge from the first feedback SRAM to the
-# middle, and the L1 ports east of them under the feedback writer, up to the
-# second SRAM.
-set texture_left [format %.3f [expr {[microns [[$bank0 getBBox] xMax]] + 4.0}]]
+# Texture pipe ports in the middle of the south edge, west of its centre,
+# and the L1 ports east of them under the feedback writer.
+set texture_left [format %.3f [expr {$die_width / 2 - 90.0}]]
 set texture_right [format %.3f [expr {$die_width / 2}]]
 set feedback_left [format %.3f [expr {$texture_right + 4.0}]]
-set feedback_right [format %.3f [expr {[microns [[$bank1 getBBox] xMin]] - 4.0}]]
+set feedback_right [format %.3f [expr {$die_width / 2 + 90.0}]]
 set_io_pin_constraint -pin_names [get_ports {ret_* rsq_*}] -region bottom:$texture_left-$texture_right
 set_io_pin_constraint -pin_names [get_ports {l1_*}] -region bottom:$feedback_left-$feedback_right
 
-# Register port and test ports on the west edge beside the strip, where
-# their logic is. Pins further north would need buffers over the slices,
-# far from any row.
+# Register port and test ports on the west edge, where their logic is:
+# north of feedback bank 0, from the strip up to 24 um beside slice 0,
+# whose west channel carries the wires down to the strip. Pins further
+# north would need buffers over the slices, far from any row.
 set_io_pin_constraint -pin_names [get_ports {cfg_* scan_* test_mode}] \
-  -region left:2.0-[expr {$strip_height - 2.0}]
+  -region left:[expr {$sram_y + [microns [[$bank0 getMaster] getHeight]] + 2.0}]-[expr {$strip_height + 24.0}]
 
 # Sub-core ports on the north edge, each straight above the slice pin that
 # it meets, on the slice pin's layer (M3 or M5) and width, so that each

@@ -32,7 +32,8 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
 16   run 14, fifth route    105.4 x 164.2  global route,    ..        ..        ..        37       ..    ..     slice_first_route
                                            fail (EST-0005)
 17   run 14, sixth route    105.4 x 164.2  detailed route,  -107.9    -0.19     -30.8     37       3     52.7%  slice_first_route
-                                           pass 53+ of 64
+                                           stopped, pass 53
+18   run 17, 30 passes      105.4 x 164.2  running          ..        ..        ..        ..       ..    ..     slice_first_route
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Runs 1 to 5 used clock gating on coarse flops, runs 6 and 7 on
@@ -68,10 +69,11 @@ T3   outline of run 11          449.3 x 224.6 placed           -80.6     -0.115 
 T4   slice of run 14            449.3 x 224.6 placed           -44.4     -0.169    15.8%  ..
 T5   T4, own trunk              449.3 x 224.6 clock tree       -146.5    -4.43     18.0%  top_clock_tree
 T6   T5                         449.3 x 224.6 routing, stopped ..        ..        18.0%  top_clock_tree
-T7   T5, diagnostic route       449.3 x 224.6 global route      ..        ..        18.0%  top_congestion
+T7   T5, diagnostic route       449.3 x 224.6 global route     ..        ..        18.0%  top_congestion
 T8   SRAMs beside one slice     449.3 x 224.6 placed           -37.0     -0.037    15.6%  top_congestion
 T9   ports above slice pins     449.3 x 224.6 placed           -38.8     -0.061    15.7%  top_congestion
 T10  T9, own trunk              449.3 x 224.6 clock tree       -85.5     -0.76     17.6%  ..
+T11  SRAMs at the strip ends    449.3 x 224.6 placed           -70.7     -0.071    16.0%  top_congestion
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Runs T3 and T4 are ``make place-tru`` on the slice abstracts of runs 11
@@ -91,4 +93,14 @@ pins 233.0 ps, top registers 482.9 ps and slice registers 492.3 ps at SS
 after balancing, 3,591 hold buffers, hold +1.5 ps. Its setup misses start
 at the core reset synchronizer, whose clock pin sees 575 ps and a 134 ps
 slew, and end at the feedback writer's registers and ``l1_valid``, then
-the writer's entry select (-66.4 ps).
+the writer's entry select (-66.4 ps). Its global route with
+``flow/route.tcl`` (100 congestion iterations) had printed no overflow
+figure after 47 minutes and was stopped: the diagnostic route of T9 had
+left 172 gcells over in two columns, at feedback bank 0 and east of bank
+1 (``runs/top_congestion.rst``).
+
+Run T11 is ``make place-tru THREADS=4`` at the floorplan of the commit
+that records it, with the feedback SRAMs at the strip's ends; its
+diagnostic global route left 203 tracks of overflow in 10 gcells, and its
+worst path is the feedback writer's entry select (-70.7 ps, -38.8 ps in
+T9).

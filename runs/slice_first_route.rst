@@ -72,7 +72,15 @@ it: the root clock net carries the tree's non-default rule (double
 spacing), and the floorplan places the other south pins two tracks apart
 but leaves the clock pin's neighbours one track away. The third lies at
 bank 0's north edge. Passes 40 to 50 took 24 minutes, its stubborn-tile
-pass 46 alone 20.5 minutes, and at 02:20, 3 h 45 min after the router
-started, it was in pass 53 of 64 with no database written. The route
-script now stops after 30 passes, and the new ECO stage takes the nets on
-the remaining markers again, the clock net without its rule.
+pass 46 alone 20.5 minutes, and pass 53, a stubborn-tile pass, had run
+for over 40 minutes when the run was stopped at 02:27, 3 h 54 min after
+the router started, with no database written. The route script now stops
+after 30 passes, and the new ECO stage takes the nets on the remaining
+markers again, the clock net without its rule.
+
+Run 18
+------
+
+Run 18 is run 17 again with the committed script of commit 15a9d57 (30
+detailed-routing passes), ``make route-tru_slice THREADS=8`` from 02:28.
+Its global route and repairs run run 17's script at the same thread count.

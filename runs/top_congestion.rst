@@ -74,3 +74,36 @@ Ports above their slice pins
 With 363 gcells over after five iterations, the flow's own route (100
 iterations, a limit of 64 gcells in the open) was started on this
 floorplan.
+
+SRAMs at the strip's ends (run T11)
+-----------------------------------
+
+The 363 tracks over after run T9 lay in two columns, 172 gcells: at
+bank 0 under slice 1's west column (x = 120 to 140 um) and east of bank 1
+(x = 340 to 370 um), where slice 3's wires met the bank on their way to
+the middle. Each bank now stands at an end of the strip, past the
+outermost register stage, where no slice's wires pass: bank 0 under slice
+0's west SRAM column (x = 4.536 um, pins facing east) and bank 1 under
+slice 3's descriptor SRAM (x = 428.004 um, pins facing west), still under
+slice SRAM columns, outside every south pin window and facing the writer.
+The register port's and the test ports' pins moved north of bank 0, to
+y = 48.3 to 80.2 um, up to 24 um beside slice 0, whose west channel
+carries their wires down to the strip; the texture pipe's ports stand in
+the 90 um west of the south edge's middle and the L1 ports in the 90 um
+east of it.
+
+::
+
+  M2              827520        244849           29.59%             1 /  0 / 4
+  M4              789334        288295           36.52%             2 /  0 / 83
+  M6             1143399        138944           12.15%             2 /  0 / 116
+  Total          6367078       1004621           15.78%             5 /  0 / 203
+  [INFO GRT-0303] Global routing runtime = 00:02:30
+
+The congestion report names 10 gcells, at x = 180 to 190 um and 290 to
+300 um near the register stages of slices 1 and 2; the global route took
+2.5 minutes where T9's took about nine. The cost is in setup: the feedback
+writer's entry select, whose records come from all four slices and whose
+SRAM wires now run about 200 um to each end, missed by 70.7 ps after
+placement where T9 missed by 38.8 ps. That path needs a register stage
+in the writer (an RTL change, not made).

@@ -11,17 +11,20 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 
 <img src="doc/images/tru_placed.png" width="480" alt="Placed tru">
 
-*The placed block (`build/tru/5_place.odb` of run T4, drawn by
+*The placed block (`build/tru/5_place.odb` of run T11, drawn by
 `scripts/layout_picture.py`): the four slices along the north edge, the
-top's register stages under each slice and the two feedback SRAMs in the
-middle of the south strip. The slice with its clock tree (run 14, its three
-64x256 SRAMs in the west column) is `doc/images/tru_slice_placed.png`.*
+top's register stages under each slice's south pins and the two feedback
+SRAMs at the ends of the south strip. The slice with its clock tree (run
+14, its three 64x256 SRAMs in the west column) is
+`doc/images/tru_slice_placed.png`.*
 
 **Status: first full pass under way, not signed off.** The slice is
 placed, has its clock tree and went through global routing (run 17); its
-detailed route was still running when this was written, with three
-router markers left. The top is placed on a floorplan that global routing
-accepts and has a development clock tree on the slice's clock-tree views.
+first detailed route was stopped with three router markers left, and a
+second (run 18) was running when this was written. The top is placed on a
+floorplan whose diagnostic global route leaves 10 gcells over (run T11),
+and a development clock tree on the slice's clock-tree views exists for
+the floorplan before it (run T10).
 `signoff/pending` lists every miss that is known. RTL freeze is not
 declared yet.
 
@@ -38,7 +41,7 @@ derates and 30 ps of setup uncertainty.
 | Reissue throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Fallback latency | at most 9 cycles | 8 | bench |
 | Setup at 943 ps, slice | slack not negative | not negative after the clock tree and repair (run 14); -107.9 ps at global route (staging banks' read-modify-write) | runs 14, 17 |
-| Setup at 943 ps, top | slack not negative | -38.8 ps placed; -85.5 ps after the clock tree (on the slice's clock-tree views; core reset release to the feedback writer) | runs T9, T10 |
+| Setup at 943 ps, top | slack not negative | -70.7 ps placed (the feedback writer's entry select); -85.5 ps after a development clock tree of the floorplan before (core reset release to the feedback writer) | runs T11, T10 |
 | Hold, slice | slack not negative | -0.16 ps after the clock tree's repair at SS and FF (8 ps margin asked), 4,333 hold buffers (run 14); -30.8 ps at global route (run 17) | runs 14, 17 |
 | Slice utilization | 53% | 47.4% placed, 52.5% after the clock tree | run 14, `own_checks` |
 | Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | floorplan |
@@ -119,28 +122,34 @@ index); the slices inside it run from RTL.
   function and logic groups ran on its synthesized netlist (bench, coverage,
   mutants, gate simulation on the synthesized netlist pass); every check
   that needs the routed database waits for it.
-- The slice's first detailed route (run 17) was still running when this
-  was written, with three router markers left from its 13th pass on: two
-  between the root clock net's double-spacing rule and the pins beside the
-  clock pin, one at staging bank 0's north edge
-  (`runs/slice_first_route.rst`). The route script now stops after 30
-  passes, and a timing ECO stage on the routed layout (`flow/eco.tcl`,
+- The slice is not routed yet. Run 17's detailed route kept three router
+  markers from its 14th pass on (two between the root clock net's
+  double-spacing rule and the pins beside the clock pin, one at staging
+  bank 0's north edge) and was stopped in its 53rd pass after almost four
+  hours (`runs/slice_first_route.rst`). The route script now stops after
+  30 passes, and a timing ECO stage on the routed layout (`flow/eco.tcl`,
   `make eco-tru_slice`) takes those nets again and repairs hold and setup
-  on extracted parasitics; it has not run on a routed database yet.
+  on extracted parasitics; it has not run on a routed database yet. Run 18
+  (30 passes) was running when this was written.
 - At global route the slice misses setup by 107.9 ps in the staging banks'
   read-modify-write (a read pin's 61.6 fF detour at the SRAM column's
   crowded pin edge) and hold by 30.8 ps; skew is 106 ps at SS against the
   plan's 60 ps inside the slice.
-- The top's floorplan changed (runs T7 to T9, `runs/top_congestion.rst`):
-  a diagnostic global route went from 37,667 gcells of overflow to 363. On
-  the slice's clock-tree views its development clock tree (run T10) misses
-  setup by 85.5 ps: the core reset synchronizer, clocked 130 ps after the
-  writer's registers behind a 134 ps slew, releases the feedback writer's
-  resets across the strip. Its routing, GDS, grid drop and the flat timing
-  and clock checks are still to do, on the routed slice's views.
+- The top's floorplan changed (runs T7 to T11, `runs/top_congestion.rst`):
+  a diagnostic global route went from 37,667 gcells of overflow to 10,
+  with the feedback SRAMs at the strip's ends and the sub-core ports above
+  their slice pins. Placed, the top misses setup by 70.7 ps in the
+  feedback writer's entry select (38.8 ps with the SRAMs nearer the
+  middle). On the slice's clock-tree views a development clock tree of
+  the floorplan before (run T10) missed setup by 85.5 ps: the core reset
+  synchronizer, clocked 130 ps after the writer's registers behind a
+  134 ps slew, releases the feedback writer's resets across the strip.
+  Clock tree, routing, GDS, grid drop and the flat timing and clock checks
+  are still to do, on the routed slice's views.
 - RTL freeze is not declared: the top's reset release across the strip
   may call for a registered copy of the core reset for the strip's units,
-  as each slice has.
+  as each slice has, and the feedback writer's entry select for a
+  register stage.
 - The slice is 38% over its planned cell count at eight slots; the
   specification's size limit for the slice (44,000 cells) holds.
 - With eight slots the fallback queue holds every quad in flight, so

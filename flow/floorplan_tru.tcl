@@ -240,6 +240,29 @@ foreach slice $slices {
   incr index
 }
 
+# The core reset synchronizer at the middle of the strip. Its output
+# resets every unit of the strip, and released from the southwest corner,
+# beside the reset pin, it reached the feedback writer 800 ps later; its
+# clock leaf there also spanned 200 um, with a 134 ps slew and the flops
+# clocked 130 ps after the writer's (run T10). The reset pin is
+# asynchronous and bound only to a core clock period.
+set sync_region [odb::dbRegion_create $block "core_reset_sync"]
+$sync_region setRegionType INCLUSIVE
+odb::dbBox_create $sync_region \
+  [um [expr {$die_width / 2 - 6.0}]] [um 24.0] [um [expr {$die_width / 2 + 6.0}]] [um 34.0]
+set sync_group [odb::dbGroup_create $sync_region "core_reset_sync"]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match "u_core_reset_sync.*" [$inst getName]]} {
+    $sync_group addInst $inst
+    incr members
+  }
+}
+puts "Region core_reset_sync at the strip's middle: $members cells"
+if {$members == 0} {
+  error "no cells of the core reset synchronizer found"
+}
+
 # Clock and core reset at the southwest corner, on M5 tracks.
 set m5_offset 0.012
 set m5_pitch 0.048

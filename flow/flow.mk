@@ -16,6 +16,14 @@ RTL_FILES := rtl/tru_pkg.sv \
   $(filter-out rtl/tru_pkg.sv rtl/tru_clock_gate.sv,$(wildcard rtl/*.sv)) \
   flow/cells/tru_clock_gate.sv
 
+# The slice elaborates its own units only, so that a change to a unit of
+# the top alone leaves the slice's results standing
+RTL_FILES_tru_slice := rtl/tru_pkg.sv rtl/tru_slice.sv rtl/tru_descriptor_store.sv \
+  rtl/tru_fallback_issue.sv rtl/tru_feedback.sv rtl/tru_tile_index.sv rtl/tru_register_write.sv \
+  rtl/tru_return_fifo.sv rtl/tru_return_pipe.sv rtl/tru_lod_decision.sv rtl/tru_slot_tracker.sv \
+  rtl/tru_staging.sv rtl/tru_sram_128x64.sv rtl/tru_sram_64x256.sv flow/cells/tru_clock_gate.sv
+RTL_FILES_tru := $(RTL_FILES)
+
 # Macros and kept modules of each level
 MACROS_tru_slice := fakeram7_64x256 fakeram7_128x64
 KEEP_INSTANCES_tru_slice := u_lod_decision
@@ -54,7 +62,7 @@ stage_env = LEVEL=$(1) BUILD=build/$(1) \
   GPL_ARGS="$(GPL_ARGS_$(1))" \
   DPL_ARGS="$(DPL_ARGS_$(1))" \
   ASYNC_INPUTS="$(ASYNC_INPUTS_$(1))" \
-  RTL_FILES="$(RTL_FILES)" \
+  RTL_FILES="$(RTL_FILES_$(1))" \
   MACRO_LIBS="$(MACRO_LIBS_$(1))" \
   MACRO_LIBS_FF="$(or $(MACRO_LIBS_FF_$(1)),$(MACRO_LIBS_$(1)))" \
   MACRO_LEFS="$(MACRO_LEFS_$(1))" \
@@ -85,7 +93,8 @@ scan-%: build/%/4_scan.odb ;
 global-place-%: build/%/5_1_gpl.odb ;
 place-%: build/%/5_place.odb ;
 
-build/%/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script
+.SECONDEXPANSION:
+build/%/1_synth.v: $$(RTL_FILES_$$*) flow/synth.tcl flow/abc.script
 	@mkdir -p build/$*/logs build/$*/reports
 	@echo "== $* 1_synth"
 	$(call stage_env,$*) $(YOSYS) -c flow/synth.tcl -l build/$*/logs/1_synth.log > /dev/null

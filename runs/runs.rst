@@ -74,6 +74,8 @@ T8   SRAMs beside one slice     449.3 x 224.6 placed           -37.0     -0.037 
 T9   ports above slice pins     449.3 x 224.6 placed           -38.8     -0.061    15.7%  top_congestion
 T10  T9, own trunk              449.3 x 224.6 clock tree       -85.5     -0.76     17.6%  ..
 T11  SRAMs at the strip ends    449.3 x 224.6 placed           -70.7     -0.071    16.0%  top_congestion
+T12  reset synchronizer middle  449.3 x 224.6 placed           -56.5     -0.057    16.0%  top_clock_tree
+T12  T12, own trunk             449.3 x 224.6 clock tree       -98.8     -1.04     ..     top_clock_tree
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Runs T3 and T4 are ``make place-tru`` on the slice abstracts of runs 11
@@ -104,3 +106,7 @@ that records it, with the feedback SRAMs at the strip's ends; its
 diagnostic global route left 203 tracks of overflow in 10 gcells, and its
 worst path is the feedback writer's entry select (-70.7 ps, -38.8 ps in
 T9).
+
+Run T12 is ``make place-tru THREADS=4`` with the core reset synchronizer
+kept at the strip's middle, then ``flow/cts_tru.tcl`` by hand on it as for
+T10; its reset release, -85.5 ps in T10, has +44.2 ps.

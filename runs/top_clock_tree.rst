@@ -82,3 +82,33 @@ the clock nets' restriction to M6 and M7 or the crossings over the slices
 cause it has not been found; the next run should stop after a few
 congestion iterations with ``-allow_congestion`` and read the map, as the
 slice's runs did.
+
+Core reset synchronizer at the strip's middle (runs T10 and T12)
+-----------------------------------------------------------------
+
+Runs T10 and T12 are ``flow/cts_tru.tcl`` by hand, six threads, on the
+slice's clock-tree views of run 14 (``build/diag/top14`` and
+``build/diag/top12``), on the placements of runs T9 and T12. In T10 the
+worst setup paths started at the core reset synchronizer::
+
+  575.0 ^ u_core_reset_sync.second_stage_reg/CLK   (slew 134.5)
+ 1455.5 v u_feedback_writer.walk_index[0]_reg/D
+  -85.5   slack (VIOLATED)
+
+The placer had put the synchronizer beside the reset pin at the southwest
+corner (x = 3.4 um), and the tree builder had put it on a leaf whose 24
+sinks spread from x = 2.3 to 200.4 um, driven from x = 95.3 um. Its output
+then crossed the whole strip through a chain of BUFx16f to the feedback
+writer's resets. The floorplan now keeps the synchronizer's two flops in a
+12 x 10 um region at the strip's middle; the reset pin is asynchronous and
+bound to one core clock period only. In T12 its clock pin sees 516.2 ps
+with a 25.4 ps slew, and its worst path, to ``l1_valid``, has +44.2 ps
+(placement parasitics, clock wires on M6)::
+
+  516.2 ^ u_core_reset_sync.second_stage_reg/CLK (DFFASRHQNx1_ASAP7_75t_L)
+  909.3 v l1_valid (out)
+   44.2   slack (MET)
+
+T12 after its repair: setup -98.8 ps, TNS -1.04 ns, all in the feedback
+writer's entry select (``entry_valid`` to ``in_record``), hold +6.9 ps
+with 4,218 hold buffers, insertion 534.6 ps at SS.

@@ -14,7 +14,8 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 *The placed block (`build/tru/5_place.odb` of run T11, drawn by
 `scripts/layout_picture.py`): the four slices along the north edge, the
 top's register stages under each slice's south pins and the two feedback
-SRAMs at the ends of the south strip. The slice with its clock tree (run
+SRAMs at the ends of the south strip (T12 differs only in the core reset
+synchronizer's place). The slice with its clock tree (run
 14, its three 64x256 SRAMs in the west column) is
 `doc/images/tru_slice_placed.png`.*
 
@@ -23,8 +24,8 @@ placed, has its clock tree and went through global routing (run 17); its
 first detailed route was stopped with three router markers left, and a
 second (run 18) was running when this was written. The top is placed on a
 floorplan whose diagnostic global route leaves 10 gcells over (run T11),
-and a development clock tree on the slice's clock-tree views exists for
-the floorplan before it (run T10).
+and has a development clock tree on the slice's clock-tree views (run
+T12).
 `signoff/pending` lists every miss that is known. RTL freeze is not
 declared yet.
 
@@ -41,12 +42,12 @@ derates and 30 ps of setup uncertainty.
 | Reissue throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Fallback latency | at most 9 cycles | 8 | bench |
 | Setup at 943 ps, slice | slack not negative | not negative after the clock tree and repair (run 14); -107.9 ps at global route (staging banks' read-modify-write) | runs 14, 17 |
-| Setup at 943 ps, top | slack not negative | -70.7 ps placed (the feedback writer's entry select); -85.5 ps after a development clock tree of the floorplan before (core reset release to the feedback writer) | runs T11, T10 |
+| Setup at 943 ps, top | slack not negative | -56.5 ps placed; -98.8 ps after a development clock tree on the slice's clock-tree views, all in the feedback writer's entry select | run T12 |
 | Hold, slice | slack not negative | -0.16 ps after the clock tree's repair at SS and FF (8 ps margin asked), 4,333 hold buffers (run 14); -30.8 ps at global route (run 17) | runs 14, 17 |
 | Slice utilization | 53% | 47.4% placed, 52.5% after the clock tree | run 14, `own_checks` |
 | Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | floorplan |
 | SLVT share | at most 35% of cells | 6.61% slice, 5.90% top, on the clock-tree databases | `own_checks` |
-| Clock insertion | at most 595 ps | slice 292 ps from its pin after its tree, 354 ps at global route; top 550 ps to its latest register, slice registers' mean 492 ps (estimate on the clock-tree views) | runs 14, 17, T10 |
+| Clock insertion | at most 595 ps | slice 292 ps from its pin after its tree, 354 ps at global route; top 534.6 ps to its latest register, slice registers' mean 493.1 ps (estimate on the clock-tree views) | runs 14, 17, T12 |
 | Clock skew | at most 100 ps | slice 61 ps at SS after its tree, 106 ps at global route; flat figure not measured yet | runs 14, 17 |
 | Static IR drop | 2.5% (1.5% slice, 1.0% top) | not measured | |
 | Cells | slice 44,000, top 32,000 | slice 30,338, top 14,582 at synthesis | slot count record, `make synth-tru` |
@@ -135,21 +136,17 @@ index); the slices inside it run from RTL.
   read-modify-write (a read pin's 61.6 fF detour at the SRAM column's
   crowded pin edge) and hold by 30.8 ps; skew is 106 ps at SS against the
   plan's 60 ps inside the slice.
-- The top's floorplan changed (runs T7 to T11, `runs/top_congestion.rst`):
-  a diagnostic global route went from 37,667 gcells of overflow to 10,
-  with the feedback SRAMs at the strip's ends and the sub-core ports above
-  their slice pins. Placed, the top misses setup by 70.7 ps in the
-  feedback writer's entry select (38.8 ps with the SRAMs nearer the
-  middle). On the slice's clock-tree views a development clock tree of
-  the floorplan before (run T10) missed setup by 85.5 ps: the core reset
-  synchronizer, clocked 130 ps after the writer's registers behind a
-  134 ps slew, releases the feedback writer's resets across the strip.
-  Clock tree, routing, GDS, grid drop and the flat timing and clock checks
-  are still to do, on the routed slice's views.
-- RTL freeze is not declared: the top's reset release across the strip
-  may call for a registered copy of the core reset for the strip's units,
-  as each slice has, and the feedback writer's entry select for a
-  register stage.
+- The top's floorplan changed (runs T7 to T12, `runs/top_congestion.rst`,
+  `runs/top_clock_tree.rst`): a diagnostic global route went from 37,667
+  gcells of overflow to 10, with the feedback SRAMs at the strip's ends and
+  the sub-core ports above their slice pins, and the core reset
+  synchronizer moved to the strip's middle, where its release path went
+  from -85.5 ps to +44.2 ps. On the slice's clock-tree views a development
+  clock tree (run T12) misses setup by 98.8 ps, all in the feedback
+  writer's entry select. Clock tree, routing, GDS, grid drop and the flat
+  timing and clock checks are still to do, on the routed slice's views.
+- RTL freeze is not declared: the feedback writer's entry select calls
+  for a register stage.
 - The slice is 38% over its planned cell count at eight slots; the
   specification's size limit for the slice (44,000 cells) holds.
 - With eight slots the fallback queue holds every quad in flight, so

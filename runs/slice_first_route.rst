@@ -84,3 +84,13 @@ Run 18
 Run 18 is run 17 again with the committed script of commit 15a9d57 (30
 detailed-routing passes), ``make route-tru_slice THREADS=8`` from 02:28.
 Its global route and repairs run run 17's script at the same thread count.
+
+Clock pin clearance
+-------------------
+
+The slice's floorplan now keeps every other pin 0.24 um (five M5 tracks)
+clear of the clock pin on each side (``place_pins -exclude``): on the
+floorplan alone, the nearest pins stand at 52.464 and 52.944 um, against
+52.656 and 52.752 um in runs 17 and 18. Runs 17 and 18 were placed on the
+floorplan before this change, so the next slice run starts again from the
+floorplan.

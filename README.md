@@ -131,7 +131,9 @@ index); the slices inside it run from RTL.
   30 passes, and a timing ECO stage on the routed layout (`flow/eco.tcl`,
   `make eco-tru_slice`) takes those nets again and repairs hold and setup
   on extracted parasitics; it has not run on a routed database yet. Run 18
-  (30 passes) was running when this was written.
+  (30 passes) was running when this was written. The slice's floorplan now
+  keeps the other pins five M5 tracks clear of the clock pin, so the next
+  slice run starts from the floorplan.
 - At global route the slice misses setup by 107.9 ps in the staging banks'
   read-modify-write (a read pin's 61.6 fF detour at the SRAM column's
   crowded pin edge) and hold by 30.8 ps; skew is 106 ps at SS against the

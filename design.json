@@ -15,6 +15,7 @@
     "rtl/tru_register_write.sv",
     "rtl/tru_reissue_arbiter.sv",
     "rtl/tru_reissue_input.sv",
+    "rtl/tru_reset_copy.sv",
     "rtl/tru_reset_sync.sv",
     "rtl/tru_return_fifo.sv",
     "rtl/tru_return_pipe.sv",

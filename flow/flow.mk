@@ -27,6 +27,7 @@ RTL_FILES_tru := $(RTL_FILES)
 # Macros and kept modules of each level
 MACROS_tru_slice := fakeram7_64x256 fakeram7_128x64
 KEEP_INSTANCES_tru_slice := u_lod_decision
+KEEP_INSTANCES_tru := u_slice_reset0 u_slice_reset1 u_slice_reset2 u_slice_reset3
 MACRO_LIBS_tru_slice := $(foreach m,$(MACROS_tru_slice),$(LIB_DIR)/$(m).lib)
 MACRO_LEFS_tru_slice := $(foreach m,$(MACROS_tru_slice),$(LEF_DIR)/$(m).lef)
 

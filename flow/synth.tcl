@@ -105,12 +105,23 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 
-# Give kept modules their source name
+# Give kept modules their source name. A module kept for several
+# instances (the top's reset copies) gets the instance's name after it.
 set modules [split [string trim [tee -q -s result.string select -list-mod *]] "\n"]
+set uses [dict create]
 foreach module $modules {
   if {[regexp {^([A-Za-z_]\w*)\$} $module -> plain]} {
-    yosys rename $module $plain
-    chtype -map $module $plain
+    dict incr uses $plain
+  }
+}
+foreach module $modules {
+  if {[regexp {^([A-Za-z_]\w*)\$(.*)$} $module -> plain path]} {
+    set name $plain
+    if {[dict get $uses $plain] > 1} {
+      set name ${plain}_[regsub -all {\W} [lindex [split $path .] end] _]
+    }
+    yosys rename $module $name
+    chtype -map $module $name
   }
 }
 

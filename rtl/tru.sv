@@ -226,9 +226,10 @@ module tru
   );
 
   // copy the core reset under each slice
-  always_ff @(posedge clk) begin
-    slice_rst_n <= {4{core_rst_n}};
-  end
+  tru_reset_copy u_slice_reset0 (.clk(clk), .rst_n(core_rst_n), .copy_rst_n(slice_rst_n[0]));
+  tru_reset_copy u_slice_reset1 (.clk(clk), .rst_n(core_rst_n), .copy_rst_n(slice_rst_n[1]));
+  tru_reset_copy u_slice_reset2 (.clk(clk), .rst_n(core_rst_n), .copy_rst_n(slice_rst_n[2]));
+  tru_reset_copy u_slice_reset3 (.clk(clk), .rst_n(core_rst_n), .copy_rst_n(slice_rst_n[3]));
 
   // The pass-through ports open only when the slice behind them is out of
   // reset, and close at once when the core reset asserts.

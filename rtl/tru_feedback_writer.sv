@@ -52,6 +52,7 @@ module tru_feedback_writer
   logic [3:0]                   hold_valid;
   logic [3:0][FBR_W-1:0]        hold_record;
   logic [3:0]                   hold_mask;
+  logic [3:0]                   hold_pick;
   logic [3:0]                   hold_choice;
   logic                         take_valid;
   logic [FBR_W-1:0]             take_record;
@@ -69,6 +70,7 @@ module tru_feedback_writer
   logic [ENTRIES-1:0]           entry_match;
   logic [ENTRIES-1:0]           entry_free;
   logic [ENTRIES-1:0]           entry_alloc;
+  logic [ENTRIES-1:0]           entry_valid_next;
   logic                         buffer_room;
 
   logic                         space_ok;
@@ -122,23 +124,25 @@ module tru_feedback_writer
   // hold one record per slice
   assign slice_ready = ~hold_valid & {4{phase != DRAIN}};
 
+  // The held record is picked from flops alone; whether the input
+  // register takes it (in_take) gates only its enable, not its data.
   always_comb begin
-    hold_choice = '0;
+    hold_pick = '0;
     for (int k = SUBCORES - 1; k >= 0; k--) begin
       if (hold_valid[k]) begin
-        hold_choice = 4'b0001 << k;
+        hold_pick = 4'b0001 << k;
       end
     end
     for (int k = SUBCORES - 1; k >= 0; k--) begin
       if (hold_valid[k] && hold_mask[k]) begin
-        hold_choice = 4'b0001 << k;
+        hold_pick = 4'b0001 << k;
       end
     end
-    hold_choice = hold_choice & {4{in_take}};
+    hold_choice = hold_pick & {4{in_take}};
     take_valid = hold_choice != '0;
     take_record = '0;
     for (int k = 0; k < SUBCORES; k++) begin
-      take_record = take_record | ({FBR_W{hold_choice[k]}} & hold_record[k]);
+      take_record = take_record | ({FBR_W{hold_pick[k]}} & hold_record[k]);
     end
   end
 
@@ -218,8 +222,20 @@ module tru_feedback_writer
     issue_index = walk_issue ? walk_index : cache_index(issue_record[FBR_TILE_Y_LO +: 4], issue_record[FBR_TILE_X_LO +: 5], issue_record[FBR_HANDLE_LO +: 9]);
   end
 
-  // merge or place the incoming record
-  assign buffer_room = entry_valid != '1;
+  // merge or place the incoming record. buffer_room is registered from
+  // the buffer's next state, so that it equals entry_valid != '1 in every
+  // cycle while the input register's enable starts from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_room <= 1'b1;
+    end else begin
+      buffer_room <= entry_valid_next != '1;
+    end
+  end
+
+  always_comb begin
+    assert (!rst_n || buffer_room == (entry_valid != '1));
+  end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -235,6 +251,7 @@ module tru_feedback_writer
     if (!in_valid || entry_match != '0) begin
       entry_alloc = '0;
     end
+    entry_valid_next = (entry_valid & ~entry_choice) | entry_alloc;
   end
 
   always_ff @(posedge clk) begin
@@ -242,7 +259,7 @@ module tru_feedback_writer
       entry_valid <= '0;
       entry_mask <= '1;
     end else begin
-      entry_valid <= (entry_valid & ~entry_choice) | entry_alloc;
+      entry_valid <= entry_valid_next;
       if (record_issue) begin
         entry_mask <= ~((entry_choice << 1) - 4'b0001);
       end

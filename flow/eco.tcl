@@ -113,6 +113,65 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_dont_use $dont_use_cells
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
+
+# A macro output whose loads lie far off: the resizer cannot buffer a
+# macro's pin (RSZ-0075), and in run 18 staging bank 1's rd_out[204]
+# crossed 125 um with 271 vias to its loads, 467 ps of wire at SS. Such a
+# pin on a path that still misses setup gets a buffer just outside the
+# macro's edge.
+proc buffer_far_macro_outputs {limit} {
+  set block [ord::get_db_block]
+  set done [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock] || [dict exists $done $name]} {
+        continue
+      }
+      set iterm [$inst findITerm $term_name]
+      if {$iterm eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      dict set done $name 0
+      set pin_box [$iterm getBBox]
+      set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set far 0
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        set box [$load getBBox]
+        set d [expr {abs([$box xMin] - $px) + abs([$box yMin] - $py)}]
+        set far [expr {max($far, $d)}]
+      }
+      set far_um [ord::dbu_to_microns $far]
+      if {$far_um <= $limit} {
+        continue
+      }
+      # just outside the macro edge nearest the pin
+      set mbox [$inst getBBox]
+      set gap [ord::microns_to_dbu 1.0]
+      set sides [list \
+        [list [expr {$px - [$mbox xMin]}] [expr {[$mbox xMin] - $gap}] $py] \
+        [list [expr {[$mbox xMax] - $px}] [expr {[$mbox xMax] + $gap}] $py] \
+        [list [expr {$py - [$mbox yMin]}] $px [expr {[$mbox yMin] - $gap}]] \
+        [list [expr {[$mbox yMax] - $py}] $px [expr {[$mbox yMax] + $gap}]]]
+      lassign [lindex [lsort -integer -index 0 $sides] 0] - x y
+      puts "ECO: buffer after $name, loads up to [format %.1f $far_um] um off"
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets -of_objects $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_macro_buf
+      dict set done $name 1
+    }
+  }
+  return [llength [lsearch -all [dict values $done] 1]]
+}
+puts "ECO: [buffer_far_macro_outputs 40] macro outputs buffered"
 detailed_placement
 check_placement -verbose
 
@@ -155,9 +214,48 @@ puts "ECO: $moved cells new, resized or moved; [dict size $touched] nets touched
 file delete -force $build/reports/7_congestion_eco.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_eco.rpt
 
-# Route the touched nets in detail; the router keeps the others' wires
-detailed_route -output_drc $build/reports/7_eco_drc.rpt -output_maze $build/reports/7_eco_maze.log \
-  -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
+# Route the touched nets in detail; the router keeps the others' wires.
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that the ECO did not touch, whose old wires block the pin: such
+# nets' wires are destroyed too and the route runs again, three times at
+# most.
+proc pin_nets {message} {
+  set nets {}
+  foreach {all inst term} [regexp -all -inline {No access point for (\S+)/([^\s/.]+)} $message] {
+    set found [[ord::get_db_block] findInst $inst]
+    if {$found ne "NULL"} {
+      set iterm [$found findITerm $term]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  foreach {all name} [regexp -all -inline {pin on net (\S+?)\.?(?:\s|$)} $message] {
+    set net [find_net $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/7_eco_drc.rpt \
+                 -output_maze $build/reports/7_eco_maze.log \
+                 -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1} message]} {
+    break
+  }
+  puts "ECO: detailed route attempt $attempt stopped: $message"
+  set nets [pin_nets $message]
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $nets] == 0} {
+    error "The ECO's detailed route stopped: $message"
+  }
+  foreach net $nets {
+    puts "ECO: wires of [$net getName] destroyed for a pin without access"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 set markers 0
 if {[file exists $build/reports/7_eco_drc.rpt]} {

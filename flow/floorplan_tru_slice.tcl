@@ -201,13 +201,7 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:$south_left-$south_r
 # the pin placer, then the cells go back to unplaced
 global_placement -skip_io -skip_nesterov_place
 set_pin_length -hor_length 0.6 -ver_length 0.6
-# Keep other pins five M5 tracks clear of the clock pin: the root clock
-# net carries the tree's double-spacing rule, and with neighbours on the
-# next tracks two spacing markers stood through every detailed-routing pass
-# (run 17).
-set clk_keepout 0.24
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
-  -exclude bottom:[expr {$clk_x - $clk_keepout}]-[expr {$clk_x + $clk_keepout}]
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
 foreach inst [[ord::get_db_block] getInsts] {
   set type [[$inst getMaster] getType]
   if {[string match CORE* $type] && $type ne "CORE_WELLTAP" && [$inst getPlacementStatus] eq "PLACED"} {

@@ -20,8 +20,13 @@ set port_drivers 0
 set ::clock_tree_built [expr {$checkpoint ne "5_place"}]
 read_sdc [file rootname $sdc_file]_func.sdc
 source $platform/setRC.tcl
+set corner [lindex $corners 0]
 if {$routed} {
+  # The extracted parasitics reach the timer only through a SPEF
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/${checkpoint}_model_$corner.spef
+  read_spef $build/${checkpoint}_model_$corner.spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -30,5 +35,4 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-set corner [lindex $corners 0]
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib

@@ -88,9 +88,14 @@ Its global route and repairs run run 17's script at the same thread count.
 Clock pin clearance
 -------------------
 
-The slice's floorplan now keeps every other pin 0.24 um (five M5 tracks)
-clear of the clock pin on each side (``place_pins -exclude``): on the
-floorplan alone, the nearest pins stand at 52.464 and 52.944 um, against
-52.656 and 52.752 um in runs 17 and 18. Runs 17 and 18 were placed on the
-floorplan before this change, so the next slice run starts again from the
-floorplan.
+Commit 88a3565 kept every other pin 0.24 um (five M5 tracks) clear of the
+clock pin on each side (``place_pins -exclude``), for run 17's two M5
+spacing markers. Run 18 then ended its 30 passes with the same three
+markers (report 7_route_drc.rpt: clk against rsq_data[122] and
+rsq_data[123] on M5 at the south edge, staging_data1[216] against staging
+bank 0 on M3) after 1 h 44 min of detailed routing, and wrote its
+database. The change was taken back, so that the committed floorplan is
+the one run 18 was placed on, and the markers go to the timing ECO stage:
+it takes their nets again, the clock net without its double-spacing rule.
+A new floorplan would have cost the slice's whole route again (about two
+hours).

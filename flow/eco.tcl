@@ -213,6 +213,7 @@ puts "ECO: $moved cells new, resized or moved; [dict size $touched] nets touched
 
 file delete -force $build/reports/7_congestion_eco.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_eco.rpt
+write_checkpoint 7_eco_grt
 
 # Route the touched nets in detail; the router keeps the others' wires.
 # The router can stop with DRT-1231 (a pin without an access point) on a

@@ -2,7 +2,9 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
-load_checkpoint 7_eco
+# The routed database that the final stage starts from (FINAL_FROM):
+# the ECO stage's, or the route's where the ECO does not run
+load_checkpoint $::env(FINAL_FROM)
 set ::clock_tree_built 1
 read_constraints
 

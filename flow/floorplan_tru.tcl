@@ -345,5 +345,29 @@ puts "Sub-core ports placed above their slice pins: $north_pins"
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
 
+# A buffer at each core-clock input of the texture, reissue and L1
+# interfaces. The specification's driver is a BUFx2 behind a 380 ps
+# budget: unbuffered, rsq_ready drove 25 fF of wire to the reissue
+# arbiter 125 um off in 121 ps, and its clock-gate enables missed setup by
+# up to 47.9 ps after a development clock tree (run T13).
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(ret|rsq|l1)_} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set y [expr {min(max($y, 1.0), $die_height - 1.0)}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name input_[regsub -all {\W} [$bterm getName] _]
+  incr port_buffers
+}
+puts "Input ports buffered: $port_buffers"
+
 report_stage 2_floorplan
 write_checkpoint 2_floorplan

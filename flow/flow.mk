@@ -169,7 +169,18 @@ LATE_ENV_tru := SLICE_CLOCK=build/tru_slice/reports/8_final_clock.txt \
   MACRO_LIBS_FF="$(LIB_DIR)/fakeram_256x64.lib build/tru_slice/final/tru_slice_ff.lib"
 GDS_MACROS_tru_slice :=
 GDS_MACROS_tru := build/tru_slice/8_final.gds
-late_env = ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
+# Global-route congestion iterations. The slice's 100 take about 25
+# minutes; the top's were still in maze routing after 44 minutes (run
+# T13), and its diagnostic route of 5 left 203 tracks over in 10 gcells
+# (run T11), which the detailed router takes.
+GRT_ITERATIONS_tru_slice := 100
+GRT_ITERATIONS_tru := 10
+# The final stage starts from the route: the ECO stage's detailed route
+# stops with a segmentation fault on the slice (runs E1 and E2 in
+# runs/slice_eco.rst), so make eco-LEVEL is kept out of the chain.
+FINAL_FROM_tru_slice := 7_route
+FINAL_FROM_tru := 7_route
+late_env = GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
   CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) $(LATE_ENV_$(1))
 
 .PRECIOUS: build/%/6_cts.odb build/%/7_route.odb build/%/7_eco.odb build/%/8_final.odb
@@ -190,8 +201,8 @@ build/%/7_route.odb: build/%/6_cts.odb flow/route.tcl
 build/%/7_eco.odb: build/%/7_route.odb flow/eco.tcl
 	$(call openroad_corners_stage,$*,7_eco,flow/eco.tcl,$(call late_env,$*))
 
-build/%/8_final.odb: build/%/7_eco.odb flow/final.tcl
-	$(call openroad_corners_stage,$*,8_final,flow/final.tcl,$(call late_env,$*))
+build/%/8_final.odb: build/%/$$(FINAL_FROM_$$*).odb flow/final.tcl
+	$(call openroad_corners_stage,$*,8_final,flow/final.tcl,$(call late_env,$*) FINAL_FROM=$(FINAL_FROM_$*))
 
 build/%/8_final.def build/%/8_final.v build/%/8_final.spef build/%/reports/8_final_clock.txt: build/%/8_final.odb ;
 

@@ -55,7 +55,7 @@ proc check_overflow {report} {
 # route of the slice took 13 minutes where it takes 3 without.
 pin_access
 file delete -force $build/reports/7_congestion.rpt
-global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $build/reports/7_congestion.rpt
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion -congestion_report_file $build/reports/7_congestion.rpt
 check_overflow $build/reports/7_congestion.rpt
 set ::clock_tree_built 1
 read_constraints

@@ -10,7 +10,12 @@ read_constraints
 
 # Fill every free site. Decaps are left out: their M1 can clash with the
 # routed wires, while the plain fillers carry the rails only.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer wants fillers of each threshold voltage that the rows hold.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_supplies
 check_placement -verbose
@@ -27,7 +32,7 @@ if {![design_is_routed]} {
 # Write the views before extraction, which drops the router's patches
 write_checkpoint 8_final
 write_def $build/8_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build/8_final.v
+write_verilog -remove_cells $fillers $build/8_final.v
 
 # Time the extracted layout at each corner
 define_process_corner -ext_model_index 0 X

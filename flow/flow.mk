@@ -206,7 +206,9 @@ build/%/8_final.odb: build/%/$$(FINAL_FROM_$$*).odb flow/final.tcl
 
 build/%/8_final.def build/%/8_final.v build/%/8_final.spef build/%/reports/8_final_clock.txt: build/%/8_final.odb ;
 
-build/%/8_final.gds: build/%/8_final.odb flow/gds.py $$(GDS_MACROS_$$*)
+# A static pattern rule: the top's GDS needs the slice's, and make does not
+# chain one implicit rule into itself.
+build/tru_slice/8_final.gds build/tru/8_final.gds: build/%/8_final.gds: build/%/8_final.odb flow/gds.py $$(GDS_MACROS_$$*)
 	@echo "== $* 8_gds"
 	klayout -zz -r flow/gds.py -rd def=build/$*/8_final.def -rd out=$@ -rd top=$* \
 	  -rd platform=$(PLATFORM_DIR) -rd lefs="$(filter-out %tru_slice.lef,$(MACRO_LEFS_$*)) $(if $(GDS_MACROS_$*),build/tru_slice/final/tru_slice.lef)" \

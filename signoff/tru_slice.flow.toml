@@ -51,3 +51,11 @@ name = ["iss_*", "rf_*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# With eight slots the fallback queue holds every quad in flight, so no
+# quad is ever parked and synthesis ties the parked event low (the
+# implementation plan, section on the slot count).
+[[allow]]
+what = "constant_output"
+names = ["evt_parked"]
+reason = "SLOTS = 8: the 64-entry fallback queue holds every quad in flight, so the parking path is switched off and evt_parked is constant 0"

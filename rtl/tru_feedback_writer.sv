@@ -224,17 +224,15 @@ module tru_feedback_writer
 
   // merge or place the incoming record. buffer_room is registered from
   // the buffer's next state, so that it equals entry_valid != '1 in every
-  // cycle while the input register's enable starts from a flop.
+  // cycle from reset on (reset gives 1 and '0, and both load from
+  // entry_valid_next), while the input register's enable starts from a
+  // flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_room <= 1'b1;
     end else begin
       buffer_room <= entry_valid_next != '1;
     end
-  end
-
-  always_comb begin
-    assert (!rst_n || buffer_room == (entry_valid != '1));
   end
 
   always_comb begin

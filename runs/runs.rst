@@ -33,7 +33,8 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
                                            fail (EST-0005)
 17   run 14, sixth route    105.4 x 164.2  detailed route,  -107.9    -0.19     -30.8     37       3     52.7%  slice_first_route
                                            stopped, pass 53
-18   run 17, 30 passes      105.4 x 164.2  running          ..        ..        ..        ..       ..    ..     slice_first_route
+18   run 17, 30 passes      105.4 x 164.2  routed, final,   -45.2     -0.44     -16.2     37       3     52.7%  slice_eco
+                                           GDS
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Runs 1 to 5 used clock gating on coarse flops, runs 6 and 7 on
@@ -46,7 +47,8 @@ iterations) unless the row says otherwise. Run 14's overflow is its own
 global route with 100 iterations, and run 15's figures are at global
 route, with the router's parasitics, after its repair, as are run 17's
 slack and hold; run 17's DRC column is the router's markers at its 50th
-pass. Run 14's slack is with the built tree, propagated
+pass. Run 18's figures are sign-off's on its extracted final layout
+(setup at SS, hold at FF) and its DRC column the router's markers. Run 14's slack is with the built tree, propagated
 clocks and placement parasitics, hold over SS and FF, and run 9's setup
 misses are all at clock-gate SE pins from ``scan_en``, which the flow leaves
 free.
@@ -76,6 +78,10 @@ T10  T9, own trunk              449.3 x 224.6 clock tree       -85.5     -0.76  
 T11  SRAMs at the strip ends    449.3 x 224.6 placed           -70.7     -0.071    16.0%  top_congestion
 T12  reset synchronizer middle  449.3 x 224.6 placed           -56.5     -0.057    16.0%  top_clock_tree
 T12  T12, own trunk             449.3 x 224.6 clock tree       -98.8     -1.04     ..     top_clock_tree
+T13  writer buffer_room flop    449.3 x 224.6 placed           +1.0      0         ..     ..
+T14  input ports buffered       449.3 x 224.6 placed           +1.7      0         ..     ..
+T15  T14, routed slice views    449.3 x 224.6 global route,    -10.1     -0.089    ..     ..
+                                              fail (overflow)
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Runs T3 and T4 are ``make place-tru`` on the slice abstracts of runs 11

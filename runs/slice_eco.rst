@@ -69,3 +69,37 @@ Outcome: ``make`` takes the final stage from the route
 (``FINAL_FROM = 7_route``), so the slice's final layout is run 18's, with
 its three markers, setup at -45.2 ps and hold at -16.2 ps on extracted
 parasitics. ``make eco-tru_slice`` stays as a target outside the chain.
+
+Final layout and whole sign-off
+-------------------------------
+
+``make gds-tru_slice final-views-tru_slice THREADS=8`` from run 18's
+route (after the filler fix of commit cf78e18): 8_final at SS insertion
+320.9 ps and skew 91.0 ps, FF 220.3 and 77.6 ps; mean register arrival
+269.6 ps at SS and 172.3 ps at FF (``reports/8_final_clock.txt``);
+utilization 52.72% (``make check-utilization``).
+
+``signoff run signoff/tru_slice.toml -j 4`` on that layout ended
+``SIGNOFF FAIL`` with 19 checks passed, among them bench, coverage,
+mutants, power, ir, crossings, exceptions, sdc, constrained, corners,
+parasitics, macros and placement. Failed: slack and electrical (figures
+in signoff/pending), clocks (clock slew 85.9 ps at TT against 60),
+routing (one M3 spacing marker), structure (evt_parked constant, since
+listed under [[allow]]), rtl (1,982 registers and 538 macro inputs not
+matched to the RTL), gatesim (the feedback writer's assertion fired
+before reset, since removed), drc (no GDS at the time) and record. The
+run started before the GDS was rebuilt, so drc and lvs did not judge the
+layout.
+
+Top on the routed slice's views (run T15)
+-----------------------------------------
+
+``make gds-tru THREADS=8`` with the slice's final views: the clock tree
+balanced slice pins at 233.2 ps, top registers at 509.3 ps and slice
+registers at 502.8 ps (SS); after repair setup -10.1 ps (TNS -0.089 ns,
+clock-gate enables fed from rsq_ready) and hold +6.4 ps with 4,156 hold
+buffers. Its global route with 10 congestion iterations left 396 gcells
+over in the open and 45 on macro pins, and the route script stopped at
+its limit of 64 (``build/tru/7_1_grt_overflow.odb``). A first development
+tree on views written without the slice's parasitics (since fixed in
+``flow/timing_model.tcl``) had found 6,471 hold misses.

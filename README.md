@@ -28,6 +28,94 @@ hold +6.4 ps); its global route overflowed, so it has no route, GDS or
 sign-off yet. `signoff/pending` lists every miss that is known. RTL
 freeze is not declared.
 
+## Targets and results
+
+Figures come from the runs named in the last column (`runs/runs.rst` and
+the records next to it) and the bench at commit `f42d80f`. "Bench" is the
+testbench's workload run (`+test=workload`). Timing is at SS with 5%
+derates and 30 ps of setup uncertainty.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Return throughput | 1000 quads per 1000 cycles | 1000 | bench |
+| Reissue throughput | 1000 quads per 1000 cycles | 1000 | bench |
+| Fallback latency | at most 9 cycles | 8 | bench |
+| Setup at 943 ps, slice | slack not negative | -45.2 ps at SS on the extracted final layout (58 endpoints, TNS -0.44 ns) | run 18, whole sign-off |
+| Setup at 943 ps, top | slack not negative | +1.7 ps placed (run T14); -10.1 ps after the clock tree on the routed slice's views | runs T14, T15 |
+| Hold, slice | slack not negative | -16.2 ps at FF on the extracted final layout (176 scan-in pins) | run 18, whole sign-off |
+| Slice utilization | 53% | 52.72% on the final layout | run 18, `make check-utilization` |
+| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | floorplan |
+| SLVT share | at most 35% of cells | 6.61% slice, 5.90% top, on the clock-tree databases | `own_checks` |
+| Clock insertion | at most 595 ps | slice 292 ps from its pin after its tree, 354 ps at global route; top 534.6 ps to its latest register, slice registers' mean 493.1 ps (estimate on the clock-tree views) | runs 14, 17, T12 |
+| Clock skew | at most 100 ps | slice 61 ps at SS after its tree, 106 ps at global route; flat figure not measured yet | runs 14, 17 |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice: sign-off's ir check passed (ideal supplies on its M5 pins); top not measured | run 18, whole sign-off |
+| Cells | slice 44,000, top 32,000 | slice 30,338, top 14,582 at synthesis | slot count record, `make synth-tru` |
+| Coverage, lines and branches | 90% | `tru` 98.3% and 97.1%, `tru_slice` 97.8% and 96.9% | `signoff run --only coverage` |
+| Mutants, all and control | 26 of 30, 14 of 20 | `tru` 27 and 20, `tru_slice` 28 and 15 | `signoff run --only mutants` |
+
+## What you need
+
+- `signoff`, the installed sign-off command. Only its `SIGNOFF PASS` counts
+  as signed off; the project does not copy or wrap its checks.
+- OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
+  Python 3, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+- Rumur (Debian package `rumur`) for `make model` only.
+
+## Use
+
+The test command is `make ci`, which `.ci/run` calls after installing what it
+needs. It runs the floorplan check on its good and bad cases, `signoff run
+--only lock,design,bench,mutants,coverage` at both levels, the slice flow
+through placement with its early sign-off and floorplan check, and the
+top's early sign-off on its netlist. A clean clone passed it in 19 minutes
+at commit 047a473.
+
+| Command | What it does |
+|---|---|
+| `make bench` | Builds the testbench with Verilator and runs its eight runs |
+| `make cases` | Regenerates the test cases in `tests/cases/` from the reference model |
+| `make model` | Runs the Murphi protocol models (a few minutes; not in CI) |
+| `make place-tru_slice` | Synthesis, floorplan, power grid, scan and placement of the slice |
+| `make cts-tru_slice`, `route-tru_slice`, `eco-tru_slice`, `gds-tru_slice` | Clock tree, routing, the timing ECO on the routed layout, fill and GDS of the slice |
+| `make final-views-tru_slice` | The routed slice's LEF and its SS, TT and FF Liberty, one corner a session |
+| `make place-tru`, `gds-tru` | The same for the top, with the slice's views |
+| `make signoff` | Both levels to GDS, `signoff run` on each and the own checks below, with a summary in `build/signoff/summary.txt` (hours) |
+| `make ci` | Everything that CI checks |
+
+Make `build/` a link to a folder outside the checkout if you want results to
+survive a fresh clone; `make` rebuilds everything in it from committed files.
+
+### Own checks
+
+`signoff` does not measure these targets, so the project checks them with
+scripts of its own. Each has a target that feeds it a bad input and passes
+only when the check fails on it.
+
+| Check | Command | Limit | Bad input |
+|---|---|---|---|
+| Scan shift through every chain, both levels | `make scan-shift-tru_slice scan-shift-tru` | every chain returns its pattern after its traced length | `make scan-shift-bad` |
+| Four-state reset (Icarus) | `make four-state-tru_slice four-state-tru` | no control output X or Z after reset | `make four-state-bad` |
+| Flat timing, both netlists and SPEFs | `make flat-timing` | setup at SS, hold at SS and FF not negative | `make flat-checks-bad` |
+| Flat insertion and skew | `make flat-clock` | 595 ps and 100 ps at SS | `make flat-checks-bad` |
+| Slice utilization | `make check-utilization` | 53% +- 3 on the routed slice | `make flat-checks-bad` |
+| Channel widths | `make check-channels` | at most 10 um | `make flat-checks-bad` |
+| SLVT share | `make check-slvt` | at most 35% of cells at each level | `make flat-checks-bad` |
+
+The top's four-state run uses its synthesized netlist, because Icarus does
+not compile `rtl/tru_feedback_writer.sv` (a variable index inside another
+index); the slices inside it run from RTL.
+
+## Documents
+
+- `doc/interface.rst`: ports, formats, registers, resets and the outcome
+  wherever requests meet.
+- `doc/plan.rst`: the implementation plan, with its floorplan, clocking,
+  budgets and the hooks for the late change.
+- `doc/design_review.rst`: review findings and the runs that cover them.
+- `doc/protocol_model.rst`: the Murphi models and what they leave out.
+- `doc/integration.rst`: notes for placing the block in a shader core.
+- `runs/`: the runs table and a record of each run that decided something.
+
 ## Open items
 
 - The slice's whole sign-off (run 18's layout, `runs/slice_eco.rst`)

@@ -35,7 +35,15 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
                                            stopped, pass 53
 18   run 17, 30 passes      105.4 x 164.2  routed, final,   -45.2     -0.44     -16.2     37       3     52.7%  slice_eco
                                            GDS
+18b  run 18, empty build    105.4 x 164.2  routed, final,   -45.2     -0.44     -16.2     37       3     52.7%  slice_signoff
+                                           GDS, sign-off
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
+
+Run 18b is run 18 rebuilt from an empty build folder with ``make
+route-tru_slice THREADS=8`` and ``make final-tru_slice gds-tru_slice``
+at commit 50988c9: every figure above, the clock means (269.6 ps at SS,
+172.3 ps at FF) and the three router markers came out the same. Its
+whole ``signoff run`` is in ``runs/slice_signoff.rst``.
 
 Runs 1 to 5 used clock gating on coarse flops, runs 6 and 7 on
 fine-grained flops. Run 2 was timing-driven global placement without a
@@ -81,6 +89,8 @@ T12  T12, own trunk             449.3 x 224.6 clock tree       -98.8     -1.04  
 T13  writer buffer_room flop    449.3 x 224.6 placed           +1.0      0         ..     ..
 T14  input ports buffered       449.3 x 224.6 placed           +1.7      0         ..     ..
 T15  T14, routed slice views    449.3 x 224.6 global route,    -10.1     -0.089    ..     ..
+                                              fail (overflow)
+T16  T15 from empty build       449.3 x 224.6 global route,    -36.4     -1.09     ..     top_route
                                               fail (overflow)
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 

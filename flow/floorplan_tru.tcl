@@ -217,13 +217,18 @@ foreach slice $slices {
   incr index
 }
 
+# The regions reach down to the SRAMs' row. From y = 19.44 um they held
+# their cells at 41% of the rows, and under slice 1, where the texture
+# ports' buses cross, a global route left 131 gcells over, all horizontal
+# and all at x = 160 to 200 um, y = 20 to 60 um (run T16).
+set region_bottom $sram_y
 set index 0
 foreach slice $slices {
   set slice_x [microns [[$slice getBBox] xMin]]
   set region [odb::dbRegion_create $block "stage$index"]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region \
-    [um [expr {$slice_x + $window_left}]] [um 19.44] \
+    [um [expr {$slice_x + $window_left}]] [um $region_bottom] \
     [um [expr {$slice_x + $window_right}]] [um [expr {$strip_height - $halo_y}]]
   set group [odb::dbGroup_create $region "stage$index"]
   set members 0

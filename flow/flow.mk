@@ -53,7 +53,10 @@ SCAN_CLOCKS_tru := clk 8 cfg_clk 1
 # to 80% and left the west and east edges nearly empty, and global routing
 # overflowed on M3 between the staging banks.
 GPL_ARGS_tru_slice := -timing_driven -routability_driven -density 0.52
-GPL_ARGS_tru := -density 0.65
+# The top is placed routability-driven at 50%: at 65% by wirelength alone
+# its register stage under slice 1, where the texture ports' buses cross,
+# overflowed 131 gcells in global routing (run T16).
+GPL_ARGS_tru := -routability_driven -density 0.5
 DPL_ARGS_tru := -max_displacement {3000 800}
 ASYNC_INPUTS_tru := rst_n cfg_rst_n
 

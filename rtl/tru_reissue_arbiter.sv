@@ -31,6 +31,10 @@ module tru_reissue_arbiter
   logic [61:0]             choice_desc;
   logic                    out_free;
   logic                    out_load;
+  logic                    pin_free;
+  logic                    spare_full;
+  logic [255:0]            spare_data;
+  logic [63:0]             spare_desc;
 
   // input stage under each slice
   for (genvar k = 0; k < SUBCORES; k++) begin : g_input
@@ -77,9 +81,15 @@ module tru_reissue_arbiter
     end
   end
 
-  assign out_free = !rsq_valid || rsq_ready;
+  // The arbiter takes a head whenever the spare entry is empty, a flop, so
+  // rsq_ready reaches only the pin register and the spare entry. Fed to the
+  // input stages' load enables, rsq_ready crossed the strip to all four
+  // stages behind the pins' 380 ps budget and missed the clock gates'
+  // enable setup by 36 ps after the top's clock tree (run T16).
+  assign out_free = !spare_full;
   assign out_load = out_free && (head_valid != '0);
   assign head_taken = choice & {4{out_free}};
+  assign pin_free = !rsq_valid || rsq_ready;
 
   // advance the priority past the winner
   always_ff @(posedge clk) begin
@@ -90,20 +100,45 @@ module tru_reissue_arbiter
     end
   end
 
-  // output register at the pins
+  // The spare entry holds the winner that finds the pin register stalled,
+  // and hands it on first once the pins take their record.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsq_valid <= 1'b0;
-    end else if (out_free) begin
-      rsq_valid <= head_valid != '0;
+      spare_full <= 1'b0;
+    end else if (pin_free) begin
+      spare_full <= 1'b0;
+    end else if (out_load) begin
+      spare_full <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      rsq_data <= choice_data;
-      rsq_desc[RSQ_SUBCORE_LO +: 2] <= choice_index;
-      rsq_desc[RSQ_SUBCORE_LO-1:0] <= choice_desc;
+    if (out_load && !pin_free) begin
+      spare_data <= choice_data;
+      spare_desc[RSQ_SUBCORE_LO +: 2] <= choice_index;
+      spare_desc[RSQ_SUBCORE_LO-1:0] <= choice_desc;
+    end
+  end
+
+  // output register at the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsq_valid <= 1'b0;
+    end else if (pin_free) begin
+      rsq_valid <= spare_full || out_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pin_free && (spare_full || out_load)) begin
+      if (spare_full) begin
+        rsq_data <= spare_data;
+        rsq_desc <= spare_desc;
+      end else begin
+        rsq_data <= choice_data;
+        rsq_desc[RSQ_SUBCORE_LO +: 2] <= choice_index;
+        rsq_desc[RSQ_SUBCORE_LO-1:0] <= choice_desc;
+      end
     end
   end
 

@@ -1,0 +1,58 @@
+Top: routing runs
+=================
+
+Every run here starts from an empty top build on the final views of run
+18b (the slice's LEF and its SS, TT and FF Liberty, each written in a
+session of its own, and its mean register arrival of 269.6 ps at SS).
+
+Run T16: the committed flow of commit 50988c9
+---------------------------------------------
+
+``make gds-tru THREADS=8``. The clock tree balanced slice pins at 233.1 ps,
+top registers at 508.9 ps and slice registers at 502.7 ps (SS); hold
+repair found 2,289 endpoints and inserted 4,409 buffers. After the tree
+setup missed by 36.4 ps (TNS -1.09 ns) on two families of paths::
+
+  rsq_ready (in) -> input_rsq_ready308 -> _19773_ (OR2x2) -> _19774_ (AOI21x1) -> clone3421 -> _20920_/ENA (ICGx4)
+     -28.4 to -36.0 ps: the reissue input stages' load enables
+  u_feedback_writer.hold_valid[0]_reg -> ... -> u_feedback_writer.hold_mask[3]_reg/D   -36.4 ps
+
+``rsq_ready`` fed the load enables of all four reissue input stages, one
+under each slice, so from its pin (x = 165 um) it crossed the strip to
+x = 55 to 390 um behind the pin's 380 ps input budget, three gates and
+the clock gates' 65 ps enable setup. The writer's path starts at a flop
+whose clock pin sees 603 ps at SS (195 ps of slew behind two wire
+buffers on its leaf), 110 ps after the mean of the top's free flops.
+
+Its global route (10 congestion iterations) stopped on the route script's
+limit::
+
+  Overflow gcells: 131 in the open, 16 on macro pins
+
+All 147 gcells were over in the horizontal direction, and 140 of them lay
+at x = 160 to 200 um, y = 20 to 60 um: under slice 1's south pin window,
+where the texture ports' buses cross the register stage of slice 1. The
+global placement had held the register-stage regions at 41% of their rows
+(the whole strip at 14%), from y = 19.44 um up to the slices.
+
+Fixes for run T17:
+
+- RTL (``tru_reissue_arbiter``): a spare entry at the reissue pins. The
+  arbiter now takes a head whenever the spare entry is empty, a flop, so
+  ``rsq_ready`` reaches only the pin register and the spare entry.
+- Floorplan: the register-stage regions reach down to the SRAMs' row
+  (y = 4.32 um), half as dense again.
+- Placement: routability-driven, at a target density of 50% (was 65%, by
+  wirelength alone).
+
+Run T17
+-------
+
+``make route-tru THREADS=8`` with the three fixes. The placement reached
++0.0 ps (placement-stage slice views). After the clock tree, with 4,691
+hold buffers at 2,324 endpoints, one endpoint misses setup::
+
+  l1_ready (in) -> input_l1_ready1 -> OR3x2 -> OR3x2 -> NAND2x2 -> wire360 -> AND4x2
+     -> u_feedback_writer.queue_count[2]_reg/D       -43.5 ps (TNS -0.043 ns)
+
+The ``rsq_ready`` paths meet.

@@ -178,12 +178,18 @@ GDS_MACROS_tru := build/tru_slice/8_final.gds
 # (run T11), which the detailed router takes.
 GRT_ITERATIONS_tru_slice := 100
 GRT_ITERATIONS_tru := 10
+# Gcells in the open that global routing may leave over for the detailed
+# router. The top's 10 iterations left 104, every one horizontal and over
+# by a single track, in one column at x = 160 to 200 um where the texture
+# ports' buses cross the strip (run T17).
+OVERFLOW_LIMIT_tru_slice := 64
+OVERFLOW_LIMIT_tru := 160
 # The final stage starts from the route: the ECO stage's detailed route
 # stops with a segmentation fault on the slice (runs E1 and E2 in
 # runs/slice_eco.rst), so make eco-LEVEL is kept out of the chain.
 FINAL_FROM_tru_slice := 7_route
 FINAL_FROM_tru := 7_route
-late_env = GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
+late_env = GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
   CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) $(LATE_ENV_$(1))
 
 .PRECIOUS: build/%/6_cts.odb build/%/7_route.odb build/%/7_eco.odb build/%/8_final.odb

@@ -13,11 +13,13 @@ set_global_routing_layer_adjustment M3-[lindex [split $::env(ROUTE_LAYERS) -] en
 # Stop on overflow, with the congestion map kept for the layout viewer.
 # Overflow inside a macro's outline is left to the detailed router: it
 # lies on gcells that hold the macro's own pins, which the macro blocks.
-# So are up to 64 gcells in the open over by a track or two. The slice kept
-# 35 such gcells in one 7 x 13 um corner beside its north SRAM after 100
-# iterations, and the router's own check then counts every short.
+# So are a few gcells in the open over by a track or two, up to the
+# level's OVERFLOW_LIMIT. The slice kept 35 such gcells in one 7 x 13 um
+# corner beside its north SRAM after 100 iterations, and the router's own
+# check then counts every short.
 proc check_overflow {report} {
   global build
+  set limit $::env(OVERFLOW_LIMIT)
   if {![file exists $report] || [file size $report] == 0} {
     return
   }
@@ -43,8 +45,8 @@ proc check_overflow {report} {
     }
     incr [expr {$in_macro ? "inside" : "outside"}]
   }
-  puts "Overflow gcells: $outside in the open, $inside on macro pins"
-  if {$outside > 64 || !($outside + $inside)} {
+  puts "Overflow gcells: $outside in the open, $inside on macro pins (limit $limit in the open)"
+  if {$outside > $limit || !($outside + $inside)} {
     write_checkpoint 7_1_grt_overflow
     error "Global routing overflows, see $report and $build/7_1_grt_overflow.odb"
   }

@@ -58,5 +58,9 @@ Diagnosis and what is open
   without a port buffer; both need a slice rebuild.
 - clocks: 22 flops on one leaf net at 85.9 ps of slew at TT.
 - routing: the one M3 spacing marker that the router left.
-- record: ``--record`` has not been run; it is left until the slice's
-  figures stop moving.
+- record: a second whole run with ``--record`` (same layout, 1,147 s)
+  wrote the slice's 16 main figures to ``runs/signoff.csv``, which is that
+  command's output and is committed as written (setup -45.23 ps, hold
+  -16.2 ps, cell area 5,847.5 um2, power 27.93 mW, wire length 394,180 um).
+  That run's verdict: SIGNOFF FAIL, 22 passed; failed rtl, routing,
+  slack, clocks and electrical, the same items as above.

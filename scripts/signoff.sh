@@ -9,7 +9,8 @@ mkdir -p "$out"
 summary="$out/summary.txt"
 : > "$summary"
 
-# Run one named step, keep its log, and note its result in the summary
+# Run one named step, keep its log, and write its result line to
+# $out/NAME.result
 step() {
   local name="$1"
   shift
@@ -23,22 +24,39 @@ step() {
   fi
   local verdict
   verdict=$(grep -E "^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)" "$log" | tail -1)
-  printf "%-24s %-5s %6d s  %s\n" "$name" "$result" $((SECONDS - start)) "$verdict" | tee -a "$summary"
+  printf "%-24s %-5s %6d s  %s\n" "$name" "$result" $((SECONDS - start)) "$verdict" > "$out/$name.result"
+  cat "$out/$name.result"
 }
 
-# Slice to GDS and its views, then its whole sign-off
+own_checks="scan-shift-tru_slice scan-shift-tru four-state-tru_slice four-state-tru \
+  flat-timing flat-clock check-utilization check-channels check-slvt"
+rm -f "$out"/*.result
+
+# Both levels to GDS, the slice first since the top reads its views
 step slice_build make gds-tru_slice final-views-tru_slice THREADS="$threads"
-step slice_signoff signoff run signoff/tru_slice.toml --out "$out/tru_slice" -j "$threads"
-
-# Top to GDS, then its whole sign-off
 step top_build make gds-tru THREADS="$threads"
-step top_signoff signoff run signoff/tru.toml --out "$out/tru" -j "$threads"
 
-# The project's own checks
-for target in scan-shift-tru_slice scan-shift-tru four-state-tru_slice four-state-tru \
-    flat-timing flat-clock check-utilization check-channels check-slvt; do
-  step "$target" make "$target"
+# The two whole sign-off runs and the project's own checks side by side,
+# since none of them writes what another reads
+half=$(( threads > 1 ? threads / 2 : 1 ))
+step slice_signoff signoff run signoff/tru_slice.toml --out "$out/tru_slice" -j "$half" &
+step top_signoff signoff run signoff/tru.toml --out "$out/tru" -j "$half" &
+(
+  for target in $own_checks; do
+    step "$target" make "$target" FLAT_THREADS="$half"
+  done
+) &
+wait
+
+# The summary in a fixed order; a step without a result line failed to run
+for name in slice_build top_build slice_signoff top_signoff $own_checks; do
+  if [ -f "$out/$name.result" ]; then
+    cat "$out/$name.result" >> "$summary"
+  else
+    printf "%-24s %-5s  no result\n" "$name" FAIL >> "$summary"
+  fi
 done
 
 echo "signoff: summary in $summary"
+cat "$summary"
 ! grep -q " FAIL " "$summary"

@@ -341,6 +341,35 @@ The top routes on M1 to M7, crossing the slices on M6 and M7 only, and its
 M8 and M9 mesh feeds the slices' M5 pins through via stacks. Block power pins
 are on M9.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8cf133e, the last commit that changes
+``rtl/``: the spare entry at the reissue pins, so that ``rsq_ready`` no
+longer crosses the strip. Every later change to the RTL is an ECO.
+
+The outline that the frozen RTL gives, with the slice at the planned
+utilization of 53% and both levels 2:1 on the placement grids above:
+
+============ ================= ================================================
+Item         Outline (um)      Measured
+============ ================= ================================================
+Slice        105.408 x 164.16  17,303.8 um2 die; 52.72% utilization on the
+                               routed layout (5,901.3 um2 of cells over
+                               11,193.1 um2 of rows; run 18b,
+                               ``make check-utilization``)
+Block        449.28 x 224.64   100,926.3 um2 die (0.101 mm2); four slices, two
+                               feedback SRAMs and the top strip (runs 18b and
+                               T17)
+============ ================= ================================================
+
+The slice's outline is the smallest one on the 1.728 x 2.16 um grid whose
+routed utilization came to 53% (a 101.952 x 155.52 um slice reached 61.5%
+after its clock tree and did not route, runs 9 and 10). The block's outline
+follows from the slice by the floorplan script: four slices, 6.912 um
+channels, 3.456 um edges and a 56.16 um strip, which is the smallest
+strip that makes the block 2:1 on the grid.
+
 Power
 -----
 

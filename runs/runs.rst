@@ -92,6 +92,7 @@ T15  T14, routed slice views    449.3 x 224.6 global route,    -10.1     -0.089 
                                               fail (overflow)
 T16  T15 from empty build       449.3 x 224.6 global route,    -36.4     -1.09     ..     top_route
                                               fail (overflow)
+T17  reissue spare entry        449.3 x 224.6 detailed route   -159.4    -5.59     18.3%  top_route
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Runs T3 and T4 are ``make place-tru`` on the slice abstracts of runs 11

@@ -56,3 +56,41 @@ hold buffers at 2,324 endpoints, one endpoint misses setup::
      -> u_feedback_writer.queue_count[2]_reg/D       -43.5 ps (TNS -0.043 ns)
 
 The ``rsq_ready`` paths meet.
+
+Its global route (10 congestion iterations) left::
+
+  Overflow gcells: 104 in the open, 6 on macro pins
+
+again all horizontal and over by one track, now in one column at x = 180
+to 200 um from the south edge up to the slices. The nets named most often
+there are the return router's registered texture data
+(``u_return_router.pin_data``, 341 of the gcells' entries), then its clamp
+field, the reissue input data, the slices' feedback records and the
+arbiter's choice: the buses that fan out from the texture ports (x = 134.6
+to 224.6 um) to all four slices. The route script's limit became a level
+setting (160 for the top), the stage was run again from the clock tree
+(``make gds-tru THREADS=8``), and global routing went on.
+
+On global-route parasitics, after the route stage's repairs::
+
+  wns max -159.38, tns max -5594.64
+  worst slack min -50.03, tns min -10024.62
+  Clock latency ss  free     738 pins  min  104.1  mean  552.6  max  657.8 ps
+  Clock latency ss  gated   5265 pins  min  114.5  mean  546.0  max  618.4 ps
+
+Against the tree's own estimate (mean 499.6 and 502.1 ps, latest 584.7
+ps) the clock came out about 50 ps later and 70 ps wider: the top routes
+its clock nets on M6 and M7 only (``CLOCK_LAYERS_tru``), leaves too, so
+every flop's clock pin hangs on a via stack from M6, which the tree
+stage's estimate on M6 does not see.
+
+The detailed route's tenth pass held 553 markers (the pass-10 report has
+611: 83 end-of-line keep-outs on M4, 82 M5 spacing, 73 M2 shorts and
+more); 414 of them lie at x = 180 to 200 um, y = 20 to 40 um, in the
+column above, and most of the rest along the north band, where the
+sub-core ports meet the slices' pins. Each pass took about five minutes.
+
+What the next top run should carry, not tried yet: texture ports spread
+over a wider stretch of the south edge, or the return router's register
+for each slice placed under that slice, so that the buses do not funnel
+through one column; clock leaves allowed on the lower layers.

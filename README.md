@@ -19,14 +19,16 @@ synchronizer's place). The slice with its clock tree (run
 14, its three 64x256 SRAMs in the west column) is
 `doc/images/tru_slice_placed.png`.*
 
-**Status: first full pass under way, not signed off (commit 248ac40 and
-the records after it).** The slice is routed, filled and streamed to GDS
-from run 18, with its views for the top; its first whole `signoff run`
-ended SIGNOFF FAIL with 19 checks passed (`runs/slice_eco.rst`). The top
-has its clock tree on the routed slice's views (run T15, setup -10.1 ps,
-hold +6.4 ps); its global route overflowed, so it has no route, GDS or
-sign-off yet. `signoff/pending` lists every miss that is known. RTL
-freeze is not declared.
+**Status: first full pass under way, not signed off (commit a9a7c15 and
+the records after it).** The slice was rebuilt from an empty build folder
+(run 18b, the same layout and figures as run 18) and went through a whole
+`signoff run` with its GDS: SIGNOFF FAIL with 22 checks passed, drc, lvs
+and gatesim among them; rtl, routing, slack, clocks and electrical fail
+(`runs/slice_signoff.rst`). The top (run T17) is through its clock tree
+and global route and in detailed routing; its GDS and whole sign-off are
+not done yet (`runs/top_route.rst`). The RTL is frozen at commit 8cf133e
+(the implementation plan, section RTL freeze). `signoff/pending` lists
+every miss that is known.
 
 ## Targets and results
 
@@ -40,16 +42,16 @@ derates and 30 ps of setup uncertainty.
 | Return throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Fallback latency | at most 9 cycles | 8 | bench |
-| Setup at 943 ps, slice | slack not negative | -45.2 ps at SS on the extracted final layout (58 endpoints, TNS -0.44 ns) | run 18, whole sign-off |
-| Setup at 943 ps, top | slack not negative | +1.7 ps placed (run T14); -10.1 ps after the clock tree on the routed slice's views | runs T14, T15 |
-| Hold, slice | slack not negative | -16.2 ps at FF on the extracted final layout (176 scan-in pins) | run 18, whole sign-off |
-| Slice utilization | 53% | 52.72% on the final layout | run 18, `make check-utilization` |
+| Setup at 943 ps, slice | slack not negative | -45.2 ps at SS on the extracted final layout (58 endpoints, TNS -0.44 ns) | run 18b, whole sign-off |
+| Setup at 943 ps, top | slack not negative | -43.5 ps after the clock tree (one endpoint, l1_ready to the feedback writer's queue count); -159.4 ps on global-route parasitics | run T17 |
+| Hold, slice | slack not negative | -16.2 ps at FF on the extracted final layout (176 scan-in pins), -7.0 ps at SS (one input) | run 18b, whole sign-off |
+| Slice utilization | 53% | 52.72% on the final layout | run 18b, `make check-utilization` |
 | Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | floorplan |
 | SLVT share | at most 35% of cells | 6.61% slice, 5.90% top, on the clock-tree databases | `own_checks` |
-| Clock insertion | at most 595 ps | slice 292 ps from its pin after its tree, 354 ps at global route; top 534.6 ps to its latest register, slice registers' mean 493.1 ps (estimate on the clock-tree views) | runs 14, 17, T12 |
-| Clock skew | at most 100 ps | slice 61 ps at SS after its tree, 106 ps at global route; flat figure not measured yet | runs 14, 17 |
-| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice: sign-off's ir check passed (ideal supplies on its M5 pins); top not measured | run 18, whole sign-off |
-| Cells | slice 44,000, top 32,000 | slice 30,338, top 14,582 at synthesis | slot count record, `make synth-tru` |
+| Clock insertion | at most 595 ps | slice 320.9 ps from its pin on the final layout; top: 584.7 ps to its latest register after the tree (placement parasitics), 657.8 ps on global-route parasitics; slice registers' mean 502.7 ps | runs 18b, T17 |
+| Clock skew | at most 100 ps | slice 91.0 ps at SS on the final layout; top registers' mean 499.6 ps (free) and 502.1 ps (gated) with the latest at 584.7 ps after the tree; flat figure not measured yet | runs 18b, T17 |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice: sign-off's ir check passed (ideal supplies on its M5 pins); top not measured | run 18b, whole sign-off |
+| Cells | slice 44,000, top 32,000 | slice 30,338, top 15,647 at synthesis | `make synth-tru_slice synth-tru` (runs 18b, T17) |
 | Coverage, lines and branches | 90% | `tru` 98.3% and 97.1%, `tru_slice` 97.8% and 96.9% | `signoff run --only coverage` |
 | Mutants, all and control | 26 of 30, 14 of 20 | `tru` 27 and 20, `tru_slice` 28 and 15 | `signoff run --only mutants` |
 
@@ -118,37 +120,41 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- The slice's whole sign-off (run 18's layout, `runs/slice_eco.rst`)
-  failed slack (setup -45.2 ps at SS in staging bank 1's
-  read-modify-write, a 122 um detour of an SRAM read pin; hold -16.2 ps
-  at FF on 176 scan-in pins), electrical (123 pins over the slew limit on
-  the scan-enable tree, 40 unbuffered iss_desc inputs), clocks (clock
-  slew 85.9 ps at TT), routing (one M3 spacing marker), rtl (netlist and
-  RTL registers not all paired; not examined), gatesim (an assertion
-  before reset, since removed) and drc (no GDS then). It passed bench,
-  coverage, mutants, power, IR drop, crossings, exceptions and the SDC
-  checks.
+- The slice's whole sign-off (run 18b, `runs/slice_signoff.rst`) fails
+  slack (setup -45.2 ps at SS in staging bank 1's read-modify-write, a
+  122 um detour of an SRAM read pin; hold -16.2 ps at FF on 176 scan-in
+  pins and -7.0 ps at SS on one input), electrical (123 pins over the
+  slew limit on the scan-enable tree, 40 unbuffered iss_desc inputs),
+  clocks (clock slew 85.9 ps at TT), routing (one M3 spacing marker) and
+  rtl. It passes the other 22 checks, drc, lvs, gatesim, IR drop and the
+  record among them.
+- rtl: synthesis merges the words of unpacked arrays before it names
+  their flops, so 1,045 registers stay unpaired each way. Mapping the
+  arrays first pairs them all and leaves 12 staging-bank address inputs
+  and 4 registers open (`runs/slice_rtl_names.rst`); the change alters
+  the slice's netlist and waits for its next rebuild.
 - The timing ECO on the routed slice (`flow/eco.tcl`, `make
-  eco-tru_slice`) repairs hold (430 buffers) and setup on extracted
-  parasitics, but its detailed route stops with a segmentation fault;
-  the final stage therefore starts from the route (`FINAL_FROM`).
-- The routed slice's timing views were first written without its
-  parasitics; `flow/timing_model.tcl` now reads them through a SPEF.
-- The top (run T15): after its clock tree setup misses by 10.1 ps at
-  clock-gate enables fed from rsq_ready; its global route with 10
-  congestion iterations left 396 gcells over (limit 64). Route, GDS,
-  grid drop, whole sign-off and the flat timing and clock checks are
-  still to do.
-- RTL freeze is not declared. The feedback writer's buffer-full flag is
-  now a register (commit f367d58), which took the top's placed slack from
-  -56.5 ps to +1.0 ps.
+  eco-tru_slice`) repairs hold and setup on extracted parasitics, but its
+  detailed route stops with a segmentation fault; the final stage
+  therefore starts from the route (`FINAL_FROM`).
+- The top (run T17, `runs/top_route.rst`): after its clock tree one
+  endpoint misses setup by 43.5 ps (l1_ready to the feedback writer's
+  queue count); on global-route parasitics setup is -159.4 ps and hold
+  -50.0 ps, and its latest register sees 657.8 ps. The clock nets route
+  on M6 and M7 only, leaves too, which the clock-tree estimate does not
+  see. Its global route left 104 gcells over by one track in the column
+  at x = 160 to 200 um where the texture ports' buses cross the strip,
+  and its detailed route held 553 markers after 10 passes, 414 of them
+  in that column.
+- Not done yet: the top's GDS and whole sign-off, its grid drop, flat
+  timing and clock across both levels, the top's scan shift on its final
+  netlist, the channel and SLVT checks on final layouts, and a `make
+  signoff` summary.
 - The slice is 38% over its planned cell count at eight slots; the
   specification's size limit for the slice (44,000 cells) holds.
 - With eight slots the fallback queue holds every quad in flight, so
   parking, and the review case that overflows the queue, cannot occur; the
   parking path is switched off by a parameter.
-- The four registered copies of the core reset are kept apart as
-  instances of `tru_reset_copy` (commit f367d58).
 - `signoff/pending` lists these misses under the project's own keys. The
   sign-off command accepts one list of open items, so there is no
   `tb/pending`; every bench run passes.

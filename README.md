@@ -81,7 +81,7 @@ top's early sign-off on its netlist. A clean clone passed it at commit
 | `make cts-tru_slice`, `route-tru_slice`, `eco-tru_slice`, `gds-tru_slice` | Clock tree, routing, the timing ECO on the routed layout, fill and GDS of the slice |
 | `make final-views-tru_slice` | The routed slice's LEF and its SS, TT and FF Liberty, one corner a session |
 | `make place-tru`, `gds-tru` | The same for the top, with the slice's views |
-| `make signoff` | Both levels to GDS, `signoff run` on each and the own checks below, with a summary in `build/signoff/summary.txt` (hours) |
+| `make signoff` | Both levels to GDS, then `signoff run` on each and the own checks below side by side, with a summary in `build/signoff/summary.txt` (hours) |
 | `make ci` | Everything that CI checks |
 
 Make `build/` a link to a folder outside the checkout if you want results to

@@ -53,10 +53,13 @@ SCAN_CLOCKS_tru := clk 8 cfg_clk 1
 # to 80% and left the west and east edges nearly empty, and global routing
 # overflowed on M3 between the staging banks.
 GPL_ARGS_tru_slice := -timing_driven -routability_driven -density 0.52
-# The top is placed routability-driven at 50%: at 65% by wirelength alone
-# its register stage under slice 1, where the texture ports' buses cross,
-# overflowed 131 gcells in global routing (run T16).
-GPL_ARGS_tru := -routability_driven -density 0.5
+# The top is placed routability-driven at a target density of 30%. The
+# logic that talks to all four slices (reissue arbiter, feedback writer,
+# return router) gathers at x = 180 to 200 um, and at 65% by wirelength
+# (run T16) or 50% routability-driven (run T17) that bin filled to about
+# 70% and global routing overflowed there (131 and 104 gcells); at 30% it
+# routed with none (run T19). The rows are 18% full on average.
+GPL_ARGS_tru := -routability_driven -density 0.3
 DPL_ARGS_tru := -max_displacement {3000 800}
 ASYNC_INPUTS_tru := rst_n cfg_rst_n
 

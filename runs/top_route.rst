@@ -94,3 +94,44 @@ What the next top run should carry, not tried yet: texture ports spread
 over a wider stretch of the south edge, or the return router's register
 for each slice placed under that slice, so that the buses do not funnel
 through one column; clock leaves allowed on the lower layers.
+
+Run T18: texture ports spread (scratch, judged at global route)
+----------------------------------------------------------------
+
+A scratch copy of the flow at commit b2114d7 with the ``ret_*`` and
+``rsq_*`` ports over x = 54.6 to 214.6 um (160 um, was 90) and the ``l1_*``
+ports over x = 234.6 to 324.6 um, through ``make route-tru THREADS=6`` on
+run 18b's views. Its global route left::
+
+  Overflow gcells: 333 in the open, 32 on macro pins (limit 160 in the open)
+
+and 338 of the 365 gcells lay again at x = 180 to 200 um. Not adopted: the
+ports' place is not the cause. Binned by 20 um of x, T17's clock-tree
+database has 730 um2 of cells at x = 180 to 200 um in the 56 um strip,
+against 120 to 500 um2 in the other busy bins and 18% of the rows over the
+whole block: the reissue arbiter (278 named cells there), the feedback
+writer (214), the ``rsq_data`` registers (173) and the return router (92),
+the logic that talks to all four slices, which wirelength pulls to one
+place. The global placement's target density of 50% lets that bin fill to
+about 70%.
+
+Run T17, end: stopped in detailed routing
+-----------------------------------------
+
+The router's markers after each pass (the tool's "Completing 100% with N
+violations" lines, passes 0 to 18)::
+
+  13415 5587 5638 1732 1087 960 900 854 842 734 611 553 534 481 433 322 294 611 375
+
+They stopped falling at about 300, most in the column at x = 180 to
+200 um, and each pass took five to ten minutes, so the run was stopped in
+pass 19 (about 1 h 50 min of detailed routing) without a database.
+
+Run T19: placement at 30% density (scratch, then adopted)
+--------------------------------------------------------
+
+The same scratch copy at commit b2114d7 with only the top's target
+density changed from 0.5 to 0.3 (``-routability_driven -density 0.3``),
+``make route-tru THREADS=6`` on run 18b's views. Its global route left no
+overflow at all: the route script found no congestion report and went on
+to its repairs. The setting is committed in ``flow/flow.mk``.

@@ -135,3 +135,22 @@ density changed from 0.5 to 0.3 (``-routability_driven -density 0.3``),
 ``make route-tru THREADS=6`` on run 18b's views. Its global route left no
 overflow at all: the route script found no congestion report and went on
 to its repairs. The setting is committed in ``flow/flow.mk``.
+
+After the tree T19 misses setup by 22.8 ps (TNS -0.034 ns; l1_ready to
+the writer's queue count, a slice's scan output, rsq_ready to a clock
+gate) with 3,239 hold buffers, and its latest register sees 561.7 ps at
+SS. On global-route parasitics, after the route stage's repairs::
+
+  wns max -58.82, tns max -112.49
+  worst slack min -50.39, tns min -5142.01
+
+Its detailed route (30 passes) went from 7,600 markers to 145 by the
+tenth pass and held there; all 145 lie in the 4.32 um north band, 140 of
+them M5 spacing, end-of-line and shorts between the sub-core ports
+(``rfN_*``, placed on the slice pin's layer straight above it) and VDD::
+
+  7600 1425 975 203 163 161 148 148 147 147 145 145 ...
+
+The ports on M5 there stand on the tracks of the top's M5 power shapes;
+moving those ports off the straps, or the straps off the band, is the
+next fix.

@@ -20,6 +20,19 @@ global_connect
 check_supplies
 check_placement -verbose
 
+# A net that bears an instance's name makes the written SPEF ambiguous:
+# read back, OpenSTA missed the pins of the top's clock delay buffers,
+# whose nets cts_tru.tcl names after them (STA-1652, run T19). Such nets
+# take a suffix.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 # Check the routing as it is written
 set antenna_nets [check_antennas -report_file $build/reports/8_antennas.rpt]
 if {$antenna_nets} {

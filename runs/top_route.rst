@@ -144,13 +144,27 @@ SS. On global-route parasitics, after the route stage's repairs::
   wns max -58.82, tns max -112.49
   worst slack min -50.39, tns min -5142.01
 
-Its detailed route (30 passes) went from 7,600 markers to 145 by the
-tenth pass and held there; all 145 lie in the 4.32 um north band, 140 of
-them M5 spacing, end-of-line and shorts between the sub-core ports
-(``rfN_*``, placed on the slice pin's layer straight above it) and VDD::
+Its detailed route ended clean after 20 passes (30 min 40 s at six
+threads, 16.2 GB at its peak)::
 
-  7600 1425 975 203 163 161 148 148 147 147 145 145 ...
+  7600 1425 975 203 163 161 148 148 147 147 145 145 145 145 145 134 132 196 138 128 0
+  Router markers: 0
+  Antenna violations: 0
 
-The ports on M5 there stand on the tracks of the top's M5 power shapes;
-moving those ports off the straps, or the straps off the band, is the
-next fix.
+From the fifth to the nineteenth pass the markers left lay in the 4.32 um
+north band, M5 spacing, end-of-line and shorts between the sub-core ports
+(``rfN_*``, on the slice pin's layer straight above it) and VDD; the
+router's stubborn-tile passes then cleared them.
+
+The routed database was copied into the project's build folder and the
+final stage run there (``make gds-tru THREADS=8``). It wrote the final
+database, DEF, netlist and SPEF, then stopped on the flow's check for
+objects that OpenSTA could not find::
+
+  [WARNING STA-1652] build/tru/8_final.spef line 768420, pin clk_registers_delay_1:8 not found.
+
+(96 such lines). ``flow/cts_tru.tcl`` names each clock delay buffer's
+output net after the buffer, and the SPEF that the final stage writes and
+reads back is then ambiguous. The final stage now renames any net that
+bears an instance's name (the slice has none, so its final layout is
+unchanged), and was run again.

@@ -19,16 +19,24 @@ synchronizer's place). The slice with its clock tree (run
 14, its three 64x256 SRAMs in the west column) is
 `doc/images/tru_slice_placed.png`.*
 
-**Status: first full pass under way, not signed off (commit a9a7c15 and
-the records after it).** The slice was rebuilt from an empty build folder
-(run 18b, the same layout and figures as run 18) and went through a whole
-`signoff run` with its GDS: SIGNOFF FAIL with 22 checks passed, drc, lvs
-and gatesim among them; rtl, routing, slack, clocks and electrical fail
-(`runs/slice_signoff.rst`). The top (run T17) is through its clock tree
-and global route and in detailed routing; its GDS and whole sign-off are
-not done yet (`runs/top_route.rst`). The RTL is frozen at commit 8cf133e
-(the implementation plan, section RTL freeze). `signoff/pending` lists
-every miss that is known.
+**Status: first full pass done, not signed off (commit 526fe71 and the
+records after it).** Both levels are routed, filled and streamed to GDS
+from empty build folders: the slice as run 18b, the top as run T19 (0
+router markers). `make signoff` ran both whole sign-offs, in both modes,
+and the own checks; its summary is `runs/signoff_summary.txt`. Slice:
+SIGNOFF FAIL with 22 checks passed (rtl, routing, slack, clocks and
+electrical fail, `runs/slice_signoff.rst`). Top: see `runs/top_route.rst`.
+Flat timing across both levels misses setup and hold; flat insertion
+meets 595 ps and flat skew misses 100 ps. The RTL is frozen at commit
+8cf133e (the implementation plan, section RTL freeze). `signoff/pending`
+lists every miss that is known.
+
+<img src="doc/images/tru_routed.png" width="640" alt="Routed tru">
+
+*The routed block (`build/tru/8_final.odb` of run T19, drawn by
+`scripts/layout_picture.py`): the M8 and M9 mesh over the four slices, and
+the south strip with the two feedback SRAMs and the register-stage
+regions. The routed slice is `doc/images/tru_slice_routed.png`.*
 
 ## Targets and results
 
@@ -43,14 +51,15 @@ derates and 30 ps of setup uncertainty.
 | Reissue throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Fallback latency | at most 9 cycles | 8 | bench |
 | Setup at 943 ps, slice | slack not negative | -45.2 ps at SS on the extracted final layout (58 endpoints, TNS -0.44 ns) | run 18b, whole sign-off |
-| Setup at 943 ps, top | slack not negative | -43.5 ps after the clock tree (one endpoint, l1_ready to the feedback writer's queue count); -159.4 ps on global-route parasitics | run T17 |
+| Setup at 943 ps, top | slack not negative | -58.7 ps at SS in the top's sign-off (30 endpoints, l1_ready to the feedback writer's queue count); flat across both levels -112.5 ps (TNS -2.81 ns) | run T19, whole sign-off and `make flat-timing` |
 | Hold, slice | slack not negative | -16.2 ps at FF on the extracted final layout (176 scan-in pins), -7.0 ps at SS (one input) | run 18b, whole sign-off |
+| Hold, top and flat | slack not negative | top -50.7 ps at SS (207 endpoints, slice 2's feedback records into the writer), -50.3 ps at FF (641 endpoints); flat -62.2 ps at SS, -56.2 ps at FF (TNS -11.15 ns) | run T19, whole sign-off and `make flat-timing` |
 | Slice utilization | 53% | 52.72% on the final layout | run 18b, `make check-utilization` |
-| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | floorplan |
-| SLVT share | at most 35% of cells | 6.61% slice, 5.90% top, on the clock-tree databases | `own_checks` |
-| Clock insertion | at most 595 ps | slice 320.9 ps from its pin on the final layout; top: 584.7 ps to its latest register after the tree (placement parasitics), 657.8 ps on global-route parasitics; slice registers' mean 502.7 ps | runs 18b, T17 |
-| Clock skew | at most 100 ps | slice 91.0 ps at SS on the final layout; top registers' mean 499.6 ps (free) and 502.1 ps (gated) with the latest at 584.7 ps after the tree; flat figure not measured yet | runs 18b, T17 |
-| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice: sign-off's ir check passed (ideal supplies on its M5 pins); top not measured | run 18b, whole sign-off |
+| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | run T19, `make check-channels` |
+| SLVT share | at most 35% of cells | 6.92% slice, 5.83% top, 6.76% over the block | runs 18b and T19, `make check-slvt` |
+| Clock insertion | at most 595 ps | flat 570.9 ps at SS (route_valid[3]), 406.2 ps at FF; slice 320.9 ps from its pin | runs 18b and T19, `make flat-clock` |
+| Clock skew | at most 100 ps | flat 133.2 ps at SS, 110.8 ps at FF; slice 91.0 ps; the slices' clock pins at 234.3 to 264.5 ps | runs 18b and T19, `make flat-clock` |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | sign-off's ir check passed at both levels (ideal supplies on the slice's M5 and the top's M9 pins) | runs 18b and T19, whole sign-off |
 | Cells | slice 44,000, top 32,000 | slice 30,338, top 15,647 at synthesis | `make synth-tru_slice synth-tru` (runs 18b, T17) |
 | Coverage, lines and branches | 90% | `tru` 98.3% and 97.1%, `tru_slice` 97.8% and 96.9% | `signoff run --only coverage` |
 | Mutants, all and control | 26 of 30, 14 of 20 | `tru` 27 and 20, `tru_slice` 28 and 15 | `signoff run --only mutants` |
@@ -137,19 +146,21 @@ index); the slices inside it run from RTL.
   eco-tru_slice`) repairs hold and setup on extracted parasitics, but its
   detailed route stops with a segmentation fault; the final stage
   therefore starts from the route (`FINAL_FROM`).
-- The top (run T17, `runs/top_route.rst`): after its clock tree one
-  endpoint misses setup by 43.5 ps (l1_ready to the feedback writer's
-  queue count); on global-route parasitics setup is -159.4 ps and hold
-  -50.0 ps, and its latest register sees 657.8 ps. The clock nets route
-  on M6 and M7 only, leaves too, which the clock-tree estimate does not
-  see. Its global route left 104 gcells over by one track in the column
-  at x = 160 to 200 um where the texture ports' buses cross the strip,
-  and its detailed route held 553 markers after 10 passes, 414 of them
-  in that column.
-- Not done yet: the top's GDS and whole sign-off, its grid drop, flat
-  timing and clock across both levels, the top's scan shift on its final
-  netlist, the channel and SLVT checks on final layouts, and a `make
-  signoff` summary.
+- The top (run T19, `runs/top_route.rst`), whole sign-off: setup -58.7
+  ps at SS (30 endpoints, l1_ready to the feedback writer's queue count),
+  hold -50.7 ps at SS and -50.3 ps at FF (slice 2's feedback records into
+  the writer's held record; scan-in pins), 184 slew misses (the reset
+  synchronizers), 2,555 ports without a buffer, clock slew 125.6 ps at TT,
+  85 crossings without an entry in the configuration, u_slice0's scan-in
+  pins in equiv and rtl, and 1,200 n-wells without a tap in lvs. Its
+  routing, IR drop, power, gatesim, bench and coverage pass.
+- Flat timing across both levels (`make flat-timing`): setup -112.5 ps
+  at SS, hold -62.2 ps at SS and -56.2 ps at FF; flat skew 133.2 ps at SS
+  (`make flat-clock`), where the slices' clock pins spread from 234.3 to
+  264.5 ps. The top's clock nets route on M6 and M7 only, leaves too.
+- Next top run: clock leaves on the lower layers, the slice branch
+  balanced on routed parasitics, and hold repair with margin on extracted
+  parasitics; the ECO stage is still kept out of the chain.
 - The slice is 38% over its planned cell count at eight slots; the
   specification's size limit for the slice (44,000 cells) holds.
 - With eight slots the fallback queue holds every quad in flight, so

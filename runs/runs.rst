@@ -92,8 +92,17 @@ T15  T14, routed slice views    449.3 x 224.6 global route,    -10.1     -0.089 
                                               fail (overflow)
 T16  T15 from empty build       449.3 x 224.6 global route,    -36.4     -1.09     ..     top_route
                                               fail (overflow)
-T17  reissue spare entry        449.3 x 224.6 detailed route   -159.4    -5.59     18.3%  top_route
+T17  reissue spare entry        449.3 x 224.6 detailed route,  -159.4    -5.59     18.3%  top_route
+                                              stopped
+T18  T17, ports spread          449.3 x 224.6 global route,    ..        ..        ..     top_route
+                                              fail (overflow)
+T19  T17, density 30%           449.3 x 224.6 routed, final,   -58.7     -0.327    19.0%  top_route
+                                              GDS, sign-off
 ==== ========================== ============= ================ ========= ========= ====== ===============================
+
+Run T16 gives WNS and TNS at SS after the clock tree, T17 on global-route
+parasitics, and T19 from the top's whole sign-off on extracted parasitics
+(``runs/top_route.rst``). T18 was a scratch run.
 
 Runs T3 and T4 are ``make place-tru`` on the slice abstracts of runs 11
 and 14. Runs T5 and T6 ran ``flow/cts_tru.tcl`` and ``flow/route.tcl`` by

@@ -64,3 +64,7 @@ Diagnosis and what is open
   -16.2 ps, cell area 5,847.5 um2, power 27.93 mW, wire length 394,180 um).
   That run's verdict: SIGNOFF FAIL, 22 passed; failed rtl, routing,
   slack, clocks and electrical, the same items as above.
+
+A third whole run, the one inside ``make signoff`` (``runs/signoff_summary.txt``,
+1,143 s), found the same items and now compares the record: SIGNOFF FAIL,
+23 passed; failed rtl, routing, slack, clocks and electrical.

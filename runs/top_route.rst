@@ -128,7 +128,7 @@ They stopped falling at about 300, most in the column at x = 180 to
 pass 19 (about 1 h 50 min of detailed routing) without a database.
 
 Run T19: placement at 30% density (scratch, then adopted)
---------------------------------------------------------
+---------------------------------------------------------
 
 The same scratch copy at commit b2114d7 with only the top's target
 density changed from 0.5 to 0.3 (``-routability_driven -density 0.3``),
@@ -168,3 +168,68 @@ output net after the buffer, and the SPEF that the final stage writes and
 reads back is then ambiguous. The final stage now renames any net that
 bears an instance's name (the slice has none, so its final layout is
 unchanged), and was run again.
+
+Run T19: final stage, GDS and whole sign-off
+--------------------------------------------
+
+The final stage renamed 5 nets apart from their instances and wrote the
+extracted views; its own report on them: setup -70.9 ps at SS (TNS -0.61
+ns), hold -50.7 ps (TNS -7.02 ns), insertion 570.9 ps at SS and 400.5 ps at
+FF. ``make signoff THREADS=8`` then found both levels built and ran the two
+whole sign-offs (``-j 4`` each) beside the own checks; its summary is
+``runs/signoff_summary.txt``.
+
+The top's sign-off, in the tool's words::
+
+  FAIL  slack        34 of 42 items passed
+        fail setup/func/SS: -0.058733 ns, l1_ready to u_feedback_writer.queue_count[2]_reg/D; 30 of 14242 endpoints miss, by 0.327 ns in all
+        fail output_setup/func/SS: -0.031658 ns, u_core_reset_sync.second_stage_reg/QN to l1_valid; 2 of 2806 endpoints
+        fail hold/func/SS: -0.050719 ns, u_slice2/fbr_record[27] to u_feedback_writer.hold_record[107]_reg/D; 207 of 14199 endpoints
+        fail hold/func/TT: -0.045682 ns, the same path; 258 endpoints
+        fail hold/func/FF: -0.050295 ns, route_data[612]_reg/QN to route_data[603]_reg/SI; 641 of 14199 endpoints, by 7.004 ns in all
+  FAIL  electrical   6 of 13 items passed
+        fail slew/func/SS: 184 pins over; worst u_core_reset_to_cfg.first_stage_reg/D 0.7088 ns (at most 0.32)
+        fail port_buffers: 2555 ports meet logic with no buffer or pad between: cfg_ack, cfg_req, cfg_rst_n, iss0_desc[0], ...
+  FAIL  clocks       13 of 16 items passed
+        fail slew/func/TT: 125.56 ps (at most 60), route_valid[3]_reg/CLK; 38 of 5999 pins over
+        fail port_skew/func/FF/clk: 0.04762 ns (at most 0.04715), u_slice_reset3/copy_rst_n_reg/CLK
+  FAIL  equiv        5 of 6 items passed
+        fail macros: 8 of 1762 macro inputs differ from the synthesised netlist: u_slice0/scan_in[0], ...
+  FAIL  rtl          4 of 6 items passed
+        error registers: 2 of 5995 registers' next states are undecided, with differences elsewhere
+        fail macros: 8 of 1762 macro inputs differ from the RTL: u_slice0/scan_in[0], ...
+  FAIL  crossings    1 of 2 items passed
+        fail unlisted/func: 85 crossings with no [[crossing]] entry: cfg_rst_n (asynchronous) to u_cfg_reset_sync.second_stage_reg (cfg_clk), ...
+  FAIL  lvs          6 of 7 items passed
+        fail wells: 1200 n-wells reach no tap (fill every row): 410.832,206.01 um, ...
+
+Passed so far: lock, design, size, structure, placement, grid, bench,
+coverage, parasitics, corners, power, exceptions, constrained, sdc,
+macros, gatesim, ir and routing.
+
+The own checks in the same ``make signoff``: scan shift passes at both
+levels on the final netlists (the top's chains through the slice netlist
+in each copy), four-state passes at both levels, slice utilization
+52.72%, channels 6.912 um (3.456 um at the edges), SLVT 6.92% of the
+slice's cells and 5.83% of the top's. Flat timing (both final netlists,
+each slice SPEF read into each copy by path)::
+
+  FAIL setup ss: worst slack -112.5 ps, TNS -2810.7 ps
+       u_slice3/rsq_desc[56]_reg/QN -> u_reissue_arbiter.g_input[3].u_input.head_desc[56]_reg/D
+  FAIL hold ss: worst slack -62.2 ps, TNS -4547.9 ps
+  info setup ff: worst slack 16.8 ps
+  FAIL hold ff: worst slack -56.2 ps, TNS -11153.4 ps
+       u_slice2/fbr_record[20]_reg/QN -> u_feedback_writer.hold_record[100]_reg/D
+
+and flat clock::
+
+  PASS insertion ss: 570.9 ps, limit 595 ps
+  FAIL skew ss: 133.2 ps (latest 570.9 ps, earliest 437.7 ps over 40165 flop and SRAM clock pins), limit 100 ps
+  info skew ff: 110.8 ps
+  slices' clock pins at 261.8, 264.5, 241.1 and 234.3 ps (SS)
+
+The flat hold misses sit where the top's own sign-off finds them, slice
+2's feedback records into the writer: the slice's clock pins spread by 30
+ps on the routed trunk, and hold was repaired on placement parasitics
+with clock wires estimated on M6, while the routed clock leaves hang on
+M6 and M7 via stacks.

@@ -203,9 +203,21 @@ The top's sign-off, in the tool's words::
   FAIL  lvs          6 of 7 items passed
         fail wells: 1200 n-wells reach no tap (fill every row): 410.832,206.01 um, ...
 
-Passed so far: lock, design, size, structure, placement, grid, bench,
-coverage, parasitics, corners, power, exceptions, constrained, sdc,
-macros, gatesim, ir and routing.
+  FAIL  drc          3 of 5 items passed
+        fail rule/M6.W.2: 1294 of 'Max. vertical width of M6 : 640nm' at (181.82, 26.92) in tru, ... stock blocks have none
+        fail rule/V7.M7.EN.1: 305 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (186.50, 29.86) in tru, ...
+        note: the deck ran on 207 of the die's 1035 windows
+  FAIL  levels       0 of 1 items passed
+        fail tru_slice: no run of its own has judged this GDS
+  ERROR record       0 of 1 items passed
+  SIGNOFF FAIL tru (not signed off): 20 passed; failed: equiv, rtl, crossings, drc, lvs, slack, clocks,
+        electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Passed: lock, design, size, structure, placement, grid, bench, coverage,
+parasitics, corners, power (22.5 mW), exceptions, constrained, sdc,
+macros, gatesim, ir, routing, mutants and goals (2,480 s with ``-j 4``;
+drc took most of it). Figures: die 100,930 um2, cells 4,283.6 um2 at the
+top, wire 592,860 um.
 
 The own checks in the same ``make signoff``: scan shift passes at both
 levels on the final netlists (the top's chains through the slice netlist

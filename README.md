@@ -25,7 +25,10 @@ from empty build folders: the slice as run 18b, the top as run T19 (0
 router markers). `make signoff` ran both whole sign-offs, in both modes,
 and the own checks; its summary is `runs/signoff_summary.txt`. Slice:
 SIGNOFF FAIL with 22 checks passed (rtl, routing, slack, clocks and
-electrical fail, `runs/slice_signoff.rst`). Top: see `runs/top_route.rst`.
+electrical fail, `runs/slice_signoff.rst`). Top: SIGNOFF FAIL with 20
+checks passed (routing, IR drop, power, gatesim, bench, coverage and
+mutants among them); equiv, rtl, crossings, drc, lvs, slack, clocks,
+electrical, levels and record fail (`runs/top_route.rst`).
 Flat timing across both levels misses setup and hold; flat insertion
 meets 595 ps and flat skew misses 100 ps. The RTL is frozen at commit
 8cf133e (the implementation plan, section RTL freeze). `signoff/pending`
@@ -152,8 +155,10 @@ index); the slices inside it run from RTL.
   the writer's held record; scan-in pins), 184 slew misses (the reset
   synchronizers), 2,555 ports without a buffer, clock slew 125.6 ps at TT,
   85 crossings without an entry in the configuration, u_slice0's scan-in
-  pins in equiv and rtl, and 1,200 n-wells without a tap in lvs. Its
-  routing, IR drop, power, gatesim, bench and coverage pass.
+  pins in equiv and rtl, 1,200 n-wells without a tap in lvs, 1,294 M6
+  width and 305 V7 enclosure markers in drc at x = 182 to 190 um, and no
+  record row yet. Its routing, IR drop, power, gatesim, bench, coverage
+  and mutants pass.
 - Flat timing across both levels (`make flat-timing`): setup -112.5 ps
   at SS, hold -62.2 ps at SS and -56.2 ps at FF; flat skew 133.2 ps at SS
   (`make flat-clock`), where the slices' clock pins spread from 234.3 to

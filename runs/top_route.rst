@@ -213,6 +213,12 @@ The top's sign-off, in the tool's words::
   SIGNOFF FAIL tru (not signed off): 20 passed; failed: equiv, rtl, crossings, drc, lvs, slack, clocks,
         electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
 
+The drc markers stand 3.12 um apart in x, the pitch of the top's M5
+straps (``flow/pdn_tru.tcl``), at the height of an M8 strap (y = 27 um):
+by their place they are likely the M5-to-M8 via stacks, whose M6 pads
+take the 1.6 um M8 strap's width against M6's 640 nm maximum. This is
+read from the coordinates only; the layout was not opened.
+
 Passed: lock, design, size, structure, placement, grid, bench, coverage,
 parasitics, corners, power (22.5 mW), exceptions, constrained, sdc,
 macros, gatesim, ir, routing, mutants and goals (2,480 s with ``-j 4``;

@@ -251,3 +251,17 @@ The flat hold misses sit where the top's own sign-off finds them, slice
 ps on the routed trunk, and hold was repaired on placement parasitics
 with clock wires estimated on M6, while the routed clock leaves hang on
 M6 and M7 via stacks.
+
+Crossings, listed after the run
+-------------------------------
+
+``signoff/tru.flow.toml`` now lists the top's crossings from the check's
+drafts: the request and done synchronizers of the register port's
+handshake, the two reset synchronizer pairs, the request's and the read
+data's held registers (qualified by those synchronizers) and the slices'
+constant ``evt_parked`` (static, taken on its reason). ``signoff run
+signoff/tru.toml --only crossings`` on the same layout::
+
+  PASS  crossings    8 of 8 items passed, 40 s
+        note: listed with a reason, and not verified: static/u_slice*.evt_parked
+        note: structure only: Gray coding, pulse widths and the data's stability are left to the bench

@@ -33,3 +33,37 @@ name = "tru_slice"
 lef = "build/tru_slice/final/tru_slice.lef"
 gds = "build/tru_slice/8_final.gds"
 lib = { slow = "build/tru_slice/final/tru_slice_ss.lib", typical = "build/tru_slice/final/tru_slice_tt.lib", fast = "build/tru_slice/final/tru_slice_ff.lib" }
+
+# Clock-domain crossings between clk and cfg_clk, and the asynchronous
+# resets (the implementation plan, section on clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["done_reg", "request_reg"]
+reason = "the register port's four-phase handshake: the request (cfg_clk) and the done (clk) each reach the other domain through a two-flop tru_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage_reg", "u_core_reset_sync.second_stage_reg", "u_core_reset_to_cfg.first_stage_reg", "u_core_reset_to_cfg.second_stage_reg"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.first_stage_reg", "u_cfg_reset_sync.second_stage_reg", "u_cfg_reset_to_core.first_stage_reg", "u_cfg_reset_to_core.second_stage_reg"]
+reason = "the register port's reset is asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write_reg", "request_wdata[*]_reg", "request_addr[*]_reg"]
+reason = "the access is held on the cfg_clk side from the request until the done returns; the core loads it when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["done_rdata[*]_reg"]
+reason = "the read data is held on the core side from the done until the request falls; the cfg_clk side loads it when the synchronized done arrives"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.evt_parked"]
+reason = "SLOTS = 8: the slices tie evt_parked to 0 (listed under [[allow]] in the slice's configuration), so the parked counters never see it change"

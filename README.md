@@ -154,7 +154,8 @@ index); the slices inside it run from RTL.
   hold -50.7 ps at SS and -50.3 ps at FF (slice 2's feedback records into
   the writer's held record; scan-in pins), 184 slew misses (the reset
   synchronizers), 2,555 ports without a buffer, clock slew 125.6 ps at TT,
-  85 crossings without an entry in the configuration, u_slice0's scan-in
+  85 crossings without an entry in the configuration (now listed, and
+  `--only crossings` passes 8 of 8 items), u_slice0's scan-in
   pins in equiv and rtl, 1,200 n-wells without a tap in lvs, 1,294 M6
   width and 305 V7 enclosure markers in drc at x = 182 to 190 um, and no
   record row yet. Its routing, IR drop, power, gatesim, bench, coverage

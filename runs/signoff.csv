@@ -1,4 +1,21 @@
 name,figure,value
+tru,bench_cycles,9188
+tru,bench_fallback_latency_cycles,8
+tru,bench_reissue_quads_per_kcycle,1000
+tru,bench_return_quads_per_kcycle,1000
+tru,cell_area_um2,4283.56
+tru,core_area_um2,100684
+tru,die_area_um2,100926
+tru,excepted_endpoints,1136
+tru,exceptions,9
+tru,hold_slack_ns,-0.050719
+tru,max_delays_ns,10.943
+tru,period_ns,0.943
+tru,power_mw,134.198
+tru,setup_slack_ns,-0.058733
+tru,synth_cells,15647
+tru,timed_endpoints,34108
+tru,wire_length_um,592863
 tru_slice,bench_cycles,9188
 tru_slice,bench_fallback_latency_cycles,8
 tru_slice,bench_reissue_quads_per_kcycle,1000

@@ -265,3 +265,23 @@ signoff/tru.toml --only crossings`` on the same layout::
   PASS  crossings    8 of 8 items passed, 40 s
         note: listed with a reason, and not verified: static/u_slice*.evt_parked
         note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+
+Run T19: whole sign-off with ``--record``
+------------------------------------------
+
+``signoff run signoff/tru.toml --record -j 10`` on the same layout, started
+after the slice's own run had ended (and before the crossings were listed)::
+
+  PASS  power        4 of 4 items passed
+        note: each tru_slice counts with the 27.93 mW of its own run
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 1.0089 % (at most 1), 7.06 mV at u_slice3 (436.382, 153.143)
+        fail drop/VSS: 1.7067 % (at most 1), 11.9 mV at u_slice1 (210.779, 153.214)
+  SIGNOFF FAIL tru (not signed off): 19 passed; failed: equiv, rtl, crossings, ir, drc, lvs, slack,
+        clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Power came to 134.2 mW against 22.5 mW in the run inside ``make signoff``:
+there the slice's own run was still going beside the top's, so the top
+counted the slices by their Liberty views alone, and its IR drop (0.49%)
+passed. ``scripts/signoff.sh`` now runs the slice's sign-off before the
+top's. The record run wrote the top's 17 figures to ``runs/signoff.csv``.

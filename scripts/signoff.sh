@@ -36,10 +36,14 @@ rm -f "$out"/*.result
 step slice_build make gds-tru_slice final-views-tru_slice THREADS="$threads"
 step top_build make gds-tru THREADS="$threads"
 
-# The two whole sign-off runs and the project's own checks side by side,
-# since none of them writes what another reads
+# The slice's whole sign-off first: the top's run reads the slice's own
+# run (its power counts each slice at that run's figure, and its levels
+# check asks for it). Run side by side, the top's power and IR drop had
+# counted the slices without it (22.5 mW and 0.49% against 134.2 mW and
+# 1.71%). Then the top's run beside the project's own checks, since none
+# of them writes what another reads.
 half=$(( threads > 1 ? threads / 2 : 1 ))
-step slice_signoff signoff run signoff/tru_slice.toml --out "$out/tru_slice" -j "$half" &
+step slice_signoff signoff run signoff/tru_slice.toml --out "$out/tru_slice" -j "$threads"
 step top_signoff signoff run signoff/tru.toml --out "$out/tru" -j "$half" &
 (
   for target in $own_checks; do

@@ -25,10 +25,11 @@ from empty build folders: the slice as run 18b, the top as run T19 (0
 router markers). `make signoff` ran both whole sign-offs, in both modes,
 and the own checks; its summary is `runs/signoff_summary.txt`. Slice:
 SIGNOFF FAIL with 22 checks passed (rtl, routing, slack, clocks and
-electrical fail, `runs/slice_signoff.rst`). Top: SIGNOFF FAIL with 20
-checks passed (routing, IR drop, power, gatesim, bench, coverage and
-mutants among them); equiv, rtl, crossings, drc, lvs, slack, clocks,
-electrical, levels and record fail (`runs/top_route.rst`).
+electrical fail, `runs/slice_signoff.rst`). Top, its run with
+`--record`: SIGNOFF FAIL with 19 checks passed (routing, power, gatesim,
+bench, coverage and mutants among them); equiv, rtl, crossings (listed
+since, and passing alone), IR drop, drc, lvs, slack, clocks, electrical
+and levels fail (`runs/top_route.rst`).
 Flat timing across both levels misses setup and hold; flat insertion
 meets 595 ps and flat skew misses 100 ps. The RTL is frozen at commit
 8cf133e (the implementation plan, section RTL freeze). `signoff/pending`
@@ -62,7 +63,7 @@ derates and 30 ps of setup uncertainty.
 | SLVT share | at most 35% of cells | 6.92% slice, 5.83% top, 6.76% over the block | runs 18b and T19, `make check-slvt` |
 | Clock insertion | at most 595 ps | flat 570.9 ps at SS (route_valid[3]), 406.2 ps at FF; slice 320.9 ps from its pin | runs 18b and T19, `make flat-clock` |
 | Clock skew | at most 100 ps | flat 133.2 ps at SS, 110.8 ps at FF; slice 91.0 ps; the slices' clock pins at 234.3 to 264.5 ps | runs 18b and T19, `make flat-clock` |
-| Static IR drop | 2.5% (1.5% slice, 1.0% top) | sign-off's ir check passed at both levels (ideal supplies on the slice's M5 and the top's M9 pins) | runs 18b and T19, whole sign-off |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice passes (ideal supplies on its M5 pins); top 1.01% on VDD and 1.71% on VSS with the slices at their own run's power (ideal supplies on its M9 pins) | runs 18b and T19, whole sign-off |
 | Cells | slice 44,000, top 32,000 | slice 30,338, top 15,647 at synthesis | `make synth-tru_slice synth-tru` (runs 18b, T17) |
 | Coverage, lines and branches | 90% | `tru` 98.3% and 97.1%, `tru_slice` 97.8% and 96.9% | `signoff run --only coverage` |
 | Mutants, all and control | 26 of 30, 14 of 20 | `tru` 27 and 20, `tru_slice` 28 and 15 | `signoff run --only mutants` |
@@ -158,8 +159,8 @@ index); the slices inside it run from RTL.
   `--only crossings` passes 8 of 8 items), u_slice0's scan-in
   pins in equiv and rtl, 1,200 n-wells without a tap in lvs, 1,294 M6
   width and 305 V7 enclosure markers in drc at x = 182 to 190 um, and no
-  record row yet. Its routing, IR drop, power, gatesim, bench, coverage
-  and mutants pass.
+  IR drop of 1.71% on VSS with the slices' power counted. Its routing,
+  power, gatesim, bench, coverage and mutants pass.
 - Flat timing across both levels (`make flat-timing`): setup -112.5 ps
   at SS, hold -62.2 ps at SS and -56.2 ps at FF; flat skew 133.2 ps at SS
   (`make flat-clock`), where the slices' clock pins spread from 234.3 to

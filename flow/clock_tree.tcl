@@ -159,3 +159,78 @@ proc hang_by_arrival {held nets target} {
       [$best getName] $best_time $target]
   }
 }
+
+# Split every leaf of the built tree whose sinks lie more than span um
+# apart (half perimeter) into compact groups, each driven by a copy of the
+# leaf's buffer at the group's centre, fed from the leaf buffer's own
+# input net. The builder clusters the few flops that no gate drives into
+# one leaf however far apart they lie: in the slice of run 18 one leaf
+# buffer drove 21 flops from y = 17 to 156 um, and its pins' slew was
+# 86 ps at TT against a limit of 60.
+proc split_wide_leaves {root_net span group_span} {
+  set block [ord::get_db_block]
+  set span_dbu [ord::microns_to_dbu $span]
+  set leaves 0
+  set copies 0
+  foreach net [tree_nets $root_net] {
+    set driver ""
+    set sinks {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          incr buffers
+        }
+        lappend sinks [list $iterm {*}[pin_position $iterm]]
+      }
+    }
+    if {$driver eq "" || $buffers || [llength $sinks] < 2 \
+        || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set xs [lmap entry $sinks {lindex $entry 1}]
+    set ys [lmap entry $sinks {lindex $entry 2}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$extent <= $span_dbu} {
+      continue
+    }
+    incr leaves
+    set input [[$driver findITerm A] getNet]
+    set chunks [split_sinks $sinks 1000000 [ord::microns_to_dbu $group_span]]
+    set number 0
+    foreach chunk $chunks {
+      set x 0
+      set y 0
+      foreach entry $chunk {
+        set x [expr {$x + [lindex $entry 1]}]
+        set y [expr {$y + [lindex $entry 2]}]
+      }
+      set x [expr {$x / [llength $chunk]}]
+      set y [expr {$y / [llength $chunk]}]
+      if {$number == 0} {
+        $driver setLocation $x $y
+        incr number
+        continue
+      }
+      set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$number"]
+      [$copy findITerm A] connect $input
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$number"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach entry $chunk {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr number
+      incr copies
+    }
+  }
+  global_connect
+  puts "Wide leaves: $leaves split, $copies buffer copies added"
+}

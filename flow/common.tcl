@@ -155,3 +155,16 @@ proc report_utilization {} {
   puts $result
   return $result
 }
+
+# Put a buffer of the given master at a port, just inside the die
+proc buffer_port {bterm master} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set box [$bterm getBBox]
+  set margin [ord::microns_to_dbu 1.0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + $margin), [$die xMax] - $margin)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + $margin), [$die yMax] - $margin)}]
+  insert_buffer -buffer_cell $master -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name [string tolower [$bterm getIoType]]_[regsub -all {\W} [$bterm getName] _]
+}

@@ -43,6 +43,10 @@ lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
 $root_buffer setLocation $pin_x [expr {max($pin_y, [[$block getCoreArea] yMin])}]
 puts "Root buffer [$root_buffer getName] moved to the clock pin"
 
+# Give each wide leaf a buffer per compact group of its flops
+split_wide_leaves $root_net 60 40
+detailed_placement
+
 # Hang each SRAM on the net of the ungated tree, near it, that clocks it
 # closest to the flops' mean arrival. On the nearest leaf the SRAMs in the
 # west column were 45 to 58 um from their drivers and 31 ps late.

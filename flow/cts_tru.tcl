@@ -121,6 +121,11 @@ clock_tree_synthesis -clk_nets [list [$clk_net getName] [$cfg_clk_net getName]] 
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 30 -macro_clustering_max_diameter 60
+# Give each wide leaf a buffer per compact group of its flops, before the
+# slice branch (whose leaves are the slice pins) exists
+split_wide_leaves $clk_net 60 40
+split_wide_leaves $cfg_clk_net 60 40
+detailed_placement {*}$::env(DPL_ARGS)
 set root_pins {}
 foreach iterm [$clk_net getITerms] {
   if {[$iterm isInputSignal]} {

@@ -167,7 +167,10 @@ foreach slice $slices {
 }
 
 # Collect the cells within a few gates of some nets, stopping at flops and
-# skipping high-fanout nets such as enables and resets.
+# skipping high-fanout nets such as enables and resets. At the last step
+# only flops join: a gate there belongs to the logic beyond, and in run
+# T19 the feedback writer's queue-count gate two steps from slice 0's
+# feedback pins was placed under slice 0, 135 um from its flop.
 proc reach {frontier depth_limit fanout_limit} {
   set members {}
   for {set depth 0} {$depth <= $depth_limit && [llength $frontier]} {incr depth} {
@@ -178,11 +181,12 @@ proc reach {frontier depth_limit fanout_limit} {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$inst isBlock] || [dict exists $members $inst]} {
+        set flop [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+        if {[$inst isBlock] || [dict exists $members $inst] || ($depth == $depth_limit && !$flop)} {
           continue
         }
         dict set members $inst 1
-        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || $depth == $depth_limit} {
+        if {$flop || $depth == $depth_limit} {
           continue
         }
         foreach other [$inst getITerms] {
@@ -350,29 +354,55 @@ puts "Sub-core ports placed above their slice pins: $north_pins"
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
 
-# A buffer at each core-clock input of the texture, reissue and L1
-# interfaces. The specification's driver is a BUFx2 behind a 380 ps
-# budget: unbuffered, rsq_ready drove 25 fF of wire to the reissue
-# arbiter 125 um off in 121 ps, and its clock-gate enables missed setup by
-# up to 47.9 ps after a development clock tree (run T13).
+# A buffer at each input port. The specification's driver is a BUFx2
+# behind a 380 ps budget: unbuffered, rsq_ready drove 25 fF of wire to the
+# reissue arbiter 125 um off in 121 ps, and its clock-gate enables missed
+# setup by up to 47.9 ps after a development clock tree (run T13), so the
+# texture, reissue and L1 inputs get a BUFx6f. Clocks go to the tree, and
+# scan ports to the scan stage. Ports that meet a slice pin straight cross
+# the north band as single wires and stay unbuffered.
+proc meets_slice {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(ret|rsq|l1)_} [$bterm getName]]} {
-    continue
-  }
+  set name [$bterm getName]
   set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+  if {[$bterm getIoType] ne "INPUT" || $name in {clk cfg_clk} || [string match scan_* $name]
+      || $net eq "NULL" || [llength [$net getITerms]] == 0 || [meets_slice $net]} {
     continue
   }
-  set box [$bterm getBBox]
-  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set y [expr {min(max($y, 1.0), $die_height - 1.0)}]
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [get_nets [$net getName]] \
-    -location [list $x $y] -buffer_name input_[regsub -all {\W} [$bterm getName] _]
+  set master [expr {[regexp {^(ret|rsq|l1)_} $name] ? "BUFx6f_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
+  buffer_port $bterm $master
   incr port_buffers
 }
 puts "Input ports buffered: $port_buffers"
+
+# A buffer at each output port that a gate drives
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_* [$bterm getName]] || $net eq "NULL" || [meets_slice $net]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {$driver eq "" || [regexp {^(BUF|INV)} [$driver getName]]} {
+    continue
+  }
+  buffer_port $bterm BUFx4f_ASAP7_75t_SL
+  incr output_buffers
+}
+puts "Output ports buffered: $output_buffers"
 
 report_stage 2_floorplan
 write_checkpoint 2_floorplan

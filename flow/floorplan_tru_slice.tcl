@@ -198,10 +198,26 @@ set_io_pin_constraint -pin_names $north_pins -region top:$north_left-$core_right
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_left-$south_right
 
 # Pull each port towards its logic: a quick connectivity placement, then
-# the pin placer, then the cells go back to unplaced
+# the pin placer, then the cells and port buffers go back to unplaced
 global_placement -skip_io -skip_nesterov_place
 set_pin_length -hor_length 0.6 -ver_length 0.6
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+
+# Buffer every functional input port. Sign-off wants a buffer at each port
+# that switches, and a flop behind a port counts as logic: in run 18b, 40
+# iss_desc ports fed their flops' D pins straight. Scan ports are left to
+# the scan stage, which joins their nets.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name eq "clk" || [string match scan_* $name] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  buffer_port $bterm BUFx4f_ASAP7_75t_SL
+  incr port_buffers
+}
+puts "Input ports buffered: $port_buffers"
+
 foreach inst [[ord::get_db_block] getInsts] {
   set type [[$inst getMaster] getType]
   if {[string match CORE* $type] && $type ne "CORE_WELLTAP" && [$inst getPlacementStatus] eq "PLACED"} {

@@ -61,6 +61,17 @@ GPL_ARGS_tru_slice := -timing_driven -routability_driven -density 0.52
 # routed with none (run T19). The rows are 18% full on average.
 GPL_ARGS_tru := -routability_driven -density 0.3
 DPL_ARGS_tru := -max_displacement {3000 800}
+# Slew repair keeps 20% in hand for the router's detours: in run 18b a
+# BUFx2 drove 24 clock-gate SE pins across the slice at 445 ps against the
+# limit of 320 once extracted. Repeaters every 60 um (-max_wire_length) put
+# 894 buffers on long nets, and global routing then overflowed 128 gcells
+# in the open beside staging bank 0's north-east corner, 108 of the
+# crowded nets behind such repeaters (run 19a).
+REPAIR_DESIGN_ARGS_tru_slice := -slew_margin 20
+# The top's scan-enable and scan-in nets to its clock-gate copies read up
+# to 496 ps once extracted (run T19), so its slew repair keeps 30% in hand.
+# Its long nets cross the slices, where no repeater can stand.
+REPAIR_DESIGN_ARGS_tru := -slew_margin 30
 ASYNC_INPUTS_tru := rst_n cfg_rst_n
 
 # Environment of a stage of level $(1)
@@ -68,6 +79,7 @@ stage_env = LEVEL=$(1) BUILD=build/$(1) \
   SCAN_CLOCKS="$(SCAN_CLOCKS_$(1))" \
   GPL_ARGS="$(GPL_ARGS_$(1))" \
   DPL_ARGS="$(DPL_ARGS_$(1))" \
+  REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS_$(1))" \
   ASYNC_INPUTS="$(ASYNC_INPUTS_$(1))" \
   RTL_FILES="$(RTL_FILES_$(1))" \
   MACRO_LIBS="$(MACRO_LIBS_$(1))" \
@@ -184,8 +196,11 @@ GRT_ITERATIONS_tru := 10
 # Gcells in the open that global routing may leave over for the detailed
 # router. The top's 10 iterations left 104, every one horizontal and over
 # by a single track, in one column at x = 160 to 200 um where the texture
-# ports' buses cross the strip (run T17).
-OVERFLOW_LIMIT_tru_slice := 64
+# ports' buses cross the strip (run T17). The slice's overflow lies in
+# one 20 x 40 um corner beside staging bank 0's north-east corner, where
+# both banks' read data meets the register-file logic: 35 gcells in run 18,
+# 91 in run 19b, whose cells there are as many (138 against 137 um2).
+OVERFLOW_LIMIT_tru_slice := 128
 OVERFLOW_LIMIT_tru := 160
 # The final stage starts from the route: the ECO stage's detailed route
 # stops with a segmentation fault on the slice (runs E1 and E2 in

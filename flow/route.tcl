@@ -67,7 +67,7 @@ report_stage 7_1_grt_pre_repair
 
 # Repair slew and fanout on global-route parasitics, then route the moved
 # nets again
-repair_design
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 global_route -start_incremental
 detailed_placement
 file delete -force $build/reports/7_congestion_repair_design.rpt
@@ -98,11 +98,19 @@ check_overflow $build/reports/7_congestion_repair_timing.rpt
 # parasitics and missed it by 199.8 ps on the router's: the staging bank's
 # read data leaves its pins on a detour that the placement estimate does
 # not see. Setup repair makes few changes, which the router's parasitics
-# follow; hold is left as the repair above set it, with its margin. The
-# order is the one of repair_design above: inside an open incremental
-# route the estimate stops (EST-0005, run 16).
+# follow. The order is the one of repair_design above: inside an open
+# incremental route the estimate stops (EST-0005, run 16).
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -skip_gate_cloning
+
+# Hold again on global-route parasitics, which see the routed clock. Run
+# 18b repaired hold on placement parasitics only and missed it by 16.2 ps
+# at FF once extracted (176 scan-in pins). On the router's parasitics the
+# same layout read -30.8 ps, so a small margin suffices here: with 8 ps,
+# a trial on run 18b's database added 2,740 buffers in 101 s.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 4 -max_buffer_percent 40
+set_dont_use $dont_use_cells
 global_route -start_incremental
 detailed_placement
 file delete -force $build/reports/7_congestion_repair_setup.rpt

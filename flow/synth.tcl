@@ -44,6 +44,14 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $level \
 setattr -unset init
 hierarchy -check -top $level
 
+# Map arrays to flops word by word before synthesis. Left to synth, its
+# memory passes merge the words of an array that is written only at
+# constant addresses into one wide word, and the flops' names then no
+# longer say which word they hold (1,045 registers unpaired in sign-off's
+# RTL comparison of run 18b).
+yosys proc
+yosys memory_map
+
 # Keep the modules that the floorplan places as groups
 foreach name $::env(KEEP_INSTANCES) {
   set found [tee -q -s result.string select -list */$name */*.$name]
@@ -59,6 +67,13 @@ foreach name $::env(KEEP_INSTANCES) {
 # the enable, so such flops are first recast as reset-under-enable flops
 # whose enable includes the reset. Their gates then open during reset.
 synth -top $level -flatten -run :fine
+
+# Tie registers that are never loaded to 0. opt_dff leaves them undefined,
+# and a later opt picks a value for each of their readers on its own, while
+# sign-off's RTL comparison holds them at 0. With eight slots the parked
+# quad's registers are never loaded, and the idle staging banks' addresses
+# differed (12 SRAM inputs).
+setundef -zero
 synth -top $level -run fine:check -noabc
 dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFFE_PP_ 01 \
   -cell \$_SDFF_PN0_ 01 -cell \$_SDFF_PN1_ 01 -cell \$_SDFF_PP0_ 01 -cell \$_SDFF_PP1_ 01 \

@@ -55,8 +55,33 @@ address inputs, which the check finds different (its counterexample file
 is empty, so the cause is not known yet), and four descriptor-store
 registers that rest on them.
 
-The change alters the slice's synthesized netlist, so it waits for the
-slice's next rebuild: run 18's layout, rebuilt from the committed flow
-with the same figures (run 18b in ``runs/runs.rst``), keeps the committed
-synthesis. Until then ``slice_rtl`` in
-``signoff/pending`` stands.
+Run R3: undefined registers tied to 0 (adopted)
+-----------------------------------------------
+
+The 12 address inputs and 4 undecided registers come from the parked
+quad. With eight slots the fallback queue never parks
+(``PARKING`` is 0 in ``tru_fallback_issue.sv``), so the slot tracker's
+``parked_slot_q`` and ``parked_quad_q`` are never loaded. Synthesis
+removes them (``opt_dff``: "Handling never-active EN ... removing D
+path") and leaves their value undefined, and a later optimisation then
+chooses a value for each reader on its own: an idle staging bank's
+address came out as ``011111`` in a SAT run on the netlist. The check
+keeps the 74 RTL registers that have no partner (``parked_q``,
+``park_address``, ``park_bank`` and others) as constants at 0, and the
+support of each failing ``addr_in`` bit is exactly one ``park_address``
+bit. The cause is in the flow, not the design: it shows only while a bank
+is idle, so no bench or gate-level run fails.
+
+``setundef -zero`` right after ``synth -run :fine`` in
+``flow/synth.tcl`` ties such values to 0 before the fine passes. In a
+scratch copy, synthesis and scan as committed, then the check::
+
+  PASS  rtl          6 of 6 items passed, 144 s
+
+with 951 of 951 outputs, 8,627 registers, 8,553 clocks and resets and 869
+of 869 macro inputs proved, and no point left to the random runs. Flops
+stay at 8,553; cells go from 30,251 to 30,200 and area from 9,535.7 to
+9,538.0 um2. Gate-level simulation, equiv and timing were not run on that
+scratch netlist; they run in the slice's next whole sign-off (run 19).
+
+Both changes (R2 and R3) are in the committed synthesis from run 19 on.

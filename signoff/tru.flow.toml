@@ -14,10 +14,10 @@ odb = "build/tru/8_final.odb"
 gds = "build/tru/8_final.gds"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan flops, their links into the slices' chains and the clock gates' test enable are added after synthesis"
+reason = "the top's scan flops, their links into the slices' chains and the clock gates' test enable are added after synthesis; stitching rewires each slice's scan_in pins to the top's flops, and with scan_en at 0 a slice reads its scan_in pins nowhere"
 
 # Scan ports carry no functional data. Outside shift the SDC leaves the
 # tester 100 ps of the core cycle from the mean clock arrival.

@@ -151,8 +151,11 @@ foreach bank [list $bank0 $bank1] {
 # east edges, go too: the M5 straps can't reach both rails there.
 set halo_x 1.728
 set halo_y 1.08
-cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 3.4
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+# Use the slice's tap master. Sign-off's well check counts only the taps of
+# masters that the top itself places, so with TAPCELL_ASAP7_75t_R here the
+# slices' TAPCELL_ASAP7_75t_L taps went unseen and 300 n-wells a slice failed.
+cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 3.4
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # Keep the top's own wiring on M6 and M7 over the slices. The blockages stop
 # short of the north and south edges, where the slice pins are.

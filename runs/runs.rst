@@ -37,7 +37,18 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
                                            GDS
 18b  run 18, empty build    105.4 x 164.2  routed, final,   -45.2     -0.44     -16.2     37       3     52.7%  slice_signoff
                                            GDS, sign-off
+19a  rtl, ports, GRT hold   105.4 x 164.2  global route,    ..        ..        ..        128      ..    53.9%  slice_run19
+                                           fail (overflow)
+19b  19a, no repeaters      105.4 x 164.2  global route,    ..        ..        ..        91       ..    52.6%  slice_run19
+                                           fail (overflow)
+19   19b, limit 128         105.4 x 164.2  routed, final,   -122.1    -1.66     -15.1     91       303   54.3%  slice_run19
+                                           GDS, sign-off
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
+
+Run 19's figures are the flow's final report on its extracted layout
+(setup at SS, hold at SS and FF), its DRC column the router's markers
+after 30 passes and its overflow the first global route's, in the open
+(``runs/slice_run19.rst``).
 
 Run 18b is run 18 rebuilt from an empty build folder with ``make
 route-tru_slice THREADS=8`` and ``make final-tru_slice gds-tru_slice``
@@ -98,11 +109,19 @@ T18  T17, ports spread          449.3 x 224.6 global route,    ..        ..     
                                               fail (overflow)
 T19  T17, density 30%           449.3 x 224.6 routed, final,   -58.7     -0.327    19.0%  top_route
                                               GDS, sign-off
+T20a T19, ports, ties, leaves   449.3 x 224.6 clock tree       -49.4     ..        19.3%  top_route
+T20b T20a, stage regions        449.3 x 224.6 global route     -37.3     -0.296    ..     top_route
+T20  T20b, grid and taps        449.3 x 224.6 routed, final,   -38.2     -0.148    20.3%  top_route
+                                              GDS, sign-off
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T16 gives WNS and TNS at SS after the clock tree, T17 on global-route
 parasitics, and T19 from the top's whole sign-off on extracted parasitics
-(``runs/top_route.rst``). T18 was a scratch run.
+(``runs/top_route.rst``). T18 was a scratch run. Runs T20a, T20b and T20
+were scratch copies of the committed flow on the slice views of run 18b,
+whose pins and outline equal run 19's (the routed LEFs are identical):
+T20a gives its figures after the tree, T20b on global-route parasitics,
+and T20 from the flow's final report on extracted parasitics.
 
 Runs T3 and T4 are ``make place-tru`` on the slice abstracts of runs 11
 and 14. Runs T5 and T6 ran ``flow/cts_tru.tcl`` and ``flow/route.tcl`` by

@@ -285,3 +285,121 @@ there the slice's own run was still going beside the top's, so the top
 counted the slices by their Liberty views alone, and its IR drop (0.49%)
 passed. ``scripts/signoff.sh`` now runs the slice's sign-off before the
 top's. The record run wrote the top's 17 figures to ``runs/signoff.csv``.
+
+DRC, LVS wells and IR drop of run T19: causes
+----------------------------------------------
+
+These were read from run T19's GDS, DEF and sign-off folders, and the
+fixes were tried on grids rebuilt from ``2_floorplan.odb`` in a scratch
+folder. None of them has been through a routed run or a sign-off check
+yet; the next top run (T20) carries all three.
+
+*drc.* The first marker, at (181.82, 26.92) um, is a grid via stack from a
+0.12 um M5 strap to a 1.6 um M8 strap: one column of 20 V5, 20 V6 and 21
+V7 cuts. Its M6 pad is 0.054 x 1.536 um, exactly the marker's box,
+against the deck's 0.64 um (M6.W.2), and its M7 pad ends flush with the
+end V7 cuts (V7.M7.EN.1). ``-max_rows 8`` on the M5-to-M8 connections
+gives 8 cuts, a 0.600 um M6 pad and 11 nm of M7 past the end cuts. On the
+rebuilt grid the deck's M5 to V9 rules over three windows went from 608
+M6.W.2 and 15 V7.M7.EN.1 markers to none, and no M6 shape on the die is
+taller than 0.64 um (6,169 before).
+
+*lvs wells.* A copy of the check's well rule on the T19 GDS finds the
+same 1,200 untied n-wells, 300 in each slice; the report names slice 3's
+first. The check counts as taps only the tap masters that the top places
+itself. The top placed ``TAPCELL_ASAP7_75t_R`` and the slices
+``TAPCELL_ASAP7_75t_L``, so no slice tap counted. Counting the slice's
+master in the copy leaves no untied well. The top now places the slice's
+tap master.
+
+*IR drop.* A model of the grid alone (each slice at 27.93 mW, the SRAMs
+at their sign-off power, sign-off's resistances) gives T19's figures
+exactly: 11.9 mV on VSS and 7.06 mV on VDD. Each slice's current enters
+at the middle of its M5 pins, y = 138.24 um, where the nearest VSS stack
+lay about 2.5 um of M5 away with the M8 pairs 10.8 um apart. The shorter
+stacks alone raise the drop (2.01% VSS), so one M8 pair now straddles the
+slices' middle at a pitch near 5.4 um (5.26 um), and the M9 straps halve
+their pitch to 10.8 um.
+
+========================================== ========= =========
+Grid (model, standard cells left out)       VSS       VDD
+========================================== ========= =========
+T19                                         1.71%     1.01%
+``-max_rows 8``                             2.01%     1.41%
+and M8 centred at 5.26 um                   1.10%     1.03%
+``-max_rows 8``, M8 5.4 um, M9 10.8 um      1.11%     0.99%
+and M8 centred at 5.26 um (adopted)         0.96%     0.89%
+========================================== ========= =========
+
+The margin is thin, and the model leaves out the top's own cells (about
+11 mW).
+
+Runs T20a, T20b and T20
+-----------------------
+
+Three scratch copies of the committed flow, each from an empty top build
+on the slice views of run 18b (the routed LEF of run 19 is identical, byte
+for byte, so the floorplan and routing hold for run 19's slice) and the
+top netlist synthesized before ``setundef -zero`` was added. Each added
+fixes to the last:
+
+- T20a: input buffers on every top input that does not meet a slice pin
+  straight (351) and on the 12 outputs that a gate drives, a tie cell per
+  tied pin (12 tie-high, 46 tie-low), slew repair with 30% in hand, wide
+  clock leaves split (22 leaves, 99 buffers), and hold repaired again on
+  global-route parasitics. After the tree, setup missed by 49.4 ps, again
+  on l1_ready into the writer's queue count: its last gate (an AND4x2) lay
+  in slice 0's stage region at x = 67 um, 135 um from its flop.
+- T20b: stage regions take gates only short of the last step from the
+  slice pins. Setup met after the tree (0 ps) and read -37.3 ps on
+  global-route parasitics after the repairs.
+- T20: the grid and tap fixes above (``-max_rows 8``, M8 at 5.26 um, M9
+  at 10.8 um, ``TAPCELL_ASAP7_75t_L``). Global routing left 3 gcells over
+  in the open; after the repairs setup read -1.4 ps and hold -2.1 ps
+  there. The detailed router ended with 0 markers (51 minutes at four
+  threads). The flow's final report on the extracted layout, with run
+  18b's slice views: setup -38.2
+  ps at SS (TNS -0.148 ns), hold -35.6 ps (TNS -10.18 ns), utilization
+  20.3%.
+
+Run T20's build folder then became the project's, with run 19's slice
+views and GDS beside it; its GDS was streamed with run 19's slice GDS.
+
+Whole sign-off, ``signoff run signoff/tru.toml --record -j 10``, after the
+slice's own run had ended::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  FAIL  drc          3 of 5 items passed, 1379 s
+        fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (371.62, 196.61) in tru, ...
+        fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (371.87, 196.97) in tru, ...
+  SIGNOFF FAIL tru (not signed off): 24 passed; failed: drc, slack, clocks,
+        electrical, levels
+
+============================= ============================ ==============================
+Check                         Run T19                      Run T20
+============================= ============================ ==============================
+equiv, rtl                    fail (u_slice0 scan_in)      pass
+lvs                           fail (1,200 n-wells)         pass
+IR drop, VDD and VSS          1.01% and 1.71%              0.90% and 0.98% (137.2 mW)
+drc                           1,294 M6.W.2, 305 V7.M7.EN.1 4 M4 markers inside slice 3
+setup at SS                   -58.7 ps (l1_ready)          -59.9 ps (slice 3's reset copy)
+hold at FF                    -50.3 ps, 641 endpoints      -57.5 ps, 898 endpoints
+clocks                        slew 125.6 ps, port skew     port skew 67.1 ps at SS
+                              47.6 ps
+electrical, slew at SS        184 pins, 709 ps             87 pins, 453 ps
+electrical, port buffers      2,555 ports                  2,591 ports (north band)
+============================= ============================ ==============================
+
+The drc markers lie in slice 3's GDS, at the slice's own crowded corner
+(x = 31.2 um, y = 140.4 um in the slice), so they belong to run 19's
+routing. The hold misses are the slices' register outputs into the top's
+input stages: slices 0 and 1 are clocked at 265.6 ps and slices 2 and 3
+at 221.8 ps on the routed trunk, 44 ps apart, while the tree stage had
+balanced the branch on placement parasitics. At TT and FF the slew misses
+are the inputs of clock leaf buffers (``clkbuf_leaf_7_clk/A``, 441 ps at
+TT), likely on the nets that also feed the split leaf copies; that was
+not confirmed. The 2,591 unbuffered ports are the sub-core ports that cross the
+north band as single wires to the slice pins.

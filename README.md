@@ -19,25 +19,30 @@ synchronizer's place). The slice with its clock tree (run
 14, its three 64x256 SRAMs in the west column) is
 `doc/images/tru_slice_placed.png`.*
 
-**Status: first full pass done, not signed off (commit 526fe71 and the
-records after it).** Both levels are routed, filled and streamed to GDS
-from empty build folders: the slice as run 18b, the top as run T19 (0
-router markers). `make signoff` ran both whole sign-offs, in both modes,
-and the own checks; its summary is `runs/signoff_summary.txt`. Slice:
-SIGNOFF FAIL with 22 checks passed (rtl, routing, slack, clocks and
-electrical fail, `runs/slice_signoff.rst`). Top, its run with
-`--record`: SIGNOFF FAIL with 19 checks passed (routing, power, gatesim,
-bench, coverage and mutants among them); equiv, rtl, crossings (listed
-since, and passing alone), IR drop, drc, lvs, slack, clocks, electrical
-and levels fail (`runs/top_route.rst`).
-Flat timing across both levels misses setup and hold; flat insertion
-meets 595 ps and flat skew misses 100 ps. The RTL is frozen at commit
-8cf133e (the implementation plan, section RTL freeze). `signoff/pending`
-lists every miss that is known.
+**Status: first full pass done, not signed off.** Both levels are routed,
+filled and streamed to GDS: the slice as run 19 and the top as run T20
+(`runs/slice_run19.rst`, `runs/top_route.rst`). Slice, whole sign-off:
+SIGNOFF FAIL with 21 checks passed; rtl now passes, and routing, drc,
+lvs, slack, clocks and electrical fail, every routing, drc and lvs marker
+in one corner beside staging bank 0. Top, whole sign-off: SIGNOFF FAIL
+with 24 checks passed; equiv, rtl, crossings, lvs, IR drop and routing
+pass, and drc, slack, clocks, electrical and levels fail. Flat timing across both levels misses
+setup and hold, and flat insertion and skew miss their limits. The RTL is
+frozen at commit 8cf133e (the implementation plan, section RTL freeze).
+`signoff/pending` lists every miss that is known.
+
+Run T20 was built in a scratch copy of the committed flow on the slice
+views of run 18b, whose routed LEF is identical to run 19's, and with a
+top netlist synthesized before `setundef -zero` entered `flow/synth.tcl`;
+its sign-off ran on run 19's slice views and GDS. A fresh `make` rebuilds
+the top from the committed synthesis. The summary of `make signoff` in
+`runs/signoff_summary.txt` is that of runs 18b and T19; runs 19 and T20
+were signed off by `signoff run` on each level and the own checks by
+their make targets.
 
 <img src="doc/images/tru_routed.png" width="640" alt="Routed tru">
 
-*The routed block (`build/tru/8_final.odb` of run T19, drawn by
+*The routed block (`build/tru/8_final.odb` of run T20, drawn by
 `scripts/layout_picture.py`): the M8 and M9 mesh over the four slices, and
 the south strip with the two feedback SRAMs and the register-stage
 regions. The routed slice is `doc/images/tru_slice_routed.png`.*
@@ -54,17 +59,17 @@ derates and 30 ps of setup uncertainty.
 | Return throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000 | bench |
 | Fallback latency | at most 9 cycles | 8 | bench |
-| Setup at 943 ps, slice | slack not negative | -45.2 ps at SS on the extracted final layout (58 endpoints, TNS -0.44 ns) | run 18b, whole sign-off |
-| Setup at 943 ps, top | slack not negative | -58.7 ps at SS in the top's sign-off (30 endpoints, l1_ready to the feedback writer's queue count); flat across both levels -112.5 ps (TNS -2.81 ns) | run T19, whole sign-off and `make flat-timing` |
-| Hold, slice | slack not negative | -16.2 ps at FF on the extracted final layout (176 scan-in pins), -7.0 ps at SS (one input) | run 18b, whole sign-off |
-| Hold, top and flat | slack not negative | top -50.7 ps at SS (207 endpoints, slice 2's feedback records into the writer), -50.3 ps at FF (641 endpoints); flat -62.2 ps at SS, -56.2 ps at FF (TNS -11.15 ns) | run T19, whole sign-off and `make flat-timing` |
-| Slice utilization | 53% | 52.72% on the final layout | run 18b, `make check-utilization` |
-| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | run T19, `make check-channels` |
-| SLVT share | at most 35% of cells | 6.92% slice, 5.83% top, 6.76% over the block | runs 18b and T19, `make check-slvt` |
-| Clock insertion | at most 595 ps | flat 570.9 ps at SS (route_valid[3]), 406.2 ps at FF; slice 320.9 ps from its pin | runs 18b and T19, `make flat-clock` |
-| Clock skew | at most 100 ps | flat 133.2 ps at SS, 110.8 ps at FF; slice 91.0 ps; the slices' clock pins at 234.3 to 264.5 ps | runs 18b and T19, `make flat-clock` |
-| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice passes (ideal supplies on its M5 pins); top 1.01% on VDD and 1.71% on VSS with the slices at their own run's power (ideal supplies on its M9 pins) | runs 18b and T19, whole sign-off |
-| Cells | slice 44,000, top 32,000 | slice 30,338, top 15,647 at synthesis | `make synth-tru_slice synth-tru` (runs 18b, T17) |
+| Setup at 943 ps, slice | slack not negative | -122.1 ps at SS on the extracted final layout (101 endpoints, TNS -1.66 ns; staging bank 0's write data) | run 19, whole sign-off |
+| Setup at 943 ps, top | slack not negative | -59.9 ps at SS in the top's sign-off (15 endpoints, slice 3's reset copy into its rst_n pin), output setup -35.3 ps (l1_valid); flat across both levels -122.1 ps (TNS -19.95 ns), the slices' own path | run T20, whole sign-off and `make flat-timing` |
+| Hold, slice | slack not negative | -15.1 ps at FF on the extracted final layout (81 endpoints, staging bank 0's write data) | run 19, whole sign-off |
+| Hold, top and flat | slack not negative | top -49.7 ps at SS (129 endpoints), -57.5 ps at FF (898 endpoints; slice 1's rsq_data into the reissue arbiter); flat -60.0 ps at SS, -64.8 ps at FF (TNS -17.37 ns) | run T20, whole sign-off and `make flat-timing` |
+| Slice utilization | 53% | 54.28% on the final layout | run 19, `make check-utilization` |
+| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | run T20, `make check-channels` |
+| SLVT share | at most 35% of cells | 8.04% slice, 5.87% top, 7.70% over the block | runs 19 and T20, `make check-slvt` |
+| Clock insertion | at most 595 ps | flat 600.9 ps at SS, 441.4 ps at FF; slice 335.3 ps from its pin | runs 19 and T20, `make flat-clock` |
+| Clock skew | at most 100 ps | flat 168.1 ps at SS, 157.6 ps at FF; slice 123.2 ps; the slices' clock pins at 221.8 ps (slices 2 and 3) and 265.6 ps (slices 0 and 1) | runs 19 and T20, `make flat-clock` |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice passes (ideal supplies on its M5 pins); top 0.90% on VDD and 0.98% on VSS with the slices at their own run's 28.4 mW (ideal supplies on its M9 pins) | runs 19 and T20, whole sign-off |
+| Cells | slice 44,000, top 32,000 | slice 30,200, top 15,647 at synthesis | runs 19 and T20 |
 | Coverage, lines and branches | 90% | `tru` 98.3% and 97.1%, `tru_slice` 97.8% and 96.9% | `signoff run --only coverage` |
 | Mutants, all and control | 26 of 30, 14 of 20 | `tru` 27 and 20, `tru_slice` 28 and 15 | `signoff run --only mutants` |
 
@@ -112,9 +117,9 @@ only when the check fails on it.
 | Four-state reset (Icarus) | `make four-state-tru_slice four-state-tru` | no control output X or Z after reset | `make four-state-bad` |
 | Flat timing, both netlists and SPEFs | `make flat-timing` | setup at SS, hold at SS and FF not negative | `make flat-checks-bad` |
 | Flat insertion and skew | `make flat-clock` | 595 ps and 100 ps at SS | `make flat-checks-bad` |
-| Slice utilization | `make check-utilization` | 53% +- 3 on the routed slice | `make flat-checks-bad` |
+| Slice utilization | 53% | 54.28% on the final layout | run 19, `make check-utilization` |
 | Channel widths | `make check-channels` | at most 10 um | `make flat-checks-bad` |
-| SLVT share | `make check-slvt` | at most 35% of cells at each level | `make flat-checks-bad` |
+| SLVT share | at most 35% of cells | 8.04% slice, 5.87% top, 7.70% over the block | runs 19 and T20, `make check-slvt` |
 
 The top's four-state run uses its synthesized netlist, because Icarus does
 not compile `rtl/tru_feedback_writer.sv` (a variable index inside another
@@ -133,41 +138,40 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- The slice's whole sign-off (run 18b, `runs/slice_signoff.rst`) fails
-  slack (setup -45.2 ps at SS in staging bank 1's read-modify-write, a
-  122 um detour of an SRAM read pin; hold -16.2 ps at FF on 176 scan-in
-  pins and -7.0 ps at SS on one input), electrical (123 pins over the
-  slew limit on the scan-enable tree, 40 unbuffered iss_desc inputs),
-  clocks (clock slew 85.9 ps at TT), routing (one M3 spacing marker) and
-  rtl. It passes the other 22 checks, drc, lvs, gatesim, IR drop and the
-  record among them.
-- rtl: synthesis merges the words of unpacked arrays before it names
-  their flops, so 1,045 registers stay unpaired each way. Mapping the
-  arrays first pairs them all and leaves 12 staging-bank address inputs
-  and 4 registers open (`runs/slice_rtl_names.rst`); the change alters
-  the slice's netlist and waits for its next rebuild.
+- The slice's whole sign-off (run 19, `runs/slice_run19.rst`) fails
+  routing (303 router markers), drc (12 M4 and 2 V4 spacing markers) and
+  lvs (17 shorts), all in the corner beside staging bank 0's north-east
+  corner, whose global-route overflow rose from 35 gcells in run 18b to
+  91. It also fails slack (setup -122.1 ps at SS and hold -15.1 ps at FF,
+  both at that bank's write data), clocks (port skew 80.2 ps at SS: the
+  split copies of wide clock leaves are not balanced) and electrical (7
+  slew pins, 6 unbuffered scan outputs). rtl, IR drop, gatesim and the
+  rest pass. Run 18b, whose layout is gone from the build folder, failed
+  slack by less (-45.2 ps) and routing by one marker, and passed drc and
+  lvs.
+- The next slice run needs room at that corner (staging bank 0 moved, or
+  its read- and write-data logic kept out of the corner), the split leaf
+  copies balanced, and buffers at the scan outputs.
 - The timing ECO on the routed slice (`flow/eco.tcl`, `make
   eco-tru_slice`) repairs hold and setup on extracted parasitics, but its
   detailed route stops with a segmentation fault; the final stage
   therefore starts from the route (`FINAL_FROM`).
-- The top (run T19, `runs/top_route.rst`), whole sign-off: setup -58.7
-  ps at SS (30 endpoints, l1_ready to the feedback writer's queue count),
-  hold -50.7 ps at SS and -50.3 ps at FF (slice 2's feedback records into
-  the writer's held record; scan-in pins), 184 slew misses (the reset
-  synchronizers), 2,555 ports without a buffer, clock slew 125.6 ps at TT,
-  85 crossings without an entry in the configuration (now listed, and
-  `--only crossings` passes 8 of 8 items), u_slice0's scan-in
-  pins in equiv and rtl, 1,200 n-wells without a tap in lvs, 1,294 M6
-  width and 305 V7 enclosure markers in drc at x = 182 to 190 um, and no
-  IR drop of 1.71% on VSS with the slices' power counted. Its routing,
-  power, gatesim, bench, coverage and mutants pass.
-- Flat timing across both levels (`make flat-timing`): setup -112.5 ps
-  at SS, hold -62.2 ps at SS and -56.2 ps at FF; flat skew 133.2 ps at SS
-  (`make flat-clock`), where the slices' clock pins spread from 234.3 to
-  264.5 ps. The top's clock nets route on M6 and M7 only, leaves too.
-- Next top run: clock leaves on the lower layers, the slice branch
-  balanced on routed parasitics, and hold repair with margin on extracted
-  parasitics; the ECO stage is still kept out of the chain.
+- The top (run T20, `runs/top_route.rst`), whole sign-off: setup -59.9 ps
+  at SS (slice 3's reset copy into its rst_n pin), output setup -35.3 ps
+  (l1_valid), hold -57.5 ps at FF (898 endpoints, slice 1's rsq_data into
+  the reissue arbiter), 87 slew misses (hold buffers, and clock leaf
+  buffer inputs, likely behind the split copies), 2,591 ports without a buffer (the
+  sub-core ports that cross the north band straight to the slice pins),
+  port skew 67.1 ps at SS, levels (the slice fails), and drc: 2 M4.AUX.3
+  and 2 M4.S.1 markers at (371.6 to 371.9, 196.6 to 197.0) um, inside
+  slice 3 at the slice's own crowded corner. The grid's M6 width and V7
+  enclosure markers of run T19 (1,294 and 305) are gone. Equiv,
+  rtl, crossings, lvs, IR drop (0.90% and 0.98%), routing (0 markers),
+  power, gatesim and the bench pass.
+- Flat timing across both levels (`make flat-timing`): setup -122.1 ps at
+  SS (the slice's own path), hold -60.0 ps at SS and -64.8 ps at FF;
+  flat insertion 600.9 ps and skew 168.1 ps at SS (`make flat-clock`),
+  where the west pair of slices is clocked 44 ps after the east pair.
 - The slice is 38% over its planned cell count at eight slots; the
   specification's size limit for the slice (44,000 cells) holds.
 - With eight slots the fallback queue holds every quad in flight, so

@@ -83,3 +83,8 @@ min = 1000
 [[goal]]
 figure = "bench_fallback_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: 449.28 x 224.64 um, from the slice at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 100927

@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 105.408 x 164.16 um, at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17304

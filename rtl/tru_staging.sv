@@ -41,8 +41,7 @@ module tru_staging (
   logic [1:0]   head_use;
   logic [1:0]   writeback_use;
   logic [1:0]   busy;
-  logic [255:0] old_data;
-  logic [255:0] merged;
+  logic [255:0] merged [2];
   logic [1:0]   park_use;
 
   logic [1:0]   enable;
@@ -84,12 +83,13 @@ module tru_staging (
     park_use[park_bank] = park_grant;
   end
 
-  // merge a reissue result into the word read one cycle before
-  assign old_data = writeback_bank_q ? read_data1 : read_data0;
-
+  // Merge a reissue result into the word that the same bank read one cycle
+  // before. Each bank merges its own read data, so that neither bank's read
+  // bus runs to the other bank's write pins.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      merged[64*lane +: 64] = merge_active[lane] ? merge_data[64*lane +: 64] : old_data[64*lane +: 64];
+      merged[0][64*lane +: 64] = merge_active[lane] ? merge_data[64*lane +: 64] : read_data0[64*lane +: 64];
+      merged[1][64*lane +: 64] = merge_active[lane] ? merge_data[64*lane +: 64] : read_data1[64*lane +: 64];
     end
   end
 
@@ -122,7 +122,7 @@ module tru_staging (
       end else begin
         address[b] = park_address;
       end
-      write_data[b] = writeback_use[b] ? merged : head_data;
+      write_data[b] = writeback_use[b] ? merged[b] : head_data;
     end
   end
 

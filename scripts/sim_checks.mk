@@ -62,3 +62,10 @@ $(SIM_CHECKS_DIR)/netlists/%.v: scripts/scan_shift_netlist.tcl
 	@mkdir -p $(@D)
 	SCAN_DB=$(SCAN_EARLY_DB_$*) SCAN_NETLIST=$@ openroad -no_init -no_splash -exit -threads $(or $(THREADS),4) \
 	  -log $(@D)/$*.log $< > /dev/null
+
+# The staging merge against the frozen RTL, and a bad merge that must fail
+.PHONY: staging-equiv
+staging-equiv:
+	scripts/staging_equiv.sh 8cf133e rtl/tru_staging.sv
+	sed 's/: read_data1\[64\*lane +: 64\];/: read_data0[64*lane +: 64];/' rtl/tru_staging.sv > build/staging_bad.sv
+	! scripts/staging_equiv.sh 8cf133e build/staging_bad.sv

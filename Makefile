@@ -38,3 +38,4 @@ include model/model.mk
 include flow/flow.mk
 include scripts/flat_checks.mk
 include scripts/sim_checks.mk
+include eco/eco.mk

@@ -256,6 +256,67 @@ reissue, because the 64-entry fallback queue is full, is parked: the parked
 counter rises by one, and the quad is reissued later from its staged copy,
 with the same ``lod``, ``mask`` and ``number``. Reissues leave in any order.
 
+Change 1: lanes beyond the maximum LOD
+--------------------------------------
+
+.. note::
+
+   This section is a change to the frozen design. It is built as an ECO on
+   the frozen layout, and the rest of this page describes the frozen
+   design. Where this section and the rest disagree, this section holds for
+   the ECO.
+
+A missing lane is beyond the maximum LOD when its clamp LOD ``c`` is larger
+than ``max_lod``, that is when ``ceil(c) > max_lod``. Such a lane can never
+become resident by a reissue, because the sampler never samples a level
+coarser than ``max_lod``. It therefore ends at once, on the return that finds
+it beyond, with zero data and code ``11``.
+
+On every return with a missing lane (first return or reissue result), the
+unit first takes the beyond lanes ``B`` out of ``N``. The rules of the
+fallback decision then apply to the remaining lanes ``R = N - B`` in place of
+``N``:
+
+* If ``R`` is empty, the quad is not reissued.
+* Otherwise the rules above decide for ``R`` alone: ``mask = R``, and ``c`` in
+  the ``lod`` formula is the largest clamp LOD among the lanes of ``R``. A
+  lane of ``R`` that is not reissued ends with code ``10``, as before.
+
+A lane is judged beyond on each return by the clamp LOD of that return, so a
+lane that was reissued can be found beyond on a later reissue result. The
+test does not depend on ``CTRL.reissue_enable``, on ``prev`` or on ``k``.
+
+=============================== ===================================================
+Case                            Outcome
+=============================== ===================================================
+``c = max_lod``                 Not beyond: reissued at ``max_lod``, or code ``10``
+                                when ``prev`` is at least ``max_lod``
+``c`` 1/16 above ``max_lod``    Beyond: code ``11`` (``c = 0x41``, ``max_lod = 4``)
+``max_lod = 0``                 Every missing lane with ``c`` above 0 is beyond; one
+                                with ``c = 0`` ends with code ``10``
+``max_lod = 15``                Beyond only for ``c`` from ``0xF1`` to ``0xFF``
+Beyond, resident and reissued   With one lane of each kind and a fourth missing lane
+lanes in one quad               that is not beyond: code ``11`` for the beyond lane,
+                                ``00`` or ``01`` for the resident lane, and a
+                                reissue with ``mask`` of the other two and ``lod``
+                                from their clamps alone
+Every missing lane beyond       All end with code ``11``, and the quad is not
+                                reissued
+Beyond on a reissue result      Code ``11`` on that result; the rest of its mask
+                                follows the usual rules with ``k`` reissues sent
+Reissue disabled, or ``k = 3``  Beyond lanes end with code ``11``, the other missing
+                                lanes with code ``10``
+=============================== ===================================================
+
+In the register write, a lane with code ``11`` has zero data, its ``rfN_mask``
+bit set (it is active) and predicate 0, like a lane with code ``10``.
+
+Feedback and the counters do not change. A first return gives a feedback
+record for every distinct tile among its missing lanes, beyond lanes
+included, with ``lod = floor(req_lod)``, and reissue results give none. No
+counter counts beyond lanes. The credits, the register map and the
+performance figures are unchanged.
+
 Register write
 --------------
 
@@ -272,7 +333,8 @@ Code ``10``         Zero; predicate 0
 Inactive            Zero, code ``10``, mask bit 0; predicate 0
 =================== =========================================================
 
-Code ``11`` is not produced; it is held for a later rule.
+Code ``11`` is not produced; it is held for a later rule (see Change 1 for
+the ECO, which uses it).
 
 Feedback
 --------

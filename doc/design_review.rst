@@ -166,3 +166,79 @@ Checked and found to hold at the first review: the 9-cycle fallback bound
 (8 cycles, one spare), the 595 ps insertion and 100 ps skew budgets, the IR
 split of 1.5% in a slice and 1.0% at the top, and the pin counts against the
 edges.
+
+Changes after the freeze
+------------------------
+
+Each change after the RTL freeze that alters the data flow or the function
+was reviewed in the same way, by one reviewer who got only the requirements,
+the plan and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1-1
+     - Staging merge kept inside each bank: merges into bank 0 and bank 1,
+       back-to-back merges into alternate banks, a merge beside a head
+       write, drain or parked read on the other bank, and reset in the
+       middle. No fault: a write-back only ever takes its own bank's read
+       data, so the shared multiplexer's other input was never used.
+     - none
+     - None needed.
+     - ``make staging-equiv`` (proof against the frozen file, and a bad
+       copy that fails); ``make bench``.
+   * - C2-1
+     - Late change, ``max_lod = 15`` and ``c = 0xF1``: the text defined
+       beyond as ``ceil(c) > max_lod`` while a whole LOD is 4 bits, so a
+       wrapped ``ceil`` reads 0 and the lane would not be beyond, against
+       the case table.
+     - medium
+     - Beyond is ``c > {max_lod, 4'b0000}`` in 4.4 fixed point, with
+       ``ceil`` taken to 5 bits.
+     - Late-change bench, case ``max_lod = 15``.
+   * - C2-2
+     - Late change, a lane outside ``ret_active`` with a clamp above
+       ``max_lod``: "missing lane" was not defined, so it could read as
+       beyond.
+     - low
+     - Only lanes of ``N`` (active and not resident) can be beyond.
+     - Late-change bench, random runs.
+   * - C2-3
+     - Late change, a code ``11`` lane in the register write: its staging
+       word holds u and v. If the write stage zeroes data only for code
+       ``10``, the coordinates go out with predicate 1.
+     - medium
+     - Zero data and predicate 0 follow every code other than ``00`` and
+       ``01``; the ECO's scope includes the code field up to the register
+       write.
+     - Late-change bench, every beyond case checks data and predicate.
+   * - C2-4
+     - Late change, timing: the set of remaining lanes depends on
+       ``max_lod``, which arrives with the descriptor read, so the largest
+       clamp over them now follows the SRAM read. The plan gives no budget
+       for that path, and the latency of 8 cycles must stay.
+     - medium
+     - Compare each lane against ``max_lod`` in parallel with the frozen
+       largest-clamp logic; the ECO's routed slack on this path is reported.
+     - ECO sign-off, slack.
+   * - C2-5
+     - Late change, feedback with ``CTRL.fb_enable = 0``: the change restated
+       the feedback rule without its enable.
+     - low
+     - The change now says only that beyond lanes count as lanes of ``N``
+       for feedback.
+     - Late-change bench, case with feedback.
+   * - C2-6
+     - Late change, the mixed-quad case named the reissued kind twice and
+       gave no inputs; the ``c = max_lod`` case left out reissue disabled
+       and ``k = 3``.
+     - low
+     - A worked example with inputs (``mask = 1100``, ``lod = 3``) and the
+       missing outcomes.
+     - Late-change bench, directed cases.

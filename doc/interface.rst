@@ -266,8 +266,10 @@ Change 1: lanes beyond the maximum LOD
    design. Where this section and the rest disagree, this section holds for
    the ECO.
 
-A missing lane is beyond the maximum LOD when its clamp LOD ``c`` is larger
-than ``max_lod``, that is when ``ceil(c) > max_lod``. Such a lane can never
+A lane of ``N`` (active and not resident) is beyond the maximum LOD when its
+clamp LOD ``c`` is larger than ``max_lod``, compared as 4.4 fixed point: ``c
+> {max_lod, 4'b0000}``, or ``ceil(c) > max_lod`` with ``ceil`` taken to 5 bits
+(``ceil(0xF1)`` is 16). Such a lane can never
 become resident by a reissue, because the sampler never samples a level
 coarser than ``max_lod``. It therefore ends at once, on the return that finds
 it beyond, with zero data and code ``11``.
@@ -290,16 +292,19 @@ test does not depend on ``CTRL.reissue_enable``, on ``prev`` or on ``k``.
 Case                            Outcome
 =============================== ===================================================
 ``c = max_lod``                 Not beyond: reissued at ``max_lod``, or code ``10``
-                                when ``prev`` is at least ``max_lod``
+                                when ``prev`` is at least ``max_lod``, reissue is
+                                disabled or ``k = 3``
 ``c`` 1/16 above ``max_lod``    Beyond: code ``11`` (``c = 0x41``, ``max_lod = 4``)
 ``max_lod = 0``                 Every missing lane with ``c`` above 0 is beyond; one
                                 with ``c = 0`` ends with code ``10``
 ``max_lod = 15``                Beyond only for ``c`` from ``0xF1`` to ``0xFF``
-Beyond, resident and reissued   With one lane of each kind and a fourth missing lane
-lanes in one quad               that is not beyond: code ``11`` for the beyond lane,
-                                ``00`` or ``01`` for the resident lane, and a
-                                reissue with ``mask`` of the other two and ``lod``
-                                from their clamps alone
+Beyond, resident and reissued   First return, ``req_lod = 0x10``, ``max_lod = 4``,
+lanes in one quad               all four lanes active, lane 1 resident, clamps
+                                ``0x50``, ``0x28`` and ``0x21`` on lanes 0, 2 and 3:
+                                lane 0 ends with code ``11``, lane 1 with ``00``, and
+                                the quad is reissued with ``mask = 1100``, ``lod =
+                                3``, ``number = 1`` and ``final = 0`` (the frozen
+                                design gives ``mask = 1101`` and ``lod = 4``)
 Every missing lane beyond       All end with code ``11``, and the quad is not
                                 reissued
 Beyond on a reissue result      Code ``11`` on that result; the rest of its mask
@@ -311,11 +316,11 @@ Reissue disabled, or ``k = 3``  Beyond lanes end with code ``11``, the other mis
 In the register write, a lane with code ``11`` has zero data, its ``rfN_mask``
 bit set (it is active) and predicate 0, like a lane with code ``10``.
 
-Feedback and the counters do not change. A first return gives a feedback
-record for every distinct tile among its missing lanes, beyond lanes
-included, with ``lod = floor(req_lod)``, and reissue results give none. No
-counter counts beyond lanes. The credits, the register map and the
-performance figures are unchanged.
+Feedback and the counters do not change: beyond lanes count as lanes of
+``N`` for feedback, and no counter counts them. A parked quad keeps the
+``mask`` of its remaining lanes. The credits, the register map and the
+performance figures, the fallback latency of 8 cycles among them, are
+unchanged.
 
 Register write
 --------------

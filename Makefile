@@ -39,3 +39,4 @@ include flow/flow.mk
 include scripts/flat_checks.mk
 include scripts/sim_checks.mk
 include eco/eco.mk
+include flow/handoff.mk

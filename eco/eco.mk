@@ -12,11 +12,13 @@ $(ECO_TREE)/.patched: $(ECO_PATCHES) $(shell git ls-files 2>/dev/null | grep -v 
 	@echo "== eco tree"
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
-	rsync -a --exclude build --exclude .git --exclude eco ./ $(ECO_TREE)/
+	rsync -a --exclude build --exclude .git ./ $(ECO_TREE)/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_TREE) < $$patch || exit 1; \
 	done
+	@echo "regenerating the bench cases from the patched model"
+	cd $(ECO_TREE) && python3 model/gen_cases.py --out tests/cases > build-cases.log 2>&1 || { tail -20 build-cases.log; exit 1; }
 	touch $@
 
 # The testbench of the patched tree, in its own build folder

@@ -18,15 +18,27 @@ load_checkpoint $checkpoint
 set routed [expr {[[[[ord::get_db_block] findBTerm clk] getNet] getWire] ne "NULL"}]
 set port_drivers 0
 set ::clock_tree_built [expr {$checkpoint ne "5_place"}]
+
+# The top's SDC sets its drivers without a switch, so set_driving_cell
+# does nothing while this SDC is read.
+rename set_driving_cell model_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc [file rootname $sdc_file]_func.sdc
+rename set_driving_cell {}
+rename model_set_driving_cell set_driving_cell
+
 source $platform/setRC.tcl
 set corner [lindex $corners 0]
+set spef_file $build/${checkpoint}_model_$corner.spef
+if {[info exists ::env(MODEL_SPEF)]} {
+  set spef_file $::env(MODEL_SPEF)
+}
 if {$routed} {
   # The extracted parasitics reach the timer only through a SPEF
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/${checkpoint}_model_$corner.spef
-  read_spef $build/${checkpoint}_model_$corner.spef
+  write_spef $spef_file
+  read_spef $spef_file
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

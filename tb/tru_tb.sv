@@ -10,6 +10,7 @@ module tru_tb;
   logic cfg_clk = 1'b0;
   logic rst_n = 1'b1;
   logic cfg_rst_n = 1'b1;
+  logic test_mode = 1'b0;
   real  period_ns = 0.943;
   real  cfg_period_ns = 5.0;
 
@@ -108,7 +109,7 @@ module tru_tb;
     .cfg_clk      (cfg_clk),
     .cfg_rst_n    (cfg_rst_n),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (9'd0),
     .scan_out     (scan_out),
     .ret_valid    (ret_valid),
@@ -1039,6 +1040,9 @@ module tru_tb;
     int rate [2];
     int reference;
     logic [31:0] value;
+    int phase;
+    int target;
+    longint released;
 
     // same-tile bursts merge without a drop
     order = ORDER_SPREAD;
@@ -1120,6 +1124,46 @@ module tru_tb;
     run_phase(6);
     finish_phase(6, 0, 0, 0);
     gap_percent = 0;
+
+    // Four tiles per slice right after a reset, while the cache clears
+    // itself and records wait in the buffers. A slice whose records name
+    // four tiles always finds a match or a free place, so none may drop.
+    // Sub-core 2 starts after the others have filled the top's buffer, so
+    // that its first records meet empty places behind a full output.
+    phase = add_four_tile_phase();
+
+    // reset, then start at once
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(10);
+    rst_n = 1'b1;
+    released = now();
+    ctrl_value = 2'b11;
+    order = ORDER_FIFO;
+    target = done_total() + phase_size(phase);
+    start_phase(phase, 4'b1011);
+
+    // sub-core 2 last
+    cycles(60);
+    start_phase(phase, 4'b0100);
+    wait_done(target, 2000);
+    $display("[%0d] phase %0d: four tiles per slice done %0d cycles after the reset", now(), phase,
+             now() - released);
+
+    // the traffic must fit in the cache clear
+    if (now() - released > 256) begin
+      fail($sformatf("phase %0d took %0d cycles, longer than the cache clear after a reset", phase,
+                     now() - released));
+    end
+
+    // list every tile at its smallest level
+    program_list(37'h03_0000_4000, 32'h1000, 0);
+    entry_mark = u_l1.entry_count;
+    finish_phase(phase, 0, 0, 0);
+    if (step_results[0] != 0) begin
+      fail($sformatf("phase %0d: %0d records dropped with four tiles per slice", phase,
+                     step_results[0]));
+    end
   endtask
 
   task automatic test_park();
@@ -1169,6 +1213,17 @@ module tru_tb;
     run_phase(2);
     finish_phase(2);
   endtask
+
+  // Every sub-core offers a register-write beat that it does not take, and
+  // nothing else moves
+  function automatic bit beats_held();
+    bit held = u_pipe.work.size() == 0 && u_pipe.results.size() == 0 && u_pipe.credit_count == 12
+               && !rsq_valid && !l1_valid;
+    for (int n = 0; n < 4; n++) begin
+      held &= rf_valid[n] && !rf_ready[n];
+    end
+    return held;
+  endfunction
 
   // A register access with a reset pulse on one domain part-way through
   realtime reset_fall;
@@ -1322,6 +1377,47 @@ module tru_tb;
     reg_expect(REG_FB_SIZE, 32'h4000, "first access after cfg_rst_n in traffic");
     wait_done(target, 40000);
     finish_phase(2);
+
+    // With test_mode high, rst_n reaches the top directly and each slice one
+    // clk edge later, through its own copy. A pulse over a single edge must
+    // keep held register-write beats off the ports until the slices have
+    // taken the reset.
+
+    // hold back a register-write beat on every sub-core
+    @(negedge clk);
+    rsq_stall_percent = 0;
+    l1_stall_percent = 0;
+    issue_gap_percent = 0;
+    rf_stall_percent = 100;
+    start_phase(1);
+    begin
+      longint begin_cycle = now();
+      while (!beats_held() && now() - begin_cycle < 4000) begin
+        @(negedge clk);
+      end
+    end
+    cycles(50);
+    if (!beats_held()) begin
+      fail("register-write beats not held on all four sub-cores with the rest of the unit idle");
+    end
+
+    // pulse rst_n over one edge
+    $display("[%0d] rst_n pulse over one clk edge with test_mode high", now());
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    cycles(30);
+    test_mode = 1'b0;
+
+    // traffic after the pulse
+    rf_stall_percent = 0;
+    ctrl_value = 2'b11;
+    program_list(37'h0C_0000_0000, 32'h4000, 0);
+    entry_mark = u_l1.entry_count;
+    random_stalls();
+    run_phase(1);
+    finish_phase(1);
   endtask
 
   // register, value written, value read back

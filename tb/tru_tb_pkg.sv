@@ -156,4 +156,92 @@ package tru_tb_pkg;
     return {$urandom, $urandom};
   endfunction
 
+  // Cases built by the bench, after the model's phases
+
+  // Lanes of each quad, lane i in bits 4i+3:4i: 0 for a resident lane, 1 to 4
+  // for a lane that misses in tile column 0 to 3. Single lanes come first,
+  // then groups, and last every tile alone in lane 1 and in each lane of a
+  // full quad.
+  localparam int FOUR_TILE_QUADS = 32;
+  localparam logic [15:0] FOUR_TILE_LANES [FOUR_TILE_QUADS] = '{
+    16'h1000, 16'h1000, 16'h1000, 16'h1000, 16'h0002, 16'h0003, 16'h0004, 16'h0001,
+    16'h0010, 16'h0020, 16'h0030, 16'h0040, 16'h0100, 16'h0200, 16'h0300, 16'h0400,
+    16'h0021, 16'h4320, 16'h4321, 16'h3344, 16'h2000, 16'h3000, 16'h4000, 16'h0001,
+    16'h0010, 16'h0020, 16'h0030, 16'h0040, 16'h4321, 16'h1234, 16'h2143, 16'h3412
+  };
+
+  // FP32 (2t+1)/16, the centre of tile t with eight tiles across
+  localparam logic [31:0] TILE_CENTRE [8] = '{
+    32'h3D800000, 32'h3E400000, 32'h3EA00000, 32'h3EE00000,
+    32'h3F100000, 32'h3F300000, 32'h3F500000, 32'h3F700000
+  };
+
+  // Append a phase in which sub-core N names four tiles, columns 0 to 3 of
+  // row N, and return its number. The phase runs with reissue disabled, so
+  // a missing lane ends as zero with code 10. Its clamp, 0xF0, stays within
+  // max_lod 15, so the lane is never beyond the maximum LOD. Each quad gives
+  // one record per distinct tile of its missing lanes, at floor(req_lod).
+  function automatic int add_four_tile_phase();
+    int phase = phase_count();
+    int first = inst_count();
+    int records = feedback_count();
+    logic [3:0] minimum [4][4];
+
+    // check room after the model's cases
+    if (phase >= MAX_PHASES || first + 4 * (FOUR_TILE_QUADS / 8) > MAX_INSTS
+        || records + 16 > MAX_FEEDBACK) begin
+      fail($sformatf("no room for the four-tile phase after %0d phases, %0d instructions, %0d records",
+                     phase, first, records));
+      return phase;
+    end
+
+    for (int subcore = 0; subcore < 4; subcore++) begin
+      logic [19:0] handle = 20'h9C600 | 20'(subcore);
+      for (int c = 0; c < 4; c++) begin
+        minimum[subcore][c] = 4'hF;
+      end
+      for (int n = 0; n < FOUR_TILE_QUADS / 8; n++) begin
+        int inst = inst_count();
+
+        // descriptor and lanes of each quad
+        inst_words[inst] = {8'(phase), 8'(FLAG_ORDERED), 8'(16 * subcore + n), 8'(subcore)};
+        for (int q = 0; q < 8; q++) begin
+          logic [15:0] lanes = FOUR_TILE_LANES[8 * n + q];
+          logic [3:0] level = 4'(1 + (7 * (8 * n + q) + 3 * subcore) % 12);
+          logic [63:0] desc;
+          desc = {12'(subcore + 1), 4'hF, level, 4'(q), 4'd15, 4'd7, 4'd7, 4'd10, 4'd10, handle};
+          quad_words[inst * 8 + q] = {64'd0, desc};
+          for (int i = 0; i < 4; i++) begin
+            int tile = int'(lanes[4 * i +: 4]);
+            logic [31:0] u = TILE_CENTRE[tile == 0 ? 4 + i : tile - 1];
+            logic [31:0] v = TILE_CENTRE[subcore];
+            if (tile != 0) begin
+              lane_words[inst * 32 + q * 4 + i] = {32'hF0F0F0F0, 3'd0, 1'b1, 2'd0, 2'b10, v, u,
+                                                   64'd0};
+              if (level < minimum[subcore][tile - 1]) begin
+                minimum[subcore][tile - 1] = level;
+              end
+            end else begin
+              lane_words[inst * 32 + q * 4 + i] = {32'd0, 3'd0, 1'b1, 2'd0, 2'b00, v, u,
+                                                   texel(handle, {v, u}, level)};
+            end
+          end
+        end
+        meta_words[0] = 32'(inst + 1);
+      end
+
+      // smallest level of each tile
+      for (int c = 0; c < 4; c++) begin
+        feedback_words[records] = {8'(phase), 4'd0, minimum[subcore][c], 12'd0, handle, 8'(c),
+                                   8'(subcore)};
+        records++;
+      end
+    end
+
+    meta_words[1] = 32'(records);
+    meta_words[2] = 32'(phase + 1);
+    meta_words[3 + phase] = {6'd0, 2'b01, 12'(first), 12'(inst_count() - first)};
+    return phase;
+  endfunction
+
 endpackage

@@ -24,3 +24,70 @@ $(ECO_TREE)/.patched: $(ECO_PATCHES) $(shell git ls-files 2>/dev/null | grep -v 
 # The testbench of the patched tree, in its own build folder
 eco-bench: eco-tree
 	$(MAKE) -C $(ECO_TREE) bench THREADS=$(THREADS)
+
+# The patched slice, synthesized in the patched tree
+ECO_SLICE := build/eco/tru_slice
+ECO_SYNTH := $(ECO_TREE)/build/tru_slice/1_synth.v
+
+$(ECO_SYNTH): $(ECO_TREE)/.patched
+	$(MAKE) -C $(ECO_TREE) build/tru_slice/1_synth.v THREADS=$(THREADS)
+
+# The LOD decision module of the patched netlist, as data for the ECO
+$(ECO_SLICE)/patch.tcl: build/tru_slice/1_synth.v $(ECO_SYNTH) eco/module_patch.py
+	@mkdir -p $(ECO_SLICE)/logs $(ECO_SLICE)/reports
+	python3 eco/module_patch.py build/tru_slice/1_synth.v $(ECO_SYNTH) \
+	  --module tru_lod_decision --instance u_pipe.u_lod_decision --out $@
+
+# The ECO on the frozen routed slice, then its final stage, GDS and views
+.PHONY: eco-slice eco-slice-views eco-top
+eco-slice: $(ECO_SLICE)/8_final.gds
+
+$(ECO_SLICE)/7_route.odb: build/tru_slice/8_final.odb $(ECO_SLICE)/patch.tcl eco/late_change.tcl eco/patch_module.tcl
+	@mkdir -p $(ECO_SLICE)/logs $(ECO_SLICE)/reports
+	@echo "== tru_slice eco"
+	$(call stage_env,tru_slice) $(call late_env,tru_slice) BUILD=$(ECO_SLICE) CORNERS="ss ff" ECO_DIR=$(CURDIR)/eco \
+	  FROZEN_DB=build/tru_slice/8_final.odb PATCH_DATA=$(ECO_SLICE)/patch.tcl \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(ECO_SLICE)/logs/7_eco.log eco/late_change.tcl > /dev/null
+
+$(ECO_SLICE)/8_final.odb: $(ECO_SLICE)/7_route.odb flow/final.tcl
+	@echo "== tru_slice eco final"
+	$(call stage_env,tru_slice) $(call late_env,tru_slice) BUILD=$(ECO_SLICE) CORNERS="ss ff" FINAL_FROM=7_route \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(ECO_SLICE)/logs/8_final.log flow/final.tcl > /dev/null
+
+$(ECO_SLICE)/8_final.def $(ECO_SLICE)/8_final.v $(ECO_SLICE)/8_final.spef: $(ECO_SLICE)/8_final.odb ;
+
+$(ECO_SLICE)/8_final.gds: $(ECO_SLICE)/8_final.odb flow/gds.py
+	@echo "== tru_slice eco gds"
+	klayout -zz -r flow/gds.py -rd def=$(ECO_SLICE)/8_final.def -rd out=$@ -rd top=tru_slice \
+	  -rd platform=$(PLATFORM_DIR) -rd lefs="$(MACRO_LEFS_tru_slice)" -rd gds="" > $(ECO_SLICE)/logs/8_gds.log 2>&1 \
+	  || { tail -20 $(ECO_SLICE)/logs/8_gds.log; exit 1; }
+
+# The ECO slice's views for the top, one corner a session
+ECO_SLICE_VIEWS := $(ECO_SLICE)/final/tru_slice.lef $(ECO_SLICE)/final/tru_slice_ss.lib \
+  $(ECO_SLICE)/final/tru_slice_ff.lib $(ECO_SLICE)/final/tru_slice_tt.lib
+eco-slice-views: $(ECO_SLICE_VIEWS)
+
+$(ECO_SLICE)/final/tru_slice.lef: $(ECO_SLICE)/8_final.odb flow/abstract.tcl
+	@mkdir -p $(ECO_SLICE)/final
+	$(call stage_env,tru_slice) BUILD=$(ECO_SLICE) CHECKPOINT=8_final VIEW_DIR=$(ECO_SLICE)/final \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(ECO_SLICE)/logs/8_abstract.log flow/abstract.tcl > /dev/null
+
+$(ECO_SLICE)/final/tru_slice_%.lib: $(ECO_SLICE)/8_final.odb flow/timing_model.tcl constraints/tru_slice.sdc
+	@mkdir -p $(ECO_SLICE)/final
+	$(call stage_env,tru_slice) BUILD=$(ECO_SLICE) CORNERS=$* CHECKPOINT=8_final VIEW_DIR=$(ECO_SLICE)/final \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(ECO_SLICE)/logs/8_model_$*.log flow/timing_model.tcl > /dev/null
+
+# The top keeps its frozen layout, and its GDS takes the ECO slice's
+eco-top: build/eco/tru/8_final.gds
+
+build/eco/tru/8_final.gds: build/tru/8_final.odb $(ECO_SLICE)/8_final.gds $(ECO_SLICE)/final/tru_slice.lef flow/gds.py
+	@mkdir -p build/eco/tru/logs
+	@echo "== tru eco gds"
+	klayout -zz -r flow/gds.py -rd def=build/tru/8_final.def -rd out=$@ -rd top=tru \
+	  -rd platform=$(PLATFORM_DIR) -rd lefs="$(LEF_DIR)/fakeram_256x64.lef $(ECO_SLICE)/final/tru_slice.lef" \
+	  -rd gds="$(ECO_SLICE)/8_final.gds" > build/eco/tru/logs/8_gds.log 2>&1 \
+	  || { tail -20 build/eco/tru/logs/8_gds.log; exit 1; }
+
+# The top's netlist from the patched tree, for the ECO's equivalence check
+$(ECO_TREE)/build/tru/1_synth.v: $(ECO_TREE)/.patched
+	$(MAKE) -C $(ECO_TREE) build/tru/1_synth.v THREADS=$(THREADS)

@@ -123,10 +123,16 @@ proc tree_nets {net} {
 }
 
 # Hang each held pin on the tree net, among the six whose drivers lie
-# nearest, that brings its arrival at SS closest to a target in ps
+# nearest, that brings its arrival at SS closest to a target in ps. An
+# entry may name probe pins whose mean arrival counts in place of the held
+# pin's, such as the registers below a held buffer.
 proc hang_by_arrival {held nets target} {
   foreach entry $held {
     set pin [lindex $entry 0]
+    set probes [lindex $entry 2]
+    if {![llength $probes]} {
+      set probes [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    }
     lassign [$pin getAvgXY] found x y
     set ranked {}
     foreach net $nets {
@@ -137,16 +143,25 @@ proc hang_by_arrival {held nets target} {
         }
       }
     }
-    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    # The pin's own net is a candidate too: the nearest drivers may all be
+    # leaves, a level too deep for a buffer that was itself a leaf
+    set candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 5] {lindex $item 1}]
+    set own [[ord::get_db_block] findNet [lindex $entry 1]]
+    if {$own ne "NULL" && [lsearch -exact $candidates $own] < 0} {
+      lappend candidates $own
+    }
     set best ""
     set best_error 1e12
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
-      set net [lindex $candidate 1]
+    foreach net $candidates {
       $pin connect $net
       estimate_parasitics -placement
       sta::worst_slack_cmd max
-      set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
-      set time [expr {1e12 * [dict get $arrival clk ss]}]
+      set total 0.0
+      foreach name $probes {
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+        set total [expr {$total + 1e12 * [dict get $arrival clk ss]}]
+      }
+      set time [expr {$total / [llength $probes]}]
       if {abs($time - $target) < $best_error} {
         set best_error [expr {abs($time - $target)}]
         set best $net
@@ -155,15 +170,94 @@ proc hang_by_arrival {held nets target} {
       $pin disconnect
     }
     $pin connect $best
-    puts [format "Macro %s clock on %s, %.1f ps against %.1f ps" [[$pin getInst] getName] \
+    puts [format "%s clock on %s, %.1f ps against %.1f ps" [[$pin getInst] getName] \
       [$best getName] $best_time $target]
+  }
+}
+
+# Register clock pins below a net, through buffers, inverters and gates
+proc sink_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|CKINV|INV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+      lappend pins "[$inst getName]/CLK"
+      continue
+    } else {
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend pins {*}[sink_registers $output]
+    }
+  }
+  return $pins
+}
+
+# Put a delay buffer in front of an instance's input A
+proc delay_input {inst name} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set input [[$inst findITerm A] getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set delayed [odb::dbNet_create $block $name]
+  $delayed setSigType CLOCK
+  [$delay findITerm A] connect $input
+  [$delay findITerm Y] connect $delayed
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $delayed
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+}
+
+# Mean SS arrival in ps over named clock pins
+proc mean_arrival {pin_names} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach name $pin_names {
+    set pin [get_pins $name]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    lappend times [dict get $arrival clk ss]
+  }
+  return [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The builder balances its tree of gates against its tree of flops
+# coarsely, because it counts a gate's clock pin as a sink: the flops
+# behind gates came out 30 to 75 ps after the others. Delay the early root
+# until the two lie within half a delay buffer.
+proc balance_roots {root_pins} {
+  if {[llength $root_pins] != 2} {
+    return
+  }
+  set_propagated_clock [all_clocks]
+  set groups [lmap iterm $root_pins {sink_registers [[[$iterm getInst] findITerm Y] getNet]}]
+  for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set means [lmap group $groups {mean_arrival $group}]
+    set gap [expr {[lindex $means 0] - [lindex $means 1]}]
+    puts [format "Tree roots %d: %.1f ps (%d flops) and %.1f ps (%d flops)" $round \
+      [lindex $means 0] [llength [lindex $groups 0]] [lindex $means 1] [llength [lindex $groups 1]]]
+    if {abs($gap) <= 13.0} {
+      break
+    }
+    set early [lindex $root_pins [expr {$gap < 0 ? 0 : 1}]]
+    delay_input [$early getInst] clk_root_delay_$round
+    detailed_placement {*}$::env(DPL_ARGS)
   }
 }
 
 # Split every leaf of the built tree whose sinks lie more than span um
 # apart (half perimeter) into compact groups, each driven by a copy of the
 # leaf's buffer at the group's centre, fed from the leaf buffer's own
-# input net. The builder clusters the few flops that no gate drives into
+# input net, and return the split leaves' buffers. The builder clusters the few flops that no gate drives into
 # one leaf however far apart they lie: in the slice of run 18 one leaf
 # buffer drove 21 flops from y = 17 to 156 um, and its pins' slew was
 # 86 ps at TT against a limit of 60.
@@ -172,6 +266,7 @@ proc split_wide_leaves {root_net span group_span} {
   set span_dbu [ord::microns_to_dbu $span]
   set leaves 0
   set copies 0
+  set split {}
   foreach net [tree_nets $root_net] {
     set driver ""
     set sinks {}
@@ -212,10 +307,12 @@ proc split_wide_leaves {root_net span group_span} {
       set y [expr {$y / [llength $chunk]}]
       if {$number == 0} {
         $driver setLocation $x $y
+        lappend split $driver
         incr number
         continue
       }
       set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$number"]
+      lappend split $copy
       [$copy findITerm A] connect $input
       set copy_net [odb::dbNet_create $block "[$net getName]_split$number"]
       $copy_net setSigType CLOCK
@@ -233,4 +330,26 @@ proc split_wide_leaves {root_net span group_span} {
   }
   global_connect
   puts "Wide leaves: $leaves split, $copies buffer copies added"
+  return $split
+}
+
+# Take the given buffers' inputs off the tree and hang each where the
+# registers below it come closest to their mean arrival at SS. Fed from
+# the leaf's input net, the far copies of a split leaf were clocked up to
+# 80 ps after the mean (run 19).
+proc balance_buffers {buffers root_net} {
+  if {![llength $buffers]} {
+    return
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set held {}
+  foreach buffer $buffers {
+    set input [$buffer findITerm A]
+    set probes [sink_registers [[$buffer findITerm Y] getNet]]
+    lappend held [list $input [[$input getNet] getName] $probes]
+    $input disconnect
+  }
+  hang_by_arrival $held [tree_nets $root_net] [expr {1e12 * [dict get $means ss]}]
 }

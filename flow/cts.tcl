@@ -43,9 +43,22 @@ lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
 $root_buffer setLocation $pin_x [expr {max($pin_y, [[$block getCoreArea] yMin])}]
 puts "Root buffer [$root_buffer getName] moved to the clock pin"
 
-# Give each wide leaf a buffer per compact group of its flops
-split_wide_leaves $root_net 60 40
+# Balance the gates' tree against the flops' tree. The builder's delay
+# buffers on the flops' root matched the flops to the gates' clock pins,
+# which left the flops behind gates 29 ps later (run 20).
+set root_pins {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_pins $iterm
+  }
+}
+balance_roots $root_pins
+
+# Give each wide leaf a buffer per compact group of its flops, and hang
+# the buffers where their registers meet the mean arrival
+set split_buffers [split_wide_leaves $root_net 60 40]
 detailed_placement
+balance_buffers $split_buffers $root_net
 
 # Hang each SRAM on the net of the ungated tree, near it, that clocks it
 # closest to the flops' mean arrival. On the nearest leaf the SRAMs in the

@@ -54,60 +54,6 @@ proc add_buffer {name master x y input_net} {
   return $output
 }
 
-# Put a delay buffer in front of an instance's input A
-proc delay_input {inst name} {
-  set block [ord::get_db_block]
-  lassign [$inst getLocation] x y
-  set input [[$inst findITerm A] getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-  set delayed [odb::dbNet_create $block $name]
-  $delayed setSigType CLOCK
-  [$delay findITerm A] connect $input
-  [$delay findITerm Y] connect $delayed
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect $delayed
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-}
-
-# Register clock pins below a net, through buffers, inverters and gates
-proc sink_registers {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|CKINV|INV)} $master]} {
-      set output [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $master]} {
-      set output [[$inst findITerm GCLK] getNet]
-    } elseif {[regexp {^(DFF|SDF)} $master]} {
-      lappend pins "[$inst getName]/CLK"
-      continue
-    } else {
-      continue
-    }
-    if {$output ne "NULL"} {
-      lappend pins {*}[sink_registers $output]
-    }
-  }
-  return $pins
-}
-
-# Mean SS arrival in ps over named clock pins
-proc mean_arrival {pin_names} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach name $pin_names {
-    set pin [get_pins $name]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    lappend times [dict get $arrival clk ss]
-  }
-  return [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
 # Build the register trees from the clock pins. Then lay the trunk from the
 # corner pin east along the strip to its middle, where one buffer drives
 # the register tree's roots. A BUFx16f drives 120 um of M6 in about
@@ -123,9 +69,10 @@ clock_tree_synthesis -clk_nets [list [$clk_net getName] [$cfg_clk_net getName]] 
   -macro_clustering_size 30 -macro_clustering_max_diameter 60
 # Give each wide leaf a buffer per compact group of its flops, before the
 # slice branch (whose leaves are the slice pins) exists
-split_wide_leaves $clk_net 60 40
+set split_buffers [split_wide_leaves $clk_net 60 40]
 split_wide_leaves $cfg_clk_net 60 40
 detailed_placement {*}$::env(DPL_ARGS)
+balance_buffers $split_buffers $clk_net
 set root_pins {}
 foreach iterm [$clk_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -165,7 +112,11 @@ foreach entry $slice_pins {
   lappend slice_xs [microns $pin_x]
 }
 set slice_y [expr {[microns $pin_y] - 6.0}]
-set slice_root [add_buffer clk_slices $trunk_master $center_x $center_y $net]
+# Put the branch's root on the line of the two branch buffers. From the
+# strip's middle its west leg was routed as an M2 to M4 staircase through
+# the crowded centre, and slices 0 and 1 were clocked 44 ps after slices 2
+# and 3 (run T20).
+set slice_root [add_buffer clk_slices $trunk_master $center_x $slice_y $net]
 set sorted [lsort -real -index 0 [lmap x $slice_xs entry $slice_pins {list $x $entry}]]
 foreach side {west east} pair [list [lrange $sorted 0 1] [lrange $sorted 2 3]] {
   set middle [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
@@ -186,26 +137,8 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement {*}$::env(DPL_ARGS)
 
-# The builder balances its tree of gates against its tree of flops
-# coarsely: the flops behind gates came out 75 ps ahead of the others.
-# Delay the early root until the two lie within half a delay buffer.
-set_propagated_clock [all_clocks]
-if {[llength $root_pins] == 2} {
-  set groups [lmap iterm $root_pins {sink_registers [[[$iterm getInst] findITerm Y] getNet]}]
-  for {set round 0} {$round < 20} {incr round} {
-    estimate_parasitics -placement
-    set means [lmap group $groups {mean_arrival $group}]
-    set gap [expr {[lindex $means 0] - [lindex $means 1]}]
-    puts [format "Tree roots %d: %.1f ps (%d flops) and %.1f ps (%d flops)" $round \
-      [lindex $means 0] [llength [lindex $groups 0]] [lindex $means 1] [llength [lindex $groups 1]]]
-    if {abs($gap) <= 13.0} {
-      break
-    }
-    set early [lindex $root_pins [expr {$gap < 0 ? 0 : 1}]]
-    delay_input [$early getInst] clk_root_delay_$round
-    detailed_placement {*}$::env(DPL_ARGS)
-  }
-}
+# Balance the gates' tree against the flops' tree
+balance_roots $root_pins
 
 # Mean arrival at SS, in ps, at the slice pins and at the top's own
 # registers on clk

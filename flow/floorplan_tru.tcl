@@ -155,7 +155,10 @@ set halo_y 1.08
 # masters that the top itself places, so with TAPCELL_ASAP7_75t_R here the
 # slices' TAPCELL_ASAP7_75t_L taps went unseen and 300 n-wells a slice failed.
 cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 3.4
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+# Give tapcell the same halos: with its own default it cut the north
+# band's rows above every slice down from 11 to 7 (run T20).
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Keep the top's own wiring on M6 and M7 over the slices. The blockages stop
 # short of the north and south edges, where the slice pins are.
@@ -245,6 +248,15 @@ foreach slice $slices {
       incr members
     }
   }
+  # The slice's reset copy joins its stage. Through the port enables every
+  # slice reached all four copies, which the placer then left free: the
+  # copy for slice 3 stood under slice 2, 100 um from its pin (run T20).
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_slice_reset$index\[./\]" [$inst getName]] && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr members
+    }
+  }
   puts "Region stage$index under [$slice getName]: $members cells"
   if {$members == 0} {
     error "no register stage cells found for [$slice getName]"
@@ -268,6 +280,26 @@ foreach inst [$block getInsts] {
   if {[string match "u_core_reset_sync.*" [$inst getName]]} {
     $sync_group addInst $inst
     incr members
+  }
+}
+# Add the test-mode gate behind the second stage, which drives the core
+# reset. Left free, it was pulled 90 um west towards the test_mode pin and
+# the reset to l1_valid missed setup by 35.3 ps (run T20).
+foreach inst [$block getInsts] {
+  if {![string match "u_core_reset_sync.second_stage*" [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      set gate [$sink getInst]
+      if {[$sink isInputSignal] && ![regexp {^(DFF|SDF)} [[$gate getMaster] getName]] && [$gate getGroup] eq "NULL"} {
+        $sync_group addInst $gate
+        incr members
+      }
+    }
   }
 }
 puts "Region core_reset_sync at the strip's middle: $members cells"
@@ -406,6 +438,114 @@ foreach bterm [$block getBTerms] {
   incr output_buffers
 }
 puts "Output ports buffered: $output_buffers"
+
+# A BUFx2 for each sub-core port in the north band, at its pin's x, so that
+# the port keeps its straight track and breaks only at its buffer's row.
+# The band's rows take the buffers in turn by x, each in the nearest free
+# sites of its row, and the buffers are fixed there.
+set slice_top [um [expr {$strip_height + $slice_height}]]
+set band_rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+  [lmap row [$block getRows] {expr {[[$row getBBox] yMin] >= $slice_top ? $row : [continue]}}]]
+if {![llength $band_rows]} {
+  error "no rows in the north band"
+}
+set band_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set site_width [[[lindex $band_rows 0] getSite] getWidth]
+set buffer_sites [expr {[$band_master getWidth] / $site_width}]
+set occupied {}
+foreach row $band_rows {
+  dict set occupied $row {}
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] eq "NONE" || [$box yMin] < $slice_top} {
+    continue
+  }
+  foreach row $band_rows {
+    set row_box [$row getBBox]
+    if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+        dict set occupied $row [linsert [dict get $occupied $row] end [expr {($x - [$row_box xMin]) / $site_width}]]
+      }
+    }
+  }
+}
+foreach row $band_rows {
+  set taken [dict create]
+  foreach site [dict get $occupied $row] {
+    dict set taken $site 1
+  }
+  dict set occupied $row $taken
+}
+proc band_slot {row taken first width} {
+  set limit [$row getSiteCount]
+  for {set offset 0} {$offset < 400} {incr offset} {
+    foreach start [list [expr {$first + $offset}] [expr {$first - $offset}]] {
+      if {$start < 0 || $start + $width > $limit} {
+        continue
+      }
+      set free 1
+      for {set site $start} {$site < $start + $width} {incr site} {
+        if {[dict exists $taken $site]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $start
+      }
+    }
+  }
+  return -1
+}
+set band_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[regexp {^(rf|iss)[0-3]_} [$bterm getName]] && $net ne "NULL" && [meets_slice $net]} {
+    set box [$bterm getBBox]
+    lappend band_ports [list [expr {([$box xMin] + [$box xMax]) / 2}] $bterm]
+  }
+}
+set rank 0
+foreach entry [lsort -integer -index 0 $band_ports] {
+  lassign $entry x bterm
+  set placed 0
+  for {set attempt 0} {$attempt < [llength $band_rows] && !$placed} {incr attempt} {
+    set row [lindex $band_rows [expr {($rank + $attempt) % [llength $band_rows]}]]
+    set row_box [$row getBBox]
+    set first [expr {($x - [$row_box xMin]) / $site_width - $buffer_sites / 2}]
+    set taken [dict get $occupied $row]
+    set start [band_slot $row $taken $first $buffer_sites]
+    if {$start < 0} {
+      continue
+    }
+    for {set site $start} {$site < $start + $buffer_sites} {incr site} {
+      dict set taken $site 1
+    }
+    dict set occupied $row $taken
+    set name band_[regsub -all {\W} [$bterm getName] _]
+    insert_buffer -buffer_cell [$band_master getName] -net [get_nets [[$bterm getNet] getName]] -buffer_name $name \
+      -location [list [microns [expr {[$row_box xMin] + $start * $site_width}]] [microns [$row_box yMin]]]
+    set inst ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getInst] getMaster] eq $band_master} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq ""} {
+      error "no band buffer found on the net of [$bterm getName]"
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$row_box xMin] + $start * $site_width}] [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    set placed 1
+  }
+  if {!$placed} {
+    error "no room in the north band for the buffer of [$bterm getName]"
+  }
+  incr rank
+}
+puts "North band: [llength $band_ports] port buffers in [llength $band_rows] rows"
 
 report_stage 2_floorplan
 write_checkpoint 2_floorplan

@@ -101,7 +101,11 @@ if {[llength $macros]} {
   place_at $descriptors $descriptor_x $macro_grid R0
 
   set south_left [expr {[ord::dbu_to_microns [[$coords getBBox] xMax]] + $halo}]
-  set north_left $south_left
+
+  # Start the north pins 13 um east of the SRAM column. Begun at its halo,
+  # the register-write port's pins met staging bank 0's pins at the bank's
+  # north-east corner, which held 269 of run 19's 303 router markers.
+  set north_left [snap_up [expr {$south_left + 12.96}] $macro_grid]
   set south_right [expr {$descriptor_x - $halo}]
   set lod_bottom [expr {$macro_grid + $descriptor_height + $halo}]
 
@@ -142,6 +146,36 @@ foreach inst $macros {
 # also keep global placement out, but the placer then counts them against
 # the LOD fence and finds no free area in it (GPL-0304).
 cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $halo -halo_width_y $halo
+
+# Cut the rows above staging bank 0 back to its east halo. Those rows
+# reach the rest of the slice only past the bank's north-east corner,
+# along whose pins M2 and M4 are already full, and all 10 gcells that run
+# 20b's global route left over lay there.
+if {[llength $macros]} {
+  set block [ord::get_db_block]
+  set bank_box [$bank_north getBBox]
+  set row_start [expr {[$bank_box xMax] + [ord::microns_to_dbu $halo]}]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [$bank_box yMax] || [$box xMin] >= $row_start} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set first [expr {($row_start - [$box xMin] + $site_width - 1) / $site_width}]
+    set sites [expr {[$row getSiteCount] - $first}]
+    lassign [$row getOrigin] origin_x origin_y
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [expr {$origin_x + $first * $site_width}] $origin_y $orient $direction $sites $spacing
+    incr cut
+  }
+  puts "Rows above staging bank 0 cut back: $cut"
+}
 
 # Taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L

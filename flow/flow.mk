@@ -210,8 +210,9 @@ FINAL_FROM_tru := 7_route
 late_env = GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
   CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) $(LATE_ENV_$(1))
 
-.PRECIOUS: build/%/6_cts.odb build/%/7_route.odb build/%/7_eco.odb build/%/8_final.odb
+.PRECIOUS: build/%/6_cts.odb build/%/7_1_grt.odb build/%/7_route.odb build/%/7_eco.odb build/%/8_final.odb
 cts-%: build/%/6_cts.odb ;
+global-route-%: build/%/7_1_grt.odb ;
 route-%: build/%/7_route.odb ;
 eco-%: build/%/7_eco.odb ;
 final-%: build/%/8_final.odb ;
@@ -221,7 +222,10 @@ gds-%: build/%/8_final.gds ;
 build/%/6_cts.odb: build/%/5_place.odb $$(CTS_SCRIPT_$$*) $$(LATE_INPUTS_$$*) flow/clock_tree.tcl flow/clock_report.tcl constraints/%.sdc
 	$(call openroad_corners_stage,$*,6_cts,$(CTS_SCRIPT_$*),$(call late_env,$*))
 
-build/%/7_route.odb: build/%/6_cts.odb flow/route.tcl
+build/%/7_1_grt.odb: build/%/6_cts.odb flow/global_route.tcl
+	$(call openroad_corners_stage,$*,7_1_grt,flow/global_route.tcl,$(call late_env,$*))
+
+build/%/7_route.odb: build/%/7_1_grt.odb flow/route.tcl
 	$(call openroad_corners_stage,$*,7_route,flow/route.tcl,$(call late_env,$*))
 
 # Timing ECO on the routed layout, with extracted parasitics

@@ -234,6 +234,13 @@ if {[file exists $flow_dir/scan_$level.tcl]} {
 # Drop the tie cells and buffers that the chain outputs replaced
 remove_idle_drivers
 
+# Buffer each scan output, which the chain's last flop drove straight
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    buffer_port $bterm BUFx4f_ASAP7_75t_SL
+  }
+}
+
 global_connect
 check_supplies
 write_checkpoint 4_scan

@@ -1,0 +1,175 @@
+# Late change on the frozen routed slice
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(ECO_DIR)/patch_module.tcl
+read_db $::env(FROZEN_DB)
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-[lindex [split $::env(ROUTE_LAYERS) -] end] 0.25
+
+# Every frozen cell but the fill keeps its place
+set frozen_status [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set frozen_status [$inst getName] [$inst getPlacementStatus]
+  }
+}
+puts "ECO: [dict size $frozen_status] frozen cells besides fill"
+
+# Take the fill out and open an incremental route
+remove_fillers
+global_route -start_incremental
+
+# Replace the LOD decision's cells by the patched module's
+lassign [patch_module $::env(PATCH_DATA)] added removed
+set region_group [$block findGroup lod_decision]
+if {$region_group eq "NULL"} {
+  error "ECO: no lod_decision group in the frozen database"
+}
+set fence [lindex [[$region_group getRegion] getBoundaries] 0]
+set center_x [expr {([$fence xMin] + [$fence xMax]) / 2}]
+set center_y [expr {([$fence yMin] + [$fence yMax]) / 2}]
+foreach inst $added {
+  $region_group addInst $inst
+  $inst setLocation $center_x $center_y
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Place the new cells in the fence's free sites, with every other cell held
+set untouched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $frozen_status $name] && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    incr untouched
+  }
+}
+puts "ECO: $untouched untouched cells locked, [llength $added] to place"
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $frozen_status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [dict get $frozen_status $name]
+  }
+}
+check_placement -verbose
+
+# Repair slew and timing on the patched cone only: every other cell stays
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# Route the new nets again: the wires of every net that touches a new cell
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# Route again every net of the cells in and around the fence too. Their
+# old wires can block the new cells' pins, and the router then stops on a
+# pin without an access point (DRT-1231).
+set margin [ord::microns_to_dbu 3.0]
+set near 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] < [$fence xMin] - $margin || [$box xMin] > [$fence xMax] + $margin
+      || [$box yMax] < [$fence yMin] - $margin || [$box yMin] > [$fence yMax] + $margin
+      || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  incr near
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "ECO: $near cells in and around the fence"
+set destroyed 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: [dict size $touched] nets touched, $destroyed wires destroyed"
+global_route -end_incremental -allow_congestion
+write_checkpoint 7_1_grt
+
+# Route in detail. The router stops with DRT-1231 on a pin without an
+# access point, on nets that the patch did not touch, whose old wires
+# block the pin (u_tracker's scan enable, in the first trial on run 19).
+# Such nets lose their wires too and the route starts again, five times
+# at most.
+proc access_nets {message} {
+  set nets {}
+  foreach {all inst term} [regexp -all -inline {Pin (\S+)/([^\s/]+) does not have access point} $message] {
+    set found [[ord::get_db_block] findInst $inst]
+    if {$found ne "NULL"} {
+      set iterm [$found findITerm $term]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+for {set attempt 1} {1} {incr attempt} {
+  # the router prints the pin ahead of the error that it returns
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/7_route_drc.rpt -output_maze $build/reports/7_maze.log \
+                       -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set nets [access_nets $text]
+  puts "ECO: detailed route attempt $attempt stopped: $message ([llength $nets] nets without access)"
+  if {$attempt >= 5 || ![string match *DRT-1231* "$message $text"] || ![llength $nets]} {
+    error "The ECO's detailed route stopped: $message"
+  }
+  foreach net $nets {
+    puts "ECO: wires of [$net getName] destroyed for a pin without access"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+  }
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+}
+set markers 0
+if {[file exists $build/reports/7_route_drc.rpt]} {
+  set file [open $build/reports/7_route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "Router markers: $markers"
+global_connect
+check_supplies
+
+# Record what changed for the records
+set file [open $build/reports/eco_changes.txt w]
+puts $file "frozen cells besides fill: [dict size $frozen_status]"
+puts $file "cells removed: [llength $removed]"
+puts $file "cells added: [llength $added]"
+puts $file "untouched cells: $untouched"
+puts $file "nets touched: [dict size $touched]"
+puts $file "router markers: $markers"
+close $file
+write_checkpoint 7_route
+if {![design_is_routed]} {
+  error "Unrouted nets remain"
+}

@@ -77,8 +77,13 @@ $(ECO_SLICE)/final/tru_slice_%.lib: $(ECO_SLICE)/8_final.odb flow/timing_model.t
 	$(call stage_env,tru_slice) BUILD=$(ECO_SLICE) CORNERS=$* CHECKPOINT=8_final VIEW_DIR=$(ECO_SLICE)/final \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(ECO_SLICE)/logs/8_model_$*.log flow/timing_model.tcl > /dev/null
 
-# The top keeps its frozen layout, and its GDS takes the ECO slice's
-eco-top: build/eco/tru/8_final.gds
+# The top keeps its frozen layout, and its GDS takes the ECO slice's. Its
+# database is the frozen one, copied beside the GDS for the hand-off.
+eco-top: build/eco/tru/8_final.gds build/eco/tru/8_final.odb
+
+build/eco/tru/8_final.odb: build/tru/8_final.odb
+	@mkdir -p build/eco/tru
+	cp $< $@
 
 build/eco/tru/8_final.gds: build/tru/8_final.odb $(ECO_SLICE)/8_final.gds $(ECO_SLICE)/final/tru_slice.lef flow/gds.py
 	@mkdir -p build/eco/tru/logs

@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Repair slew and timing on the patched cone only: every other cell stays
+# Time the patched placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -66,7 +66,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-# Route the new nets again: the wires of every net that touches a new cell
+# Nets that touch a new cell
 set touched [dict create]
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -76,80 +76,29 @@ foreach inst $added {
     }
   }
 }
-# Route again every net of the cells in and around the fence too. Their
-# old wires can block the new cells' pins, and the router then stops on a
-# pin without an access point (DRT-1231).
-set margin [ord::microns_to_dbu 3.0]
-set near 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$box xMax] < [$fence xMin] - $margin || [$box xMin] > [$fence xMax] + $margin
-      || [$box yMax] < [$fence yMin] - $margin || [$box yMin] > [$fence yMax] + $margin
-      || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  incr near
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "ECO: $near cells in and around the fence"
-set destroyed 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "ECO: [dict size $touched] nets touched, $destroyed wires destroyed"
+# Count the nets that the patch touched, then route every signal net again
+# along its guides. Routed around the old wires, the router stopped on pins
+# without an access point (DRT-1231) on nets that the patch did not touch,
+# whose pins cross the edge of one of its work tiles, and after such a stop
+# every net had lost its wire; a trial on run 19 found some 20,000 nets
+# with pins that close to a tile edge.
 global_route -end_incremental -allow_congestion
 write_checkpoint 7_1_grt
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: [dict size $touched] nets touched by the patch, $rerouted wires destroyed for the route"
 
-# Route in detail. The router stops with DRT-1231 on a pin without an
-# access point, on nets that the patch did not touch, whose old wires
-# block the pin (u_tracker's scan enable, in the first trial on run 19).
-# Such nets lose their wires too and the route starts again, five times
-# at most.
-proc access_nets {message} {
-  set nets {}
-  foreach {all inst term} [regexp -all -inline {Pin (\S+)/([^\s/]+) does not have access point} $message] {
-    set found [[ord::get_db_block] findInst $inst]
-    if {$found ne "NULL"} {
-      set iterm [$found findITerm $term]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  return $nets
-}
-for {set attempt 1} {1} {incr attempt} {
-  # the router prints the pin ahead of the error that it returns
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/7_route_drc.rpt -output_maze $build/reports/7_maze.log \
-                       -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set nets [access_nets $text]
-  puts "ECO: detailed route attempt $attempt stopped: $message ([llength $nets] nets without access)"
-  if {$attempt >= 5 || ![string match *DRT-1231* "$message $text"] || ![llength $nets]} {
-    error "The ECO's detailed route stopped: $message"
-  }
-  foreach net $nets {
-    puts "ECO: wires of [$net getName] destroyed for a pin without access"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set touched [$net getName] $net
-  }
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion
-}
+# Route in detail
+detailed_route -output_drc $build/reports/7_route_drc.rpt -output_maze $build/reports/7_maze.log \
+  -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
 set markers 0
 if {[file exists $build/reports/7_route_drc.rpt]} {
   set file [open $build/reports/7_route_drc.rpt]

@@ -336,20 +336,34 @@ proc split_wide_leaves {root_net span group_span} {
 # Take the given buffers' inputs off the tree and hang each where the
 # registers below it come closest to their mean arrival at SS. Fed from
 # the leaf's input net, the far copies of a split leaf were clocked up to
-# 80 ps after the mean (run 19).
-proc balance_buffers {buffers root_net} {
+# 80 ps after the mean (run 19). Buffers already within the tolerance in
+# ps stay: at the top each trial costs a timing update, and 97 copies took
+# half an hour.
+proc balance_buffers {buffers root_net {tolerance 0.0}} {
   if {![llength $buffers]} {
     return
   }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] name pins means
+  set target [expr {1e12 * [dict get $means ss]}]
   set held {}
+  set kept 0
   foreach buffer $buffers {
     set input [$buffer findITerm A]
     set probes [sink_registers [[$buffer findITerm Y] getNet]]
+    if {![llength $probes]} {
+      continue
+    }
+    if {$tolerance > 0 && abs([mean_arrival $probes] - $target) <= $tolerance} {
+      incr kept
+      continue
+    }
     lappend held [list $input [[$input getNet] getName] $probes]
-    $input disconnect
   }
-  hang_by_arrival $held [tree_nets $root_net] [expr {1e12 * [dict get $means ss]}]
+  foreach entry $held {
+    [lindex $entry 0] disconnect
+  }
+  puts "Split buffers: $kept within $tolerance ps of the mean, [llength $held] hung again"
+  hang_by_arrival $held [tree_nets $root_net] $target
 }

@@ -17,11 +17,29 @@ read_constraints
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 
-# Extract and annotate every corner
+# Extract and annotate every corner. Extraction reorders every wire and
+# drops the router's patches (run 19's routed DEF lost 68,631 of its
+# 69,996 RECT statements), and the detailed router then found 901,589
+# violations at 30% of its first pass. So copies of the wires are
+# extracted, and the original wires go back on their nets.
 proc extract_all {spef} {
   global platform corners
+  set originals {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $wire detach
+    [odb::dbWire_create $net] append $wire
+    lappend originals $net $wire
+  }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
+  foreach {net wire} $originals {
+    odb::dbWire_destroy [$net getWire]
+    $wire attach $net
+  }
   if {[llength $corners] > 1} {
     foreach corner $corners {
       read_spef -corner $corner $spef
@@ -213,50 +231,22 @@ puts "ECO: $moved cells new, resized or moved; [dict size $touched] nets touched
 
 file delete -force $build/reports/7_congestion_eco.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_eco.rpt
-write_checkpoint 7_eco_grt
 
-# Route the touched nets in detail; the router keeps the others' wires.
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# net that the ECO did not touch, whose old wires block the pin: such
-# nets' wires are destroyed too and the route runs again, three times at
-# most.
-proc pin_nets {message} {
-  set nets {}
-  foreach {all inst term} [regexp -all -inline {No access point for (\S+)/([^\s/.]+)} $message] {
-    set found [[ord::get_db_block] findInst $inst]
-    if {$found ne "NULL"} {
-      set iterm [$found findITerm $term]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  foreach {all name} [regexp -all -inline {pin on net (\S+?)\.?(?:\s|$)} $message] {
-    set net [find_net $name]
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/7_eco_drc.rpt \
-                 -output_maze $build/reports/7_eco_maze.log \
-                 -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1} message]} {
-    break
-  }
-  puts "ECO: detailed route attempt $attempt stopped: $message"
-  set nets [pin_nets $message]
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $nets] == 0} {
-    error "The ECO's detailed route stopped: $message"
-  }
-  foreach net $nets {
-    puts "ECO: wires of [$net getName] destroyed for a pin without access"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# Route every signal net again along its guides. Around the kept wires of
+# the untouched nets the router stopped on pins without an access point
+# (DRT-1231) that cross the edge of one of its work tiles, some 20,000
+# nets on run 19, and a route that stops leaves no net with its wire.
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
+puts "ECO: $rerouted wires destroyed for the route"
+write_checkpoint 7_eco_grt
+detailed_route -output_drc $build/reports/7_eco_drc.rpt -output_maze $build/reports/7_eco_maze.log \
+  -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
 
 set markers 0
 if {[file exists $build/reports/7_eco_drc.rpt]} {

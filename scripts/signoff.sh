@@ -52,8 +52,26 @@ step top_signoff signoff run signoff/tru.toml --out "$out/tru" -j "$half" &
 ) &
 wait
 
+# The late change as an ECO on the frozen routed slice, the top's GDS with
+# it, their sign-off against the frozen databases, and flat timing again
+eco_views="SLICE_NETLIST=build/eco/tru_slice/8_final.v SLICE_SPEF=build/eco/tru_slice/8_final.spef \
+  SLICE_DB=build/eco/tru_slice/8_final.odb FLAT_OUT=build/flat_checks/eco"
+step eco_build make eco-slice eco-slice-views eco-top build/eco/tree/build/tru/1_synth.v THREADS="$threads"
+step eco_slice_signoff signoff run signoff/tru_slice_eco.toml --out "$out/tru_slice_eco" -j "$threads"
+step eco_top_signoff signoff run signoff/tru_eco.toml --out "$out/tru_eco" -j "$half" &
+(
+  step eco-flat-timing make flat-timing $eco_views FLAT_THREADS="$half"
+  step eco-flat-clock make flat-clock $eco_views FLAT_THREADS="$half"
+) &
+wait
+
+# Hand-off views of the frozen design and of the ECO
+step handoff make handoff THREADS="$threads"
+step eco_handoff make handoff HANDOFF_VARIANT=eco HANDOFF_BUILD=build/eco THREADS="$threads"
+
 # The summary in a fixed order; a step without a result line failed to run
-for name in slice_build top_build slice_signoff top_signoff $own_checks; do
+for name in slice_build top_build slice_signoff top_signoff $own_checks eco_build eco_slice_signoff \
+    eco_top_signoff eco-flat-timing eco-flat-clock handoff eco_handoff; do
   if [ -f "$out/$name.result" ]; then
     cat "$out/$name.result" >> "$summary"
   else

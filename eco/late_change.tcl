@@ -117,6 +117,9 @@ puts $file "cells added: [llength $added]"
 puts $file "untouched cells: $untouched"
 puts $file "nets touched: [dict size $touched]"
 puts $file "router markers: $markers"
+foreach name $removed {
+  puts $file "removed $name"
+}
 close $file
 write_checkpoint 7_route
 if {![design_is_routed]} {

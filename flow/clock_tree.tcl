@@ -122,11 +122,11 @@ proc tree_nets {net} {
   return $nets
 }
 
-# Hang each held pin on the tree net, among the six whose drivers lie
-# nearest, that brings its arrival at SS closest to a target in ps. An
+# Hang each held pin on the tree net, among those whose drivers lie
+# nearest (six unless given), that brings its arrival at SS closest to a target in ps. An
 # entry may name probe pins whose mean arrival counts in place of the held
 # pin's, such as the registers below a held buffer.
-proc hang_by_arrival {held nets target} {
+proc hang_by_arrival {held nets target {nearest 6}} {
   foreach entry $held {
     set pin [lindex $entry 0]
     set probes [lindex $entry 2]
@@ -145,7 +145,7 @@ proc hang_by_arrival {held nets target} {
     }
     # The pin's own net is a candidate too: the nearest drivers may all be
     # leaves, a level too deep for a buffer that was itself a leaf
-    set candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 5] {lindex $item 1}]
+    set candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$nearest - 1}]] {lindex $item 1}]
     set own [[ord::get_db_block] findNet [lindex $entry 1]]
     if {$own ne "NULL" && [lsearch -exact $candidates $own] < 0} {
       lappend candidates $own
@@ -339,7 +339,7 @@ proc split_wide_leaves {root_net span group_span} {
 # 80 ps after the mean (run 19). Buffers already within the tolerance in
 # ps stay: at the top each trial costs a timing update, and 97 copies took
 # half an hour.
-proc balance_buffers {buffers root_net {tolerance 0.0}} {
+proc balance_buffers {buffers root_net {tolerance 0.0} {nearest 6}} {
   if {![llength $buffers]} {
     return
   }
@@ -365,5 +365,82 @@ proc balance_buffers {buffers root_net {tolerance 0.0}} {
     [lindex $entry 0] disconnect
   }
   puts "Split buffers: $kept within $tolerance ps of the mean, [llength $held] hung again"
-  hang_by_arrival $held [tree_nets $root_net] $target
+  hang_by_arrival $held [tree_nets $root_net] $target $nearest
+}
+
+# The same by estimate, for a level where a timing update per trial is too
+# slow (the top: about 30 s each). Each held buffer goes on the tree net
+# whose driver's arrival, plus the wire to the buffer and the buffer's own
+# delay to its registers, comes closest to the mean; the wire takes
+# ps_per_um of delay for each um between the driver and the buffer, up to
+# 50 um. Without a driver that near, the buffer keeps its own net.
+proc balance_buffers_by_estimate {buffers root_net tolerance ps_per_um} {
+  if {![llength $buffers]} {
+    return
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set target [expr {1e12 * [dict get $means ss]}]
+  set held {}
+  set kept 0
+  foreach buffer $buffers {
+    set probes [sink_registers [[$buffer findITerm Y] getNet]]
+    if {![llength $probes]} {
+      continue
+    }
+    set registers [mean_arrival $probes]
+    if {abs($registers - $target) <= $tolerance} {
+      incr kept
+      continue
+    }
+    set input "[$buffer getName]/A"
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $input] vertices] 0] rise 1]
+    lappend held [list $buffer [expr {$registers - 1e12 * [dict get $arrival clk ss]}] \
+      [[[$buffer findITerm A] getNet] getName]]
+  }
+  foreach entry $held {
+    [[lindex $entry 0] findITerm A] disconnect
+  }
+  sta::worst_slack_cmd max
+  set drivers {}
+  foreach net [tree_nets $root_net] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        lassign [[$iterm getInst] getLocation] x y
+        lappend drivers [list $net [expr {1e12 * [dict get $arrival clk ss]}] $x $y]
+      }
+    }
+  }
+  foreach entry $held {
+    lassign $entry buffer internal own
+    lassign [$buffer getLocation] x y
+    set best [[ord::get_db_block] findNet $own]
+    set best_error 1e12
+    foreach driver $drivers {
+      lassign $driver net arrival driver_x driver_y
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      # a longer wire would need its own buffer, which this estimate leaves out
+      if {$distance > 50.0} {
+        continue
+      }
+      set error [expr {abs($arrival + $ps_per_um * $distance + $internal - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $net
+      }
+    }
+    [$buffer findITerm A] connect $best
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach entry $held {
+    set buffer [lindex $entry 0]
+    set error [expr {[mean_arrival [sink_registers [[$buffer findITerm Y] getNet]]] - $target}]
+    set worst [expr {max($worst, abs($error))}]
+  }
+  puts [format "Split buffers: %d within %.0f ps of the mean, %d hung again, worst now %.1f ps off" \
+    $kept $tolerance [llength $held] $worst]
 }

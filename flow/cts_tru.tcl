@@ -72,7 +72,7 @@ clock_tree_synthesis -clk_nets [list [$clk_net getName] [$cfg_clk_net getName]] 
 set split_buffers [split_wide_leaves $clk_net 60 40]
 split_wide_leaves $cfg_clk_net 60 40
 detailed_placement {*}$::env(DPL_ARGS)
-balance_buffers $split_buffers $clk_net 15.0
+balance_buffers_by_estimate $split_buffers $clk_net 15.0 0.2
 set root_pins {}
 foreach iterm [$clk_net getITerms] {
   if {[$iterm isInputSignal]} {

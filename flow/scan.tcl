@@ -234,10 +234,17 @@ if {[file exists $flow_dir/scan_$level.tcl]} {
 # Drop the tie cells and buffers that the chain outputs replaced
 remove_idle_drivers
 
-# Buffer each scan output, which the chain's last flop drove straight
+# Buffer each scan output, which the chain's last flop drove straight. The
+# buffers are kept from removal: in run 20c the timing-driven global
+# placement took all eight out again.
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
     buffer_port $bterm BUFx4f_ASAP7_75t_SL
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
   }
 }
 

@@ -16,11 +16,51 @@ proc find_net_named {name} {
   return NULL
 }
 
-# Net of a port bit: at a frozen cell pin that touched it, else by the
-# parent's name
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Net of a port bit, by the parent's name. The flow swaps like pins and
+# adds buffers, so a frozen cell pin can carry another signal than the
+# netlist gives it: looked up at the pins first, input resident[0] of the
+# LOD decision found the net of another lane. An input's net must be
+# driven from outside the instance. For an output, buffers that the flow
+# put behind the instance's driver are walked back to the net that the
+# instance itself drives. The frozen cell pins serve only where the
+# parent's net is gone.
 proc boundary_net {prefix entry} {
   set block [ord::get_db_block]
   lassign $entry bit direction parent pins
+  set net [find_net_named $parent]
+  if {$net ne "NULL"} {
+    if {$direction eq "input"} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match "$prefix/*" [$driver getName]]} {
+        return $net
+      }
+    } else {
+      for {set step 0} {$step < 8} {incr step} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+          break
+        }
+        if {[string match "$prefix/*" [$driver getName]]} {
+          return $net
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  # the net that most of the frozen cell pins still carry
+  set votes [dict create]
   foreach pin $pins {
     set slash [string last / $pin]
     set inst [$block findInst "$prefix/[database_name [string range $pin 0 [expr {$slash - 1}]]]"]
@@ -29,14 +69,15 @@ proc boundary_net {prefix entry} {
     }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
+      dict incr votes [$iterm getNet]
     }
   }
-  set net [find_net_named $parent]
-  if {$net eq "NULL"} {
+  if {![dict size $votes]} {
     error "Patch: no net for port bit $bit (parent net $parent)"
   }
-  return $net
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  puts "Patch: port bit $bit found at [dict get $votes $best] of [llength $pins] frozen cell pins, not by its parent net $parent"
+  return $best
 }
 
 # Replace every cell of the instance by the patched module's cells. Returns

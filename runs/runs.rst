@@ -43,6 +43,14 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
                                            fail (overflow)
 19   19b, limit 128         105.4 x 164.2  routed, final,   -122.1    -1.66     -15.1     91       303   54.3%  slice_run19
                                            GDS, sign-off
+20a  19, bank blockages     105.4 x 164.2  scan, fail       ..        ..        ..        ..       ..    ..     slice_run20
+                                           (GPL-0305)
+20b  own-bank merge, pins   105.4 x 164.2  global route     -9.0      -0.025    +3.0      10       ..    ..     slice_run20
+     13 um east
+20c  20b, rows cut, clock   105.4 x 164.2  routed, final,   -57.4     -0.128    -3.7      0        4     55.2%  slice_run20
+     balance                               GDS, sign-off
+E20  late change on 20c     105.4 x 164.2  ECO, routed,     ..        ..        ..        ..       ..    ..     eco
+                                           final, GDS
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Run 19's figures are the flow's final report on its extracted layout

@@ -69,8 +69,8 @@ except = ["u_pipe.u_lod_decision/*", "FILLER_*"]
 reason = "the change lies in the LOD decision (the interface specification, Change 1), whose cells are replaced by the patched module's; the fill is removed and placed again around them"
 
 # At most 5% of the untouched instances move. Run 20c's frozen database
-# holds 37,826 cells besides fill; the patch removes the LOD decision's 288
-# and one repair buffer left without loads, which leaves 37,537 untouched.
+# holds 37,826 cells besides fill; the patch removes the LOD decision's 288,
+# which leaves 37,538 untouched.
 [[goal]]
 figure = "cells_moved"
 max = 1876

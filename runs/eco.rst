@@ -1,0 +1,90 @@
+Late change: lanes beyond the maximum LOD
+=========================================
+
+The late change (interface specification, section Change 1) is built as an
+ECO on the frozen routed slice of run 20c. Its RTL, reference model and
+testbench changes are the patches in ``eco/``; ``make eco-tree`` applies
+them to a copy of the tree in ``build/eco/tree`` and regenerates the bench
+cases there from the patched model. The frozen RTL and scripts are
+unchanged, so ``make`` still rebuilds the frozen databases.
+
+What changed
+------------
+
+The RTL patch changes ``rtl/tru_lod_decision.sv`` alone: a missing lane
+whose rounded clamp lies above ``max_lod`` is taken out of the reissue and
+ends with code 11, and the coarsest remaining lane is ranked without the
+late ``max_lod``. No register and no port changes. The slot tracker and the
+register write already zero the data and the predicate of every lane whose
+code has bit 1 set.
+
+=============================== ============ ============
+Slice synthesis                 Frozen       Patched
+=============================== ============ ============
+``u_lod_decision`` cells        294          342
+``u_lod_decision`` area         30.9 um2     37.9 um2
+Registers of the slice          8,553        8,553
+=============================== ============ ============
+
+The ECO script
+--------------
+
+``eco/late_change.tcl`` (``make eco-slice``) reads the frozen
+``build/tru_slice/8_final.odb`` and:
+
+#. removes the fill and opens an incremental global route;
+#. replaces the cells of ``u_pipe.u_lod_decision`` by the patched module's
+   (``eco/module_patch.py`` writes them from the two synthesized netlists;
+   ``eco/patch_module.tcl`` finds each port bit's net at a frozen cell pin
+   that touched it) and sweeps the cells left without loads;
+#. places the new cells in the LOD decision's fence, with every other cell
+   locked, and closes the global route;
+#. destroys every signal wire and routes the slice in detail along its
+   guides;
+#. hands the result to the frozen flow's final stage, GDS and views.
+
+A first trial on run 19 kept the untouched wires. The router then stopped
+with ``[ERROR DRT-1231] Pin u_tracker.lod_q\[31\]\[0\]_reg/SE does not have
+access point`` on a net that the patch did not touch, and a diagnosis of the
+timing ECO stage on the same database showed why: untouched pins that cross
+the edge of one of the router's work tiles by under 36 nm get no access
+point while the old wires stand, some 20,000 nets on run 19, and a stopped
+route leaves no net with its wire. Destroying every wire and keeping the
+guides is the remedy that both ECO stages now use.
+
+Run E20 on run 20c
+------------------
+
+``make eco-slice eco-slice-views THREADS=6`` (route) and ``THREADS=8``
+(final stage, GDS and views), in a scratch copy of the committed flow.
+
+=========================================== ===============================
+Item                                        Figure
+=========================================== ===============================
+Frozen cells besides fill                   37,826
+Cells removed                               289 (288 of the module, and
+                                            ``_38952_``, which fed only
+                                            them)
+Cells added                                 342
+Untouched cells moved or resized            0 of 37,537
+Nets touched by the patch                   398
+Wires destroyed and routed again            36,882
+Detailed route                              38.4 min, peak 16.0 GB, 2
+                                            markers (run 20c: 4)
+=========================================== ===============================
+
+The two markers that are left lie between ``clk`` and the pins beside the
+clock pin, held to the clock net's double spacing; the two at bank 1's pin
+are gone in the new route.
+
+=========================== ================= =================
+Final stage's report        Frozen (run 20c)  ECO (run E20)
+=========================== ================= =================
+Setup at SS                 -57.4 ps          -61.5 ps
+Setup TNS                   -0.128 ns         -0.167 ns
+Hold at FF                  -3.7 ps           -8.7 ps
+Insertion, skew at SS       319.4, 92.5 ps    316.1, 90.6 ps
+=========================== ================= =================
+
+The worst path of both is the frozen design's, into staging bank 0's
+write data.

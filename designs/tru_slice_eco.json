@@ -58,15 +58,15 @@
     "instance": "dut.u_slice0",
     "seconds": 12,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=directed",
-      "+test=feedback",
-      "+test=park",
-      "+test=reset",
-      "+test=registers",
-      "+test=beyond"
+      "+test=workload +cases=build/eco/tree/tests/cases",
+      "+test=random +seed=1 +cases=build/eco/tree/tests/cases",
+      "+test=random +seed=2 +cases=build/eco/tree/tests/cases",
+      "+test=directed +cases=build/eco/tree/tests/cases",
+      "+test=feedback +cases=build/eco/tree/tests/cases",
+      "+test=park +cases=build/eco/tree/tests/cases",
+      "+test=reset +cases=build/eco/tree/tests/cases",
+      "+test=registers +cases=build/eco/tree/tests/cases",
+      "+test=beyond +cases=build/eco/tree/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

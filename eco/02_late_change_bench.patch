@@ -325,7 +325,7 @@
    // pipe return order
    localparam int ORDER_RANDOM = 0;
    localparam int ORDER_FIFO = 1;
-@@ -41,6 +44,13 @@
+@@ -41,8 +44,20 @@
  
    bit failed = 1'b0;
  
@@ -336,10 +336,18 @@
 +  logic [31:0]  written_pred [MAX_INSTS];
 +  int           beyond_written = 0;
 +
++  // The cases lie in tests/cases unless +cases names another folder, such
++  // as the patched tree's when the bench runs from the project's root.
    function automatic void load_cases(string name);
-     string prefix = {"tests/cases/", name};
+-    string prefix = {"tests/cases/", name};
++    string folder = "tests/cases";
++    string prefix;
++    void'($value$plusargs("cases=%s", folder));
++    prefix = {folder, "/", name};
      $readmemh({prefix, ".meta.hex"}, meta_words);
-@@ -123,6 +133,10 @@
+     $readmemh({prefix, ".insts.hex"}, inst_words);
+     $readmemh({prefix, ".quads.hex"}, quad_words);
+@@ -123,6 +138,10 @@
      return lane_words[inst*32+lane][136+8*sample +: 8];
    endfunction
  
@@ -350,7 +358,7 @@
    function automatic logic lane_mask(int inst, int lane);
      return lane_words[inst*32+lane][132];
    endfunction
-@@ -139,6 +153,11 @@
+@@ -139,6 +158,11 @@
      return lane_words[inst*32+lane][63:0];
    endfunction
  
@@ -545,7 +553,7 @@
        end
 --- a/tb/tru_tb.sv
 +++ b/tb/tru_tb.sv
-@@ -1437,6 +1437,125 @@
+@@ -1533,6 +1533,125 @@
      reg_expect(REG_DROP_RETURN, 32'd0, "DROP_RETURN after a clearing write");
    endtask
  
@@ -671,7 +679,7 @@
    // ------------------------------------------------------------------
    // Main
  
-@@ -1469,6 +1588,7 @@
+@@ -1565,6 +1684,7 @@
        "park":      test_park();
        "reset":     test_reset();
        "registers": test_registers();
@@ -679,7 +687,7 @@
        default:     fail($sformatf("unknown test %s", test));
      endcase
  
-@@ -1477,6 +1597,7 @@
+@@ -1573,6 +1693,7 @@
        $display("[%0d] %0d instructions finished, %0d register-write beats, %0d reissues and %0d list entries checked, %0d register accesses",
                 now(), done_total(), beats_checked[0] + beats_checked[1] + beats_checked[2] + beats_checked[3],
                 u_pipe.reissues_checked, u_l1.entry_count, u_cfg.accesses);

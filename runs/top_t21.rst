@@ -38,3 +38,24 @@ ps at SS. Global routing left no overflow in its first route. After the
 repairs on global-route parasitics: setup -108.0 ps (TNS -1.54 ns; the
 feedback writer's ``s2_record`` registers, clocked 86 ps after feedback
 bank 1, into the bank's write data across the strip) and hold -15.1 ps.
+
+Detailed routing took 80.5 minutes at eight threads (peak 19.2 GB) and
+ended with no marker. The final report: setup -117.3 ps at SS (the feedback
+writer's ``hold_valid[0]`` into clock gate ``_22968__clone2``, clocked 120
+ps ahead of its launch flop), hold -32.2 ps at FF.
+
+Whole sign-off, ``signoff run signoff/tru.toml --record -j 6``::
+
+  SIGNOFF FAIL tru (not signed off): 24 passed; failed: slack, clocks,
+        electrical, levels
+
+drc, lvs, routing, equiv, rtl, crossings, gatesim and IR drop pass; drc
+failed in run T20. Every port now has a buffer. clocks fails on port skew
+57.1 ps (T20: 67.1), electrical on 143 slew pins at SS (worst 521 ps) and
+one capacitance pin. The IR drop of 0.61% counts the slices without their
+own run's power, because that run lay in another folder, so it is an
+estimate too low. Own checks: channels, SLVT (6.54%), scan shift and
+four-state pass; flat timing fails (setup -117.3 ps, hold -32.2 ps at FF),
+flat insertion passes at 556.1 ps and flat skew fails at 125.0 ps. A first
+run of ``make flat-timing`` stopped on a path with no endpoint clock,
+which the script now names "none".

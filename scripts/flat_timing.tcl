@@ -144,8 +144,11 @@ foreach {check side} {setup max hold min} {
     -endpoint_path_count 1 -sort_by_slack]
   set ranked {}
   foreach end $ends {
+    # a path bound only by set_max_delay has no endpoint clock
+    set end_clock [get_property $end endpoint_clock]
+    set clock_name [expr {$end_clock eq "NULL" || $end_clock eq "" ? "none" : [get_name $end_clock]}]
     lappend ranked [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
-      [get_full_name [get_property $end endpoint]] [get_name [get_property $end endpoint_clock]]]
+      [get_full_name [get_property $end endpoint]] $clock_name]
   }
   set rank 0
   foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$path_count - 1}]] {

@@ -10,7 +10,7 @@ sdc = ["constraints/tru_shift.sdc"]
 
 [files]
 synth = "build/eco/tree/build/tru/1_synth.v"
-odb = "build/tru/8_final.odb"
+odb = "build/eco/tru/8_final.odb"
 gds = "build/eco/tru/8_final.gds"
 
 [[inserted]]

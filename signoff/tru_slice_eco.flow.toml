@@ -61,12 +61,13 @@ names = ["evt_parked"]
 reason = "SLOTS = 8: the 64-entry fallback queue holds every quad in flight, so the parking path is switched off and evt_parked is constant 0"
 
 # The late change replaces the LOD decision's cells inside their fence on
-# the frozen routed slice; every other cell keeps its place
+# the frozen routed slice; every other cell keeps its place, and the fill
+# that is placed again is not counted
 [frozen]
 start = "build/tru_slice/8_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_pipe.u_lod_decision/*", "FILLER_*"]
-reason = "the change lies in the LOD decision (the interface specification, Change 1), whose cells are replaced by the patched module's; the fill is removed and placed again around them"
+except = ["u_pipe.u_lod_decision/*"]
+reason = "the change lies in the LOD decision (the interface specification, Change 1), whose cells are replaced by the patched module's"
 
 # At most 5% of the untouched instances move. Run 20c's frozen database
 # holds 37,826 cells besides fill; the patch removes the LOD decision's 288,

@@ -9,69 +9,67 @@ to a feedback list in L1. It is built in ASAP7 at 1.06 GHz (943 ps) as one
 top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 18 SRAM macros.
 
-<img src="doc/images/tru_placed.png" width="480" alt="Placed tru">
+<img src="doc/images/tru_slice_routed.png" width="260" alt="Routed tru_slice">
 
-*The placed block (`build/tru/5_place.odb` of run T11, drawn by
-`scripts/layout_picture.py`): the four slices along the north edge, the
-top's register stages under each slice's south pins and the two feedback
-SRAMs at the ends of the south strip (T12 differs only in the core reset
-synchronizer's place). The slice with its clock tree (run
-14, its three 64x256 SRAMs in the west column) is
-`doc/images/tru_slice_placed.png`.*
+*The routed slice of run 20c (`build/tru_slice/8_final.odb`, drawn by
+`scripts/layout_picture.py`): the three 64x256 SRAMs in the west column,
+the rows above staging bank 0 cut back, the north pins east of the column
+and the descriptor SRAM with the LOD decision's fence at the south-east.
+The routed block of run T20 is `doc/images/tru_routed.png`.*
 
-**Status: first full pass done, not signed off.** Both levels are routed,
-filled and streamed to GDS: the slice as run 19 and the top as run T20
-(`runs/slice_run19.rst`, `runs/top_route.rst`). Slice, whole sign-off:
-SIGNOFF FAIL with 21 checks passed; rtl now passes, and routing, drc,
-lvs, slack, clocks and electrical fail, every routing, drc and lvs marker
-in one corner beside staging bank 0. Top, whole sign-off: SIGNOFF FAIL
-with 24 checks passed; equiv, rtl, crossings, lvs, IR drop and routing
-pass, and drc, slack, clocks, electrical and levels fail. Flat timing across both levels misses
-setup and hold, and flat insertion and skew miss their limits. The RTL is
-frozen at commit 8cf133e (the implementation plan, section RTL freeze).
-`signoff/pending` lists every miss that is known.
+**Status: not signed off.** No level has a SIGNOFF PASS. The figures
+below come from the commits named in each row; the flow and records of
+this state are at the commit that carries this README.
 
-Run T20 was built in a scratch copy of the committed flow on the slice
-views of run 18b, whose routed LEF is identical to run 19's, and with a
-top netlist synthesized before `setundef -zero` entered `flow/synth.tcl`;
-its sign-off ran on run 19's slice views and GDS. A fresh `make` rebuilds
-the top from the committed synthesis. The summary of `make signoff` in
-`runs/signoff_summary.txt` is that of runs 18b and T19; runs 19 and T20
-were signed off by `signoff run` on each level and the own checks by
-their make targets.
+- Slice, run 20c (`runs/slice_run20.rst`), whole sign-off: SIGNOFF FAIL
+  with 23 checks passed. drc, lvs, rtl, equiv, gatesim, mutants, IR drop
+  and the outline goal pass. It fails routing (2 M4 markers at one of
+  staging bank 1's pins), slack (setup -57.4 ps at SS into staging bank
+  0's write data, hold -3.5 ps at FF), clocks (port skew 53.0 ps against
+  47.15) and electrical (4 slew pins, 6 scan outputs without a buffer).
+- Top, run T21 (`runs/top_t21.rst`): whole sign-off SIGNOFF FAIL with 24 checks passed; drc, lvs, routing (0 router markers), equiv, rtl, crossings and IR drop pass, and every sub-core port now has a buffer in the north band. It fails slack (setup -117.3 ps at SS, the feedback writer into a clock-gate enable; hold -32.2 ps at FF, 230 endpoints), clocks (port skew 57.1 ps), electrical (143 slew pins at SS, worst 521 ps) and levels. Its IR figure (0.61%) counted the slices without their own run's power, because the slice's run lay in another folder.
+- Late change, run E20 (`runs/eco.rst`): the ECO on run 20c's routed
+  database. The patched netlist is proved equivalent to the resynthesized patched RTL. Slice ECO whole sign-off: SIGNOFF FAIL with 25 passed; frozen (0 untouched cells moved), routing, drc, lvs, equiv, bench (9 runs) and the cells_moved goal pass; slack, clocks and electrical fail on the frozen design's own misses. Top ECO: SIGNOFF FAIL with 24 passed; its frozen check cannot run (the top's layout is unchanged, and sign-off refuses a start equal to the final layout), and slack, clocks, electrical and levels fail as in run T21.
+- Flat timing and clock: `make flat-timing` on runs 20c and T21: setup -117.3 ps at SS, hold -13.1 ps at SS and -32.2 ps at FF. `make flat-clock`: insertion 556.1 ps (passes 595), skew 125.0 ps (fails 100).
+- `make signoff` was not run end to end at this state: each level was
+  built in a scratch copy of the committed flow and signed off with
+  `signoff run` on its own, and the own checks ran by their make
+  targets. `runs/signoff_summary.txt` still holds the make signoff of
+  runs 18b and T19.
 
-<img src="doc/images/tru_routed.png" width="640" alt="Routed tru">
-
-*The routed block (`build/tru/8_final.odb` of run T20, drawn by
-`scripts/layout_picture.py`): the M8 and M9 mesh over the four slices, and
-the south strip with the two feedback SRAMs and the register-stage
-regions. The routed slice is `doc/images/tru_slice_routed.png`.*
+The RTL was frozen at commit 8cf133e (the implementation plan, section RTL
+freeze). One change followed: each staging bank now merges its own read
+data (commit 252408a, proved equivalent to the frozen file by `make
+staging-equiv` and reviewed, entry C1-1 of the design review).
+`signoff/pending` lists every known miss.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (`runs/runs.rst` and
-the records next to it) and the bench at commit `f42d80f`. "Bench" is the
-testbench's workload run (`+test=workload`). Timing is at SS with 5%
-derates and 30 ps of setup uncertainty.
+"Bench" is the testbench's workload run (`+test=workload`). Timing is at
+SS with 5% derates and 30 ps of setup uncertainty, from sign-off on the
+extracted layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Return throughput | 1000 quads per 1000 cycles | 1000 | bench |
-| Reissue throughput | 1000 quads per 1000 cycles | 1000 | bench |
-| Fallback latency | at most 9 cycles | 8 | bench |
-| Setup at 943 ps, slice | slack not negative | -122.1 ps at SS on the extracted final layout (101 endpoints, TNS -1.66 ns; staging bank 0's write data) | run 19, whole sign-off |
-| Setup at 943 ps, top | slack not negative | -59.9 ps at SS in the top's sign-off (15 endpoints, slice 3's reset copy into its rst_n pin), output setup -35.3 ps (l1_valid); flat across both levels -122.1 ps (TNS -19.95 ns), the slices' own path | run T20, whole sign-off and `make flat-timing` |
-| Hold, slice | slack not negative | -15.1 ps at FF on the extracted final layout (81 endpoints, staging bank 0's write data) | run 19, whole sign-off |
-| Hold, top and flat | slack not negative | top -49.7 ps at SS (129 endpoints), -57.5 ps at FF (898 endpoints; slice 1's rsq_data into the reissue arbiter); flat -60.0 ps at SS, -64.8 ps at FF (TNS -17.37 ns) | run T20, whole sign-off and `make flat-timing` |
-| Slice utilization | 53% | 54.28% on the final layout | run 19, `make check-utilization` |
-| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges | run T20, `make check-channels` |
-| SLVT share | at most 35% of cells | 8.04% slice, 5.87% top, 7.70% over the block | runs 19 and T20, `make check-slvt` |
-| Clock insertion | at most 595 ps | flat 600.9 ps at SS, 441.4 ps at FF; slice 335.3 ps from its pin | runs 19 and T20, `make flat-clock` |
-| Clock skew | at most 100 ps | flat 168.1 ps at SS, 157.6 ps at FF; slice 123.2 ps; the slices' clock pins at 221.8 ps (slices 2 and 3) and 265.6 ps (slices 0 and 1) | runs 19 and T20, `make flat-clock` |
-| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice passes (ideal supplies on its M5 pins); top 0.90% on VDD and 0.98% on VSS with the slices at their own run's 28.4 mW (ideal supplies on its M9 pins) | runs 19 and T20, whole sign-off |
-| Cells | slice 44,000, top 32,000 | slice 30,200, top 15,647 at synthesis | runs 19 and T20 |
-| Coverage, lines and branches | 90% | `tru` 98.3% and 97.1%, `tru_slice` 97.8% and 96.9% | `signoff run --only coverage` |
-| Mutants, all and control | 26 of 30, 14 of 20 | `tru` 27 and 20, `tru_slice` 28 and 15 | `signoff run --only mutants` |
+| Return throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
+| Reissue throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
+| Fallback latency | at most 9 cycles | 8, frozen and late change | bench |
+| Setup at 943 ps, slice | slack not negative | -57.4 ps (13 endpoints, TNS -0.128 ns; staging bank 0's write data); late change -56.8 ps | runs 20c and E20, sign-off |
+| Hold, slice | slack not negative | -3.5 ps at FF (13 endpoints); late change -2.9 ps | runs 20c and E20, sign-off |
+| Setup and hold, top | slack not negative | setup -117.3 ps at SS (37 endpoints), hold -32.2 ps at FF (230 endpoints) | run T21, sign-off |
+| Flat timing | setup at SS, hold at SS and FF | setup -117.3 ps, hold -13.1 ps at SS and -32.2 ps at FF | `make flat-timing` on 20c and T21 |
+| Clock insertion | at most 595 ps | flat 556.1 ps at SS; slice 319.4 ps from its pin (run 19: 335.3) | `make flat-clock`, run 20c |
+| Clock skew | at most 100 ps | flat 125.0 ps at SS; slice 92.5 ps (run 19: 123.2) | `make flat-clock`, run 20c |
+| Port skew | 5% of the period (47.15 ps) | slice 53.0 ps (run 19: 80.2), late change 50.2 ps; top 57.1 ps (run T20: 67.1) | sign-off |
+| Slice utilization | 53% | 55.19% on the final layout | run 20c, `make check-utilization` |
+| Outline | 105.408 x 164.16 um slice, 449.28 x 224.64 um block | as specified | sign-off goals |
+| Late change, untouched cells moved | at most 5% of 37,538 (1,876) | 0 moved, 0 resized; 288 removed, 342 added | run E20, sign-off frozen and goals |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.37% (run 20c), 0.37% (E20); top 0.61%, with the slices' power left out (run T21), so an estimate too low | sign-off |
+| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T21, `make check-channels` |
+| SLVT share | at most 35% of cells | 6.54% over the block (pass) | runs 20c and T21, `make check-slvt` |
+| Coverage, lines and branches | 90% | pass at both levels, frozen and late change | sign-off |
+| Mutants, all and control | 26 of 30, 14 of 20 | slice 28 and 17, top 28 and 20 | `signoff run --only mutants` |
+
 
 ## What you need
 
@@ -100,7 +98,9 @@ checks, 576 s).
 | `make cts-tru_slice`, `route-tru_slice`, `eco-tru_slice`, `gds-tru_slice` | Clock tree, routing, the timing ECO on the routed layout, fill and GDS of the slice |
 | `make final-views-tru_slice` | The routed slice's LEF and its SS, TT and FF Liberty, one corner a session |
 | `make place-tru`, `gds-tru` | The same for the top, with the slice's views |
-| `make signoff` | Both levels to GDS, then `signoff run` on each and the own checks below side by side, with a summary in `build/signoff/summary.txt` (hours) |
+| `make eco-tree`, `eco-bench`, `eco-slice`, `eco-top` | The late change: the patched tree, its bench, the ECO on the routed slice and the top's GDS with it |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
+| `make signoff` | Both levels to GDS, their sign-off and own checks, then the late change and the hand-off views (hours) |
 | `make ci` | Everything that CI checks |
 
 Make `build/` a link to a folder outside the checkout if you want results to
@@ -139,45 +139,28 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- The slice's whole sign-off (run 19, `runs/slice_run19.rst`) fails
-  routing (303 router markers), drc (12 M4 and 2 V4 spacing markers) and
-  lvs (17 shorts), all in the corner beside staging bank 0's north-east
-  corner, whose global-route overflow rose from 35 gcells in run 18b to
-  91. It also fails slack (setup -122.1 ps at SS and hold -15.1 ps at FF,
-  both at that bank's write data), clocks (port skew 80.2 ps at SS: the
-  split copies of wide clock leaves are not balanced) and electrical (7
-  slew pins, 6 unbuffered scan outputs). rtl, IR drop, gatesim and the
-  rest pass. Run 18b, whose layout is gone from the build folder, failed
-  slack by less (-45.2 ps) and routing by one marker, and passed drc and
-  lvs.
-- The next slice run needs room at that corner (staging bank 0 moved, or
-  its read- and write-data logic kept out of the corner), the split leaf
-  copies balanced, and buffers at the scan outputs.
-- The timing ECO on the routed slice (`flow/eco.tcl`, `make
-  eco-tru_slice`) repairs hold and setup on extracted parasitics, but its
-  detailed route stops with a segmentation fault; the final stage
-  therefore starts from the route (`FINAL_FROM`).
-- The top (run T20, `runs/top_route.rst`), whole sign-off: setup -59.9 ps
-  at SS (slice 3's reset copy into its rst_n pin), output setup -35.3 ps
-  (l1_valid), hold -57.5 ps at FF (898 endpoints, slice 1's rsq_data into
-  the reissue arbiter), 87 slew misses (hold buffers, and clock leaf
-  buffer inputs, likely behind the split copies), 2,591 ports without a buffer (the
-  sub-core ports that cross the north band straight to the slice pins),
-  port skew 67.1 ps at SS, levels (the slice fails), and drc: 2 M4.AUX.3
-  and 2 M4.S.1 markers at (371.6 to 371.9, 196.6 to 197.0) um, inside
-  slice 3 at the slice's own crowded corner. The grid's M6 width and V7
-  enclosure markers of run T19 (1,294 and 305) are gone. Equiv,
-  rtl, crossings, lvs, IR drop (0.90% and 0.98%), routing (0 markers),
-  power, gatesim and the bench pass.
-- Flat timing across both levels (`make flat-timing`): setup -122.1 ps at
-  SS (the slice's own path), hold -60.0 ps at SS and -64.8 ps at FF;
-  flat insertion 600.9 ps and skew 168.1 ps at SS (`make flat-clock`),
-  where the west pair of slices is clocked 44 ps after the east pair.
-- The slice is 38% over its planned cell count at eight slots; the
-  specification's size limit for the slice (44,000 cells) holds.
-- With eight slots the fallback queue holds every quad in flight, so
-  parking, and the review case that overflows the queue, cannot occur; the
-  parking path is switched off by a parameter.
-- `signoff/pending` lists these misses under the project's own keys. The
-  sign-off command accepts one list of open items, so there is no
-  `tb/pending`; every bench run passes.
+- Slice (run 20c): setup into staging bank 0's write data (the bank is
+  clocked 26 ps ahead of its launch flop, with two hold buffers on the
+  path), hold -3.5 ps, port skew of the gated `rf_data` registers, two
+  M4 markers at bank 1's pin (gone in the ECO's new route), 4 slew pins,
+  and the 6 scan outputs, whose buffers the timing-driven global placement
+  removed (the committed scan stage now keeps them; not yet run). The pin
+  placer should keep the tracks beside the clock pin free.
+- Top (run T21): the feedback writer's enable path into a clock gate
+  clocked 120 ps ahead of its launch flop, hold at the reissue arbiter's
+  skid registers, 143 slew pins, port skew; the split clock buffers are
+  hung by an estimate that leaves them up to 38 ps off.
+- Flat skew 125.0 ps against 100.
+- The timing ECO stage (`flow/eco.tcl`) now extracts copies of the wires
+  and routes every net again along its guides, as the late change's ECO
+  did in 38 minutes; it has not been run again, so the final stage still
+  starts from the route.
+- The top ECO's frozen check cannot run on an unchanged top layout.
+- `make signoff` has not been run end to end at this state, and release
+  1.0 has not been made: nothing is signed off.
+- A helper's reading of the RTL suggests the six-cycle credit loop may not
+  hold when a forced descriptor write holds back the return head; it was
+  not tested.
+- Seven mutants survive: four change no output under the interface's rules
+  and three change only what it leaves open (`runs/own_checks.rst`).
+- `signoff/pending` lists these misses under the project's own keys.

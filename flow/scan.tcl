@@ -234,17 +234,12 @@ if {[file exists $flow_dir/scan_$level.tcl]} {
 # Drop the tie cells and buffers that the chain outputs replaced
 remove_idle_drivers
 
-# Buffer each scan output, which the chain's last flop drove straight. The
-# buffers are kept from removal: in run 20c the timing-driven global
-# placement took all eight out again.
+# Buffer each scan output, which the chain's last flop drove straight.
+# In run 20c the timing-driven global placement took all eight out again;
+# marked dont-touch here, they lost their supply connections instead.
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
     buffer_port $bterm BUFx4f_ASAP7_75t_SL
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [$iterm getInst] setDoNotTouch 1
-      }
-    }
   }
 }
 

@@ -110,8 +110,9 @@ the die-area goal pass. make check-utilization: 55.19% (target 53% +- 3).
 
 The scan output buffers that ``flow/scan.tcl`` inserts were in
 ``4_scan.odb`` and gone from ``5_1_gpl.odb``: the timing-driven global
-placement removed them. The committed scan stage now marks them
-dont-touch, which run 20c did not have.
+placement removed them. Marked dont-touch, they lost their supply
+connections (global_connect skips such cells), so that change was taken
+back and the miss stays open.
 
 Still open in the slice: the setup path into bank 0's write data (the
 bank's early clock and the hold buffers on it), the port skew of the

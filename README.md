@@ -144,7 +144,7 @@ index); the slices inside it run from RTL.
   path), hold -3.5 ps, port skew of the gated `rf_data` registers, two
   M4 markers at bank 1's pin (gone in the ECO's new route), 4 slew pins,
   and the 6 scan outputs, whose buffers the timing-driven global placement
-  removed (the committed scan stage now keeps them; not yet run). The pin
+  removed (marking them dont-touch lost their supply connections; still open). The pin
   placer should keep the tracks beside the clock pin free.
 - Top (run T21): the feedback writer's enable path into a clock gate
   clocked 120 ps ahead of its launch flop, hold at the reissue arbiter's

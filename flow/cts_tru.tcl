@@ -186,6 +186,22 @@ for {set round 0} {$round < 40} {incr round} {
 lassign [branch_means $slice_pins] slice_arrival top_arrival
 puts [format "Balanced: slice pins %.1f ps, top registers %.1f ps, slice registers %.1f ps at SS" \
   $slice_arrival $top_arrival [expr {$slice_arrival + $target}]]
+
+# Hang the SRAMs again at the registers' mean, which the balancing above
+# moved: in run T21 feedback bank 1 was hung at 409 ps against a mean of
+# 414, and after the balancing its clock came 110 ps ahead of the
+# feedback writer's launch flops (setup -101.8 ps into its write data)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name pins means
+set again {}
+foreach entry $sram_clocks {
+  set pin [lindex $entry 0]
+  lappend again [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+hang_by_arrival $again [tree_nets $registers] [expr {1e12 * [dict get $means ss]}]
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement {*}$::env(DPL_ARGS)
 

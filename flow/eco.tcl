@@ -105,8 +105,7 @@ proc find_net {name} {
   return $net
 }
 
-# Repair, hold first with the delay cells freed, then setup, which keeps
-# the hold margin
+# Repair on the extracted parasitics
 global_route -start_incremental
 set marked {}
 foreach name [marker_nets $build/reports/7_route_drc.rpt] {
@@ -127,10 +126,56 @@ foreach name [marker_nets $build/reports/7_route_drc.rpt] {
   lappend marked [$net getName]
 }
 puts "ECO: [llength $marked] nets on the route's markers"
+
+# A buffer on each scan output that its chain's last flop drives straight
+# or shares with logic. The scan stage puts one there, and the slice's
+# timing-driven global placement took all six out again (run 20c); after
+# routing no placer runs.
+proc buffer_bare_outputs {pattern master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set die [$block getDieArea]
+  set margin [ord::microns_to_dbu 1.0]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    # the port alone moves to the buffer's output; the logic stays on
+    # the driver's net
+    set name "output_[regsub -all {\W} [$bterm getName] _]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + $margin), [$die xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + $margin), [$die yMax] - $margin)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  global_connect
+  return $count
+}
+puts "ECO: [buffer_bare_outputs scan_out* BUFx4f_ASAP7_75t_SL] scan outputs buffered"
+
+# Slew and capacitance first (run 20c: 4 slew pins at SS), then setup,
+# then hold with the delay cells freed, which keeps the setup slack that
+# is left. Hold inside a block reads 4 to 6 ps worse in flat timing than
+# alone, so the hold margin is 8 ps.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_dont_use $dont_use_cells
-repair_timing -setup -repair_tns 100 -skip_gate_cloning
 
 # A macro output whose loads lie far off: the resizer cannot buffer a
 # macro's pin (RSZ-0075), and in run 18 staging bank 1's rd_out[204]

@@ -73,6 +73,14 @@ REPAIR_DESIGN_ARGS_tru_slice := -slew_margin 20
 # Its long nets cross the slices, where no repeater can stand.
 REPAIR_DESIGN_ARGS_tru := -slew_margin 30
 ASYNC_INPUTS_tru := rst_n cfg_rst_n
+# Fewest flops that share an inferred clock gate. A gate is clocked ahead
+# of its flops, so its enable has that much less of the cycle: in run T21
+# the top's worst setup path (-117.3 ps) was the feedback writer's
+# hold_mask enable, four flops spread over the strip behind four gate
+# copies clocked 120 ps ahead of the launch flop. The top's small groups
+# take a multiplexer on D instead.
+CLOCK_GATE_MIN_tru_slice := 4
+CLOCK_GATE_MIN_tru := 8
 
 # Environment of a stage of level $(1)
 stage_env = LEVEL=$(1) BUILD=build/$(1) \
@@ -81,6 +89,7 @@ stage_env = LEVEL=$(1) BUILD=build/$(1) \
   DPL_ARGS="$(DPL_ARGS_$(1))" \
   REPAIR_DESIGN_ARGS="$(REPAIR_DESIGN_ARGS_$(1))" \
   ASYNC_INPUTS="$(ASYNC_INPUTS_$(1))" \
+  CLOCK_GATE_MIN=$(CLOCK_GATE_MIN_$(1)) \
   RTL_FILES="$(RTL_FILES_$(1))" \
   MACRO_LIBS="$(MACRO_LIBS_$(1))" \
   MACRO_LIBS_FF="$(or $(MACRO_LIBS_FF_$(1)),$(MACRO_LIBS_$(1)))" \
@@ -157,13 +166,16 @@ ci-flow:
 # Clock tree, routing and final views of the slice. Repair sees SS for
 # setup and SS and FF for hold. With both corners loaded, OpenSTA warns of
 # arcs that the FF library has and the SS one lacks (STA-1111), so only
-# other missing objects fail a stage.
+# other missing objects fail a stage. The ECO stage's SPEF also names an
+# internal node of net clk_root_delay_0, which OpenSTA reads as a pin of
+# the instance of the same name (STA-1652, 20 coupling capacitors of one
+# node dropped, run 21); that is no SDC object either.
 define openroad_corners_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@echo "== $(1) $(2)"
 	$(call stage_env,$(1)) CORNERS="ss ff" $(4) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  -log build/$(1)/logs/$(2).log $(3) > /dev/null
-	@! grep -E "STA-[0-9]+\].* not found" build/$(1)/logs/$(2).log | grep -v "STA-1111"
+	@! grep -E "STA-[0-9]+\].* not found" build/$(1)/logs/$(2).log | grep -v "STA-1111\|STA-1652"
 endef
 
 # Settings of the later stages by level. The top builds its own trunk and
@@ -202,13 +214,17 @@ GRT_ITERATIONS_tru := 10
 # 91 in run 19b, whose cells there are as many (138 against 137 um2).
 OVERFLOW_LIMIT_tru_slice := 128
 OVERFLOW_LIMIT_tru := 160
-# The final stage starts from the route: the ECO stage's detailed route
-# stops with a segmentation fault on the slice (runs E1 and E2 in
-# runs/slice_eco.rst), so make eco-LEVEL is kept out of the chain.
-FINAL_FROM_tru_slice := 7_route
+# The slice's final stage starts from the timing ECO on its routed layout
+# (run 21, runs/slice_run21.rst). The top's starts from the route: its ECO
+# stage has not been run on a top.
+FINAL_FROM_tru_slice := 7_eco
 FINAL_FROM_tru := 7_route
+# Slew repair again after the global route's hold repair (the top only;
+# the slice's ECO stage repairs its few slew pins)
+REPAIR_AFTER_HOLD_tru_slice := 0
+REPAIR_AFTER_HOLD_tru := 1
 late_env = GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
-  CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) $(LATE_ENV_$(1))
+  CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) REPAIR_AFTER_HOLD=$(REPAIR_AFTER_HOLD_$(1)) $(LATE_ENV_$(1))
 
 .PRECIOUS: build/%/6_cts.odb build/%/7_1_grt.odb build/%/7_route.odb build/%/7_eco.odb build/%/8_final.odb
 cts-%: build/%/6_cts.odb ;

@@ -114,6 +114,12 @@ repair_timing -setup -repair_tns 100 -skip_gate_cloning
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 4 -max_buffer_percent 40
 set_dont_use $dont_use_cells
+# The top repairs slew once more behind the hold buffers: in run T21 the
+# flops that drive them over long nets, and the buffers' own inputs, made
+# most of its 143 slew pins at SS (up to 521 ps against 320).
+if {$::env(REPAIR_AFTER_HOLD)} {
+  repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+}
 global_route -start_incremental
 detailed_placement
 file delete -force $build/reports/7_congestion_repair_setup.rpt

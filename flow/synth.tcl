@@ -82,7 +82,7 @@ dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFFE_PP_ 01 \
 opt_merge
 opt_clean
 tee -o $build/reports/synth_clock_gating.txt stat t:\$_*DFF*
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN)
 tee -a $build/reports/synth_clock_gating.txt stat t:\$_*DFF* t:ICG*
 opt -purge
 

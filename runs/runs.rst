@@ -51,7 +51,14 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
      balance                               GDS, sign-off
 E20  late change on 20c     105.4 x 164.2  ECO, routed,     ..        ..        ..        ..       ..    ..     eco
                                            final, GDS
+21   20c, timing ECO stage  105.4 x 164.2  ECO, routed,     -4.8      -0.005    +4.0     ..       0     56.1%  slice_run21
+                                           final, GDS, sign-off
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
+
+Run 21's figures are sign-off's on its extracted final layout (setup at
+SS, hold at FF), its DRC column the router's markers after the ECO
+stage's route, and its utilization the flow's (56.12% by ``make
+check-utilization``, which fails it).
 
 Run 19's figures are the flow's final report on its extracted layout
 (setup at SS, hold at SS and FF), its DRC column the router's markers
@@ -121,6 +128,10 @@ T20a T19, ports, ties, leaves   449.3 x 224.6 clock tree       -49.4     ..     
 T20b T20a, stage regions        449.3 x 224.6 global route     -37.3     -0.296    ..     top_route
 T20  T20b, grid and taps        449.3 x 224.6 routed, final,   -38.2     -0.148    20.3%  top_route
                                               GDS, sign-off
+T21  band buffers, regions     449.3 x 224.6 routed, final,   -117.3    -1.42     ..     top_t21
+                                              GDS, sign-off
+T22p gates of 8, SRAMs again    449.3 x 224.6 global route     -88.8     -1.36     20.3%  top_t22
+T22  T22p on run 21's views     449.3 x 224.6 ..               ..        ..        ..     top_t22
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T16 gives WNS and TNS at SS after the clock tree, T17 on global-route

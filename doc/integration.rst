@@ -7,11 +7,17 @@ copies of a hardened slice, ``tru_slice``, one under each sub-core, and a top
 strip along its south edge. Its ports and their behaviour are given in the
 interface specification and its construction in the implementation plan.
 
-Every figure marked with a run comes from the last layouts, run T20 of the
-top built around run 19 of the slice. Neither has passed sign-off yet (the
-top fails drc, slack, clocks, electrical and levels, the slice fails
-routing, drc, lvs, slack, clocks and electrical), and the closing run will
-renew all of these figures.
+Every figure marked with a run comes from run T20 of the top built around
+run 19 of the slice; this text has not yet been renewed for the newer
+layouts, run T22 around run 21. Their outline, pins, grid, budgets and
+scan structure are those described here. Figures that moved: the top's IR
+drop is 0.97% on VSS and 0.90% on VDD (run T22, with the slices at their
+run's 28.24 mW; 136.9 mW in all at TT), the slices' mean register arrival
+is 269.8 ps at SS after their pin (run 21), and flat insertion is 580.7 ps
+with a skew of 138.3 ps at SS (``make flat-clock`` on runs 21 and T22).
+Neither level has passed sign-off (the top fails slack, clocks,
+electrical and levels, the slice slack, clocks and electrical), and the
+closing run will renew all of these figures.
 
 Outline and pins
 ----------------

@@ -88,3 +88,42 @@ Insertion, skew at SS       319.4, 92.5 ps    316.1, 90.6 ps
 
 The worst path of both is the frozen design's, into staging bank 0's
 write data.
+
+Run E21 on run 21
+-----------------
+
+The frozen slice is now run 21 (run 20c through the timing ECO stage), so
+the late change was built again on it: ``make eco-slice eco-slice-views
+THREADS=4`` in a scratch copy of the committed flow, with the patched
+tree made afresh (``make eco-tree``). The frozen database has 39,213 cells
+besides fill; the patch removed the module's 288 cells and added 342, and
+38,925 untouched cells were locked. The detailed route of every signal
+net along its guides took 54.3 minutes at four threads (peak 15.4 GB) and
+left 2 markers. The final stage's report: setup -7.5 ps at SS, hold +1.2
+ps, insertion 330.4 ps and skew 93.5 ps at SS.
+
+Slice ECO, ``signoff run signoff/tru_slice_eco.toml --record -j 5``::
+
+  SIGNOFF FAIL tru_slice_eco (not signed off): 24 passed; failed:
+        routing, slack, clocks, electrical
+
+frozen (0 changes to ports, clock tree, placement, pins, pin order and
+outline), equiv, bench (12 items), lvs, drc and both goals (cells_moved 0
+of at most 1,876) pass. routing fails on the 2 markers, one M4 spacing and
+one end-of-line spacing between staging bank 1 and ``staging_data1[70]``
+at (33.25, 73.40) um, the pin where run 20c's markers were; slack on setup
+-5.3 ps at SS (3 endpoints, ``lookup_slot[1]`` into bank 0's address),
+clocks on port skew 55.5 ps and electrical on 7 slew pins, as the frozen
+run 21.
+
+Top ECO (T22's layout with the ECO slice's GDS and views, ``make eco-top``
+and ``signoff run signoff/tru_eco.toml --record -j 4``)::
+
+  SIGNOFF FAIL tru_eco (not signed off): 24 passed; failed: frozen,
+        slack, clocks, electrical, levels
+
+Its frozen check errors because the top's layout is unchanged; slack
+(setup -145.2 ps, hold -28.6 ps at FF), clocks, electrical (63 slew pins)
+and levels fail as in run T22. ``make handoff HANDOFF_VARIANT=eco
+HANDOFF_BUILD=build/eco`` built its 24 views. Flat timing of the ECO was
+not run in this session.

@@ -53,6 +53,8 @@ E20  late change on 20c     105.4 x 164.2  ECO, routed,     ..        ..        
                                            final, GDS
 21   20c, timing ECO stage  105.4 x 164.2  ECO, routed,     -4.8      -0.005    +4.0     ..       0     56.1%  slice_run21
                                            final, GDS, sign-off
+E21  late change on 21      105.4 x 164.2  ECO, routed,     -5.3      -0.008    +1.2     ..       2     ..     eco
+                                           final, GDS, sign-off
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Run 21's figures are sign-off's on its extracted final layout (setup at
@@ -131,7 +133,8 @@ T20  T20b, grid and taps        449.3 x 224.6 routed, final,   -38.2     -0.148 
 T21  band buffers, regions     449.3 x 224.6 routed, final,   -117.3    -1.42     ..     top_t21
                                               GDS, sign-off
 T22p gates of 8, SRAMs again    449.3 x 224.6 global route     -88.8     -1.36     20.3%  top_t22
-T22  T22p on run 21's views     449.3 x 224.6 ..               ..        ..        ..     top_t22
+T22  T22p on run 21's views     449.3 x 224.6 routed, final,   -145.2    -2.35     20.5%  top_t22
+                                              GDS, sign-off
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T16 gives WNS and TNS at SS after the clock tree, T17 on global-route

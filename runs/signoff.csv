@@ -3,19 +3,19 @@ tru,bench_cycles,9188
 tru,bench_fallback_latency_cycles,8
 tru,bench_reissue_quads_per_kcycle,1000
 tru,bench_return_quads_per_kcycle,1000
-tru,cell_area_um2,4886.02
+tru,cell_area_um2,4847.11
 tru,core_area_um2,100684
 tru,die_area_um2,100926
-tru,excepted_endpoints,1142
+tru,excepted_endpoints,1128
 tru,exceptions,9
-tru,hold_slack_ns,-0.032216
+tru,hold_slack_ns,-0.028924
 tru,max_delays_ns,10.943
 tru,period_ns,0.943
-tru,power_mw,24.0792
-tru,setup_slack_ns,-0.117328
-tru,synth_cells,15897
-tru,timed_endpoints,34110
-tru,wire_length_um,640637
+tru,power_mw,136.903
+tru,setup_slack_ns,-0.145151
+tru,synth_cells,16008
+tru,timed_endpoints,34080
+tru,wire_length_um,661284
 tru_slice,bench_cycles,9188
 tru_slice,bench_fallback_latency_cycles,8
 tru_slice,bench_reissue_quads_per_kcycle,1000
@@ -36,15 +36,32 @@ tru_slice_eco,bench_cycles,9183
 tru_slice_eco,bench_fallback_latency_cycles,8
 tru_slice_eco,bench_reissue_quads_per_kcycle,1000
 tru_slice_eco,bench_return_quads_per_kcycle,1000
-tru_slice_eco,cell_area_um2,5973.73
+tru_slice_eco,cell_area_um2,6075.15
 tru_slice_eco,core_area_um2,17076.1
 tru_slice_eco,die_area_um2,17303.8
 tru_slice_eco,excepted_endpoints,0
 tru_slice_eco,exceptions,1
-tru_slice_eco,hold_slack_ns,-0.002928
+tru_slice_eco,hold_slack_ns,0.002286
 tru_slice_eco,period_ns,0.943
-tru_slice_eco,power_mw,28.2373
-tru_slice_eco,setup_slack_ns,-0.056809
+tru_slice_eco,power_mw,28.2654
+tru_slice_eco,setup_slack_ns,-0.005258
 tru_slice_eco,synth_cells,29081
 tru_slice_eco,timed_endpoints,39898
-tru_slice_eco,wire_length_um,374802
+tru_slice_eco,wire_length_um,384359
+tru_eco,bench_cycles,9183
+tru_eco,bench_fallback_latency_cycles,8
+tru_eco,bench_reissue_quads_per_kcycle,1000
+tru_eco,bench_return_quads_per_kcycle,1000
+tru_eco,cell_area_um2,4847.11
+tru_eco,core_area_um2,100684
+tru_eco,die_area_um2,100926
+tru_eco,excepted_endpoints,1128
+tru_eco,exceptions,9
+tru_eco,hold_slack_ns,-0.028565
+tru_eco,max_delays_ns,10.943
+tru_eco,period_ns,0.943
+tru_eco,power_mw,136.981
+tru_eco,setup_slack_ns,-0.145151
+tru_eco,synth_cells,16008
+tru_eco,timed_endpoints,34080
+tru_eco,wire_length_um,661284

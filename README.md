@@ -11,26 +11,48 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 
 <img src="doc/images/tru_slice_routed.png" width="260" alt="Routed tru_slice">
 
-*The routed slice of run 20c (`build/tru_slice/8_final.odb`, drawn by
+*The routed slice of run 21 (`build/tru_slice/8_final.odb`, drawn by
 `scripts/layout_picture.py`): the three 64x256 SRAMs in the west column,
 the rows above staging bank 0 cut back, the north pins east of the column
 and the descriptor SRAM with the LOD decision's fence at the south-east.
-The routed block of run T20 is `doc/images/tru_routed.png`.*
+The routed block of run T22 is `doc/images/tru_routed.png`.*
 
 **Status: not signed off.** No level has a SIGNOFF PASS. The figures
-below come from the commits named in each row; the flow and records of
-this state are at the commit that carries this README.
+below come from runs of the committed flow in scratch copies, named in
+each row; the flow and records of this state are at the commit that
+carries this README.
 
-- Slice, run 20c (`runs/slice_run20.rst`), whole sign-off: SIGNOFF FAIL
-  with 23 checks passed. drc, lvs, rtl, equiv, gatesim, mutants, IR drop
-  and the outline goal pass. It fails routing (2 M4 markers at one of
-  staging bank 1's pins), slack (setup -57.4 ps at SS into staging bank
-  0's write data, hold -3.5 ps at FF), clocks (port skew 53.0 ps against
-  47.15) and electrical (4 slew pins, 6 scan outputs without a buffer).
-- Top, run T21 (`runs/top_t21.rst`): whole sign-off SIGNOFF FAIL with 24 checks passed; drc, lvs, routing (0 router markers), equiv, rtl, crossings and IR drop pass, and every sub-core port now has a buffer in the north band. It fails slack (setup -117.3 ps at SS, the feedback writer into a clock-gate enable; hold -32.2 ps at FF, 230 endpoints), clocks (port skew 57.1 ps), electrical (143 slew pins at SS, worst 521 ps) and levels. Its IR figure (0.61%) counted the slices without their own run's power, because the slice's run lay in another folder.
-- Late change, run E20 (`runs/eco.rst`): the ECO on run 20c's routed
-  database. The patched netlist is proved equivalent to the resynthesized patched RTL. Slice ECO whole sign-off: SIGNOFF FAIL with 25 passed; frozen (0 untouched cells moved), routing, drc, lvs, equiv, bench (9 runs) and the cells_moved goal pass; slack, clocks and electrical fail on the frozen design's own misses. Top ECO: SIGNOFF FAIL with 24 passed; its frozen check cannot run (the top's layout is unchanged, and sign-off refuses a start equal to the final layout), and slack, clocks, electrical and levels fail as in run T21.
-- Flat timing and clock: `make flat-timing` on runs 20c and T21: setup -117.3 ps at SS, hold -13.1 ps at SS and -32.2 ps at FF. `make flat-clock`: insertion 556.1 ps (passes 595), skew 125.0 ps (fails 100).
+- Slice, run 21 (`runs/slice_run21.rst`): run 20c's routed layout through
+  the timing ECO stage (`flow/eco.tcl`), which the final stage now starts
+  from. Whole sign-off: SIGNOFF FAIL with 24 checks passed. drc, lvs,
+  routing (0 router markers), rtl, equiv, gatesim, mutants, IR drop
+  (0.37%) and the outline goal pass; hold passes (+4.0 ps at FF), and
+  every scan output has a buffer. It fails slack (setup -4.8 ps at SS at
+  one endpoint, staging bank 0's write data; run 20c: -57.4 ps), clocks
+  (port skew 54.4 ps against 47.15) and electrical (6 slew pins at SS).
+  `make check-utilization` fails: 56.12% against 53% +- 3 (the ECO's
+  1,379 hold buffers).
+- Top, run T22 (`runs/top_t22.rst`), on run 21's views: whole sign-off
+  SIGNOFF FAIL with 24 checks passed; drc, lvs, routing (0 markers),
+  equiv, rtl, crossings and IR drop (0.97%, with the slices at their
+  run's power) pass. It fails slack (setup -145.2 ps at SS, the feedback
+  writer's `hold_mask` flops into `in_record` and its gate's enable, with
+  up to 168 ps of skew between them; hold -28.9 ps at FF), clocks (port
+  skew 64.9 ps at one register, slice 0's reset copy; 10 clock pins over
+  the 60 ps slew at TT), electrical (64 slew pins at SS) and levels. Run
+  T21 had setup -117.3 ps, 113 port registers over and 143 slew pins.
+  The timing ECO stage stopped on the top (its scan-output step).
+- Late change, run E21 (`runs/eco.rst`): the ECO on run 21's routed
+  database. Slice ECO whole sign-off: SIGNOFF FAIL with 24 passed; frozen
+  (0 untouched cells moved), equiv, drc, lvs, bench and the cells_moved
+  goal pass; routing (2 M4 markers at staging bank 1's pin), slack
+  (setup -5.3 ps), clocks and electrical fail. Top ECO: see
+  `runs/eco.rst`; its frozen check cannot run on an unchanged top layout.
+- Flat, on runs 21 and T22: `make flat-timing` setup -145.2 ps at SS,
+  hold -34.9 ps at SS and -35.8 ps at FF; `make flat-clock` insertion
+  580.7 ps (passes 595), skew 138.3 ps at SS (fails 100).
+- `make handoff` built the 24 views of both levels from runs 21 and T22
+  in a scratch copy, and those of the ECO from run E21.
 - `make signoff` was not run end to end at this state: each level was
   built in a scratch copy of the committed flow and signed off with
   `signoff run` on its own, and the own checks ran by their make
@@ -54,19 +76,19 @@ extracted layout.
 | Return throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Fallback latency | at most 9 cycles | 8, frozen and late change | bench |
-| Setup at 943 ps, slice | slack not negative | -57.4 ps (13 endpoints, TNS -0.128 ns; staging bank 0's write data); late change -56.8 ps | runs 20c and E20, sign-off |
-| Hold, slice | slack not negative | -3.5 ps at FF (13 endpoints); late change -2.9 ps | runs 20c and E20, sign-off |
-| Setup and hold, top | slack not negative | setup -117.3 ps at SS (37 endpoints), hold -32.2 ps at FF (230 endpoints) | run T21, sign-off |
-| Flat timing | setup at SS, hold at SS and FF | setup -117.3 ps, hold -13.1 ps at SS and -32.2 ps at FF | `make flat-timing` on 20c and T21 |
-| Clock insertion | at most 595 ps | flat 556.1 ps at SS; slice 319.4 ps from its pin (run 19: 335.3) | `make flat-clock`, run 20c |
-| Clock skew | at most 100 ps | flat 125.0 ps at SS; slice 92.5 ps (run 19: 123.2) | `make flat-clock`, run 20c |
-| Port skew | 5% of the period (47.15 ps) | slice 53.0 ps (run 19: 80.2), late change 50.2 ps; top 57.1 ps (run T20: 67.1) | sign-off |
-| Slice utilization | 53% | 55.19% on the final layout | run 20c, `make check-utilization` |
+| Setup at 943 ps, slice | slack not negative | -4.8 ps (1 endpoint; staging bank 0's write data); late change -5.3 ps (3 endpoints) | runs 21 and E21, sign-off |
+| Hold, slice | slack not negative | +4.0 ps at FF (pass); late change passes | runs 21 and E21, sign-off |
+| Setup and hold, top | slack not negative | setup -145.2 ps at SS (76 endpoints), hold -28.9 ps at FF (362 endpoints) | run T22, sign-off |
+| Flat timing | setup at SS, hold at SS and FF | setup -145.2 ps, hold -34.9 ps at SS and -35.8 ps at FF | `make flat-timing` on 21 and T22 |
+| Clock insertion | at most 595 ps | flat 580.7 ps at SS; slice 328.2 ps from its pin | `make flat-clock`, run 21 |
+| Clock skew | at most 100 ps | flat 138.3 ps at SS; slice 93.5 ps | `make flat-clock`, run 21 |
+| Port skew | 5% of the period (47.15 ps) | slice 54.4 ps (82 of 1,754 registers), late change 55.5 ps; top 64.9 ps (1 of 769) | sign-off, runs 21, E21, T22 |
+| Slice utilization | 53% | 56.12% on the final layout (fails 53% +- 3) | run 21, `make check-utilization` |
 | Outline | 105.408 x 164.16 um slice, 449.28 x 224.64 um block | as specified | sign-off goals |
-| Late change, untouched cells moved | at most 5% of 37,538 (1,876) | 0 moved, 0 resized; 288 removed, 342 added | run E20, sign-off frozen and goals |
-| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.37% (run 20c), 0.37% (E20); top 0.61%, with the slices' power left out (run T21), so an estimate too low | sign-off |
-| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T21, `make check-channels` |
-| SLVT share | at most 35% of cells | 6.54% over the block (pass) | runs 20c and T21, `make check-slvt` |
+| Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved, 0 resized; 288 removed, 342 added | run E21, sign-off frozen and goals |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.37% (run 21); top 0.97% with the slices at their run's power (run T22) | sign-off |
+| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T22, `make check-channels` |
+| SLVT share | at most 35% of cells | slice 6.34%, top 7.07% (pass) | runs 21 and T22, `make check-slvt` |
 | Coverage, lines and branches | 90% | pass at both levels, frozen and late change | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | slice 28 and 17, top 28 and 20 | `signoff run --only mutants` |
 
@@ -118,9 +140,7 @@ only when the check fails on it.
 | Four-state reset (Icarus) | `make four-state-tru_slice four-state-tru` | no control output X or Z after reset | `make four-state-bad` |
 | Flat timing, both netlists and SPEFs | `make flat-timing` | setup at SS, hold at SS and FF not negative | `make flat-checks-bad` |
 | Flat insertion and skew | `make flat-clock` | 595 ps and 100 ps at SS | `make flat-checks-bad` |
-| Slice utilization | 53% | 54.28% on the final layout | run 19, `make check-utilization` |
 | Channel widths | `make check-channels` | at most 10 um | `make flat-checks-bad` |
-| SLVT share | at most 35% of cells | 8.04% slice, 5.87% top, 7.70% over the block | runs 19 and T20, `make check-slvt` |
 
 The top's four-state run uses its synthesized netlist, because Icarus does
 not compile `rtl/tru_feedback_writer.sv` (a variable index inside another
@@ -139,23 +159,26 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- Slice (run 20c): setup into staging bank 0's write data (the bank is
-  clocked 26 ps ahead of its launch flop, with two hold buffers on the
-  path), hold -3.5 ps, port skew of the gated `rf_data` registers, two
-  M4 markers at bank 1's pin (gone in the ECO's new route), 4 slew pins,
-  and the 6 scan outputs, whose buffers the timing-driven global placement
-  removed (marking them dont-touch lost their supply connections; still open). The pin
-  placer should keep the tracks beside the clock pin free.
-- Top (run T21): the feedback writer's enable path into a clock gate
-  clocked 120 ps ahead of its launch flop, hold at the reissue arbiter's
-  skid registers, 143 slew pins, port skew; the split clock buffers are
-  hung by an estimate that leaves them up to 38 ps off.
-- Flat skew 125.0 ps against 100.
-- The timing ECO stage (`flow/eco.tcl`) now extracts copies of the wires
-  and routes every net again along its guides, as the late change's ECO
-  did in 38 minutes; it has not been run again, so the final stage still
-  starts from the route.
+- Slice (run 21): setup -4.8 ps into staging bank 0's write data; port
+  skew of the gated `rf_data` registers, whose gate copies hang about 30
+  ps of wire from their leaf buffer; 6 slew pins on long nets behind
+  placement buffers, which the ECO stage's `repair_design` saw only by
+  wire-load model (it runs without estimated parasitics, EST-0027);
+  utilization 56.12% after the ECO's 8 ps hold margin. The pin placer
+  should keep the tracks beside the clock pin free (the late change's
+  route keeps 2 markers at staging bank 1's pin).
+- Top (run T22): the feedback writer's `hold_mask` flops and `in_record`
+  clocked up to 168 ps apart, and the enable of `in_record`'s gate; the
+  split clock buffers are hung by an estimate that global routing moves
+  by up to 80 ps; hold at the reissue arbiter's skid registers; 64 slew
+  pins; slice 0's reset copy 64.9 ps off the mean.
+- The timing ECO stage stops on the top in its scan-output step (Tcl
+  error `invalid character "]"`), so the top's final stage still starts
+  from the route.
+- Flat skew 138.3 ps against 100.
 - The top ECO's frozen check cannot run on an unchanged top layout.
+- The hand-off's SS and TT SPEF of the top are byte for byte the same,
+  while the slice's differ; not yet looked into.
 - `make signoff` has not been run end to end at this state, and release
   1.0 has not been made: nothing is signed off.
 - A helper's reading of the RTL suggests the six-cycle credit loop may not

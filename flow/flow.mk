@@ -37,9 +37,17 @@ MACROS_tru := fakeram_256x64
 BLACKBOXES_tru := tru_slice
 # The slice's own SRAM views declare the macros that its wrappers name, so
 # that the slice's RTL files elaborate beside the black box.
+# Synthesis takes the slice from its RTL ports alone (the CI's early check
+# of the top runs without a slice build); the placement stages read the
+# slice's placement-time timing views, and a stage without them leaves
+# every path through a slice unconstrained. These views were named by a
+# wildcard, which make reads when it starts: a top placed in the same make
+# as the slice's views found none, and its global placement stopped on
+# 3,772 unconstrained endpoints.
 MACRO_LIBS_tru := $(foreach m,$(MACROS_tru) $(MACROS_tru_slice),$(LIB_DIR)/$(m).lib) \
-  $(wildcard build/tru_slice/tru_slice_ss.lib)
-MACRO_LIBS_FF_tru := $(foreach m,$(MACROS_tru),$(LIB_DIR)/$(m).lib) $(wildcard build/tru_slice/tru_slice_ff.lib)
+  build/tru_slice/tru_slice_ss.lib
+MACRO_LIBS_FF_tru := $(foreach m,$(MACROS_tru),$(LIB_DIR)/$(m).lib) build/tru_slice/tru_slice_ff.lib
+SYNTH_LIBS = $(filter-out build/%,$(MACRO_LIBS_$(1)))
 MACRO_LEFS_tru := $(foreach m,$(MACROS_tru),$(LEF_DIR)/$(m).lef) build/tru_slice/tru_slice.lef
 
 # Settings that differ by level. The top's chains run through its own flops
@@ -125,14 +133,14 @@ place-%: build/%/5_place.odb ;
 build/%/1_synth.v: $$(RTL_FILES_$$*) flow/synth.tcl flow/abc.script
 	@mkdir -p build/$*/logs build/$*/reports
 	@echo "== $* 1_synth"
-	$(call stage_env,$*) $(YOSYS) -c flow/synth.tcl -l build/$*/logs/1_synth.log > /dev/null
+	$(call stage_env,$*) MACRO_LIBS="$(call SYNTH_LIBS,$*)" $(YOSYS) -c flow/synth.tcl -l build/$*/logs/1_synth.log > /dev/null
 	python3 scripts/synth_summary.py build/$*/reports/synth_stat.json | tee build/$*/reports/synth_summary.txt
 
 build/%/2_floorplan.odb: build/%/1_synth.v flow/common.tcl flow/floorplan_%.tcl constraints/%.sdc
 	$(call openroad_stage,$*,2_floorplan,flow/floorplan_$*.tcl)
 
 # The top's floorplan follows the slice's outline and pins
-build/tru/2_floorplan.odb: build/tru_slice/tru_slice.lef
+build/tru/2_floorplan.odb: build/tru_slice/tru_slice.lef build/tru_slice/tru_slice_ss.lib build/tru_slice/tru_slice_ff.lib
 
 build/%/3_pdn.odb: build/%/2_floorplan.odb flow/pdn_%.tcl
 	$(call openroad_stage,$*,3_pdn,flow/pdn_$*.tcl)

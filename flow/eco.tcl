@@ -40,6 +40,11 @@ proc extract_all {spef} {
     odb::dbWire_destroy [$net getWire]
     $wire attach $net
   }
+  read_extracted $spef
+}
+
+proc read_extracted {spef} {
+  global corners
   if {[llength $corners] > 1} {
     foreach corner $corners {
       read_spef -corner $corner $spef
@@ -127,6 +132,99 @@ foreach name [marker_nets $build/reports/7_route_drc.rpt] {
 }
 puts "ECO: [llength $marked] nets on the route's markers"
 
+# Clock leaves whose sinks lie far apart in time on the extracted wires.
+# In run 21 clkbuf_leaf_8_clk drove 31 clock gates and an SRAM over 55 um
+# of rows, and its gates' clock pins saw 239 to 278 ps at SS: the late
+# ones clocked the rf_data port registers 54 ps after the slice's mean.
+# The late half of such a leaf's gates and flops moves to a copy of the
+# leaf buffer at their centre, fed from the leaf's own input; an SRAM
+# stays on the leaf, since its write data is timed against it.
+proc ss_arrival {pin_name} {
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1] clk]
+  if {[dict exists $arrival ss]} {
+    return [expr {1e12 * [dict get $arrival ss]}]
+  }
+  return [expr {1e12 * [lindex [dict values $arrival] 0]}]
+}
+proc split_slow_leaves {spread} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set plans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {![regexp {^(ICG|DFF|SDF)} $master]} {
+        set leaf 0
+        break
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend sinks [list $iterm [ss_arrival $name]]
+    }
+    if {!$leaf || $driver eq "" || [llength $sinks] < 4 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set times [lmap entry $sinks {lindex $entry 1}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    if {$high - $low <= $spread} {
+      continue
+    }
+    set late {}
+    foreach entry $sinks {
+      if {[lindex $entry 1] > ($low + $high) / 2} {
+        lappend late [lindex $entry 0]
+      }
+    }
+    lappend plans [list $driver $net $late $low $high]
+  }
+  foreach plan $plans {
+    lassign $plan driver net late low high
+    set x 0
+    set y 0
+    foreach iterm $late {
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set x [expr {$x / [llength $late]}]
+    set y [expr {$y / [llength $late]}]
+    set name "[$driver getName]_late"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block "[$net getName]_late"]
+    $copy_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $copy_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $late {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "ECO: %s split, %d of its sinks from %.1f to %.1f ps go to %s" [$driver getName] \
+      [llength $late] $low $high $name]
+  }
+  global_connect
+  return [llength $plans]
+}
+puts "ECO: [split_slow_leaves 25.0] clock leaves split"
+
 # A buffer on each scan output that its chain's last flop drives straight
 # or shares with logic. The scan stage puts one there, and the slice's
 # timing-driven global placement took all six out again (run 20c); after
@@ -167,14 +265,276 @@ proc buffer_bare_outputs {pattern master_name} {
 }
 puts "ECO: [buffer_bare_outputs scan_out* BUFx4f_ASAP7_75t_SL] scan outputs buffered"
 
-# Slew and capacitance first (run 20c: 4 slew pins at SS), then setup,
-# then hold with the delay cells freed, which keeps the setup slack that
-# is left. Hold inside a block reads 4 to 6 ps worse in flat timing than
-# alone, so the hold margin is 8 ps.
+# The SPEF of a net whose pins changed no longer fits it: a split leaf's
+# net keeps the wires to its moved sinks, and a new net has none. Read
+# on run 21, the split leaves' scan paths then showed -33.8 ps of hold
+# that the hold repair would have buffered. So every net takes its
+# placement estimate, and the extracted SPEF is read again without the
+# changed nets, which keep their estimates until the route.
+proc changed_nets {before} {
+  set after [snapshot]
+  set names {}
+  dict for {name now} [dict get $after net] {
+    if {![dict exists $before net $name] || [dict get $before net $name] ne $now} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+# Copy a SPEF without the D_NET sections of the named nets. Names are
+# compared without their escapes; returns the number of sections left out.
+proc filter_spef {in out names} {
+  set skip [dict create]
+  foreach name $names {
+    dict set skip [string map {\\ ""} $name] 1
+  }
+  set map [dict create]
+  set src [open $in]
+  set dst [open $out w]
+  set in_map 0
+  set dropping 0
+  set dropped 0
+  while {[gets $src line] >= 0} {
+    if {[regexp {^\*NAME_MAP} $line]} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^\*(PORTS|D_NET|POWER_NETS|GROUND_NETS)} $line]} {
+      set in_map 0
+    }
+    if {$in_map && [regexp {^(\*[0-9]+)\s+(\S+)} $line -> id name]} {
+      dict set map $id [string map {\\ ""} $name]
+    }
+    if {[regexp {^\*D_NET\s+(\S+)} $line -> id]} {
+      set name [expr {[dict exists $map $id] ? [dict get $map $id] : [string map {\\ ""} $id]}]
+      if {[dict exists $skip $name]} {
+        set dropping 1
+        incr dropped
+      }
+    }
+    if {!$dropping} {
+      puts $dst $line
+    } elseif {[regexp {^\*END} $line]} {
+      set dropping 0
+    }
+  }
+  close $src
+  close $dst
+  return $dropped
+}
+set changed [changed_nets $before]
+estimate_parasitics -placement
+set dropped [filter_spef $build/7_eco_before.spef $build/7_eco_kept.spef $changed]
+read_extracted $build/7_eco_kept.spef
+puts "ECO: [llength $changed] nets changed before the repair; $dropped of them estimated from placement"
+if {$dropped > [llength $changed]} {
+  error "filter_spef left out $dropped nets for [llength $changed] changed ones"
+}
+
+# Pins over the slew limit on the extracted parasitics, as the report of
+# check types lists them
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The next larger cell of a master's family (its name up to the drive
+# strength, the same threshold voltage and the same pins), or "".
+proc next_size {master} {
+  if {![regexp {^(.+?)(x[0-9p]+[a-zA-Z]*)_(ASAP7_75t_[A-Z]+)$} $master -> family drive vt]} {
+    return ""
+  }
+  set cell [get_lib_cells -quiet */$master]
+  if {$cell eq ""} {
+    return ""
+  }
+  set ports [lsort [lmap p [get_lib_pins -of_objects $cell] {get_name $p}]]
+  set area [get_property $cell area]
+  set best ""
+  set best_area 1e9
+  foreach other [get_lib_cells -quiet */${family}x*_$vt] {
+    set name [get_name $other]
+    if {![regexp "^[string map {. \\.} $family]x\[0-9p\]+\[a-zA-Z\]*_$vt\$" $name]
+        || [string match *DC* $name] != [string match *DC* $master]} {
+      continue
+    }
+    set banned 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $name]} {
+        set banned 1
+      }
+    }
+    if {$banned} {
+      continue
+    }
+    if {[lsort [lmap p [get_lib_pins -of_objects $other] {get_name $p}]] ne $ports} {
+      continue
+    }
+    set other_area [get_property $other area]
+    if {$other_area > $area && $other_area < $best_area} {
+      set best $name
+      set best_area $other_area
+    }
+  }
+  return $best
+}
+
+# A cell that drives a pin over the slew limit takes the next larger size
+# of its family, up to five rounds
+proc upsize_slew_drivers {} {
+  for {set round 0} {$round < 5} {incr round} {
+    set pins [slew_violators]
+    puts "ECO: [llength $pins] pins over the slew limit on the extracted parasitics"
+    if {![llength $pins]} {
+      return
+    }
+    set done [dict create]
+    set changed 0
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set inst_name [get_full_name $inst]
+        if {[dict exists $done $inst_name]} {
+          continue
+        }
+        dict set done $inst_name 1
+        set master [get_name [get_lib_cells -of_objects $inst]]
+        set next [next_size $master]
+        if {$next eq ""} {
+          puts "ECO: $inst_name ($master) drives $name over the slew limit and has no larger size"
+          continue
+        }
+        replace_cell $inst_name $next
+        incr changed
+        puts "ECO: $inst_name $master to $next for $name"
+      }
+    }
+    if {!$changed} {
+      return
+    }
+  }
+}
+
+# A pin over the slew limit at the far end of a long wire: the extracted
+# wire, not the driver, sets its slew (run 21: a BUFx2 to BUFx10 took
+# _32708_/A only from 511 to 453 ps over 91 um), and the placement
+# estimate saw none of them. Each such group of pins on a net gets a
+# buffer halfway between the driver and the pins.
+proc pin_xy {name} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
+    return {}
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return {}
+  }
+  lassign [[$inst findITerm $term_name] getAvgXY] found x y
+  return [list $x $y]
+}
+proc buffer_slow_wires {min_um master} {
+  set groups [dict create]
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $name
+  }
+  set count 0
+  dict for {net_name loads} $groups {
+    set net [get_nets -of_objects [get_pins [lindex $loads 0]]]
+    set driver {}
+    set from_port 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver [pin_xy [get_full_name $pin]]
+    }
+    if {![llength $driver]} {
+      set die [[ord::get_db_block] getDieArea]
+      set margin [ord::microns_to_dbu 1.0]
+      foreach port [get_ports -quiet -of_objects $net] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        if {$bterm ne "NULL"} {
+          set box [$bterm getBBox]
+          set px [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + $margin), [$die xMax] - $margin)}]
+          set py [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + $margin), [$die yMax] - $margin)}]
+          set driver [list $px $py]
+          set from_port 1
+        }
+      }
+    }
+    set xs {}
+    set ys {}
+    foreach name $loads {
+      lassign [pin_xy $name] x y
+      if {$x ne ""} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $driver] || ![llength $xs]} {
+      puts "ECO: no place found for the pins of $net_name"
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set distance [ord::dbu_to_microns [expr {abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y)}]]
+    if {$from_port} {
+      # an input port's driving cell cannot be resized: the buffer stands
+      # just inside the port (run 21: hold12982/A at 350 ps on the net of
+      # an input port)
+      set mx [ord::dbu_to_microns [lindex $driver 0]]
+      set my [ord::dbu_to_microns [lindex $driver 1]]
+    } elseif {$distance < $min_um} {
+      puts [format "ECO: pins of %s over the slew limit %.1f um from the driver, left to resizing" $net_name $distance]
+      continue
+    } else {
+      set mx [ord::dbu_to_microns [expr {([lindex $driver 0] + $x) / 2}]]
+      set my [ord::dbu_to_microns [expr {([lindex $driver 1] + $y) / 2}]]
+    }
+    insert_buffer -buffer_cell $master -net $net -load_pins [get_pins $loads] \
+      -location [list $mx $my] -buffer_name eco_slew_buf
+    puts [format "ECO: buffer for %d pins of %s, %.1f um from the driver" [llength $loads] $net_name $distance]
+    incr count
+  }
+  return $count
+}
+
+# Slew and capacitance: repair_design sees the nets by wire-load model
+# here (EST-0027; the extracted SPEF is no estimate of its own) and mended
+# 2 of the 6 long nets that sign-off found over the slew limit in run 21.
+# The drivers that still drive a pin over the limit on the extracted
+# parasitics then take a stronger size; a resize keeps every net's
+# extracted wires, so the SPEF stays valid.
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
+puts "ECO: [buffer_slow_wires 30.0 BUFx4f_ASAP7_75t_R] long wires buffered"
+upsize_slew_drivers
+
+# Then setup, then hold with the delay cells freed, which keeps the setup
+# slack that is left. Run 21's route and extraction took 10 ps of the
+# setup slack that a 5 ps margin left (+5.3 to -4.8 ps) and 4 ps of an 8
+# ps hold margin (+4.0 ps at FF), with 1,379 hold buffers that brought
+# utilization from 55.19% to 56.12%. So setup keeps 15 ps and hold 5 ps.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_dont_use $dont_use_cells
 
 # A macro output whose loads lie far off: the resizer cannot buffer a

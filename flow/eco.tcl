@@ -193,7 +193,8 @@ proc next_size {master} {
   if {![regexp {^(.+?)(x[0-9p]+[a-zA-Z]*)_(ASAP7_75t_[A-Z]+)$} $master -> family drive vt]} {
     return ""
   }
-  set cell [get_lib_cells -quiet */$master]
+  # a master has a cell in each corner's library; one of them serves
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
   if {$cell eq ""} {
     return ""
   }
@@ -201,8 +202,13 @@ proc next_size {master} {
   set area [get_property $cell area]
   set best ""
   set best_area 1e9
+  set seen [dict create]
   foreach other [get_lib_cells -quiet */${family}x*_$vt] {
     set name [get_name $other]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
     if {![regexp "^[string map {. \\.} $family]x\[0-9p\]+\[a-zA-Z\]*_$vt\$" $name]
         || [string match *DC* $name] != [string match *DC* $master]} {
       continue

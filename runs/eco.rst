@@ -127,3 +127,35 @@ Its frozen check errors because the top's layout is unchanged; slack
 and levels fail as in run T22. ``make handoff HANDOFF_VARIANT=eco
 HANDOFF_BUILD=build/eco`` built its 24 views. Flat timing of the ECO was
 not run in this session.
+
+Run E22 on run 22
+-----------------
+
+The frozen slice is now run 22, built in the checkout's own build
+folder, and the late change was built again on it with the committed
+targets (``make eco-slice eco-slice-views THREADS=4``, the patched tree
+made afresh). The frozen database has 38,466 cells besides fill; the
+patch removed the module's 288 cells and added 342, and 38,178 untouched
+cells were locked. 398 nets were touched by the patch. The detailed route
+of every signal net along its guides took 65.5 minutes at four threads
+(peak 15.5 GB, beside the top's route) and left 0 markers (run E21: 2).
+The final stage's report: setup met, hold -2.55 ps (TNS -11.8 ps),
+insertion 342.7 ps and skew 99.4 ps at SS, utilization 55.7%.
+
+Slice ECO, ``signoff run signoff/tru_slice_eco.toml --out
+build/signoff/tru_slice_eco -j 3``::
+
+  SIGNOFF FAIL tru_slice_eco (not signed off): 26 passed; failed: slack,
+        clocks, electrical, record
+
+frozen, equiv, bench, lvs, drc, routing (0 markers) and the goals pass.
+Setup passes (+15.6 ps at SS). Hold fails at FF by 2.5 ps at 13 of 18,991
+endpoints (``u_return.in_data_q[104]_reg`` to the next flop's scan input,
+11.8 ps in all); clocks on port skew 58.4 ps at SS (92 of 1,754 port
+registers, ``rf_data[378]_reg``), electrical on 13 slew pins at SS
+(``_36350_/A`` 416 ps), as the frozen run 22. record fails because
+``runs/signoff.csv`` still held run E21's setup slack (-5.3 ps); this run
+was made without ``--record``.
+
+The top with the ECO slice (``make eco-top``) and its sign-off, the ECO's
+flat timing and the ECO's hand-off views were not run in this session.

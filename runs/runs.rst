@@ -55,7 +55,15 @@ E20  late change on 20c     105.4 x 164.2  ECO, routed,     ..        ..        
                                            final, GDS, sign-off
 E21  late change on 21      105.4 x 164.2  ECO, routed,     -5.3      -0.008    +1.2     ..       2     ..     eco
                                            final, GDS, sign-off
+22   full rebuild, ECO      105.4 x 164.2  ECO, routed,     +10.1     0         -1.8      0        0     55.6%  slice_run22
+     margins 15 and 5 ps                   final, GDS, sign-off
+E22  late change on 22      105.4 x 164.2  ECO, routed,     +15.6     0         -2.5      ..       0     55.7%  eco
+                                           final, GDS, sign-off
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
+
+Run 22's figures are sign-off's on its extracted final layout (setup at
+SS, hold at FF); it was built in the checkout's own build folder by the
+committed flow's make targets, at eight threads from synthesis on.
 
 Run 21's figures are sign-off's on its extracted final layout (setup at
 SS, hold at FF), its DRC column the router's markers after the ECO
@@ -135,6 +143,10 @@ T21  band buffers, regions     449.3 x 224.6 routed, final,   -117.3    -1.42   
 T22p gates of 8, SRAMs again    449.3 x 224.6 global route     -88.8     -1.36     20.3%  top_t22
 T22  T22p on run 21's views     449.3 x 224.6 routed, final,   -145.2    -2.35     20.5%  top_t22
                                               GDS, sign-off
+T23  T22's flow, run 22's       449.3 x 224.6 routed, final,   -196.3    -2.11     20.4%  top_t23
+     views                                    GDS, sign-off
+T23b T23, no inferred gates     449.3 x 224.6 global route,    -125.1    ..        ..     top_t23
+                                              fail (GRT-0013)
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T16 gives WNS and TNS at SS after the clock tree, T17 on global-route

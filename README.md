@@ -11,53 +11,47 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 
 <img src="doc/images/tru_slice_routed.png" width="260" alt="Routed tru_slice">
 
-*The routed slice of run 21 (`build/tru_slice/8_final.odb`, drawn by
+*The routed slice of run 22 (`build/tru_slice/8_final.odb`, drawn by
 `scripts/layout_picture.py`): the three 64x256 SRAMs in the west column,
 the rows above staging bank 0 cut back, the north pins east of the column
 and the descriptor SRAM with the LOD decision's fence at the south-east.
-The routed block of run T22 is `doc/images/tru_routed.png`.*
+The routed block of run T23 is `doc/images/tru_routed.png`.*
 
-**Status: not signed off.** No level has a SIGNOFF PASS. The figures
-below come from runs of the committed flow in scratch copies, named in
-each row; the flow and records of this state are at the commit that
-carries this README.
+**Status: not signed off.** No level has a SIGNOFF PASS. The slice's run
+22, the top's run T23 and the late change's run E22 were built in the
+checkout's own build folder by the committed flow's make targets, step by
+step (`make signoff` was not run end to end); the flow and records of
+this state are at the commit that carries this README.
 
-- Slice, run 21 (`runs/slice_run21.rst`): run 20c's routed layout through
-  the timing ECO stage (`flow/eco.tcl`), which the final stage now starts
-  from. Whole sign-off: SIGNOFF FAIL with 24 checks passed. drc, lvs,
-  routing (0 router markers), rtl, equiv, gatesim, mutants, IR drop
-  (0.37%) and the outline goal pass; hold passes (+4.0 ps at FF), and
-  every scan output has a buffer. It fails slack (setup -4.8 ps at SS at
-  one endpoint, staging bank 0's write data; run 20c: -57.4 ps), clocks
-  (port skew 54.4 ps against 47.15) and electrical (6 slew pins at SS).
-  `make check-utilization` fails: 56.12% against 53% +- 3 (the ECO's
-  1,379 hold buffers).
-- Top, run T22 (`runs/top_t22.rst`), on run 21's views: whole sign-off
-  SIGNOFF FAIL with 24 checks passed; drc, lvs, routing (0 markers),
-  equiv, rtl, crossings and IR drop (0.97%, with the slices at their
-  run's power) pass. It fails slack (setup -145.2 ps at SS, the feedback
-  writer's `hold_mask` flops into `in_record` and its gate's enable, with
-  up to 168 ps of skew between them; hold -28.9 ps at FF), clocks (port
-  skew 64.9 ps at one register, slice 0's reset copy; 10 clock pins over
-  the 60 ps slew at TT), electrical (64 slew pins at SS) and levels. Run
-  T21 had setup -117.3 ps, 113 port registers over and 143 slew pins.
-  The timing ECO stage stopped on the top (its scan-output step).
-- Late change, run E21 (`runs/eco.rst`): the ECO on run 21's routed
-  database. Slice ECO whole sign-off: SIGNOFF FAIL with 24 passed; frozen
-  (0 untouched cells moved), equiv, drc, lvs, bench and the cells_moved
-  goal pass; routing (2 M4 markers at staging bank 1's pin), slack
-  (setup -5.3 ps), clocks and electrical fail. Top ECO: see
-  `runs/eco.rst`; its frozen check cannot run on an unchanged top layout.
-- Flat, on runs 21 and T22: `make flat-timing` setup -145.2 ps at SS,
-  hold -34.9 ps at SS and -35.8 ps at FF; `make flat-clock` insertion
-  580.7 ps (passes 595), skew 138.3 ps at SS (fails 100).
-- `make handoff` built the 24 views of both levels from runs 21 and T22
-  in a scratch copy, and those of the ECO from run E21.
-- `make signoff` was not run end to end at this state: each level was
-  built in a scratch copy of the committed flow and signed off with
-  `signoff run` on its own, and the own checks ran by their make
-  targets. `runs/signoff_summary.txt` still holds the make signoff of
-  runs 18b and T19.
+- Slice, run 22 (`runs/slice_run22.rst`): the whole flow rebuilt, with
+  the timing ECO stage now keeping 15 ps of setup margin and 5 ps of hold
+  margin. Whole sign-off: SIGNOFF FAIL with 26 checks passed. Setup now
+  passes (+10.1 ps at SS); drc, lvs, routing (0 markers), rtl, equiv,
+  gatesim, mutants, IR drop and the outline goal pass, and `make
+  check-utilization` passes (55.63%). It fails slack (hold -1.8 ps at FF
+  at 7 endpoints, staging bank 0's write data), clocks (port skew 59.2
+  ps against 47.15) and electrical (5 slew pins at SS, from the ECO
+  stage's own route).
+- Top, run T23 (`runs/top_t23.rst`), on run 22's views: SIGNOFF FAIL;
+  drc, lvs, routing (0 markers), equiv and IR drop pass. It fails slack
+  (setup -196.3 ps at SS, the feedback writer's `hold_mask[3]` into the
+  enable of `in_record`'s clock gate, clocked 144 ps apart; hold -12.6 ps
+  at FF), clocks (port skew 48.0 to 48.8 ps at TT and FF at one
+  register, slice 0's reset copy; 10 clock pins over 60 ps at TT),
+  electrical (57 slew pins at SS) and levels. The timing ECO stage now
+  runs on the top (on T23 it ended with 0 markers and setup -172.7 ps, hold -1.0 ps on its own extraction, not signed off); the top's final stage still starts
+  from the route.
+- Late change, run E22 (`runs/eco.rst`): the ECO on run 22's routed
+  database, 0 router markers. Slice ECO whole sign-off: SIGNOFF FAIL with
+  26 passed; frozen, equiv, drc, lvs, routing, bench and the goals pass;
+  slack (hold -2.5 ps at FF), clocks and electrical fail as in run 22.
+  The top with the ECO slice was not built again in this session.
+- Flat, on runs 22 and T23: `make flat-timing` setup -196.3 ps at SS,
+  hold -16.9 ps at SS and -17.3 ps at FF; `make flat-clock` insertion
+  565.0 ps (passes 595), skew 117.3 ps at SS (fails 100).
+- The hand-off views were not built again from runs 22 and T23.
+- `runs/signoff_summary.txt` still holds the make signoff of runs 18b and
+  T19.
 
 The RTL was frozen at commit 8cf133e (the implementation plan, section RTL
 freeze). One change followed: each staging bank now merges its own read
@@ -76,14 +70,14 @@ extracted layout.
 | Return throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Fallback latency | at most 9 cycles | 8, frozen and late change | bench |
-| Setup at 943 ps, slice | slack not negative | -4.8 ps (1 endpoint; staging bank 0's write data); late change -5.3 ps (3 endpoints) | runs 21 and E21, sign-off |
-| Hold, slice | slack not negative | +4.0 ps at FF (pass); late change passes | runs 21 and E21, sign-off |
-| Setup and hold, top | slack not negative | setup -145.2 ps at SS (76 endpoints), hold -28.9 ps at FF (362 endpoints) | run T22, sign-off |
-| Flat timing | setup at SS, hold at SS and FF | setup -145.2 ps, hold -34.9 ps at SS and -35.8 ps at FF | `make flat-timing` on 21 and T22 |
-| Clock insertion | at most 595 ps | flat 580.7 ps at SS; slice 328.2 ps from its pin | `make flat-clock`, run 21 |
-| Clock skew | at most 100 ps | flat 138.3 ps at SS; slice 93.5 ps | `make flat-clock`, run 21 |
-| Port skew | 5% of the period (47.15 ps) | slice 54.4 ps (82 of 1,754 registers), late change 55.5 ps; top 64.9 ps (1 of 769) | sign-off, runs 21, E21, T22 |
-| Slice utilization | 53% | 56.12% on the final layout (fails 53% +- 3) | run 21, `make check-utilization` |
+| Setup at 943 ps, slice | slack not negative | +10.1 ps (pass); late change +15.6 ps (pass) | runs 22 and E22, sign-off |
+| Hold, slice | slack not negative | -1.8 ps at FF (7 endpoints, staging bank 0's write data); late change -2.5 ps (13 endpoints) | runs 22 and E22, sign-off |
+| Setup and hold, top | slack not negative | setup -196.3 ps at SS (52 endpoints), hold -12.6 ps at FF (66 endpoints) | run T23, sign-off |
+| Flat timing | setup at SS, hold at SS and FF | setup -196.3 ps, hold -16.9 ps at SS and -17.3 ps at FF | `make flat-timing` on 22 and T23 |
+| Clock insertion | at most 595 ps | flat 565.0 ps at SS; slice 323.2 ps from its pin | `make flat-clock` on 22 and T23 |
+| Clock skew | at most 100 ps | flat 117.3 ps at SS; slice 99.3 ps | `make flat-clock` on 22 and T23 |
+| Port skew | 5% of the period (47.15 ps) | slice 59.2 ps (92 of 1,754 registers), late change 58.4 ps; top 48.8 ps at FF (1 of 769) | sign-off, runs 22, E22, T23 |
+| Slice utilization | 53% | 55.63% on the final layout (passes 53% +- 3) | run 22, `make check-utilization` |
 | Outline | 105.408 x 164.16 um slice, 449.28 x 224.64 um block | as specified | sign-off goals |
 | Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved, 0 resized; 288 removed, 342 added | run E21, sign-off frozen and goals |
 | Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.37% (run 21); top 0.97% with the slices at their run's power (run T22) | sign-off |
@@ -159,29 +153,25 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- Slice (run 21): setup -4.8 ps into staging bank 0's write data; port
-  skew of the gated `rf_data` registers, whose gate copies hang about 30
-  ps of wire from their leaf buffer; 6 slew pins on long nets behind
-  placement buffers, which the ECO stage's `repair_design` saw only by
-  wire-load model (it runs without estimated parasitics, EST-0027);
-  utilization 56.12% after the ECO's 8 ps hold margin. The pin placer
-  should keep the tracks beside the clock pin free (the late change's
-  route keeps 2 markers at staging bank 1's pin).
-- Top (run T22): the feedback writer's `hold_mask` flops and `in_record`
-  clocked up to 168 ps apart, and the enable of `in_record`'s gate; the
-  split clock buffers are hung by an estimate that global routing moves
-  by up to 80 ps; hold at the reissue arbiter's skid registers; 64 slew
-  pins; slice 0's reset copy 64.9 ps off the mean.
-- The timing ECO stage stops on the top in its scan-output step (Tcl
-  error `invalid character "]"`), so the top's final stage still starts
-  from the route.
-- Flat skew 138.3 ps against 100.
+- Slice (run 22): hold -1.8 ps at FF into staging bank 0's write data,
+  whose clock hangs on a leaf of 31 pins and 117 fF; port skew 59.2 ps
+  of the gated `rf_data` registers on the same leaf (a split of such
+  leaves in the ECO stage stopped its setup repair with GRT-0703 and was
+  taken out); 5 slew pins that the ECO stage's own route of every signal
+  net creates, where it can no longer see them.
+- Top (run T23): the feedback writer's `hold_mask` flops into the enable
+  of `in_record`'s clock gate, clocked 144 ps ahead of them (a probe
+  without inferred gates at the top, T23b, read -125.1 ps before the
+  global route's repairs and then stopped on GRT-0013); hold at the
+  reissue arbiter's skid registers; 57 slew pins; slice 0's reset copy
+  1.7 ps over the port-skew limit at FF.
+- Flat skew 117.3 ps against 100.
 - The top ECO's frozen check cannot run on an unchanged top layout.
 - The hand-off's SS and TT SPEF of the top are byte for byte the same,
   while the slice's differ; not yet looked into.
 - `make signoff` has not been run end to end at this state, and release
   1.0 has not been made: nothing is signed off.
-- A helper's reading of the RTL suggests the six-cycle credit loop may not
+- A reading of the RTL suggests the six-cycle credit loop may not
   hold when a forced descriptor write holds back the return head; it was
   not tested.
 - Seven mutants survive: four change no output under the interface's rules

@@ -381,9 +381,12 @@ upsize_slew_drivers
 # setup slack that a 5 ps margin left (+5.3 to -4.8 ps) and 4 ps of an 8
 # ps hold margin (+4.0 ps at FF), with 1,379 hold buffers that brought
 # utilization from 55.19% to 56.12%. So setup keeps 15 ps and hold 5 ps.
+# Run 22 then signed off at +10.1 ps of setup and -1.8 ps of hold at FF:
+# the 5 ps hold margin lost 6.8 ps between the repair and sign-off, so
+# hold keeps 8 ps.
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_dont_use $dont_use_cells
 
 # A macro output whose loads lie far off: the resizer cannot buffer a
@@ -486,21 +489,32 @@ puts "ECO: $moved cells new, resized or moved; [dict size $touched] nets touched
 file delete -force $build/reports/7_congestion_eco.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_eco.rpt
 
-# Route every signal net again along its guides. Around the kept wires of
-# the untouched nets the router stopped on pins without an access point
-# (DRT-1231) that cross the edge of one of its work tiles, some 20,000
-# nets on run 19, and a route that stops leaves no net with its wire.
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "ECO: $rerouted wires destroyed for the route"
+# Route the touched nets only, around the wires of the others. A full
+# reroute of every signal net cost 16 ps of setup and 7 ps of hold in run
+# 22 and put 5 new pins over the slew limit. The router once stopped on
+# pins without an access point (DRT-1231) around kept wires (run 19, with
+# 303 markers left by its route); if it stops so here, every signal net's
+# wire goes and the route runs again along the guides, as before.
 write_checkpoint 7_eco_grt
-detailed_route -output_drc $build/reports/7_eco_drc.rpt -output_maze $build/reports/7_eco_maze.log \
-  -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
+proc eco_route {} {
+  global build
+  detailed_route -output_drc $build/reports/7_eco_drc.rpt -output_maze $build/reports/7_eco_maze.log \
+    -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
+}
+if {[catch eco_route message]} {
+  puts "ECO: the route of the touched nets stopped ($message); every signal net is routed again"
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "ECO: $rerouted wires destroyed for the route"
+  eco_route
+} else {
+  puts "ECO: the touched nets routed around the kept wires"
+}
 
 set markers 0
 if {[file exists $build/reports/7_eco_drc.rpt]} {

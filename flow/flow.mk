@@ -222,11 +222,12 @@ GRT_ITERATIONS_tru := 10
 # 91 in run 19b, whose cells there are as many (138 against 137 um2).
 OVERFLOW_LIMIT_tru_slice := 128
 OVERFLOW_LIMIT_tru := 160
-# The slice's final stage starts from the timing ECO on its routed layout
-# (run 21, runs/slice_run21.rst). The top's starts from the route: its ECO
-# stage has not been run on a top.
+# Both levels' final stages start from the timing ECO on the routed
+# layout (slice: run 21, runs/slice_run21.rst; top: the stage on run T23's
+# route ended with 0 markers and took setup from -196.5 to -172.7 ps and
+# hold from -12.6 to -1.0 ps on its extraction, runs/top_t23.rst).
 FINAL_FROM_tru_slice := 7_eco
-FINAL_FROM_tru := 7_route
+FINAL_FROM_tru := 7_eco
 # Slew repair again after the global route's hold repair (the top only;
 # the slice's ECO stage repairs its few slew pins)
 REPAIR_AFTER_HOLD_tru_slice := 0

@@ -162,8 +162,15 @@ module tru_feedback_writer
     end
   end
 
+  // The record loads whenever the register may take one; without a valid
+  // record it loads zero (hold_pick is then empty), which nothing reads,
+  // since every use of in_record is qualified by in_valid. The enable
+  // (in_take) thus comes from two flops: with take_valid in it, the path
+  // from hold_mask through the pick into the enable of the record's clock
+  // gates was the top's worst setup path in runs T21 to T23 (-196.3 ps in
+  // T23, runs/top_t23.rst), since a gate is clocked ahead of its flops.
   always_ff @(posedge clk) begin
-    if (in_take && take_valid) begin
+    if (in_take) begin
       in_record <= take_record;
     end
   end

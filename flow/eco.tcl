@@ -381,12 +381,13 @@ upsize_slew_drivers
 # setup slack that a 5 ps margin left (+5.3 to -4.8 ps) and 4 ps of an 8
 # ps hold margin (+4.0 ps at FF), with 1,379 hold buffers that brought
 # utilization from 55.19% to 56.12%. So setup keeps 15 ps and hold 5 ps.
-# Run 22 then signed off at +10.1 ps of setup and -1.8 ps of hold at FF:
-# the 5 ps hold margin lost 6.8 ps between the repair and sign-off, so
-# hold keeps 8 ps.
+# Run 22 then signed off at +10.1 ps of setup and -1.8 ps of hold at FF.
+# A hold margin of 8 ps (run 23) took 1,311 hold buffers against 315,
+# mostly on scan inputs, and left setup at -45.5 ps and utilization at
+# 56.3% after the route, so hold keeps 5 ps.
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_dont_use $dont_use_cells
 
 # A macro output whose loads lie far off: the resizer cannot buffer a

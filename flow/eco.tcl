@@ -490,32 +490,29 @@ puts "ECO: $moved cells new, resized or moved; [dict size $touched] nets touched
 file delete -force $build/reports/7_congestion_eco.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_eco.rpt
 
-# Route the touched nets only, around the wires of the others. A full
-# reroute of every signal net cost 16 ps of setup and 7 ps of hold in run
-# 22 and put 5 new pins over the slew limit. The router once stopped on
-# pins without an access point (DRT-1231) around kept wires (run 19, with
-# 303 markers left by its route); if it stops so here, every signal net's
-# wire goes and the route runs again along the guides, as before.
-write_checkpoint 7_eco_grt
-proc eco_route {} {
-  global build
-  detailed_route -output_drc $build/reports/7_eco_drc.rpt -output_maze $build/reports/7_eco_maze.log \
-    -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
-}
-if {[catch eco_route message]} {
-  puts "ECO: the route of the touched nets stopped ($message); every signal net is routed again"
-  set rerouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
+# Route every signal net again along its guides. Around the kept wires of
+# the untouched nets the router stopped on pins without an access point
+# (DRT-1231) that cross the edge of one of its work tiles, some 20,000
+# nets on run 19, and a route that stops leaves no net with its wire.
+# Routing the touched nets alone, with this full route as the fallback
+# once the router stopped, was tried in runs 23 and 24: the router
+# stopped on DRT-1231 both times, on flops that the stage had not
+# touched. In run 23 it stopped before its first pass and the fallback
+# routed clean; in run 24 it stopped inside its first optimisation pass,
+# and the fallback's route came down from 22,466 violations to 3,042 by
+# its 13th pass and stayed there until the stage was stopped at its
+# 25th: the session's router state does not survive a stop.
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  puts "ECO: $rerouted wires destroyed for the route"
-  eco_route
-} else {
-  puts "ECO: the touched nets routed around the kept wires"
 }
+puts "ECO: $rerouted wires destroyed for the route"
+write_checkpoint 7_eco_grt
+detailed_route -output_drc $build/reports/7_eco_drc.rpt -output_maze $build/reports/7_eco_maze.log \
+  -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
 
 set markers 0
 if {[file exists $build/reports/7_eco_drc.rpt]} {

@@ -222,6 +222,13 @@ foreach slice $slices {
     }
   }
   foreach inst [reach $south_nets 2 24] {
+    # The feedback writer's hold registers pick one record of four into
+    # its input register. Held under their slices, the pick crossed the
+    # strip twice: -159.1 ps at global route in run T24, and -26.0 ps with
+    # the writer's cells left free in probe T24b.
+    if {[string match u_feedback_writer* [$inst getName]]} {
+      continue
+    }
     dict lappend reached $inst $index
   }
   incr index

@@ -104,6 +104,44 @@ proc hold_back_macro_clocks {pattern} {
   return $held
 }
 
+# Give each held macro clock pin a buffer of its own just outside the
+# macro's edge nearest the pin, and hand back entries for hang_by_arrival
+# whose pin is the buffer's input and whose probe is the macro's pin. An
+# SRAM's clock pin takes 25 fF: hung straight on a leaf, staging bank 0
+# loaded clkbuf_leaf_8_clk to 117 fF and 138 ps of slew at SS in run 22,
+# and the 31 clock gates on that leaf clocked their port registers up to
+# 59 ps after the mean (rf_data[378]_reg) and bank 0's write data missed
+# hold by 1.8 ps at FF.
+proc buffer_macro_clocks {held master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set gap [ord::microns_to_dbu 1.5]
+  set entries {}
+  foreach entry $held {
+    lassign $entry pin own
+    set inst [$pin getInst]
+    lassign [$pin getAvgXY] found px py
+    set box [$inst getBBox]
+    set sides [list \
+      [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $gap - [$master getWidth]}] $py] \
+      [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $gap}] $py] \
+      [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $gap - [$master getHeight]}]] \
+      [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] - x y
+    set name "[regsub -all {\W} [$inst getName] _]_clkbuf"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend entries [list [$buffer findITerm A] $own [list "[$inst getName]/[[$pin getMTerm] getName]"]]
+    puts "[$inst getName] clock pin behind its own buffer $name"
+  }
+  return $entries
+}
+
 # Nets of a buffer tree, from its root down to its leaves
 proc tree_nets {net} {
   set nets [list $net]

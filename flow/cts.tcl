@@ -63,7 +63,10 @@ balance_buffers $split_buffers $root_net
 # Hang each SRAM on the net of the ungated tree, near it, that clocks it
 # closest to the flops' mean arrival. On the nearest leaf the SRAMs in the
 # west column were 45 to 58 um from their drivers and 31 ps late.
+# Each SRAM's clock pin goes behind a buffer of its own first, so that
+# its 25 fF loads no leaf of the gates.
 set_propagated_clock [all_clocks]
+set sram_clocks [buffer_macro_clocks $sram_clocks BUFx4f_ASAP7_75t_L]
 estimate_parasitics -placement
 lassign [::clock_arrival::measure clk] name pins means
 hang_by_arrival $sram_clocks [tree_nets $root_net] [expr {1e12 * [dict get $means ss]}]

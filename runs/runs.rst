@@ -59,7 +59,19 @@ E21  late change on 21      105.4 x 164.2  ECO, routed,     -5.3      -0.008    
      margins 15 and 5 ps                   final, GDS, sign-off
 E22  late change on 22      105.4 x 164.2  ECO, routed,     +15.6     0         -2.5      ..       0     55.7%  eco
                                            final, GDS, sign-off
+23   22's flow, ECO hold    105.4 x 164.2  ECO, routed,     -45.8     -0.064    pass      0        0     56.3%  slice_run23
+     margin 8 ps                           final, GDS, sign-off
+24   23, SRAM clocks on     105.4 x 164.2  routed, final    -10.7     -0.011    -2.5      0        4     ..     slice_run24
+     own buffers                           from the route,
+                                           sign-off
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
+
+Run 23's figures are sign-off's on its extracted final layout (setup at
+SS, hold at FF), built in the checkout's own build folder at eight
+threads. Run 24 ran in a scratch copy from run 23's placement; its
+figures are sign-off's on a final layout made from the route, since its
+ECO stage's route stalled (``runs/slice_run24.rst``): its DRC column is
+the route's markers.
 
 Run 22's figures are sign-off's on its extracted final layout (setup at
 SS, hold at FF); it was built in the checkout's own build folder by the
@@ -147,6 +159,11 @@ T23  T22's flow, run 22's       449.3 x 224.6 routed, final,   -196.3    -2.11  
      views                                    GDS, sign-off
 T23b T23, no inferred gates     449.3 x 224.6 global route,    -125.1    ..        ..     top_t23
                                               fail (GRT-0013)
+T24  in_record enable, run 23's 449.3 x 224.6 routed, final    -168.4    -3.83     ..     top_t24
+     views                                    from the route,
+                                              sign-off
+T24b T24, writer out of the     449.3 x 224.6 global route     -26.0     -0.12     17.4%  top_t24
+     stage regions
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T16 gives WNS and TNS at SS after the clock tree, T17 on global-route

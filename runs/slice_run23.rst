@@ -1,5 +1,5 @@
 Slice: run 23, the ECO stage with a hold margin of 8 ps
-======================================================
+=======================================================
 
 Run 23 is the committed flow at commit 0a750b3, from synthesis to the
 slice's views, in the checkout's own build folder at eight threads

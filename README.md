@@ -11,52 +11,59 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 
 <img src="doc/images/tru_slice_routed.png" width="260" alt="Routed tru_slice">
 
-*The routed slice of run 22 (`build/tru_slice/8_final.odb`, drawn by
+*The routed slice of run 23 (`build/tru_slice/8_final.odb`, drawn by
 `scripts/layout_picture.py`): the three 64x256 SRAMs in the west column,
 the rows above staging bank 0 cut back, the north pins east of the column
 and the descriptor SRAM with the LOD decision's fence at the south-east.
-The routed block of run T23 is `doc/images/tru_routed.png`.*
+The routed block of run T24 is `doc/images/tru_routed.png`.*
 
-**Status: not signed off.** No level has a SIGNOFF PASS. The slice's run
-22, the top's run T23 and the late change's run E22 were built in the
-checkout's own build folder by the committed flow's make targets, step by
-step (`make signoff` was not run end to end); the flow and records of
-this state are at the commit that carries this README.
+**Status: not signed off.** No level has a SIGNOFF PASS. The runs of
+this state were built by the committed flow's make targets, step by step,
+in the checkout's own build folder (slice run 23, top run T24) or in a
+scratch copy (slice run 24, probe T24b); `make signoff` was not run end
+to end. The flow at the commit that carries this README differs from
+theirs in three places, each measured by one of these runs: the SRAMs'
+own clock buffers (run 24), the ECO stage's full reroute and 5 ps hold
+margin (runs 22 to 24), and the feedback writer's cells out of the top's
+stage regions (probe T24b, at global route only).
 
-- Slice, run 22 (`runs/slice_run22.rst`): the whole flow rebuilt, with
-  the timing ECO stage now keeping 15 ps of setup margin and 5 ps of hold
-  margin. Whole sign-off: SIGNOFF FAIL with 26 checks passed. Setup now
-  passes (+10.1 ps at SS); drc, lvs, routing (0 markers), rtl, equiv,
-  gatesim, mutants, IR drop and the outline goal pass, and `make
-  check-utilization` passes (55.63%). It fails slack (hold -1.8 ps at FF
-  at 7 endpoints, staging bank 0's write data), clocks (port skew 59.2
-  ps against 47.15) and electrical (5 slew pins at SS, from the ECO
-  stage's own route).
-- Top, run T23 (`runs/top_t23.rst`), on run 22's views: SIGNOFF FAIL;
-  drc, lvs, routing (0 markers), equiv and IR drop pass. It fails slack
-  (setup -196.3 ps at SS, the feedback writer's `hold_mask[3]` into the
-  enable of `in_record`'s clock gate, clocked 144 ps apart; hold -12.6 ps
-  at FF), clocks (port skew 48.0 to 48.8 ps at TT and FF at one
-  register, slice 0's reset copy; 10 clock pins over 60 ps at TT),
-  electrical (57 slew pins at SS) and levels. The timing ECO stage now
-  runs on the top (on T23 it ended with 0 markers and setup -172.7 ps, hold -1.0 ps on its own extraction, not signed off); the top's final stage still starts
-  from the route.
-- Late change, run E22 (`runs/eco.rst`): the ECO on run 22's routed
-  database, 0 router markers. Slice ECO whole sign-off: SIGNOFF FAIL with
-  26 passed; frozen, equiv, drc, lvs, routing, bench and the goals pass;
-  slack (hold -2.5 ps at FF), clocks and electrical fail as in run 22.
-  The top with the ECO slice was not built again in this session.
-- Flat, on runs 22 and T23: `make flat-timing` setup -196.3 ps at SS,
-  hold -16.9 ps at SS and -17.3 ps at FF; `make flat-clock` insertion
-  565.0 ps (passes 595), skew 117.3 ps at SS (fails 100).
-- The hand-off views were not built again from runs 22 and T23.
+- Slice, run 23 (`runs/slice_run23.rst`): the committed flow from
+  synthesis, which repeated run 22 up to the route; its ECO stage with an
+  8 ps hold margin took 1,311 hold buffers. SIGNOFF FAIL, 25 passed: hold
+  passes; setup -45.8 ps at SS, port skew 58.0 ps, 9 slew pins;
+  utilization 56.3% on the flow's count. The margin is back at 5 ps.
+- Slice, run 24 (`runs/slice_run24.rst`): run 23's placement with each
+  SRAM's clock pin behind a buffer of its own. Sign-off's clocks check
+  passes at every corner (port skew 38.9 ps, clock skew 82.2 ps); its
+  ECO stage's route stalled and its final layout was made from the route,
+  so setup (-10.7 ps), hold (-2.5 ps at FF), 2 slew pins, the scan-output
+  buffers and the route's short at bank 1 remain; size, equiv and gatesim
+  could not run in the scratch copy (no synthesized netlist there).
+- Top, run T24 (`runs/top_t24.rst`), on run 23's views, with the
+  feedback writer's `in_record` enabled from two flops: SIGNOFF FAIL on slack, clocks and electrical (the drc check was still running when this README was written).
+  Setup -168.4 ps at SS (T23: -196.3), now the writer's record pick
+  across the strip into `in_record`'s data; hold -36.8 ps at FF (its ECO
+  stage was stopped and the final ran from the route); port skew 71.7 ps
+  at 18 of 769 registers; 116 slew pins at SS; drc, lvs and routing pass.
+  Probe T24b, with the writer's cells out of the slices' stage regions,
+  read -26.0 ps at the global route against T24's -159.1 ps; not routed.
+- Late change, run E22 (`runs/eco.rst`) on run 22 stands as recorded;
+  it was not run again on runs 23 or 24.
+- Flat, on runs 23 and T24: `make flat-timing` setup -168.4 ps at SS,
+  hold -18.0 ps at SS and -36.8 ps at FF; `make flat-clock` insertion
+  607.7 ps (fails 595), skew 159.7 ps at SS (fails 100).
+- The hand-off views were not built again from these runs.
 - `runs/signoff_summary.txt` still holds the make signoff of runs 18b and
   T19.
 
 The RTL was frozen at commit 8cf133e (the implementation plan, section RTL
-freeze). One change followed: each staging bank now merges its own read
+freeze). Two changes followed: each staging bank now merges its own read
 data (commit 252408a, proved equivalent to the frozen file by `make
-staging-equiv` and reviewed, entry C1-1 of the design review).
+staging-equiv` and reviewed, entry C1-1 of the design review), and the
+feedback writer's input record loads whenever its register may take one,
+so that its clock gates' enable comes from two flops (commit 0a750b3; the
+record is read only with its valid bit, and the bench, coverage and
+mutants pass at the top).
 `signoff/pending` lists every known miss.
 
 ## Targets and results
@@ -70,14 +77,14 @@ extracted layout.
 | Return throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Fallback latency | at most 9 cycles | 8, frozen and late change | bench |
-| Setup at 943 ps, slice | slack not negative | +10.1 ps (pass); late change +15.6 ps (pass) | runs 22 and E22, sign-off |
-| Hold, slice | slack not negative | -1.8 ps at FF (7 endpoints, staging bank 0's write data); late change -2.5 ps (13 endpoints) | runs 22 and E22, sign-off |
-| Setup and hold, top | slack not negative | setup -196.3 ps at SS (52 endpoints), hold -12.6 ps at FF (66 endpoints) | run T23, sign-off |
-| Flat timing | setup at SS, hold at SS and FF | setup -196.3 ps, hold -16.9 ps at SS and -17.3 ps at FF | `make flat-timing` on 22 and T23 |
-| Clock insertion | at most 595 ps | flat 565.0 ps at SS; slice 323.2 ps from its pin | `make flat-clock` on 22 and T23 |
-| Clock skew | at most 100 ps | flat 117.3 ps at SS; slice 99.3 ps | `make flat-clock` on 22 and T23 |
-| Port skew | 5% of the period (47.15 ps) | slice 59.2 ps (92 of 1,754 registers), late change 58.4 ps; top 48.8 ps at FF (1 of 769) | sign-off, runs 22, E22, T23 |
-| Slice utilization | 53% | 55.63% on the final layout (passes 53% +- 3) | run 22, `make check-utilization` |
+| Setup at 943 ps, slice | slack not negative | -45.8 ps (run 23, ECO hold margin 8 ps); -10.7 ps from the route (run 24); run 22 +10.1 ps; late change +15.6 ps (E22) | runs 23, 24, 22, E22, sign-off |
+| Hold, slice | slack not negative | passes (run 23); -2.5 ps at FF from the route (run 24, 13 endpoints); late change -2.5 ps (E22) | runs 23, 24, E22, sign-off |
+| Setup and hold, top | slack not negative | setup -168.4 ps at SS (160 endpoints), hold -36.8 ps at FF (388 endpoints; final from the route) | run T24, sign-off |
+| Flat timing | setup at SS, hold at SS and FF | setup -168.4 ps, hold -18.0 ps at SS and -36.8 ps at FF | `make flat-timing` on 23 and T24 |
+| Clock insertion | at most 595 ps | flat 607.7 ps at SS (fails); slice 262.5 ps mean from its pin (run 24) | `make flat-clock` on 23 and T24; sign-off |
+| Clock skew | at most 100 ps | flat 159.7 ps at SS; slice 82.2 ps (run 24), 97.3 ps (run 23) | `make flat-clock` on 23 and T24; sign-off |
+| Port skew | 5% of the period (47.15 ps) | slice 38.9 ps (run 24, final from the route; passes), 58.0 ps (run 23); top 71.7 ps at SS (18 of 769) | sign-off, runs 24, 23, T24 |
+| Slice utilization | 53% | 56.3% on the flow's count (run 23, 1,311 hold buffers); 55.63% (run 22, passes 53% +- 3) | runs 23 and 22 |
 | Outline | 105.408 x 164.16 um slice, 449.28 x 224.64 um block | as specified | sign-off goals |
 | Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved, 0 resized; 288 removed, 342 added | run E21, sign-off frozen and goals |
 | Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.37% (run 21); top 0.97% with the slices at their run's power (run T22) | sign-off |
@@ -153,19 +160,23 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- Slice (run 22): hold -1.8 ps at FF into staging bank 0's write data,
-  whose clock hangs on a leaf of 31 pins and 117 fF; port skew 59.2 ps
-  of the gated `rf_data` registers on the same leaf (a split of such
-  leaves in the ECO stage stopped its setup repair with GRT-0703 and was
-  taken out); 5 slew pins that the ECO stage's own route of every signal
-  net creates, where it can no longer see them.
-- Top (run T23): the feedback writer's `hold_mask` flops into the enable
-  of `in_record`'s clock gate, clocked 144 ps ahead of them (a probe
-  without inferred gates at the top, T23b, read -125.1 ps before the
-  global route's repairs and then stopped on GRT-0013); hold at the
-  reissue arbiter's skid registers; 57 slew pins; slice 0's reset copy
-  1.7 ps over the port-skew limit at FF.
-- Flat skew 117.3 ps against 100.
+- Slice: the committed flow (SRAM clock buffers, ECO stage at 5 ps of
+  hold margin with a full reroute) has not yet run end to end. Run 24
+  shows the clock fix (port skew passes); run 22 shows the ECO stage at
+  5 ps (setup +10.1 ps, hold -1.8 ps at FF). The ECO stage's full
+  reroute costs about 16 ps of setup and 7 ps of hold and can create slew
+  pins that it no longer sees; routing only the touched nets stopped on
+  DRT-1231 in runs 23 and 24 (pins without an access point on untouched
+  flops), and a second route in the same session stalled.
+- Top (run T24): the feedback writer's one-of-four record pick across
+  the strip (-168.4 ps), whose hold registers the stage regions held under
+  the slices; with them freed (probe T24b, committed) -26.0 ps at the
+  global route, not yet routed. Next: the reissue arbiter's `head_valid`
+  into `rsq_desc` (-111.2 ps flat). Hold -36.8 ps at FF without the ECO
+  stage; port skew 71.7 ps (`rsq_data[242]_reg`); 116 slew pins.
+- Flat insertion 607.7 ps and skew 159.7 ps: the slice pins of slices 0
+  and 1 are clocked 15 ps ahead of slices 2 and 3, and the top's
+  registers came 30 ps after the slices' at the global route.
 - The top ECO's frozen check cannot run on an unchanged top layout.
 - The hand-off's SS and TT SPEF of the top are byte for byte the same,
   while the slice's differ; not yet looked into.

@@ -109,8 +109,8 @@ needs. It runs the floorplan check on its good and bad cases, `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the slice flow
 through placement with its early sign-off and floorplan check, and the
 top's early sign-off on its netlist. A clean clone passed it at commit
-ab70c02 (empty HOME, 7 of 7 steps; the slowest, the top's function
-checks, 576 s).
+f6bf881 (empty HOME, 7 of 7 steps in about 15 minutes; the slowest, the
+top's function checks, 525 s).
 
 | Command | What it does |
 |---|---|

@@ -38,8 +38,12 @@ fails slack (setup -168.4 ps at SS, 160 endpoints; hold -36.8 ps at FF,
 input), clocks (port skew 71.7 ps at SS, 66.0 at TT, 62.0 at FF;
 ``rsq_data[242]_reg`` at 605.1 ps against a mean of 533.3; clock slew
 passes) and electrical (116 slew pins at SS, ``_13163_/A2`` 655.7 ps);
-lvs, routing, equiv, gatesim, bench, coverage, mutants, ir and power
-pass. The drc check was still running when this record was written.
+drc, lvs, routing, equiv, gatesim, bench, coverage, mutants, ir, power
+and the goals pass; levels fails on run 23's own verdict, and record on
+the figures of T23 in ``runs/signoff.csv``, which were not renewed::
+
+  SIGNOFF FAIL tru (not signed off): 25 passed; failed: slack, clocks,
+        electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
 
 Flat timing and clock on runs 23 and T24 (``make flat-timing flat-clock
 FLAT_THREADS=2``): setup -168.4 ps at SS (TNS -5.36 ns), hold -18.0 ps at

@@ -40,7 +40,7 @@ stage regions (probe T24b, at global route only).
   buffers and the route's short at bank 1 remain; size, equiv and gatesim
   could not run in the scratch copy (no synthesized netlist there).
 - Top, run T24 (`runs/top_t24.rst`), on run 23's views, with the
-  feedback writer's `in_record` enabled from two flops: SIGNOFF FAIL on slack, clocks and electrical (the drc check was still running when this README was written).
+  feedback writer's `in_record` enabled from two flops: SIGNOFF FAIL with 25 passed; failed: slack, clocks, electrical, levels, record.
   Setup -168.4 ps at SS (T23: -196.3), now the writer's record pick
   across the strip into `in_record`'s data; hold -36.8 ps at FF (its ECO
   stage was stopped and the final ran from the route); port skew 71.7 ps

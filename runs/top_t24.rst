@@ -23,8 +23,9 @@ global-route parasitics. The detailed route took 45.7 minutes at eight
 threads beside two other runs (peak 18.1 GB) and ended with 0 markers.
 
 The ECO stage read setup -168.4 ps (TNS -3.81 ns) and hold -36.8 ps (TNS
--2.28 ns) on its extraction, buffered 17 long wires, resized 91 cells for
-setup and inserted 947 hold buffers; it was then stopped before its route,
+-2.28 ns) on its extraction; its slew repair inserted 17 buffers, setup
+repair resized 91 cells and hold repair inserted 947 buffers; it was then
+stopped before its route,
 since the route of the touched nets alone had just stalled in slice run 24
 (``runs/slice_run24.rst``) and the session had no time for a stalled top.
 The final stage ran from the route instead (``make gds-tru

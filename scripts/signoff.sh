@@ -32,36 +32,41 @@ own_checks="scan-shift-tru_slice scan-shift-tru four-state-tru_slice four-state-
   flat-timing flat-clock check-utilization check-channels check-slvt"
 rm -f "$out"/*.result
 
-# Both levels to GDS, the slice first since the top reads its views
-step slice_build make gds-tru_slice final-views-tru_slice THREADS="$threads"
-step top_build make gds-tru THREADS="$threads"
-
-# The slice's whole sign-off first: the top's run reads the slice's own
-# run (its power counts each slice at that run's figure, and its levels
-# check asks for it). Run side by side, the top's power and IR drop had
-# counted the slices without it (22.5 mW and 0.49% against 134.2 mW and
-# 1.71%). Then the top's run beside the project's own checks, since none
-# of them writes what another reads.
+# The slice to GDS and views first, since the top reads its views. Then
+# the top's build beside the slice's own chain: the slice's whole
+# sign-off (the top's run reads it: its power counts each slice at that
+# run's figure, and its levels check asks for it; run beside the top's
+# sign-off, the top's power and IR drop had counted the slices without it,
+# 22.5 mW and 0.49% against 134.2 mW and 1.71%), then the late change as
+# an ECO on the frozen routed slice and its sign-off. None of these reads
+# what the top's build writes.
 half=$(( threads > 1 ? threads / 2 : 1 ))
-step slice_signoff signoff run signoff/tru_slice.toml --out "$out/tru_slice" -j "$threads"
-step top_signoff signoff run signoff/tru.toml --out "$out/tru" -j "$half" &
+step slice_build make gds-tru_slice final-views-tru_slice THREADS="$threads"
 (
-  for target in $own_checks; do
-    step "$target" make "$target" FLAT_THREADS="$half"
-  done
+  step slice_signoff signoff run signoff/tru_slice.toml --out "$out/tru_slice" -j "$half"
+  step eco_slice_build make eco-slice eco-slice-views build/eco/tree/build/tru/1_synth.v THREADS="$half"
+  step eco_slice_signoff signoff run signoff/tru_slice_eco.toml --out "$out/tru_slice_eco" -j "$half"
 ) &
+step top_build make gds-tru THREADS="$threads"
 wait
 
-# The late change as an ECO on the frozen routed slice, the top's GDS with
-# it, their sign-off against the frozen databases, and flat timing again
+# The top's sign-off, the top's GDS with the ECO slice and its sign-off
+# against the frozen databases, and the project's own checks with flat
+# timing of the ECO, side by side: none of them writes what another reads.
 eco_views="SLICE_NETLIST=build/eco/tru_slice/8_final.v SLICE_SPEF=build/eco/tru_slice/8_final.spef \
   SLICE_DB=build/eco/tru_slice/8_final.odb FLAT_OUT=build/flat_checks/eco"
-step eco_build make eco-slice eco-slice-views eco-top build/eco/tree/build/tru/1_synth.v THREADS="$threads"
-step eco_slice_signoff signoff run signoff/tru_slice_eco.toml --out "$out/tru_slice_eco" -j "$threads"
-step eco_top_signoff signoff run signoff/tru_eco.toml --out "$out/tru_eco" -j "$half" &
+quarter=$(( half > 1 ? half / 2 : 1 ))
+step top_signoff signoff run signoff/tru.toml --out "$out/tru" -j "$half" &
 (
-  step eco-flat-timing make flat-timing $eco_views FLAT_THREADS="$half"
-  step eco-flat-clock make flat-clock $eco_views FLAT_THREADS="$half"
+  step eco_build make eco-top THREADS="$quarter"
+  step eco_top_signoff signoff run signoff/tru_eco.toml --out "$out/tru_eco" -j "$quarter"
+) &
+(
+  for target in $own_checks; do
+    step "$target" make "$target" FLAT_THREADS="$quarter"
+  done
+  step eco-flat-timing make flat-timing $eco_views FLAT_THREADS="$quarter"
+  step eco-flat-clock make flat-clock $eco_views FLAT_THREADS="$quarter"
 ) &
 wait
 
@@ -70,8 +75,8 @@ step handoff make handoff THREADS="$threads"
 step eco_handoff make handoff HANDOFF_VARIANT=eco HANDOFF_BUILD=build/eco THREADS="$threads"
 
 # The summary in a fixed order; a step without a result line failed to run
-for name in slice_build top_build slice_signoff top_signoff $own_checks eco_build eco_slice_signoff \
-    eco_top_signoff eco-flat-timing eco-flat-clock handoff eco_handoff; do
+for name in slice_build slice_signoff eco_slice_build eco_slice_signoff top_build top_signoff $own_checks \
+    eco_build eco_top_signoff eco-flat-timing eco-flat-clock handoff eco_handoff; do
   if [ -f "$out/$name.result" ]; then
     cat "$out/$name.result" >> "$summary"
   else

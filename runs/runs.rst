@@ -51,19 +51,27 @@ Run  Netlist                Outline (um)   Stage reached    WNS (ps)  TNS (ns)  
      balance                               GDS, sign-off
 E20  late change on 20c     105.4 x 164.2  ECO, routed,     ..        ..        ..        ..       ..    ..     eco
                                            final, GDS
-21   20c, timing ECO stage  105.4 x 164.2  ECO, routed,     -4.8      -0.005    +4.0     ..       0     56.1%  slice_run21
-                                           final, GDS, sign-off
-E21  late change on 21      105.4 x 164.2  ECO, routed,     -5.3      -0.008    +1.2     ..       2     ..     eco
-                                           final, GDS, sign-off
+21   20c, timing ECO stage  105.4 x 164.2  ECO, routed,     -4.8      -0.005    +4.0      ..       0     56.1%  slice_run21
+                                           final, GDS,
+                                           sign-off
+E21  late change on 21      105.4 x 164.2  ECO, routed,     -5.3      -0.008    +1.2      ..       2     ..     eco
+                                           final, GDS,
+                                           sign-off
 22   full rebuild, ECO      105.4 x 164.2  ECO, routed,     +10.1     0         -1.8      0        0     55.6%  slice_run22
-     margins 15 and 5 ps                   final, GDS, sign-off
+     margins 15 and 5 ps                   final, GDS,
+                                           sign-off
 E22  late change on 22      105.4 x 164.2  ECO, routed,     +15.6     0         -2.5      ..       0     55.7%  eco
-                                           final, GDS, sign-off
+                                           final, GDS,
+                                           sign-off
 23   22's flow, ECO hold    105.4 x 164.2  ECO, routed,     -45.8     -0.064    pass      0        0     56.3%  slice_run23
-     margin 8 ps                           final, GDS, sign-off
+     margin 8 ps                           final, GDS,
+                                           sign-off
 24   23, SRAM clocks on     105.4 x 164.2  routed, final    -10.7     -0.011    -2.5      0        4     ..     slice_run24
      own buffers                           from the route,
                                            sign-off
+25   committed flow at      105.4 x 164.2  ECO, routed,     +12.3     0         -1.8      0        1     55.1%  slice_run25
+     06bd38e (make                         final, GDS,
+     signoff)                              sign-off
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Run 23's figures are sign-off's on its extracted final layout (setup at
@@ -71,7 +79,11 @@ SS, hold at FF), built in the checkout's own build folder at eight
 threads. Run 24 ran in a scratch copy from run 23's placement; its
 figures are sign-off's on a final layout made from the route, since its
 ECO stage's route stalled (``runs/slice_run24.rst``): its DRC column is
-the route's markers.
+the route's markers. Run 25 is the slice part of ``make signoff`` at
+commit 06bd38e in the checkout's build folder (synthesis and placement
+are run 23's, whose inputs had not changed); its figures are sign-off's
+on its extracted final layout, and its DRC column is the ECO stage's
+router markers.
 
 Run 22's figures are sign-off's on its extracted final layout (setup at
 SS, hold at FF); it was built in the checkout's own build folder by the
@@ -150,7 +162,7 @@ T20a T19, ports, ties, leaves   449.3 x 224.6 clock tree       -49.4     ..     
 T20b T20a, stage regions        449.3 x 224.6 global route     -37.3     -0.296    ..     top_route
 T20  T20b, grid and taps        449.3 x 224.6 routed, final,   -38.2     -0.148    20.3%  top_route
                                               GDS, sign-off
-T21  band buffers, regions     449.3 x 224.6 routed, final,   -117.3    -1.42     ..     top_t21
+T21  band buffers, regions      449.3 x 224.6 routed, final,   -117.3    -1.42     ..     top_t21
                                               GDS, sign-off
 T22p gates of 8, SRAMs again    449.3 x 224.6 global route     -88.8     -1.36     20.3%  top_t22
 T22  T22p on run 21's views     449.3 x 224.6 routed, final,   -145.2    -2.35     20.5%  top_t22

@@ -176,6 +176,9 @@ T24  in_record enable, run 23's 449.3 x 224.6 routed, final    -168.4    -3.83  
                                               sign-off
 T24b T24, writer out of the     449.3 x 224.6 global route     -26.0     -0.12     17.4%  top_t24
      stage regions
+T25  committed flow at          449.3 x 224.6 ECO, routed,     -180.2    -1.85     ..     top_t25
+     06bd38e, run 25's views                  final, GDS,
+     (make signoff)                           sign-off
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T16 gives WNS and TNS at SS after the clock tree, T17 on global-route

@@ -17,44 +17,39 @@ the rows above staging bank 0 cut back, the north pins east of the column
 and the descriptor SRAM with the LOD decision's fence at the south-east.
 The routed block of run T24 is `doc/images/tru_routed.png`.*
 
-**Status: not signed off.** No level has a SIGNOFF PASS. The runs of
-this state were built by the committed flow's make targets, step by step,
-in the checkout's own build folder (slice run 23, top run T24) or in a
-scratch copy (slice run 24, probe T24b); `make signoff` was not run end
-to end. The flow at the commit that carries this README differs from
-theirs in three places, each measured by one of these runs: the SRAMs'
-own clock buffers (run 24), the ECO stage's full reroute and 5 ps hold
-margin (runs 22 to 24), and the feedback writer's cells out of the top's
-stage regions (probe T24b, at global route only).
+**Status: not signed off.** No level has a SIGNOFF PASS. The figures
+below come from one `make signoff THREADS=8` at commit 06bd38e, run in
+the checkout's own build folder (the slice's synthesis and placement were
+run 23's, whose inputs had not changed), not from a clean checkout: slice
+run 25, top run T25, the late change E25 on them, the own checks and the
+hand-off views (summary in `runs/signoff_summary.txt`).
 
-- Slice, run 23 (`runs/slice_run23.rst`): the committed flow from
-  synthesis, which repeated run 22 up to the route; its ECO stage with an
-  8 ps hold margin took 1,311 hold buffers. SIGNOFF FAIL, 25 passed: hold
-  passes; setup -45.8 ps at SS, port skew 58.0 ps, 9 slew pins;
-  utilization 56.3% on the flow's count. The margin is back at 5 ps.
-- Slice, run 24 (`runs/slice_run24.rst`): run 23's placement with each
-  SRAM's clock pin behind a buffer of its own. Sign-off's clocks check
-  passes at every corner (port skew 38.9 ps, clock skew 82.2 ps); its
-  ECO stage's route stalled and its final layout was made from the route,
-  so setup (-10.7 ps), hold (-2.5 ps at FF), 2 slew pins, the scan-output
-  buffers and the route's short at bank 1 remain; size, equiv and gatesim
-  could not run in the scratch copy (no synthesized netlist there).
-- Top, run T24 (`runs/top_t24.rst`), on run 23's views, with the
-  feedback writer's `in_record` enabled from two flops: SIGNOFF FAIL with 25 passed; failed: slack, clocks, electrical, levels, record.
-  Setup -168.4 ps at SS (T23: -196.3), now the writer's record pick
-  across the strip into `in_record`'s data; hold -36.8 ps at FF (its ECO
-  stage was stopped and the final ran from the route); port skew 71.7 ps
-  at 18 of 769 registers; 116 slew pins at SS; drc, lvs and routing pass.
-  Probe T24b, with the writer's cells out of the slices' stage regions,
-  read -26.0 ps at the global route against T24's -159.1 ps; not routed.
-- Late change, run E22 (`runs/eco.rst`) on run 22 stands as recorded;
-  it was not run again on runs 23 or 24.
-- Flat, on runs 23 and T24: `make flat-timing` setup -168.4 ps at SS,
-  hold -18.0 ps at SS and -36.8 ps at FF; `make flat-clock` insertion
-  607.7 ps (fails 595), skew 159.7 ps at SS (fails 100).
-- The hand-off views were not built again from these runs.
-- `runs/signoff_summary.txt` still holds the make signoff of runs 18b and
-  T19.
+- Slice, run 25 (`runs/slice_run25.rst`): SIGNOFF FAIL, 26 passed;
+  failed: routing, slack, electrical. Setup +12.3 ps at SS and clocks pass
+  (port skew 45.7 ps, clock skew 86.2 ps); drc, lvs, equiv, gatesim and
+  bench pass. What fails comes after the ECO stage's full reroute: hold
+  -1.8 ps at FF (6 endpoints), 15 slew pins at SS, 1 router marker (M3
+  spacing to VDD). The ECO stage stopped on that marker, as written; the
+  top's make took its database on (`signoff/pending`, flow_failed_stage),
+  and the slice's sign-off was run again on the finished layout.
+- Top, run T25 (`runs/top_t25.rst`) on run 25's views: SIGNOFF FAIL, 25
+  passed; failed: slack, clocks, electrical, levels, record. Setup -180.2
+  ps at SS (the feedback writer's `hold_mask`; -46.6 ps before the ECO
+  stage, whose repairs and reroute lost 133.6 ps there); hold -8.0 ps at
+  FF; port skew 49.2 ps against 47.15; 65 slew pins; drc, lvs and routing
+  pass.
+- Late change E25 on run 25: slice SIGNOFF FAIL, 28 passed (hold -2.7 ps
+  at FF, the 15 slew pins of run 25); frozen, routing, drc, lvs, equiv and
+  0 cells moved pass. The top with it: SIGNOFF FAIL, 25 passed (the top's
+  misses and frozen, which cannot run on an unchanged top layout).
+- Flat, on runs 25 and T25: setup -180.2 ps at SS, hold -6.6 ps at SS and
+  -16.5 ps at FF; insertion 573.4 ps (passes 595), skew 124.1 ps at SS
+  (fails 100).
+- Own checks: scan shift and four-state at both levels, utilization,
+  channels and SLVT pass; the hand-off views of the frozen design and of
+  the ECO were built (`make handoff`).
+- `runs/signoff.csv` holds the figures of the slice's recorded run and
+  the top's run T23; T25 was not recorded.
 
 The RTL was frozen at commit 8cf133e (the implementation plan, section RTL
 freeze). Two changes followed: each staging bank now merges its own read
@@ -77,16 +72,16 @@ extracted layout.
 | Return throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Fallback latency | at most 9 cycles | 8, frozen and late change | bench |
-| Setup at 943 ps, slice | slack not negative | -45.8 ps (run 23, ECO hold margin 8 ps); -10.7 ps from the route (run 24); run 22 +10.1 ps; late change +15.6 ps (E22) | runs 23, 24, 22, E22, sign-off |
-| Hold, slice | slack not negative | passes (run 23); -2.5 ps at FF from the route (run 24, 13 endpoints); late change -2.5 ps (E22) | runs 23, 24, E22, sign-off |
-| Setup and hold, top | slack not negative | setup -168.4 ps at SS (160 endpoints), hold -36.8 ps at FF (388 endpoints; final from the route) | run T24, sign-off |
-| Flat timing | setup at SS, hold at SS and FF | setup -168.4 ps, hold -18.0 ps at SS and -36.8 ps at FF | `make flat-timing` on 23 and T24 |
-| Clock insertion | at most 595 ps | flat 607.7 ps at SS (fails); slice 262.5 ps mean from its pin (run 24) | `make flat-clock` on 23 and T24; sign-off |
-| Clock skew | at most 100 ps | flat 159.7 ps at SS; slice 82.2 ps (run 24), 97.3 ps (run 23) | `make flat-clock` on 23 and T24; sign-off |
-| Port skew | 5% of the period (47.15 ps) | slice 38.9 ps (run 24, final from the route; passes), 58.0 ps (run 23); top 71.7 ps at SS (18 of 769) | sign-off, runs 24, 23, T24 |
-| Slice utilization | 53% | 56.3% on the flow's count (run 23, 1,311 hold buffers); 55.63% (run 22, passes 53% +- 3) | runs 23 and 22 |
+| Setup at 943 ps, slice | slack not negative | +12.3 ps (run 25, passes); late change +8.1 ps (E25) | runs 25 and E25, sign-off |
+| Hold, slice | slack not negative | -1.8 ps at FF (run 25, 6 endpoints); late change -2.7 ps (E25, 9 endpoints) | runs 25 and E25, sign-off |
+| Setup and hold, top | slack not negative | setup -180.2 ps at SS (58 endpoints), hold -8.0 ps at FF (23 endpoints) | run T25, sign-off |
+| Flat timing | setup at SS, hold at SS and FF | setup -180.2 ps, hold -6.6 ps at SS and -16.5 ps at FF | `make flat-timing` on 25 and T25 |
+| Clock insertion | at most 595 ps | flat 573.4 ps at SS (passes); slice 271.9 ps mean from its pin (run 25) | `make flat-clock` on 25 and T25; sign-off |
+| Clock skew | at most 100 ps | flat 124.1 ps at SS (fails), 103.4 ps at FF; slice 86.2 ps (run 25) | `make flat-clock` on 25 and T25; sign-off |
+| Port skew | 5% of the period (47.15 ps) | slice 45.7 ps (run 25, passes); top 49.2 ps at SS (54 of 769, fails) | sign-off, runs 25 and T25 |
+| Slice utilization | 53% | 55.1% on the flow's count (run 25, passes 53% +- 3 in `make check-utilization`) | run 25 |
 | Outline | 105.408 x 164.16 um slice, 449.28 x 224.64 um block | as specified | sign-off goals |
-| Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved, 0 resized; 288 removed, 342 added | run E21, sign-off frozen and goals |
+| Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved (E25; sign-off frozen and the cells_moved goal pass) | run E25, sign-off |
 | Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.37% (run 21); top 0.97% with the slices at their run's power (run T22) | sign-off |
 | Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T22, `make check-channels` |
 | SLVT share | at most 35% of cells | slice 6.34%, top 7.07% (pass) | runs 21 and T22, `make check-slvt` |
@@ -160,28 +155,27 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- Slice: the committed flow (SRAM clock buffers, ECO stage at 5 ps of
-  hold margin with a full reroute) has not yet run end to end. Run 24
-  shows the clock fix (port skew passes); run 22 shows the ECO stage at
-  5 ps (setup +10.1 ps, hold -1.8 ps at FF). The ECO stage's full
-  reroute costs about 16 ps of setup and 7 ps of hold and can create slew
-  pins that it no longer sees; routing only the touched nets stopped on
-  DRT-1231 in runs 23 and 24 (pins without an access point on untouched
-  flops), and a second route in the same session stalled.
-- Top (run T24): the feedback writer's one-of-four record pick across
-  the strip (-168.4 ps), whose hold registers the stage regions held under
-  the slices; with them freed (probe T24b, committed) -26.0 ps at the
-  global route, not yet routed. Next: the reissue arbiter's `head_valid`
-  into `rsq_desc` (-111.2 ps flat). Hold -36.8 ps at FF without the ECO
-  stage; port skew 71.7 ps (`rsq_data[242]_reg`); 116 slew pins.
-- Flat insertion 607.7 ps and skew 159.7 ps: the slice pins of slices 0
-  and 1 are clocked 15 ps ahead of slices 2 and 3, and the top's
-  registers came 30 ps after the slices' at the global route.
+- Slice (run 25): the ECO stage's full reroute, after its last repair,
+  leaves -1.8 ps of hold, 15 slew pins and 1 router marker. It needs a
+  repair pass after the reroute that resizes only and a second
+  detailed-route pass on the marker nets; a route of the touched nets
+  alone stops on DRT-1231 on this design.
+- Top (run T25): setup -180.2 ps on the feedback writer's `hold_mask`
+  path, which the ECO stage took from -46.6 ps; hold -8.0 ps at FF; port
+  skew 49.2 ps; 65 slew pins.
+- Top clock tree: read on T24's databases, the registers spread 476 to
+  568 ps already at the tree's placement estimate (the split-leaf and gate
+  stages below its third level take 60 to 125 ps), and the route adds
+  22.5 ps of standard deviation; flat skew 124.1 ps follows.
+- `make` keeps a failed stage's database, so a later target can go on
+  from it (in run 25 the top's make took the slice's failed ECO stage).
+- `make signoff` ran in the checkout's build folder, not from a clean
+  checkout; its own slice sign-off step overlapped the top's make writing
+  the slice's final stage and was run again by hand.
 - The top ECO's frozen check cannot run on an unchanged top layout.
-- The hand-off's SS and TT SPEF of the top are byte for byte the same,
-  while the slice's differ; not yet looked into.
-- `make signoff` has not been run end to end at this state, and release
-  1.0 has not been made: nothing is signed off.
+- The hand-off's SS and TT SPEF of the top were byte for byte the same
+  in an earlier build, while the slice's differ; not yet looked into.
+- Release 1.0 has not been made: nothing is signed off.
 - A reading of the RTL suggests the six-cycle credit loop may not
   hold when a forced descriptor write holds back the return head; it was
   not tested.

@@ -11,11 +11,11 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 
 <img src="doc/images/tru_slice_routed.png" width="260" alt="Routed tru_slice">
 
-*The routed slice of run 23 (`build/tru_slice/8_final.odb`, drawn by
+*The routed slice of run 25 (`build/tru_slice/8_final.odb`, drawn by
 `scripts/layout_picture.py`): the three 64x256 SRAMs in the west column,
 the rows above staging bank 0 cut back, the north pins east of the column
 and the descriptor SRAM with the LOD decision's fence at the south-east.
-The routed block of run T24 is `doc/images/tru_routed.png`.*
+The routed block of run T25 is `doc/images/tru_routed.png`.*
 
 **Status: not signed off.** No level has a SIGNOFF PASS. The figures
 below come from one `make signoff THREADS=8` at commit 06bd38e, run in

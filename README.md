@@ -48,8 +48,9 @@ hand-off views (summary in `runs/signoff_summary.txt`).
 - Own checks: scan shift and four-state at both levels, utilization,
   channels and SLVT pass; the hand-off views of the frozen design and of
   the ECO were built (`make handoff`).
-- `runs/signoff.csv` holds the figures of the slice's recorded run and
-  the top's run T23; T25 was not recorded.
+- `runs/signoff.csv` holds slice run 25 (`signoff run --record` on its
+  final layout, SIGNOFF FAIL with the same three misses) and the top's
+  run T23; T25 was not recorded.
 
 The RTL was frozen at commit 8cf133e (the implementation plan, section RTL
 freeze). Two changes followed: each staging bank now merges its own read
@@ -104,8 +105,7 @@ needs. It runs the floorplan check on its good and bad cases, `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the slice flow
 through placement with its early sign-off and floorplan check, and the
 top's early sign-off on its netlist. A clean clone passed it at commit
-f6bf881 (empty HOME, 7 of 7 steps in about 15 minutes; the slowest, the
-top's function checks, 525 s).
+64086f3 (empty HOME, 7 of 7 steps in about 15 minutes).
 
 | Command | What it does |
 |---|---|

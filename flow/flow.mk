@@ -107,12 +107,16 @@ stage_env = LEVEL=$(1) BUILD=build/$(1) \
   SDC_FILE=constraints/$(1).sdc
 
 # Run OpenROAD stage $(2) of level $(1) with script $(3) and extra
-# variables $(4), then fail on an SDC object that matched nothing
+# variables $(4), then fail on an SDC object that matched nothing. A Tcl
+# error reaches only standard output, so that is kept beside the log (top
+# run T26's local ECO stage ended with status 1 and no message when it
+# went to /dev/null).
 define openroad_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@echo "== $(1) $(2)"
 	$(call stage_env,$(1)) $(4) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
-	  -log build/$(1)/logs/$(2).log $(3) > /dev/null
+	  -log build/$(1)/logs/$(2).log $(3) > build/$(1)/logs/$(2).stdout \
+	  || { tail -5 build/$(1)/logs/$(2).stdout; exit 1; }
 	@! grep -E "STA-[0-9]+\].* not found" build/$(1)/logs/$(2).log
 endef
 
@@ -182,7 +186,8 @@ define openroad_corners_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@echo "== $(1) $(2)"
 	$(call stage_env,$(1)) CORNERS="ss ff" $(4) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
-	  -log build/$(1)/logs/$(2).log $(3) > /dev/null
+	  -log build/$(1)/logs/$(2).log $(3) > build/$(1)/logs/$(2).stdout \
+	  || { tail -5 build/$(1)/logs/$(2).stdout; exit 1; }
 	@! grep -E "STA-[0-9]+\].* not found" build/$(1)/logs/$(2).log | grep -v "STA-1111\|STA-1652"
 endef
 
@@ -225,9 +230,10 @@ OVERFLOW_LIMIT_tru := 160
 # Both levels' final stages start from the timing ECO on the routed
 # layout (slice: run 21, runs/slice_run21.rst; top: the stage on run T23's
 # route ended with 0 markers and took setup from -196.5 to -172.7 ps and
-# hold from -12.6 to -1.0 ps on its extraction, runs/top_t23.rst).
-FINAL_FROM_tru_slice := 7_eco
-FINAL_FROM_tru := 7_eco
+# hold from -12.6 to -1.0 ps on its extraction, runs/top_t23.rst), in its
+# second, locally routed round (runs/eco_local.rst).
+FINAL_FROM_tru_slice := 7_eco_local
+FINAL_FROM_tru := 7_eco_local
 # Slew repair again after the global route's hold repair (the top only;
 # the slice's ECO stage repairs its few slew pins)
 REPAIR_AFTER_HOLD_tru_slice := 0
@@ -235,11 +241,13 @@ REPAIR_AFTER_HOLD_tru := 1
 late_env = GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
   CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) REPAIR_AFTER_HOLD=$(REPAIR_AFTER_HOLD_$(1)) $(LATE_ENV_$(1))
 
-.PRECIOUS: build/%/6_cts.odb build/%/7_1_grt.odb build/%/7_route.odb build/%/7_eco.odb build/%/8_final.odb
+.PRECIOUS: build/%/6_cts.odb build/%/7_1_grt.odb build/%/7_route.odb build/%/7_eco.odb build/%/7_eco_local.odb \
+  build/%/8_final.odb
 cts-%: build/%/6_cts.odb ;
 global-route-%: build/%/7_1_grt.odb ;
 route-%: build/%/7_route.odb ;
 eco-%: build/%/7_eco.odb ;
+eco-local-%: build/%/7_eco_local.odb ;
 final-%: build/%/8_final.odb ;
 gds-%: build/%/8_final.gds ;
 
@@ -254,8 +262,28 @@ build/%/7_route.odb: build/%/7_1_grt.odb flow/route.tcl
 	$(call openroad_corners_stage,$*,7_route,flow/route.tcl,$(call late_env,$*))
 
 # Timing ECO on the routed layout, with extracted parasitics
-build/%/7_eco.odb: build/%/7_route.odb flow/eco.tcl
+build/%/7_eco.odb: build/%/7_route.odb flow/eco.tcl flow/eco_lib.tcl
 	$(call openroad_corners_stage,$*,7_eco,flow/eco.tcl,$(call late_env,$*))
+
+# Its second round, routed locally. Where the detailed router stops on a
+# pin without an access point (DRT-1231), the pin goes into a list whose
+# nets the next attempt routes again too; that attempt resumes from the
+# checkpoint before the route. Up to eight attempts.
+build/%/7_eco_local.odb: build/%/7_eco.odb flow/eco_local.tcl flow/eco_lib.tcl flow/clock_tree.tcl
+	@rm -f build/$*/reports/7_eco_local_access.txt
+	@resume=0; for attempt in 1 2 3 4 5 6 7 8; do \
+	  $(MAKE) --no-print-directory eco-local-attempt-$* ECO_RESUME=$$resume && exit 0; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' build/$*/logs/7_eco_local.log | sed 's/.* Pin //'); \
+	  if [ -z "$$pins" ] || [ ! -f build/$*/7_eco_local_grt.odb ]; then exit 1; fi; \
+	  echo "7_eco_local attempt $$attempt stopped on DRT-1231 at" $$pins; \
+	  cp build/$*/logs/7_eco_local.log build/$*/logs/7_eco_local_attempt$$attempt.log; \
+	  echo "$$pins" >> build/$*/reports/7_eco_local_access.txt; \
+	  resume=1; \
+	done; exit 1
+
+ECO_RESUME ?= 0
+eco-local-attempt-%:
+	$(call openroad_corners_stage,$*,7_eco_local,flow/eco_local.tcl,$(call late_env,$*) ECO_ACCESS_PINS=build/$*/reports/7_eco_local_access.txt ECO_RESUME=$(ECO_RESUME))
 
 build/%/8_final.odb: build/%/$$(FINAL_FROM_$$*).odb flow/final.tcl
 	$(call openroad_corners_stage,$*,8_final,flow/final.tcl,$(call late_env,$*) FINAL_FROM=$(FINAL_FROM_$*))

@@ -72,6 +72,10 @@ E22  late change on 22      105.4 x 164.2  ECO, routed,     +15.6     0         
 25   committed flow at      105.4 x 164.2  ECO, routed,     +12.3     0         -1.8      0        1     55.1%  slice_run25
      06bd38e (make                         final, GDS,
      signoff)                              sign-off
+26   25, local ECO round    105.4 x 164.2  ECO, local       +12.8     0         +0.7      0        0     55.2%  slice_run26
+                                           route, final,
+                                           GDS, sign-off
+                                           (PASS)
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Run 23's figures are sign-off's on its extracted final layout (setup at
@@ -84,6 +88,11 @@ commit 06bd38e in the checkout's build folder (synthesis and placement
 are run 23's, whose inputs had not changed); its figures are sign-off's
 on its extracted final layout, and its DRC column is the ECO stage's
 router markers.
+Run 26 continues run 25 in the checkout's build folder from its ECO
+stage's database, with the second, locally routed ECO round
+(``runs/slice_run26.rst``); its figures are sign-off's on its extracted
+final layout (SIGNOFF PASS), its DRC column the local round's router
+markers.
 
 Run 22's figures are sign-off's on its extracted final layout (setup at
 SS, hold at FF); it was built in the checkout's own build folder by the
@@ -179,7 +188,14 @@ T24b T24, writer out of the     449.3 x 224.6 global route     -26.0     -0.12  
 T25  committed flow at          449.3 x 224.6 ECO, routed,     -180.2    -1.85     ..     top_t25
      06bd38e, run 25's views                  final, GDS,
      (make signoff)                           sign-off
+T26  T25, local ECO round,      449.3 x 224.6 ECO, local       -151.1    -0.56     20.3%  top_t26
+     run 26's views                           route, final,
+                                              GDS, sign-off
 ==== ========================== ============= ================ ========= ========= ====== ===============================
+
+Run T26 continues T25 from its ECO stage's database with the local ECO
+round and slice run 26's views (``runs/top_t26.rst``); its figures are
+sign-off's on its extracted final layout.
 
 Run T16 gives WNS and TNS at SS after the clock tree, T17 on global-route
 parasitics, and T19 from the top's whole sign-off on extracted parasitics

@@ -11,46 +11,40 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 
 <img src="doc/images/tru_slice_routed.png" width="260" alt="Routed tru_slice">
 
-*The routed slice of run 25 (`build/tru_slice/8_final.odb`, drawn by
+*The routed slice of run 26 (`build/tru_slice/8_final.odb`, drawn by
 `scripts/layout_picture.py`): the three 64x256 SRAMs in the west column,
 the rows above staging bank 0 cut back, the north pins east of the column
 and the descriptor SRAM with the LOD decision's fence at the south-east.
-The routed block of run T25 is `doc/images/tru_routed.png`.*
+The routed block of run T26 is `doc/images/tru_routed.png`.*
 
-**Status: not signed off.** No level has a SIGNOFF PASS. The figures
-below come from one `make signoff THREADS=8` at commit 06bd38e, run in
-the checkout's own build folder (the slice's synthesis and placement were
-run 23's, whose inputs had not changed), not from a clean checkout: slice
-run 25, top run T25, the late change E25 on them, the own checks and the
-hand-off views (summary in `runs/signoff_summary.txt`).
+**Status: not signed off.** The slice has a SIGNOFF PASS (run 26); the
+top does not. The newest figures come from runs 26 and T26, built in the
+checkout's build folder from run 25's and T25's ECO-stage databases (from
+`make signoff` at commit 06bd38e) with the new local ECO round, not from
+one `make signoff` on a clean checkout.
 
-- Slice, run 25 (`runs/slice_run25.rst`): SIGNOFF FAIL, 26 passed;
-  failed: routing, slack, electrical. Setup +12.3 ps at SS and clocks pass
-  (port skew 45.7 ps, clock skew 86.2 ps); drc, lvs, equiv, gatesim and
-  bench pass. What fails comes after the ECO stage's full reroute: hold
-  -1.8 ps at FF (6 endpoints), 15 slew pins at SS, 1 router marker (M3
-  spacing to VDD). The ECO stage stopped on that marker, as written; the
-  top's make took its database on (`signoff/pending`, flow_failed_stage),
-  and the slice's sign-off was run again on the finished layout.
-- Top, run T25 (`runs/top_t25.rst`) on run 25's views: SIGNOFF FAIL, 25
-  passed; failed: slack, clocks, electrical, levels, record. Setup -180.2
-  ps at SS (the feedback writer's `hold_mask`; -46.6 ps before the ECO
-  stage, whose repairs and reroute lost 133.6 ps there); hold -8.0 ps at
-  FF; port skew 49.2 ps against 47.15; 65 slew pins; drc, lvs and routing
-  pass.
-- Late change E25 on run 25: slice SIGNOFF FAIL, 28 passed (hold -2.7 ps
-  at FF, the 15 slew pins of run 25); frozen, routing, drc, lvs, equiv and
-  0 cells moved pass. The top with it: SIGNOFF FAIL, 25 passed (the top's
-  misses and frozen, which cannot run on an unchanged top layout).
-- Flat, on runs 25 and T25: setup -180.2 ps at SS, hold -6.6 ps at SS and
-  -16.5 ps at FF; insertion 573.4 ps (passes 595), skew 124.1 ps at SS
-  (fails 100).
-- Own checks: scan shift and four-state at both levels, utilization,
-  channels and SLVT pass; the hand-off views of the frozen design and of
-  the ECO were built (`make handoff`).
-- `runs/signoff.csv` holds slice run 25 (`signoff run --record` on its
-  final layout, SIGNOFF FAIL with the same three misses) and the top's
-  run T23; T25 was not recorded.
+- Slice, run 26 (`runs/slice_run26.rst`): **SIGNOFF PASS**, 29 passed
+  (recorded by `signoff run --record` into `runs/signoff.csv`). Setup
+  +12.8 ps at SS, hold +0.7 ps at FF, port skew 46.5 ps at FF against
+  47.15, clock skew 87.1 ps, no slew pin over (worst 319 of 320 ps),
+  routing, drc and lvs clean. The margins are thin.
+- Top, run T26 (`runs/top_t26.rst`) with run 26's views: SIGNOFF FAIL, 26
+  passed; failed: slack, clocks, electrical, record. Setup -151.1 ps at SS
+  (24 endpoints, the feedback writer's `hold_mask` cone, whose net
+  `net7126` every incremental global route detours across the strip's
+  crowded column); hold -1.6 ps at FF (3 endpoints); port skew now passes
+  at every corner; clock slew 68.9 ps at TT at 2 pins; 5 slew pins. Levels
+  passes; drc, lvs, routing and IR (0.97%) pass.
+- Flat, on runs 26 and T26: setup -151.1 ps at SS, hold -7.2 ps at SS and
+  -8.9 ps at FF (slice outputs into the reissue arbiter's skid
+  registers); insertion 574.3 ps (passes 595), skew 124.5 ps at SS (fails
+  100; the top's late gated leaves at 574 ps against a slice's earliest
+  flop at 449.8 ps).
+- The late change on run 26 (E26) and the top with it: see Open items.
+- Earlier, from `make signoff` at 06bd38e (`runs/signoff_summary.txt`):
+  the late change E25 on run 25, the own checks (scan shift and
+  four-state at both levels, utilization, channels, SLVT pass) and the
+  hand-off views of the frozen design and the ECO.
 
 The RTL was frozen at commit 8cf133e (the implementation plan, section RTL
 freeze). Two changes followed: each staging bank now merges its own read
@@ -73,19 +67,19 @@ extracted layout.
 | Return throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Fallback latency | at most 9 cycles | 8, frozen and late change | bench |
-| Setup at 943 ps, slice | slack not negative | +12.3 ps (run 25, passes); late change +8.1 ps (E25) | runs 25 and E25, sign-off |
-| Hold, slice | slack not negative | -1.8 ps at FF (run 25, 6 endpoints); late change -2.7 ps (E25, 9 endpoints) | runs 25 and E25, sign-off |
-| Setup and hold, top | slack not negative | setup -180.2 ps at SS (58 endpoints), hold -8.0 ps at FF (23 endpoints) | run T25, sign-off |
-| Flat timing | setup at SS, hold at SS and FF | setup -180.2 ps, hold -6.6 ps at SS and -16.5 ps at FF | `make flat-timing` on 25 and T25 |
-| Clock insertion | at most 595 ps | flat 573.4 ps at SS (passes); slice 271.9 ps mean from its pin (run 25) | `make flat-clock` on 25 and T25; sign-off |
-| Clock skew | at most 100 ps | flat 124.1 ps at SS (fails), 103.4 ps at FF; slice 86.2 ps (run 25) | `make flat-clock` on 25 and T25; sign-off |
-| Port skew | 5% of the period (47.15 ps) | slice 45.7 ps (run 25, passes); top 49.2 ps at SS (54 of 769, fails) | sign-off, runs 25 and T25 |
-| Slice utilization | 53% | 55.1% on the flow's count (run 25, passes 53% +- 3 in `make check-utilization`) | run 25 |
+| Setup at 943 ps, slice | slack not negative | +12.8 ps (run 26, passes); late change +8.1 ps (E25) | runs 26 and E25, sign-off |
+| Hold, slice | slack not negative | +0.7 ps at FF (run 26, passes); late change -2.7 ps (E25, 9 endpoints) | runs 26 and E25, sign-off |
+| Setup and hold, top | slack not negative | setup -151.1 ps at SS (24 endpoints), hold -1.6 ps at FF (3 endpoints) | run T26, sign-off |
+| Flat timing | setup at SS, hold at SS and FF | setup -151.1 ps, hold -7.2 ps at SS and -8.9 ps at FF | `make flat-timing` on 26 and T26 |
+| Clock insertion | at most 595 ps | flat 574.3 ps at SS (passes); slice 272.0 ps mean from its pin (run 26) | `make flat-clock` on 26 and T26; sign-off |
+| Clock skew | at most 100 ps | flat 124.5 ps at SS (fails), 104.3 ps at FF; slice 87.1 ps (run 26) | `make flat-clock` on 26 and T26; sign-off |
+| Port skew | 5% of the period (47.15 ps) | slice 46.5 ps at FF (run 26, passes); top passes at every corner (run T26) | sign-off, runs 26 and T26 |
+| Slice utilization | 53% | 55.16% (run 26, passes 53% +- 3 in `make check-utilization`) | run 26 |
 | Outline | 105.408 x 164.16 um slice, 449.28 x 224.64 um block | as specified | sign-off goals |
 | Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved (E25; sign-off frozen and the cells_moved goal pass) | run E25, sign-off |
-| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.37% (run 21); top 0.97% with the slices at their run's power (run T22) | sign-off |
-| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T22, `make check-channels` |
-| SLVT share | at most 35% of cells | slice 6.34%, top 7.07% (pass) | runs 21 and T22, `make check-slvt` |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.31% (run 26); top 0.97% with the slices at their run's power (run T26) | sign-off |
+| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T26, `make check-channels` |
+| SLVT share | at most 35% of cells | slice 6.59%, top 6.01% (pass) | runs 26 and T26, `make check-slvt` |
 | Coverage, lines and branches | 90% | pass at both levels, frozen and late change | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | slice 28 and 17, top 28 and 20 | `signoff run --only mutants` |
 
@@ -113,7 +107,7 @@ top's early sign-off on its netlist. A clean clone passed it at commit
 | `make cases` | Regenerates the test cases in `tests/cases/` from the reference model |
 | `make model` | Runs the Murphi protocol models (a few minutes; not in CI) |
 | `make place-tru_slice` | Synthesis, floorplan, power grid, scan and placement of the slice |
-| `make cts-tru_slice`, `route-tru_slice`, `eco-tru_slice`, `gds-tru_slice` | Clock tree, routing, the timing ECO on the routed layout, fill and GDS of the slice |
+| `make cts-tru_slice`, `route-tru_slice`, `eco-tru_slice`, `eco-local-tru_slice`, `gds-tru_slice` | Clock tree, routing, the timing ECO on the routed layout and its locally routed second round, fill and GDS of the slice |
 | `make final-views-tru_slice` | The routed slice's LEF and its SS, TT and FF Liberty, one corner a session |
 | `make place-tru`, `gds-tru` | The same for the top, with the slice's views |
 | `make eco-tree`, `eco-bench`, `eco-slice`, `eco-top` | The late change: the patched tree, its bench, the ECO on the routed slice and the top's GDS with it |
@@ -155,23 +149,32 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- Slice (run 25): the ECO stage's full reroute, after its last repair,
-  leaves -1.8 ps of hold, 15 slew pins and 1 router marker. It needs a
-  repair pass after the reroute that resizes only and a second
-  detailed-route pass on the marker nets; a route of the touched nets
-  alone stops on DRT-1231 on this design.
-- Top (run T25): setup -180.2 ps on the feedback writer's `hold_mask`
-  path, which the ECO stage took from -46.6 ps; hold -8.0 ps at FF; port
-  skew 49.2 ps; 65 slew pins.
-- Top clock tree: read on T24's databases, the registers spread 476 to
-  568 ps already at the tree's placement estimate (the split-leaf and gate
-  stages below its third level take 60 to 125 ps), and the route adds
-  22.5 ps of standard deviation; flat skew 124.1 ps follows.
+- Top setup (run T26): -151.1 ps on the feedback writer's `hold_mask`
+  cone. Its net `net7126` crosses the strip's crowded column at x = 160
+  to 200 um, and every incremental global route detours it (36.9 fF
+  against 18.3 fF in the first route); the repairs, which see a resized
+  cell's nets without wire, judged it mended. The cure lies in placement
+  or in that column's congestion.
+- Top clock tree: flat skew 124.5 ps. The local ECO round delays the
+  early register leaves (port skew now passes), but the late gated
+  leaves (`hold_record`, `route_data`, up to 574 ps) need hanging on
+  earlier tree nets; clock slew 68.9 ps at TT at `hold_record[153]`.
+- Top hold -1.6 ps at FF (3 scan inputs), 5 slew pins; flat hold -8.9 ps
+  at FF from the slices' `rsq_data` into the skid registers.
+- The local ECO round's route stops on DRT-1231 at pins of untouched nets
+  beside new wires; the stage routes the scan-enable nets again and
+  retries up to eight times from its checkpoint, adding each stopping
+  cell's nets. Runs 26 and T26 needed three attempts each under an
+  earlier wording of these rules; the committed wording has not been run
+  from its first attempt. T26's third attempt ended with status 1 and no
+  message although its checks pass; stages now keep their standard
+  output.
+- Runs 26 and T26 were not made by one `make signoff` from a clean
+  checkout; the late change (see below), scan shift, four-state and the
+  hand-off views were not run again on them (flat timing and clock,
+  utilization, SLVT and channels were).
 - `make` keeps a failed stage's database, so a later target can go on
   from it (in run 25 the top's make took the slice's failed ECO stage).
-- `make signoff` ran in the checkout's build folder, not from a clean
-  checkout; its own slice sign-off step overlapped the top's make writing
-  the slice's final stage and was run again by hand.
 - The top ECO's frozen check cannot run on an unchanged top layout.
 - The hand-off's SS and TT SPEF of the top were byte for byte the same
   in an earlier build, while the slice's differ; not yet looked into.

@@ -159,3 +159,40 @@ was made without ``--record``.
 
 The top with the ECO slice (``make eco-top``) and its sign-off, the ECO's
 flat timing and the ECO's hand-off views were not run in this session.
+
+Run E26 on run 26
+-----------------
+
+The frozen slice is now run 26, the first that signs off
+(``runs/slice_run26.rst``). ``make eco-slice eco-slice-views
+build/eco/tree/build/tru/1_synth.v THREADS=4`` built the patched tree
+afresh and the ECO on run 26's final database, in the checkout's build
+folder (run 26's own stages kept by ``make -o``). The frozen database has
+37,759 cells besides fill; the patch removed the module's 288 cells and
+added 342, and 37,471 untouched cells were locked. 398 nets were touched
+by the patch and 36,814 wires destroyed for the route, whose detailed
+route took 81.8 minutes at four threads (peak 15.5 GB, beside other runs)
+and left 3 markers. The final stage's report: setup met, hold -1.76 ps
+(TNS -2.4 ps).
+
+Slice ECO, ``signoff run signoff/tru_slice_eco.toml --out
+build/signoff/tru_slice_eco -j 4``::
+
+  SIGNOFF FAIL tru_slice_eco (not signed off): 26 passed; failed:
+        routing, lvs, slack, electrical; not applicable: antenna,
+        rebuilt, levels, faults
+
+frozen, equiv, clocks, drc and both goals (cells_moved 0 of at most
+1,876) pass; setup +10.7 ps at SS. routing fails on the 3 markers: an M3
+spacing between VDD and ``ret_data[4]`` at (43.41, 2.43) um and an M4 short
+between ``net12059`` and ``staging_data1[230]`` beside staging bank 1 at
+(33.29, 76.57) um, which lvs reports too (the place of run 24's short);
+hold fails at FF by 1.8 ps at 2 endpoints (``u_return.fifo_q[4][13]_reg``
+to ``fifo_q[7][13]_reg/SI``), electrical on 10 slew pins at SS
+(``result_data[214]_reg/D`` 332 ps, ``u_pipe.u_lod_decision/eco__555_/B``
+331 ps). These are the same kind of misses that the frozen flow's full
+reroute left in run 25, and the ECO's route is such a full reroute: the
+late change has no local second round yet.
+
+The top with the ECO slice (``make eco-top``), its sign-off, the ECO's
+flat timing and the hand-off views were not run on E26 in this session.

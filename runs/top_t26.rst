@@ -96,7 +96,10 @@ clocks          port skew passes at every corner (49.2 ps, 54 registers);
                 (``u_feedback_writer.hold_record[153]_reg/CLK``, 68.0)
 electrical      5 slew pins at SS (65), ``hold13267/A`` 398 ps
 levels          pass (slice run 26 passes)
-record          the figures differ from the recorded run T23
+record          the figures differ from the recorded run T23; a second
+                run with ``--record`` (``--out build/signoff/tru_rec``)
+                gave the same verdict on every other check and wrote T26's
+                figures into ``runs/signoff.csv``
 drc, lvs,       pass
 routing
 ir              VDD 0.90%, VSS 0.97% (limit 1.0%)

@@ -29,7 +29,8 @@ one `make signoff` on a clean checkout.
   47.15, clock skew 87.1 ps, no slew pin over (worst 319 of 320 ps),
   routing, drc and lvs clean. The margins are thin.
 - Top, run T26 (`runs/top_t26.rst`) with run 26's views: SIGNOFF FAIL, 26
-  passed; failed: slack, clocks, electrical, record. Setup -151.1 ps at SS
+  passed; failed: slack, clocks, electrical, record (a second run with
+  `--record` wrote its figures into `runs/signoff.csv`). Setup -151.1 ps at SS
   (24 endpoints, the feedback writer's `hold_mask` cone, whose net
   `net7126` every incremental global route detours across the strip's
   crowded column); hold -1.6 ps at FF (3 endpoints); port skew now passes
@@ -40,11 +41,15 @@ one `make signoff` on a clean checkout.
   registers); insertion 574.3 ps (passes 595), skew 124.5 ps at SS (fails
   100; the top's late gated leaves at 574 ps against a slice's earliest
   flop at 449.8 ps).
-- The late change on run 26 (E26) and the top with it: see Open items.
-- Earlier, from `make signoff` at 06bd38e (`runs/signoff_summary.txt`):
-  the late change E25 on run 25, the own checks (scan shift and
-  four-state at both levels, utilization, channels, SLVT pass) and the
-  hand-off views of the frozen design and the ECO.
+- Late change E26 on run 26 (`runs/eco.rst`): slice SIGNOFF FAIL, 26
+  passed; failed: routing and lvs (one M4 short beside staging bank 1 and
+  two other markers after the ECO's full reroute), slack (hold -1.8 ps at
+  FF, 2 endpoints) and electrical (10 slew pins); frozen, equiv, clocks
+  and 0 cells moved pass. The top with E26 was not run.
+- Own checks on runs 26 and T26: scan shift and four-state at both
+  levels, utilization (55.16%), channels and SLVT pass. The hand-off
+  views were last built in `make signoff` at 06bd38e, on runs 25 and T25
+  (`runs/signoff_summary.txt`).
 
 The RTL was frozen at commit 8cf133e (the implementation plan, section RTL
 freeze). Two changes followed: each staging bank now merges its own read
@@ -67,8 +72,8 @@ extracted layout.
 | Return throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Fallback latency | at most 9 cycles | 8, frozen and late change | bench |
-| Setup at 943 ps, slice | slack not negative | +12.8 ps (run 26, passes); late change +8.1 ps (E25) | runs 26 and E25, sign-off |
-| Hold, slice | slack not negative | +0.7 ps at FF (run 26, passes); late change -2.7 ps (E25, 9 endpoints) | runs 26 and E25, sign-off |
+| Setup at 943 ps, slice | slack not negative | +12.8 ps (run 26, passes); late change +10.7 ps (E26) | runs 26 and E26, sign-off |
+| Hold, slice | slack not negative | +0.7 ps at FF (run 26, passes); late change -1.8 ps (E26, 2 endpoints) | runs 26 and E26, sign-off |
 | Setup and hold, top | slack not negative | setup -151.1 ps at SS (24 endpoints), hold -1.6 ps at FF (3 endpoints) | run T26, sign-off |
 | Flat timing | setup at SS, hold at SS and FF | setup -151.1 ps, hold -7.2 ps at SS and -8.9 ps at FF | `make flat-timing` on 26 and T26 |
 | Clock insertion | at most 595 ps | flat 574.3 ps at SS (passes); slice 272.0 ps mean from its pin (run 26) | `make flat-clock` on 26 and T26; sign-off |
@@ -76,7 +81,7 @@ extracted layout.
 | Port skew | 5% of the period (47.15 ps) | slice 46.5 ps at FF (run 26, passes); top passes at every corner (run T26) | sign-off, runs 26 and T26 |
 | Slice utilization | 53% | 55.16% (run 26, passes 53% +- 3 in `make check-utilization`) | run 26 |
 | Outline | 105.408 x 164.16 um slice, 449.28 x 224.64 um block | as specified | sign-off goals |
-| Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved (E25; sign-off frozen and the cells_moved goal pass) | run E25, sign-off |
+| Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved (E26; sign-off frozen and the cells_moved goal pass) | run E26, sign-off |
 | Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.31% (run 26); top 0.97% with the slices at their run's power (run T26) | sign-off |
 | Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T26, `make check-channels` |
 | SLVT share | at most 35% of cells | slice 6.59%, top 6.01% (pass) | runs 26 and T26, `make check-slvt` |
@@ -170,9 +175,13 @@ index); the slices inside it run from RTL.
   message although its checks pass; stages now keep their standard
   output.
 - Runs 26 and T26 were not made by one `make signoff` from a clean
-  checkout; the late change (see below), scan shift, four-state and the
-  hand-off views were not run again on them (flat timing and clock,
-  utilization, SLVT and channels were).
+  checkout; the top with the late change, the late change's flat timing
+  and the hand-off views were not run again on them (scan shift,
+  four-state, flat timing and clock, utilization, SLVT and channels were,
+  and pass except flat timing and skew).
+- The late change's ECO routes every net again and leaves the misses of a
+  first round (E26: 3 markers with one short, hold -1.8 ps, 10 slew
+  pins); it needs the local second round too.
 - `make` keeps a failed stage's database, so a later target can go on
   from it (in run 25 the top's make took the slice's failed ECO stage).
 - The top ECO's frozen check cannot run on an unchanged top layout.

@@ -50,8 +50,16 @@ the route. The scan-enable nets are held constant in both modes' timing.
 The committed stage destroys the scan-enable nets from the first attempt
 on and, on a stop, the nets of the stopping cell and of its neighbours;
 run 26 itself ran the earlier wording of these two rules (first attempt
-without the scan-enable nets, single nets for the access pins), so the
-committed stage has not yet been run from its first attempt.
+without the scan-enable nets, single nets for the access pins).
+
+The committed stage was then run from its first attempt by its make rule
+(``make -o build/tru_slice/7_eco.odb build/tru_slice/7_eco_local.odb
+THREADS=4`` in a scratch worktree of commit 5882f83 holding run 25's
+``7_eco.odb`` and marker report): attempt 1 (with the 521 scan-enable
+nets) stopped on DRT-1231 at ``PIN/iss_desc[22]``, attempt 2 resumed with
+that port's net and routed clean (0 markers, 0 antennas), and the stage
+ended with hold +0.70 ps and setup TNS 0 on its extraction, run 26's
+figures.
 
 Whole sign-off
 --------------

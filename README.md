@@ -170,10 +170,11 @@ index); the slices inside it run from RTL.
   beside new wires; the stage routes the scan-enable nets again and
   retries up to eight times from its checkpoint, adding each stopping
   cell's nets. Runs 26 and T26 needed three attempts each under an
-  earlier wording of these rules; the committed wording has not been run
-  from its first attempt. T26's third attempt ended with status 1 and no
-  message although its checks pass; stages now keep their standard
-  output.
+  earlier wording of these rules; the committed make rule, run from its
+  first attempt on run 25's database, needed two and gave run 26's
+  figures. At the top it has not been run from its first attempt. T26's
+  third attempt ended with status 1 and no message although its checks
+  pass; stages now keep their standard output.
 - Runs 26 and T26 were not made by one `make signoff` from a clean
   checkout; the top with the late change, the late change's flat timing
   and the hand-off views were not run again on them (scan shift,

@@ -39,19 +39,44 @@ $(ECO_SLICE)/patch.tcl: build/tru_slice/1_synth.v $(ECO_SYNTH) eco/module_patch.
 	  --module tru_lod_decision --instance u_pipe.u_lod_decision --out $@
 
 # The ECO on the frozen routed slice, then its final stage, GDS and views
-.PHONY: eco-slice eco-slice-views eco-top
+.PHONY: eco-slice eco-slice-views eco-top eco-slice-local-attempt eco-slice-change-attempt
 eco-slice: $(ECO_SLICE)/8_final.gds
 
-$(ECO_SLICE)/7_route.odb: build/tru_slice/8_final.odb $(ECO_SLICE)/patch.tcl eco/late_change.tcl eco/patch_module.tcl
+# The change's route is local: where the router stops on a pin without an
+# access point (DRT-1231), the next attempt resumes from the checkpoint
+# before the route (flow/flow.mk, eco_route_attempts)
+$(ECO_SLICE)/7_route.odb: build/tru_slice/8_final.odb $(ECO_SLICE)/patch.tcl eco/late_change.tcl eco/patch_module.tcl flow/eco_lib.tcl
 	@mkdir -p $(ECO_SLICE)/logs $(ECO_SLICE)/reports
+	$(call eco_route_attempts,$(ECO_SLICE),eco-slice-change-attempt,7_eco,7_1_grt)
+
+eco-slice-change-attempt:
 	@echo "== tru_slice eco"
 	$(call stage_env,tru_slice) $(call late_env,tru_slice) BUILD=$(ECO_SLICE) CORNERS="ss ff" ECO_DIR=$(CURDIR)/eco \
 	  FROZEN_DB=build/tru_slice/8_final.odb PATCH_DATA=$(ECO_SLICE)/patch.tcl \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(ECO_SLICE)/logs/7_eco.log eco/late_change.tcl > /dev/null
+	  ECO_ACCESS_PINS=$(ECO_SLICE)/reports/7_eco_access.txt ECO_RESUME=$(ECO_RESUME) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(ECO_SLICE)/logs/7_eco.log eco/late_change.tcl \
+	  > $(ECO_SLICE)/logs/7_eco.stdout || { tail -5 $(ECO_SLICE)/logs/7_eco.stdout; exit 1; }
 
-$(ECO_SLICE)/8_final.odb: $(ECO_SLICE)/7_route.odb flow/final.tcl
+# A second, locally routed round on the change's route (flow/eco_local.tcl):
+# slew, setup and hold repaired on its extraction, the router's markers'
+# nets routed again, and every cell outside the patched module held. The
+# change's own route left 3 markers (one short beside staging bank 1),
+# hold -1.8 ps at FF and 10 slew pins (run E26, runs/eco.rst).
+ECO_CHANGE := u_pipe.u_lod_decision/*
+$(ECO_SLICE)/7_eco_local.odb: $(ECO_SLICE)/7_route.odb flow/eco_local.tcl flow/eco_lib.tcl flow/clock_tree.tcl
+	$(call eco_route_attempts,$(ECO_SLICE),eco-slice-local-attempt,7_eco_local,7_eco_local_grt)
+
+eco-slice-local-attempt:
+	@echo "== tru_slice eco local"
+	$(call stage_env,tru_slice) $(call late_env,tru_slice) BUILD=$(ECO_SLICE) CORNERS="ss ff" ECO_FROM=7_route \
+	  ECO_MARKERS=$(ECO_SLICE)/reports/7_route_drc.rpt ECO_CHANGE="$(ECO_CHANGE)" ECO_SLEW_LIMIT_PS=300 \
+	  ECO_ACCESS_PINS=$(ECO_SLICE)/reports/7_eco_local_access.txt ECO_RESUME=$(ECO_RESUME) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(ECO_SLICE)/logs/7_eco_local.log flow/eco_local.tcl \
+	  > $(ECO_SLICE)/logs/7_eco_local.stdout || { tail -5 $(ECO_SLICE)/logs/7_eco_local.stdout; exit 1; }
+
+$(ECO_SLICE)/8_final.odb: $(ECO_SLICE)/7_eco_local.odb flow/final.tcl
 	@echo "== tru_slice eco final"
-	$(call stage_env,tru_slice) $(call late_env,tru_slice) BUILD=$(ECO_SLICE) CORNERS="ss ff" FINAL_FROM=7_route \
+	$(call stage_env,tru_slice) $(call late_env,tru_slice) BUILD=$(ECO_SLICE) CORNERS="ss ff" FINAL_FROM=7_eco_local \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) -log $(ECO_SLICE)/logs/8_final.log flow/final.tcl > /dev/null
 
 $(ECO_SLICE)/8_final.def $(ECO_SLICE)/8_final.v $(ECO_SLICE)/8_final.spef: $(ECO_SLICE)/8_final.odb ;

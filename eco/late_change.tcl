@@ -2,13 +2,33 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(ECO_DIR)/patch_module.tcl
-read_db $::env(FROZEN_DB)
+
+# Only the nets that the patch touched, the nets of the cells that abut
+# its cells and the scan-enable nets are routed again; every other net
+# keeps its frozen wire. Run E26 routed every net again (82 minutes at four
+# threads) and left 3 markers that its local second round could not clear
+# either (run E27: the same M4 short at staging_data1[230] beside staging
+# bank 1 and the M3 spacing between ret_data[4] and VDD, on nets that the
+# patch does not touch and whose frozen wires were clean). Where the router
+# stops on a pin without an access point (DRT-1231), the make rule names
+# the pin in ECO_ACCESS_PINS and resumes from the checkpoint before the
+# route (ECO_RESUME=1) with that pin's nets routed again too, as the local
+# ECO round does (flow/eco_local.tcl).
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+if {$resume} {
+  load_checkpoint 7_1_grt
+} else {
+  read_db $::env(FROZEN_DB)
+}
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3-[lindex [split $::env(ROUTE_LAYERS) -] end] 0.25
+
+if {!$resume} {
 
 # Every frozen cell but the fill keeps its place
 set frozen_status [dict create]
@@ -21,6 +41,7 @@ puts "ECO: [dict size $frozen_status] frozen cells besides fill"
 
 # Take the fill out and open an incremental route
 remove_fillers
+set before [snapshot]
 global_route -start_incremental
 
 # Replace the LOD decision's cells by the patched module's
@@ -76,25 +97,36 @@ foreach inst $added {
     }
   }
 }
-# Count the nets that the patch touched, then route every signal net again
-# along its guides. Routed around the old wires, the router stopped on pins
-# without an access point (DRT-1231) on nets that the patch did not touch,
-# whose pins cross the edge of one of its work tiles, and after such a stop
-# every net had lost its wire; a trial on run 19 found some 20,000 nets
-# with pins that close to a tile edge.
+# The touched nets, the nets of the cells that abut a new cell and the
+# scan-enable nets lose their wires; the others keep theirs
 global_route -end_incremental -allow_congestion
-write_checkpoint 7_1_grt
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+# (with the nets whose pins changed: a net that lost a removed cell's pin)
+lassign [touched_nets $before [snapshot] [dict keys $touched]] changed moved
+set neighbours [nets_around $added]
+set scan_enables [scan_enable_nets]
+set access [access_pin_nets]
+set rerouted [destroy_wires [concat [dict keys $changed] $neighbours $scan_enables $access]]
+puts "ECO: [dict size $touched] nets touched by the patch ([dict size $changed] changed), [llength $neighbours] of abutting cells,\
+  [llength $scan_enables] scan-enable nets, [llength $access] of access pins; $rerouted wires destroyed for the route"
+
+# Record what changed for the records
+set file [open $build/reports/eco_changes.txt w]
+puts $file "frozen cells besides fill: [dict size $frozen_status]"
+puts $file "cells removed: [llength $removed]"
+puts $file "cells added: [llength $added]"
+puts $file "untouched cells: $untouched"
+puts $file "nets touched: [dict size $touched]"
+puts $file "wires destroyed for the route: $rerouted"
+foreach name $removed {
+  puts $file "removed $name"
 }
-puts "ECO: [dict size $touched] nets touched by the patch, $rerouted wires destroyed for the route"
+close $file
+write_checkpoint 7_1_grt
+} else {
+  # The guides of the first attempt's global route are in the checkpoint
+  set access [concat [scan_enable_nets] [access_pin_nets]]
+  puts "ECO: resumed; [destroy_wires $access] wires destroyed on [llength $access] scan-enable and access pin nets"
+}
 
 # Route in detail
 detailed_route -output_drc $build/reports/7_route_drc.rpt -output_maze $build/reports/7_maze.log \
@@ -108,18 +140,8 @@ if {[file exists $build/reports/7_route_drc.rpt]} {
 puts "Router markers: $markers"
 global_connect
 check_supplies
-
-# Record what changed for the records
-set file [open $build/reports/eco_changes.txt w]
-puts $file "frozen cells besides fill: [dict size $frozen_status]"
-puts $file "cells removed: [llength $removed]"
-puts $file "cells added: [llength $added]"
-puts $file "untouched cells: $untouched"
-puts $file "nets touched: [dict size $touched]"
+set file [open $build/reports/eco_changes.txt a]
 puts $file "router markers: $markers"
-foreach name $removed {
-  puts $file "removed $name"
-}
 close $file
 write_checkpoint 7_route
 if {![design_is_routed]} {

@@ -71,6 +71,36 @@ puts "ECO: $moved cells new, resized or moved; [dict size $touched] nets touched
 file delete -force $build/reports/7_congestion_eco.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_eco.rpt
 
+# Setup once more on the global route's parasitics (ECO_GRT_REPAIR, the
+# top). Every net is routed again below along these guides, so the
+# global route is what the detailed route will follow. In top run T25 the
+# route's extraction read -46.6 ps and this stage's -180.2 ps: the setup
+# repair above added rebuffer7127 beside its driver, 68 um from its two
+# loads on the strip, and the incremental global route took that net
+# around the crowded column at x = 160 to 200 um (36.9 fF against the
+# 18.3 fF that the repair estimated, 100 ps of wire). Judged on the
+# router's parasitics, such a detour is seen before the route. The order
+# is the one of flow/global_route.tcl: the estimate stops inside an open
+# incremental route (EST-0005).
+if {[info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR)} {
+  estimate_parasitics -global_routing
+  puts "ECO: on the global route's parasitics:"
+  report_worst_slack -max
+  report_tns
+  repair_timing -setup -repair_tns 100 -skip_gate_cloning
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  file delete -force $build/reports/7_congestion_eco_setup.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_eco_setup.rpt
+  estimate_parasitics -global_routing
+  puts "ECO: on the global route's parasitics after the repair:"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_tns -min
+}
+
 # Route every signal net again along its guides. Around the kept wires of
 # the untouched nets the router stopped on pins without an access point
 # (DRT-1231) that cross the edge of one of its work tiles, some 20,000

@@ -38,6 +38,12 @@ proc read_extracted {spef} {
   }
 }
 
+# Cells that an ECO may not resize: those named in the dict ::eco_held
+# (the late change's frozen cells; empty elsewhere)
+proc cell_is_held {name} {
+  return [expr {[info exists ::eco_held] && [dict exists $::eco_held $name]}]
+}
+
 # Each instance's master and place, and each net's pins
 proc snapshot {} {
   set state [dict create]
@@ -214,6 +220,10 @@ proc upsize_slew_drivers {} {
           continue
         }
         dict set done $inst_name 1
+        if {[cell_is_held $inst_name]} {
+          puts "ECO: $inst_name drives $name over the slew limit and is held"
+          continue
+        }
         set master [get_name [get_lib_cells -of_objects $inst]]
         set next [next_size $master]
         if {$next eq ""} {
@@ -236,15 +246,26 @@ proc upsize_slew_drivers {} {
 # _32708_/A only from 511 to 453 ps over 91 um), and the placement
 # estimate saw none of them. Each such group of pins on a net gets a
 # buffer halfway between the driver and the pins.
+# An instance by the timer's name: as given, without the escapes, or with
+# its bus brackets escaped as the database writes them (run E26: the pins
+# of result_data[214]_reg were not found, "no place found")
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ ""} $name] [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
 proc pin_is_block {name} {
   set block [ord::get_db_block]
   if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
     return 0
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
+  set inst [find_inst $inst_name]
   return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
 }
 proc pin_xy {name} {
@@ -252,10 +273,7 @@ proc pin_xy {name} {
   if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} {
     return {}
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
+  set inst [find_inst $inst_name]
   if {$inst eq "NULL"} {
     return {}
   }
@@ -266,6 +284,8 @@ proc pin_xy {name} {
 # With at_blocks set, a net that a hardened block or a macro drives gets
 # its buffer just beside the driver's pin, since the block's output
 # cannot be resized (top run T25: u_slice1 drove wire11528/A at 546.6 ps).
+# A held driver (a frozen cell of the late change, cell_is_held) cannot be
+# resized either, so its net gets a buffer however short.
 proc buffer_slow_wires {min_um master {at_blocks 0}} {
   set groups [dict create]
   foreach name [slew_violators] {
@@ -280,10 +300,14 @@ proc buffer_slow_wires {min_um master {at_blocks 0}} {
     set net [get_nets -of_objects [get_pins [lindex $loads 0]]]
     set driver {}
     set from_port 0
+    set held 0
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set driver [pin_xy [get_full_name $pin]]
       if {$at_blocks && [pin_is_block [get_full_name $pin]]} {
         set from_port 1
+      }
+      if {[cell_is_held [get_full_name [get_cells -of_objects $pin]]]} {
+        set held 1
       }
     }
     if {![llength $driver]} {
@@ -322,9 +346,14 @@ proc buffer_slow_wires {min_um master {at_blocks 0}} {
       # an input port)
       set mx [ord::dbu_to_microns [lindex $driver 0]]
       set my [ord::dbu_to_microns [lindex $driver 1]]
-    } elseif {$distance < $min_um} {
+    } elseif {$distance < $min_um && !$held} {
       puts [format "ECO: pins of %s over the slew limit %.1f um from the driver, left to resizing" $net_name $distance]
       continue
+    } elseif {$held} {
+      # a quarter of the way: the held driver keeps a short wire (run E27:
+      # _32375_, an INVx1, still drove 29 um over the limit from halfway)
+      set mx [ord::dbu_to_microns [expr {(3 * [lindex $driver 0] + $x) / 4}]]
+      set my [ord::dbu_to_microns [expr {(3 * [lindex $driver 1] + $y) / 4}]]
     } else {
       set mx [ord::dbu_to_microns [expr {([lindex $driver 0] + $x) / 2}]]
       set my [ord::dbu_to_microns [expr {([lindex $driver 1] + $y) / 2}]]
@@ -473,4 +502,107 @@ proc count_markers {report} {
   set markers [regexp -all -line {^violation type} [read $file]]
   close $file
   return $markers
+}
+
+# The nets of the given cells and of the cells that abut them in their row
+proc nets_around {insts} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set gap [ord::microns_to_dbu 0.2]
+  set names [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach other [dict get $rows [$box yMin]] {
+      lassign $other x0 x1 neighbour
+      if {$x1 < [$box xMin] - $gap || $x0 > [$box xMax] + $gap} {
+        continue
+      }
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set names [$net getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# The scan-enable nets, whole. Each attempt of slice run 26's local route
+# stopped on DRT-1231 at a flop's SE pin of an untouched scan-enable net
+# (u_return.fifo_q[2][31]_reg/SE, then u_return.fifo_q[5][291]_reg/SE; the
+# top's rsq_data[250]_reg/SE): the router tears up such a net where a new
+# wire crosses it and finds no access point on its far pins. These nets
+# are held constant in both modes' timing, so a new route changes only
+# their own slew.
+proc scan_enable_nets {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set names [$net getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# Pins on which an earlier attempt's router stopped (DRT-1231), as the
+# router names them (INSTANCE/PIN with escaped brackets, or PIN/PORT): the
+# nets of the pin, of its cell and of the cells that abut it
+proc access_pin_nets {} {
+  set names {}
+  if {![info exists ::env(ECO_ACCESS_PINS)] || ![file exists $::env(ECO_ACCESS_PINS)]} {
+    return $names
+  }
+  set block [ord::get_db_block]
+  set insts {}
+  set file [open $::env(ECO_ACCESS_PINS)]
+  set text [read $file]
+  close $file
+  foreach pin [split [string trim $text] "\n"] {
+    set pin [string trim $pin]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[regexp {^PIN/(.+)$} $pin -> port]} {
+      set bterm [$block findBTerm [string map {\\ ""} $port]]
+      if {$bterm eq "NULL"} {
+        error "ECO: no port $port of access pin $pin"
+      }
+      set net [$bterm getNet]
+    } else {
+      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+        error "ECO: access pin $pin names no instance"
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "ECO: no instance $inst_name of access pin $pin"
+      }
+      # the cell's other pins and its neighbours' pins lie in the same
+      # work tile: their nets go too
+      lappend insts $inst
+      set net [[$inst findITerm $term_name] getNet]
+    }
+    if {$net ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return [lsort -unique [concat $names [nets_around $insts]]]
 }

@@ -68,38 +68,64 @@ proc delay_early_leaves {clock tolerance} {
   return [llength $delayed]
 }
 
-# The nets of the given cells and of the cells that abut them in their row
-proc nets_around {insts} {
+# Gated clock nets whose clock gate stands far from its registers. In top
+# run T26 the gate _23083_ stood at x = 376 um and its two registers at
+# x = 296 um, and their clock pins' slew was 68.9 ps at TT against a limit
+# of 60. Such a net gets a clock buffer (BUFx4, as the leaf delay
+# buffers) at its registers' centre when the gate's pin lies more than
+# min_um from it.
+proc buffer_far_gated_clocks {min_um} {
   set block [ord::get_db_block]
-  set rows [dict create]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set gap [ord::microns_to_dbu 0.2]
-  set names [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
+    set gclk [$inst findITerm GCLK]
+    set net [$gclk getNet]
+    if {$net eq "NULL"} {
       continue
     }
-    foreach other [dict get $rows [$box yMin]] {
-      lassign $other x0 x1 neighbour
-      if {$x1 < [$box xMin] - $gap || $x0 > [$box xMax] + $gap} {
+    set sinks {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      foreach iterm [$neighbour getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set names [$net getName] 1
-        }
-      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks $iterm
+      incr sx $x
+      incr sy $y
     }
+    if {![llength $sinks]} {
+      continue
+    }
+    set cx [expr {$sx / [llength $sinks]}]
+    set cy [expr {$sy / [llength $sinks]}]
+    lassign [$gclk getAvgXY] found gx gy
+    set distance [ord::dbu_to_microns [expr {abs($gx - $cx) + abs($gy - $cy)}]]
+    if {$distance <= $min_um} {
+      continue
+    }
+    set name eco_gclk_buf_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    puts [format "ECO: gate %s drives %d registers %.1f um away: %s at their centre" \
+      [$inst getName] [llength $sinks] $distance $name]
+    incr count
   }
-  return [dict keys $names]
+  return $count
 }
 
 # The nets of cells that abut a new, resized or moved cell in its row
@@ -115,79 +141,67 @@ proc abutting_nets {before} {
   return [nets_around $changed]
 }
 
-# The scan-enable nets, whole. Each attempt of slice run 26's local route
-# stopped on DRT-1231 at a flop's SE pin of an untouched scan-enable net
-# (u_return.fifo_q[2][31]_reg/SE, then u_return.fifo_q[5][291]_reg/SE; the
-# top's rsq_data[250]_reg/SE): the router tears up such a net where a new
-# wire crosses it and finds no access point on its far pins. These nets
-# are held constant in both modes' timing, so a new route changes only
-# their own slew.
-proc scan_enable_nets {} {
-  set names [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set iterm [$inst findITerm SE]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set names [$net getName] 1
-    }
-  }
-  return [dict keys $names]
+# The late change (eco/eco.mk) runs this round on its own routed database
+# (ECO_FROM, with its router's markers in ECO_MARKERS), and only the cells
+# named by ECO_CHANGE (the patched module's) may be resized, moved or
+# removed there, so that the [frozen] placement and clock tree stay as
+# they were: every other cell is held (cell_is_held), setup is repaired
+# only below 0 ps, a held cell that a repair resized gets its master back,
+# and no clock leaf gets a delay buffer. (dont_touch cannot hold them:
+# insert_buffer then refuses a held load, RSZ-3017.)
+set from 7_eco
+if {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) ne ""} {
+  set from $::env(ECO_FROM)
+}
+set markers_report $build/reports/7_eco_drc.rpt
+if {[info exists ::env(ECO_MARKERS)] && $::env(ECO_MARKERS) ne ""} {
+  set markers_report $::env(ECO_MARKERS)
+}
+set change_pattern ""
+if {[info exists ::env(ECO_CHANGE)]} {
+  set change_pattern $::env(ECO_CHANGE)
 }
 
-# Pins on which an earlier attempt's router stopped (DRT-1231), as the
-# router names them (INSTANCE/PIN with escaped brackets, or PIN/PORT): the
-# nets of the pin, of its cell and of the cells that abut it
-proc access_pin_nets {} {
-  set names {}
-  if {![info exists ::env(ECO_ACCESS_PINS)] || ![file exists $::env(ECO_ACCESS_PINS)]} {
-    return $names
-  }
-  set block [ord::get_db_block]
-  set insts {}
-  set file [open $::env(ECO_ACCESS_PINS)]
-  set text [read $file]
-  close $file
-  foreach pin [split [string trim $text] "\n"] {
-    set pin [string trim $pin]
-    if {$pin eq ""} {
+# Hold every cell outside the change; returns their names and masters
+proc hold_frozen_cells {pattern} {
+  set ::eco_held [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
       continue
     }
-    if {[regexp {^PIN/(.+)$} $pin -> port]} {
-      set bterm [$block findBTerm [string map {\\ ""} $port]]
-      if {$bterm eq "NULL"} {
-        error "ECO: no port $port of access pin $pin"
-      }
-      set net [$bterm getNet]
-    } else {
-      if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-        error "ECO: access pin $pin names no instance"
-      }
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "ECO: no instance $inst_name of access pin $pin"
-      }
-      # the cell's other pins and its neighbours' pins lie in the same
-      # work tile: their nets go too
-      lappend insts $inst
-      set net [[$inst findITerm $term_name] getNet]
+    if {[string match $pattern [$inst getName]]} {
+      continue
     }
-    if {$net ne "NULL"} {
-      lappend names [$net getName]
+    dict set ::eco_held [$inst getName] [[$inst getMaster] getName]
+  }
+  return $::eco_held
+}
+
+# Give each held cell that a repair resized its master back
+proc restore_held_masters {} {
+  set restored 0
+  if {![info exists ::eco_held]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  dict for {name master} $::eco_held {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO: held cell $name was removed"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      puts "ECO: held cell $name back from [[$inst getMaster] getName] to $master"
+      replace_cell $name $master
+      incr restored
     }
   }
-  return [lsort -unique [concat $names [nets_around $insts]]]
+  return $restored
 }
 
 if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
   load_checkpoint 7_eco_local_grt
 } else {
-  load_checkpoint 7_eco
+  load_checkpoint $from
 }
 set_dont_use $dont_use_cells
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -197,6 +211,12 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
+# A slew limit below the Liberty's 320 ps (ECO_SLEW_LIMIT_PS), for the
+# repairs and the slew checks of this round: sign-off's extraction read
+# 10 pins over 320 ps on run E26, where this round's read 2
+if {[info exists ::env(ECO_SLEW_LIMIT_PS)] && $::env(ECO_SLEW_LIMIT_PS) ne ""} {
+  set_max_transition $::env(ECO_SLEW_LIMIT_PS) [current_design]
+}
 
 if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
   # The guides of the first attempt's global route are in the checkpoint
@@ -213,9 +233,21 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
   set before [snapshot]
 
   global_route -start_incremental
-  puts "ECO: [delay_early_leaves clk 30.0] early register leaves delayed"
-  set marked [release_marker_nets $build/reports/7_eco_drc.rpt]
+  set marked [release_marker_nets $markers_report]
   puts "ECO: [llength $marked] nets on the first round's markers"
+  # (held after the markers' nets are released, which reconnects a pin)
+  set setup_margin 10
+  set setup_args {}
+  if {$change_pattern ne ""} {
+    set setup_margin 0
+    set setup_args -skip_buffer_removal
+    puts "ECO: [dict size [hold_frozen_cells $change_pattern]] cells outside $change_pattern held; no leaf delayed"
+  } else {
+    puts "ECO: [delay_early_leaves clk 30.0] early register leaves delayed"
+    if {[info exists ::env(ECO_GATED_CLOCK_UM)] && $::env(ECO_GATED_CLOCK_UM) > 0} {
+      puts "ECO: [buffer_far_gated_clocks $::env(ECO_GATED_CLOCK_UM)] far gated clock nets buffered"
+    }
+  }
 
   # Slew on the extracted parasitics: stronger drivers, and a buffer where
   # the wire itself is slow, beside a block's pin too
@@ -224,11 +256,17 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
 
   # Setup, then hold. Only the touched nets are routed again, so the rest
   # keep their extracted wires; a new net is judged without wire (EST-0027),
-  # so setup keeps 10 ps and hold 3 ps.
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
+  # so setup keeps 10 ps and hold 3 ps (ECO_LOCAL_HOLD_MARGIN: the top's
+  # round left -1.6 ps at FF with 3 ps in run T26, so the top keeps 6).
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning {*}$setup_args
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+  set hold_margin 3
+  if {[info exists ::env(ECO_LOCAL_HOLD_MARGIN)] && $::env(ECO_LOCAL_HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(ECO_LOCAL_HOLD_MARGIN)
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   set_dont_use $dont_use_cells
+  puts "ECO: [restore_held_masters] held cells given their masters back"
 
   # Legalize the new and resized cells alone
   set block [ord::get_db_block]

@@ -238,7 +238,22 @@ FINAL_FROM_tru := 7_eco_local
 # the slice's ECO stage repairs its few slew pins)
 REPAIR_AFTER_HOLD_tru_slice := 0
 REPAIR_AFTER_HOLD_tru := 1
-late_env = GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
+# The ECO stage's setup repair on the global route's parasitics (the top;
+# flow/eco.tcl), and the local round's hold margin in ps
+ECO_GRT_REPAIR_tru_slice := 0
+ECO_GRT_REPAIR_tru := 1
+ECO_LOCAL_HOLD_MARGIN_tru_slice := 3
+ECO_LOCAL_HOLD_MARGIN_tru := 6
+# and the distance (um) beyond which a clock gate's registers get a clock
+# buffer at their centre in the local round (0: none; flow/eco_local.tcl)
+ECO_GATED_CLOCK_UM_tru_slice := 0
+ECO_GATED_CLOCK_UM_tru := 40
+# and its slew limit in ps (empty: the Liberty's 320 ps). In run T26 sign-off
+# found 5 pins over 320 ps after the round.
+ECO_SLEW_LIMIT_PS_tru_slice :=
+ECO_SLEW_LIMIT_PS_tru := 300
+late_env = ECO_GRT_REPAIR=$(ECO_GRT_REPAIR_$(1)) ECO_LOCAL_HOLD_MARGIN=$(ECO_LOCAL_HOLD_MARGIN_$(1)) \
+  ECO_GATED_CLOCK_UM=$(ECO_GATED_CLOCK_UM_$(1)) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS_$(1)) GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
   CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) REPAIR_AFTER_HOLD=$(REPAIR_AFTER_HOLD_$(1)) $(LATE_ENV_$(1))
 
 .PRECIOUS: build/%/6_cts.odb build/%/7_1_grt.odb build/%/7_route.odb build/%/7_eco.odb build/%/7_eco_local.odb \
@@ -269,17 +284,23 @@ build/%/7_eco.odb: build/%/7_route.odb flow/eco.tcl flow/eco_lib.tcl
 # pin without an access point (DRT-1231), the pin goes into a list whose
 # nets the next attempt routes again too; that attempt resumes from the
 # checkpoint before the route. Up to eight attempts.
-build/%/7_eco_local.odb: build/%/7_eco.odb flow/eco_local.tcl flow/eco_lib.tcl flow/clock_tree.tcl
-	@rm -f build/$*/reports/7_eco_local_access.txt
+# $(1): the build folder, $(2): the target that makes one attempt, $(3):
+# the stage's log name, $(4): the checkpoint written before the route
+define eco_route_attempts
+	@rm -f $(1)/reports/$(3)_access.txt
 	@resume=0; for attempt in 1 2 3 4 5 6 7 8; do \
-	  $(MAKE) --no-print-directory eco-local-attempt-$* ECO_RESUME=$$resume && exit 0; \
-	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' build/$*/logs/7_eco_local.log | sed 's/.* Pin //'); \
-	  if [ -z "$$pins" ] || [ ! -f build/$*/7_eco_local_grt.odb ]; then exit 1; fi; \
-	  echo "7_eco_local attempt $$attempt stopped on DRT-1231 at" $$pins; \
-	  cp build/$*/logs/7_eco_local.log build/$*/logs/7_eco_local_attempt$$attempt.log; \
-	  echo "$$pins" >> build/$*/reports/7_eco_local_access.txt; \
+	  $(MAKE) --no-print-directory $(2) ECO_RESUME=$$resume && exit 0; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(1)/logs/$(3).log | sed 's/.* Pin //'); \
+	  if [ -z "$$pins" ] || [ ! -f $(1)/$(4).odb ]; then exit 1; fi; \
+	  echo "$(3) attempt $$attempt stopped on DRT-1231 at" $$pins; \
+	  cp $(1)/logs/$(3).log $(1)/logs/$(3)_attempt$$attempt.log; \
+	  echo "$$pins" >> $(1)/reports/$(3)_access.txt; \
 	  resume=1; \
 	done; exit 1
+endef
+
+build/%/7_eco_local.odb: build/%/7_eco.odb flow/eco_local.tcl flow/eco_lib.tcl flow/clock_tree.tcl
+	$(call eco_route_attempts,build/$*,eco-local-attempt-$*,7_eco_local,7_eco_local_grt)
 
 ECO_RESUME ?= 0
 eco-local-attempt-%:

@@ -196,3 +196,35 @@ late change has no local second round yet.
 
 The top with the ECO slice (``make eco-top``), its sign-off, the ECO's
 flat timing and the hand-off views were not run on E26 in this session.
+
+Run E27: a local second round on E26
+------------------------------------
+
+The late change's make rule gained the local ECO round
+(``flow/eco_local.tcl``) after the change's route, run on E26's
+``7_route.odb`` (``make -o build/eco/tru_slice/7_route.odb
+build/eco/tru_slice/7_eco_local.odb THREADS=7``, checkout build folder).
+Only the patched module's cells may change there: every other cell is held
+(its size kept, no leaf delay buffer, setup repaired only below 0 ps), a
+held driver over the slew limit gets a buffer on its net however short,
+and the round's slew limit is 300 ps, since sign-off's extraction read 10
+pins over 320 ps on E26 where the round's own read 2. Two trials stopped on
+the script before the route and were fixed: holding the cells by
+``dont_touch`` made the marker nets' release fail (``ODB-0370``) and then
+``insert_buffer`` refuse a held load (``RSZ-3017``), so cells are held by
+a list instead; and ``pin_xy`` did not find ``result_data[214]_reg`` under
+its escaped name, which left its slew pin unbuffered ("no place found").
+
+The round then buffered 5 long wires (``decide_data[214]``, 58.7 um from
+its held ``INVx1`` driver, among them), inserted 27 hold buffers, touched
+679 nets (521 of them scan-enable nets) and stopped once on DRT-1231
+(``u_return.fifo_q[10][63]_reg/SI``); the second attempt's router came
+down from 6,612 violations to 3 by its ninth pass and stayed at 3 to its
+20th, when the run was stopped: two M4 shorts at ``staging_data1[230]``
+beside staging bank 1 (with the macro and with ``net3806``, at y = 81.12 um)
+and the M3 spacing between ``ret_data[4]`` and VDD at (43.40, 2.41) um. They
+are E26's three markers again, on nets that the patch does not touch and
+whose frozen wires in run 26 were clean: the change's full reroute had
+made them, and a local round that routes those nets again finds them
+again. The cause is the change's full reroute, so run E28 routes the
+change locally.

@@ -116,8 +116,8 @@ define openroad_stage
 	@echo "== $(1) $(2)"
 	$(call stage_env,$(1)) $(4) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  -log build/$(1)/logs/$(2).log $(3) > build/$(1)/logs/$(2).stdout \
-	  || { tail -5 build/$(1)/logs/$(2).stdout; exit 1; }
-	@! grep -E "STA-[0-9]+\].* not found" build/$(1)/logs/$(2).log
+	  || { tail -5 build/$(1)/logs/$(2).stdout; rm -f $@; exit 1; }
+	@if grep -E "STA-[0-9]+\].* not found" build/$(1)/logs/$(2).log; then rm -f $@; exit 1; fi
 endef
 
 .PRECIOUS: build/%/1_synth.v build/%/2_floorplan.odb build/%/3_pdn.odb build/%/4_scan.odb \
@@ -187,8 +187,8 @@ define openroad_corners_stage
 	@echo "== $(1) $(2)"
 	$(call stage_env,$(1)) CORNERS="ss ff" $(4) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 	  -log build/$(1)/logs/$(2).log $(3) > build/$(1)/logs/$(2).stdout \
-	  || { tail -5 build/$(1)/logs/$(2).stdout; exit 1; }
-	@! grep -E "STA-[0-9]+\].* not found" build/$(1)/logs/$(2).log | grep -v "STA-1111\|STA-1652"
+	  || { tail -5 build/$(1)/logs/$(2).stdout; rm -f $@; exit 1; }
+	@if grep -E "STA-[0-9]+\].* not found" build/$(1)/logs/$(2).log | grep -v "STA-1111\|STA-1652"; then rm -f $@; exit 1; fi
 endef
 
 # Settings of the later stages by level. The top builds its own trunk and
@@ -284,6 +284,11 @@ build/%/7_eco.odb: build/%/7_route.odb flow/eco.tcl flow/eco_lib.tcl
 # pin without an access point (DRT-1231), the pin goes into a list whose
 # nets the next attempt routes again too; that attempt resumes from the
 # checkpoint before the route. Up to eight attempts.
+# A stage that fails removes its database, which it may have written before
+# its last check failed: in make signoff at 06bd38e the top's make took
+# the slice's failed ECO stage's database into the final stage (.PRECIOUS
+# keeps the databases from make's own deletion).
+#
 # $(1): the build folder, $(2): the target that makes one attempt, $(3):
 # the stage's log name, $(4): the checkpoint written before the route
 define eco_route_attempts
@@ -291,12 +296,12 @@ define eco_route_attempts
 	@resume=0; for attempt in 1 2 3 4 5 6 7 8; do \
 	  $(MAKE) --no-print-directory $(2) ECO_RESUME=$$resume && exit 0; \
 	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(1)/logs/$(3).log | sed 's/.* Pin //'); \
-	  if [ -z "$$pins" ] || [ ! -f $(1)/$(4).odb ]; then exit 1; fi; \
+	  if [ -z "$$pins" ] || [ ! -f $(1)/$(4).odb ]; then rm -f $@; exit 1; fi; \
 	  echo "$(3) attempt $$attempt stopped on DRT-1231 at" $$pins; \
 	  cp $(1)/logs/$(3).log $(1)/logs/$(3)_attempt$$attempt.log; \
 	  echo "$$pins" >> $(1)/reports/$(3)_access.txt; \
 	  resume=1; \
-	done; exit 1
+	done; rm -f $@; exit 1
 endef
 
 build/%/7_eco_local.odb: build/%/7_eco.odb flow/eco_local.tcl flow/eco_lib.tcl flow/clock_tree.tcl

@@ -228,3 +228,81 @@ whose frozen wires in run 26 were clean: the change's full reroute had
 made them, and a local round that routes those nets again finds them
 again. The cause is the change's full reroute, so run E28 routes the
 change locally.
+
+Run E28: the change routed locally, then the local round
+--------------------------------------------------------
+
+``eco/late_change.tcl`` now routes only what the patch touches: the nets
+of the new cells and the nets whose pins changed, the nets of the cells
+that abut a new cell and the scan-enable nets lose their wires (521
+destroyed; the 398 nets of the module's cells had none left), and every
+other net keeps its frozen wire. Where the router stops on a pin without
+an access point, the make rule names the pin and resumes from the
+checkpoint before the route (``eco_route_attempts`` in ``flow/flow.mk``),
+as the local ECO round does. The local round (run E27's settings) follows.
+``make -o build/tru_slice/8_final.odb -o build/eco/tru_slice/patch.tcl
+build/eco/tru_slice/7_eco_local.odb THREADS=7``, then ``make eco-slice``
+(four threads) and ``make -j4 eco-slice-views THREADS=2``, on run 26's
+final database in the checkout's build folder, at commit 11c2221's
+scripts.
+
+================================ =========================================
+Step                             E28
+================================ =========================================
+patch                            288 cells removed, 342 added in the fence,
+                                 37,471 untouched cells locked
+change route                     attempt 1 stopped on DRT-1231 at the port
+                                 ``rf_data[469]``; attempt 2 (its net
+                                 routed again too) ended with 0 markers;
+                                 about 40 minutes for both at seven
+                                 threads
+after the change (extracted)     setup +12.62 ps, hold +0.73 ps
+local round                      3 long wires buffered (``_25782_``, 8
+                                 pins 69.6 um from its driver, and
+                                 ``_02609_``, 64.8 um), no pin over 300 ps
+                                 after them, no setup repair, 11 hold
+                                 buffers, no held cell resized; 14 cells
+                                 new or moved, 594 nets routed again (521
+                                 scan-enable nets), 0 markers at the first
+                                 attempt
+after the round (flow)           setup met, hold +1.58 ps; insertion 324.9
+                                 ps, skew 87.3 ps at SS
+================================ =========================================
+
+Slice ECO, ``signoff run signoff/tru_slice_eco.toml --out
+build/signoff/tru_slice_eco -j 4``::
+
+  SIGNOFF PASS tru_slice_eco: 30 passed; not applicable: antenna,
+  rebuilt, levels, faults
+
+Setup +12.9 ps at SS (``lookup_slot[1]_reg`` into a clock gate's enable),
+hold +1.6 ps at FF (``rf_last_reg`` to ``u_tracker.codes_q[25][3]_reg/SI``),
+port skew 46.6 ps at FF (limit 47.15), clock skew 87.3 ps, no slew pin
+over (worst 299 ps at SS), routing, drc and lvs clean, IR 0.28% and 0.31%,
+28.3 mW. frozen passes every item (ports, clock tree, placement, pins, pin
+order, outline), with 356 cells added, 288 removed, 0 resized, 0 moved
+and 1,380 nets routed again; the cells_moved goal reads 0 of at most
+1,876. The margins are those of run 26 and as thin.
+
+The top with E28
+----------------
+
+``make eco-top`` (the top's frozen database, T27's, copied, and its GDS
+drawn with E28's slice GDS), then ``signoff run signoff/tru_eco.toml
+--out build/signoff/tru_eco -j 3``, started beside E28's own sign-off::
+
+  SIGNOFF FAIL tru_eco (not signed off): 26 passed; failed: frozen,
+  slack, electrical, levels, record; not applicable: antenna, rebuilt,
+  faults
+
+slack and electrical are T27's own misses, with the same figures (setup
+-69.0 ps, output setup -48.5 ps at ``l1_valid``, hold -6.3 ps at FF, 15
+slew pins); drc, lvs, routing, clocks and the goals pass. frozen stops
+with "frozen.start is the final layout itself" (the ``tool:`` row
+``tru_eco:frozen``; ``make eco-top-unchanged`` passes in its place:
+153 cells, 513,937 shapes of the top cell and 1,247,327 instances equal
+outside ``tru_slice``, and its self test finds a top-level shape moved by
+one database unit). levels ("no run of its own has judged this GDS") and
+the power figure (24.5 mW, the slices uncounted) come from starting the
+run before E28's sign-off had finished, as ``scripts/signoff.sh`` already
+orders it; a second run after it follows below.

@@ -76,6 +76,15 @@ E22  late change on 22      105.4 x 164.2  ECO, routed,     +15.6     0         
                                            route, final,
                                            GDS, sign-off
                                            (PASS)
+E26  late change on 26      105.4 x 164.2  ECO, routed,     +10.7     0         -1.8      ..       3     ..     eco
+                                           final, GDS,
+                                           sign-off
+E27  E26, local round       105.4 x 164.2  ECO, local       ..        ..        ..        ..       3     ..     eco
+                                           route, stopped
+E28  late change on 26,     105.4 x 164.2  ECO, local       +12.9     0         +1.6      ..       0     ..     eco
+     routed locally, local                 route, final,
+     round                                 GDS, sign-off
+                                           (PASS)
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Run 23's figures are sign-off's on its extracted final layout (setup at
@@ -191,7 +200,18 @@ T25  committed flow at          449.3 x 224.6 ECO, routed,     -180.2    -1.85  
 T26  T25, local ECO round,      449.3 x 224.6 ECO, local       -151.1    -0.56     20.3%  top_t26
      run 26's views                           route, final,
                                               GDS, sign-off
+T27  T25's route, ECO with      449.3 x 224.6 ECO, local       -69.0     -0.46     20.4%  top_t27
+     global-route setup, local                route, final,
+     round, run 26's views                    GDS, sign-off
+T28p T25's scan database,       449.3 x 224.6 global route     -119.0    -4.27     18.1%  top_t27
+     timing-driven placement
 ==== ========================== ============= ================ ========= ========= ====== ===============================
+
+Run T27 runs the ECO stage and the local round of commit 11c2221 on T25's
+route with run 26's views (``runs/top_t27.rst``); T28p is a scratch trial
+of timing-driven global placement on T25's scan database, judged at global
+route (the same record). Runs E26 to E28 are the late change
+(``runs/eco.rst``).
 
 Run T26 continues T25 from its ECO stage's database with the local ECO
 round and slice run 26's views (``runs/top_t26.rst``); its figures are

@@ -59,6 +59,7 @@ quarter=$(( half > 1 ? half / 2 : 1 ))
 step top_signoff signoff run signoff/tru.toml --out "$out/tru" -j "$half" &
 (
   step eco_build make eco-top THREADS="$quarter"
+  step eco-top-unchanged make eco-top-unchanged
   step eco_top_signoff signoff run signoff/tru_eco.toml --out "$out/tru_eco" -j "$quarter"
 ) &
 (
@@ -76,7 +77,7 @@ step eco_handoff make handoff HANDOFF_VARIANT=eco HANDOFF_BUILD=build/eco THREAD
 
 # The summary in a fixed order; a step without a result line failed to run
 for name in slice_build slice_signoff eco_slice_build eco_slice_signoff top_build top_signoff $own_checks \
-    eco_build eco_top_signoff eco-flat-timing eco-flat-clock handoff eco_handoff; do
+    eco_build eco-top-unchanged eco_top_signoff eco-flat-timing eco-flat-clock handoff eco_handoff; do
   if [ -f "$out/$name.result" ]; then
     cat "$out/$name.result" >> "$summary"
   else

@@ -15,41 +15,49 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 `scripts/layout_picture.py`): the three 64x256 SRAMs in the west column,
 the rows above staging bank 0 cut back, the north pins east of the column
 and the descriptor SRAM with the LOD decision's fence at the south-east.
-The routed block of run T26 is `doc/images/tru_routed.png`.*
+The routed block of run T27 is `doc/images/tru_routed.png`.*
 
-**Status: not signed off.** The slice has a SIGNOFF PASS (run 26); the
-top does not. The newest figures come from runs 26 and T26, built in the
-checkout's build folder from run 25's and T25's ECO-stage databases (from
-`make signoff` at commit 06bd38e) with the new local ECO round, not from
-one `make signoff` on a clean checkout.
+**Status: not signed off.** The slice (run 26) and the late change on it
+(run E28) have a SIGNOFF PASS; the top does not. The newest figures come
+from runs 26, E28 and T27, built in the checkout's build folder (T27 from
+run T25's route of `make signoff` at commit 06bd38e, with the scripts of
+commit 11c2221), not from one `make signoff` on a clean checkout.
 
-- Slice, run 26 (`runs/slice_run26.rst`): **SIGNOFF PASS**, 29 passed
-  (recorded by `signoff run --record` into `runs/signoff.csv`). Setup
-  +12.8 ps at SS, hold +0.7 ps at FF, port skew 46.5 ps at FF against
-  47.15, clock skew 87.1 ps, no slew pin over (worst 319 of 320 ps),
-  routing, drc and lvs clean. The margins are thin.
-- Top, run T26 (`runs/top_t26.rst`) with run 26's views: SIGNOFF FAIL, 26
-  passed; failed: slack, clocks, electrical, record (a second run with
-  `--record` wrote its figures into `runs/signoff.csv`). Setup -151.1 ps at SS
-  (24 endpoints, the feedback writer's `hold_mask` cone, whose net
-  `net7126` every incremental global route detours across the strip's
-  crowded column); hold -1.6 ps at FF (3 endpoints); port skew now passes
-  at every corner; clock slew 68.9 ps at TT at 2 pins; 5 slew pins. Levels
-  passes; drc, lvs, routing and IR (0.97%) pass.
-- Flat, on runs 26 and T26: setup -151.1 ps at SS, hold -7.2 ps at SS and
-  -8.9 ps at FF (slice outputs into the reissue arbiter's skid
-  registers); insertion 574.3 ps (passes 595), skew 124.5 ps at SS (fails
-  100; the top's late gated leaves at 574 ps against a slice's earliest
-  flop at 449.8 ps).
-- Late change E26 on run 26 (`runs/eco.rst`): slice SIGNOFF FAIL, 26
-  passed; failed: routing and lvs (one M4 short beside staging bank 1 and
-  two other markers after the ECO's full reroute), slack (hold -1.8 ps at
-  FF, 2 endpoints) and electrical (10 slew pins); frozen, equiv, clocks
-  and 0 cells moved pass. The top with E26 was not run.
-- Own checks on runs 26 and T26: scan shift and four-state at both
-  levels, utilization (55.16%), channels and SLVT pass. The hand-off
-  views were last built in `make signoff` at 06bd38e, on runs 25 and T25
-  (`runs/signoff_summary.txt`).
+- Slice, run 26 (`runs/slice_run26.rst`): **SIGNOFF PASS**, 29 passed.
+  Setup +12.8 ps at SS, hold +0.7 ps at FF, port skew 46.5 ps at FF
+  against 47.15, clock skew 87.1 ps, no slew pin over (worst 319 of 320
+  ps), routing, drc and lvs clean. The margins are thin.
+- Late change E28 on run 26 (`runs/eco.rst`): **SIGNOFF PASS**
+  (`signoff/tru_slice_eco.toml`), 30 passed. The change is now routed
+  locally (every untouched net keeps its frozen wire), then repaired in a
+  local second round: setup +12.9 ps, hold +1.6 ps, 0 markers, frozen
+  passes every item, 0 of the 37,471 untouched cells moved (goal at most
+  1,876), 356 cells added, 288 removed.
+- Top, run T27 (`runs/top_t27.rst`) with run 26's views: SIGNOFF FAIL, 27
+  passed; failed: slack, electrical, record. Setup -69.0 ps at SS (21
+  endpoints; T26 -151.1), the feedback writer's pick from `hold_mask`,
+  whose cone runs about 970 ps along the strip from x = 67 to 376 um and
+  back; output setup -48.5 ps at `l1_valid`; hold -6.3 ps at FF (9 scan
+  inputs); 15 slew pins at SS. Clocks now pass (clock slew 34.1 ps at TT,
+  port skew at most 31.7 ps); drc, lvs, routing, levels and IR (0.97%)
+  pass.
+- Flat, on runs 26 and T27 (`make flat-timing`, `make flat-clock`):
+  setup -69.0 ps at SS, hold -3.7 ps at SS and -11.2 ps at FF (slice 0's
+  `rsq_data` into the reissue arbiter's skid registers); insertion 602.2
+  ps (fails 595; T26 574.3) and skew 151.3 ps at SS (fails 100): the top's
+  latest gated registers are 112.7 ps after the slices' mean. On E28 and
+  T27: setup -69.0 ps, hold -3.6 ps at SS and -11.1 ps at FF; insertion 602.2 ps and skew
+  151.4 ps at SS.
+- Top with the late change (T27 with E28, `signoff/tru_eco.toml`):
+  SIGNOFF FAIL, 26 passed; failed: frozen (signoff stops on a top
+  layout that the change leaves as frozen; `make eco-top-unchanged` stands
+  in and passes), slack and electrical (T27's own misses), levels and
+  record (that run started before E28's sign-off had ended; a second run
+  after it is in `runs/eco.rst`).
+- Own checks on runs 26 and T27: scan shift and four-state at the top,
+  channels and SLVT (6.59% slice, 5.95% top) pass; the slice's own checks
+  stand from run 26. The hand-off views were last built in `make signoff`
+  at 06bd38e, on runs 25 and T25 (`runs/signoff_summary.txt`).
 
 The RTL was frozen at commit 8cf133e (the implementation plan, section RTL
 freeze). Two changes followed: each staging bank now merges its own read
@@ -72,19 +80,19 @@ extracted layout.
 | Return throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
 | Fallback latency | at most 9 cycles | 8, frozen and late change | bench |
-| Setup at 943 ps, slice | slack not negative | +12.8 ps (run 26, passes); late change +10.7 ps (E26) | runs 26 and E26, sign-off |
-| Hold, slice | slack not negative | +0.7 ps at FF (run 26, passes); late change -1.8 ps (E26, 2 endpoints) | runs 26 and E26, sign-off |
-| Setup and hold, top | slack not negative | setup -151.1 ps at SS (24 endpoints), hold -1.6 ps at FF (3 endpoints) | run T26, sign-off |
-| Flat timing | setup at SS, hold at SS and FF | setup -151.1 ps, hold -7.2 ps at SS and -8.9 ps at FF | `make flat-timing` on 26 and T26 |
-| Clock insertion | at most 595 ps | flat 574.3 ps at SS (passes); slice 272.0 ps mean from its pin (run 26) | `make flat-clock` on 26 and T26; sign-off |
-| Clock skew | at most 100 ps | flat 124.5 ps at SS (fails), 104.3 ps at FF; slice 87.1 ps (run 26) | `make flat-clock` on 26 and T26; sign-off |
-| Port skew | 5% of the period (47.15 ps) | slice 46.5 ps at FF (run 26, passes); top passes at every corner (run T26) | sign-off, runs 26 and T26 |
+| Setup at 943 ps, slice | slack not negative | +12.8 ps (run 26, passes); late change +12.9 ps (E28, passes) | runs 26 and E28, sign-off |
+| Hold, slice | slack not negative | +0.7 ps at FF (run 26, passes); late change +1.6 ps (E28, passes) | runs 26 and E28, sign-off |
+| Setup and hold, top | slack not negative | setup -69.0 ps at SS (21 endpoints), output setup -48.5 ps (`l1_valid`), hold -6.3 ps at FF (9 endpoints) | run T27, sign-off |
+| Flat timing | setup at SS, hold at SS and FF | setup -69.0 ps, hold -3.7 ps at SS and -11.2 ps at FF; with E28 -69.0, -3.6 and -11.1 ps | `make flat-timing` on 26 and T27, and on E28 and T27 |
+| Clock insertion | at most 595 ps | flat 602.2 ps at SS (fails; T26 574.3 ps); slice 272.0 ps mean from its pin (run 26) | `make flat-clock` on 26 and T27; sign-off |
+| Clock skew | at most 100 ps | flat 151.3 ps at SS (fails), 107.4 ps at FF; slice 87.1 ps (run 26) | `make flat-clock` on 26 and T27; sign-off |
+| Port skew | 5% of the period (47.15 ps) | slice 46.5 ps at FF (run 26, passes); top at most 31.7 ps (run T27, passes) | sign-off, runs 26 and T27 |
 | Slice utilization | 53% | 55.16% (run 26, passes 53% +- 3 in `make check-utilization`) | run 26 |
 | Outline | 105.408 x 164.16 um slice, 449.28 x 224.64 um block | as specified | sign-off goals |
-| Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved (E26; sign-off frozen and the cells_moved goal pass) | run E26, sign-off |
-| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.31% (run 26); top 0.97% with the slices at their run's power (run T26) | sign-off |
-| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T26, `make check-channels` |
-| SLVT share | at most 35% of cells | slice 6.59%, top 6.01% (pass) | runs 26 and T26, `make check-slvt` |
+| Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved (E28; sign-off frozen and the cells_moved goal pass) | run E28, sign-off |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.31% (run 26); top 0.97% with the slices at their run's power (run T27) | sign-off |
+| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T27, `make check-channels` |
+| SLVT share | at most 35% of cells | slice 6.59%, top 5.95% (pass) | runs 26 and T27, `make check-slvt` |
 | Coverage, lines and branches | 90% | pass at both levels, frozen and late change | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | slice 28 and 17, top 28 and 20 | `signoff run --only mutants` |
 
@@ -136,6 +144,7 @@ only when the check fails on it.
 | Flat timing, both netlists and SPEFs | `make flat-timing` | setup at SS, hold at SS and FF not negative | `make flat-checks-bad` |
 | Flat insertion and skew | `make flat-clock` | 595 ps and 100 ps at SS | `make flat-checks-bad` |
 | Channel widths | `make check-channels` | at most 10 um | `make flat-checks-bad` |
+| The top's layout unchanged by the late change (in place of signoff's frozen check, see Open items) | `make eco-top-unchanged` | the top's shapes, instances and cells outside `tru_slice` equal in the frozen and the ECO's GDS | its self test, in the same command, moves one top-level shape and must find it |
 
 The top's four-state run uses its synthesized netlist, because Icarus does
 not compile `rtl/tru_feedback_writer.sv` (a variable index inside another
@@ -154,44 +163,38 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- Top setup (run T26): -151.1 ps on the feedback writer's `hold_mask`
-  cone. Its net `net7126` crosses the strip's crowded column at x = 160
-  to 200 um, and every incremental global route detours it (36.9 fF
-  against 18.3 fF in the first route); the repairs, which see a resized
-  cell's nets without wire, judged it mended. The cure lies in placement
-  or in that column's congestion.
-- Top clock tree: flat skew 124.5 ps. The local ECO round delays the
-  early register leaves (port skew now passes), but the late gated
-  leaves (`hold_record`, `route_data`, up to 574 ps) need hanging on
-  earlier tree nets; clock slew 68.9 ps at TT at `hold_record[153]`.
-- Top hold -1.6 ps at FF (3 scan inputs), 5 slew pins; flat hold -8.9 ps
-  at FF from the slices' `rsq_data` into the skid registers.
-- The local ECO round's route stops on DRT-1231 at pins of untouched nets
-  beside new wires; the stage routes the scan-enable nets again and
-  retries up to eight times from its checkpoint, adding each stopping
-  cell's nets. Runs 26 and T26 needed three attempts each under an
-  earlier wording of these rules; the committed make rule, run from its
-  first attempt on run 25's database, needed two and gave run 26's
-  figures. At the top it has not been run from its first attempt. T26's
-  third attempt ended with status 1 and no message although its checks
-  pass; stages now keep their standard output.
-- Runs 26 and T26 were not made by one `make signoff` from a clean
-  checkout; the top with the late change, the late change's flat timing
-  and the hand-off views were not run again on them (scan shift,
-  four-state, flat timing and clock, utilization, SLVT and channels were,
-  and pass except flat timing and skew).
-- The late change's ECO routes every net again and leaves the misses of a
-  first round (E26: 3 markers with one short, hold -1.8 ps, 10 slew
-  pins); it needs the local second round too.
-- `make` keeps a failed stage's database, so a later target can go on
-  from it (in run 25 the top's make took the slice's failed ECO stage).
-- The top ECO's frozen check cannot run on an unchanged top layout.
+- Top setup (run T27): -69.0 ps on the feedback writer's pick
+  (`hold_mask` into `hold_mask` and the input register), whose cone runs
+  about 970 ps along the strip from x = 67 to 376 um and back, one part
+  near each slice's held record. ECO repairs cannot mend that, and a
+  trial of timing-driven global placement (T28p) ended at -119.0 ps on the
+  same pick at global route against the committed flow's -13.1 ps: the
+  cure lies in the writer's RTL, which the freeze puts behind a review.
+  Output setup at `l1_valid` -48.5 ps (from the core reset synchronizer).
+- Top clock tree: flat insertion 602.2 ps (limit 595) and skew 151.3 ps
+  at SS. The local round's clock buffer at a far gate's registers mended
+  the top's clock slew but made that leaf later; the late gated leaves
+  need hanging on earlier tree nets.
+- Top hold -6.3 ps at FF (9 scan inputs behind a delayed register leaf,
+  judged without its input net's wire), 15 slew pins at SS; flat hold
+  -11.2 ps at FF from the slices' `rsq_data` into the skid registers.
+- The local routes stop on DRT-1231 at pins of untouched nets beside new
+  wires; the make rules route the stopping pin's nets and the scan-enable
+  nets again and retry from their checkpoint (T27: three attempts, about
+  70 minutes; E28's change route: two).
+- Runs 26, E28 and T27 were not made by one `make signoff` from a clean
+  checkout; the hand-off views were not built again on them.
+- signoff's frozen check stops on the top's ECO configuration, since the
+  late change leaves the top's layout byte for byte as frozen (a `tool:`
+  row in `signoff/pending`); `make eco-top-unchanged` stands in and
+  passes.
 - The hand-off's SS and TT SPEF of the top were byte for byte the same
   in an earlier build, while the slice's differ; not yet looked into.
-- Release 1.0 has not been made: nothing is signed off.
+- Release 1.0 has not been made: the top is not signed off.
 - A reading of the RTL suggests the six-cycle credit loop may not
   hold when a forced descriptor write holds back the return head; it was
   not tested.
 - Seven mutants survive: four change no output under the interface's rules
   and three change only what it leaves open (`runs/own_checks.rst`).
-- `signoff/pending` lists these misses under the project's own keys.
+- `signoff/pending` lists these misses under the project's own keys, and
+  the frozen check's stop under `tru_eco:frozen`.

@@ -306,3 +306,17 @@ one database unit). levels ("no run of its own has judged this GDS") and
 the power figure (24.5 mW, the slices uncounted) come from starting the
 run before E28's sign-off had finished, as ``scripts/signoff.sh`` already
 orders it; a second run after it follows below.
+
+The second run, after E28's sign-off had ended (``signoff run
+signoff/tru_eco.toml --out build/signoff/tru_eco -j 8``), with the
+``tool:`` row ``tru_eco:frozen`` in ``signoff/pending``::
+
+  SIGNOFF FAIL tru_eco (not signed off): 27 passed; failed: slack,
+  electrical, record; open: frozen; not applicable: antenna, rebuilt,
+  faults
+
+levels now passes, power counts each slice at E28's 28.29 mW (137.7 mW in
+all) and IR drop reads 0.90% (VDD) and 0.97% (VSS) against 1.0. slack and
+electrical are T27's misses as above. record failed on figures recorded
+from an earlier top (setup -145.2 ps, hold -28.6 ps); a run with
+``--record`` renews them in ``runs/signoff.csv``.

@@ -3,19 +3,19 @@ tru,bench_cycles,9188
 tru,bench_fallback_latency_cycles,8
 tru,bench_reissue_quads_per_kcycle,1000
 tru,bench_return_quads_per_kcycle,1000
-tru,cell_area_um2,4796.89
+tru,cell_area_um2,4810
 tru,core_area_um2,100684
 tru,die_area_um2,100926
 tru,excepted_endpoints,1122
 tru,exceptions,9
-tru,hold_slack_ns,-0.001596
+tru,hold_slack_ns,-0.006281
 tru,max_delays_ns,10.943
 tru,period_ns,0.943
-tru,power_mw,137.604
-tru,setup_slack_ns,-0.151107
+tru,power_mw,137.639
+tru,setup_slack_ns,-0.06897
 tru,synth_cells,15953
 tru,timed_endpoints,34088
-tru,wire_length_um,622135
+tru,wire_length_um,624099
 tru_eco,bench_cycles,9183
 tru_eco,bench_fallback_latency_cycles,8
 tru_eco,bench_reissue_quads_per_kcycle,1000

@@ -82,7 +82,10 @@ Sign-off
 - electrical: 15 pins over 320 ps at SS (``_13386_/B`` 371 ps), 6 at TT
   and FF (384 ps at FF).
 - record: the figures moved from T26's recorded ones (setup -69.0 against
-  -151.1 ps); a second run with ``--record`` renews ``runs/signoff.csv``.
+  -151.1 ps). A second run, ``signoff run signoff/tru.toml --record --out
+  build/signoff/tru_rec -j 5``, gave the same verdict with record N/A (27
+  passed; failed: slack, electrical) and renewed the top's rows of
+  ``runs/signoff.csv``.
 - clocks now pass: clock slew 34.1 ps at TT (T26: 68.9 ps at the far
   gate's registers), port skew 29.4 to 31.7 ps for ``clk`` at every corner.
 - IR drop 0.90% (VDD) and 0.97% (VSS) against 1.0, 137.6 mW with the

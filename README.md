@@ -49,15 +49,15 @@ commit 11c2221), not from one `make signoff` on a clean checkout.
   T27: setup -69.0 ps, hold -3.6 ps at SS and -11.1 ps at FF; insertion 602.2 ps and skew
   151.4 ps at SS.
 - Top with the late change (T27 with E28, `signoff/tru_eco.toml`):
-  SIGNOFF FAIL, 26 passed; failed: frozen (signoff stops on a top
-  layout that the change leaves as frozen; `make eco-top-unchanged` stands
-  in and passes), slack and electrical (T27's own misses), levels and
-  record (that run started before E28's sign-off had ended; a second run
-  after it is in `runs/eco.rst`).
+  SIGNOFF FAIL, 27 passed; failed: slack and electrical (T27's own
+  misses), record (figures of an earlier top); open: frozen (signoff stops
+  on a top layout that the change leaves as frozen, a `tool:` row;
+  `make eco-top-unchanged` stands in and passes). Levels, drc, lvs, clocks
+  and IR (0.97%) pass.
 - Own checks on runs 26 and T27: scan shift and four-state at the top,
   channels and SLVT (6.59% slice, 5.95% top) pass; the slice's own checks
-  stand from run 26. The hand-off views were last built in `make signoff`
-  at 06bd38e, on runs 25 and T25 (`runs/signoff_summary.txt`).
+  stand from run 26. `make handoff` and its ECO variant built the hand-off
+  views (24 each) on runs 26 and T27 and on E28 and T27.
 
 The RTL was frozen at commit 8cf133e (the implementation plan, section RTL
 freeze). Two changes followed: each staging bank now merges its own read
@@ -112,7 +112,7 @@ needs. It runs the floorplan check on its good and bad cases, `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the slice flow
 through placement with its early sign-off and floorplan check, and the
 top's early sign-off on its netlist. A clean clone passed it at commit
-5882f83 (empty HOME, 7 of 7 steps in about 15 minutes).
+56120ae (empty HOME, 7 of 7 steps in about 13 minutes).
 
 | Command | What it does |
 |---|---|
@@ -183,13 +183,14 @@ index); the slices inside it run from RTL.
   nets again and retry from their checkpoint (T27: three attempts, about
   70 minutes; E28's change route: two).
 - Runs 26, E28 and T27 were not made by one `make signoff` from a clean
-  checkout; the hand-off views were not built again on them.
+  checkout (about seven hours, longer than a working session here).
 - signoff's frozen check stops on the top's ECO configuration, since the
   late change leaves the top's layout byte for byte as frozen (a `tool:`
   row in `signoff/pending`); `make eco-top-unchanged` stands in and
   passes.
 - The hand-off's SS and TT SPEF of the top were byte for byte the same
-  in an earlier build, while the slice's differ; not yet looked into.
+  in an earlier build (06bd38e); in this session's build on T27 they
+  differ at both levels. The cause of the earlier pair was not found.
 - Release 1.0 has not been made: the top is not signed off.
 - A reading of the RTL suggests the six-cycle credit loop may not
   hold when a forced descriptor write holds back the return head; it was

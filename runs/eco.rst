@@ -318,5 +318,7 @@ signoff/tru_eco.toml --out build/signoff/tru_eco -j 8``), with the
 levels now passes, power counts each slice at E28's 28.29 mW (137.7 mW in
 all) and IR drop reads 0.90% (VDD) and 0.97% (VSS) against 1.0. slack and
 electrical are T27's misses as above. record failed on figures recorded
-from an earlier top (setup -145.2 ps, hold -28.6 ps); a run with
-``--record`` renews them in ``runs/signoff.csv``.
+from an earlier top (setup -145.2 ps, hold -28.6 ps). A third run with
+``--record`` (``--out build/signoff/tru_eco_rec -j 12``) gave 27 passed;
+failed: slack, electrical; open: frozen; record N/A, and renewed the
+top ECO's rows of ``runs/signoff.csv``.

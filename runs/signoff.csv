@@ -20,19 +20,19 @@ tru_eco,bench_cycles,9183
 tru_eco,bench_fallback_latency_cycles,8
 tru_eco,bench_reissue_quads_per_kcycle,1000
 tru_eco,bench_return_quads_per_kcycle,1000
-tru_eco,cell_area_um2,4847.11
+tru_eco,cell_area_um2,4810
 tru_eco,core_area_um2,100684
 tru_eco,die_area_um2,100926
-tru_eco,excepted_endpoints,1128
+tru_eco,excepted_endpoints,1122
 tru_eco,exceptions,9
-tru_eco,hold_slack_ns,-0.028565
+tru_eco,hold_slack_ns,-0.006281
 tru_eco,max_delays_ns,10.943
 tru_eco,period_ns,0.943
-tru_eco,power_mw,136.981
-tru_eco,setup_slack_ns,-0.145151
-tru_eco,synth_cells,16008
-tru_eco,timed_endpoints,34080
-tru_eco,wire_length_um,661284
+tru_eco,power_mw,137.705
+tru_eco,setup_slack_ns,-0.06897
+tru_eco,synth_cells,15953
+tru_eco,timed_endpoints,34088
+tru_eco,wire_length_um,624099
 tru_slice,bench_cycles,9188
 tru_slice,bench_fallback_latency_cycles,8
 tru_slice,bench_reissue_quads_per_kcycle,1000

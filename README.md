@@ -50,7 +50,8 @@ commit 11c2221), not from one `make signoff` on a clean checkout.
   151.4 ps at SS.
 - Top with the late change (T27 with E28, `signoff/tru_eco.toml`):
   SIGNOFF FAIL, 27 passed; failed: slack and electrical (T27's own
-  misses), record (figures of an earlier top); open: frozen (signoff stops
+  misses), record (figures of an earlier top; a `--record` run renewed
+  them in `runs/signoff.csv`); open: frozen (signoff stops
   on a top layout that the change leaves as frozen, a `tool:` row;
   `make eco-top-unchanged` stands in and passes). Levels, drc, lvs, clocks
   and IR (0.97%) pass.

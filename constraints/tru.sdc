@@ -22,9 +22,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls
 set test_value [expr {$tru_mode eq "shift"}]
-if {$tru_mode ne "flow"} {
-  # Hold scan_en low in func, where the chain flops capture functional data, and high in shift.
-  set_case_analysis $test_value [get_ports scan_en]
+if {$tru_mode eq "func"} {
+  # Hold scan_en low in func, where the chain flops capture functional data. Shift leaves it free, so that it is timed at 10 ns to every scan enable and clock gate test enable, the slices' through their views, together with the capture paths.
+  set_case_analysis 0 [get_ports scan_en]
 }
 # Hold test_mode low in func and in the flow, where the reset synchronizers drive the resets, and high in shift, where the reset pins pass through them.
 set_case_analysis $test_value [get_ports test_mode]
@@ -93,6 +93,9 @@ if {$tru_mode eq "shift"} {
 if {$tru_mode eq "shift"} {
   budget $core [concat $core_scan_ports $test_ports] 3000
   budget $register_port $config_scan_ports 3000
+  # scan_en also reaches the cfg_clk flops and clock gates, so it takes the same budget on cfg_clk.
+  set_input_delay {*}$register_port -add_delay -max 3000 [get_ports scan_en]
+  set_input_delay {*}$register_port -add_delay -min 0 [get_ports scan_en]
 } else {
   budget $core $core_scan_ports 100
   budget $register_port $config_scan_ports 100

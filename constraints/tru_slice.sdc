@@ -21,9 +21,11 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test control
-if {$tru_mode ne "flow"} {
-  # Hold scan_en low in func, where the chain flops capture functional data, and high in shift.
-  set_case_analysis [expr {$tru_mode eq "shift"}] [get_ports scan_en]
+if {$tru_mode eq "func"} {
+  # Hold scan_en low in func, where the chain flops capture functional data.
+  # Shift leaves it free, so that it is timed at 10 ns to every scan enable
+  # and clock gate test enable, together with the capture paths.
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads
@@ -63,12 +65,15 @@ proc budget {reference patterns max min} {
 # South ports face the top's register stage under the slice, a flop and one
 # buffer a short wire away. Measured at SS on LVT cells: clock to QN 49 ps,
 # BUFx4 with a short wire 33 ps, setup 17 ps. At FF: clock to QN 24 ps,
-# buffer 8 ps, hold 9 ps. The top's tree clocks that stage within 15 ps of
-# the slice's mean arrival, which the flat timing run checks.
-#   input max  49 + 33 + 15 = 97, with 5% derate and wire margin: 150
-#   input min  (24 + 8) x 0.95 - 15 = 15.4: 15
-#   output max 33 + 17 + 15 = 65, with derate and wire margin: 120
-#   output min -(9 + 15) = -24: -25
+# buffer 8 ps, hold 9 ps. The top clocks every register that times to or
+# from a south port within 50 ps of the slices' mean arrival at SS and FF,
+# the spread of its registers at FF in run T25. make flat-clock reads that
+# bound from stage_offset and fails on a stage register beyond it.
+#   input max  49 + 33 + 50 = 132, with 5% derate and wire margin: 150
+#   input min  (24 + 8) x 0.95 - 50 = -19.6: -20
+#   output max 33 + 17 + 50 = 100, with derate and wire margin: 120
+#   output min -(9 + 50) = -59: -60
+set stage_offset 50
 set south_ports {ret_* rsq_* fbr_* evt_* ctl_* rst_n}
 
 # North ports pass the top without a register to its sub-core pins, whose
@@ -85,26 +90,26 @@ set scan_ports {scan_in* scan_out*}
 # Functional ports. In shift the top's stage shifts on the same clock, so
 # the minimums stay and the maximums take shift's 3 ns.
 if {$tru_mode eq "shift"} {
-  budget $core $south_ports 3000 {15 -25}
+  budget $core $south_ports 3000 {-20 -60}
   budget $core $north_ports 3000 0
 } else {
-  budget $core $south_ports {150 120} {15 -25}
+  budget $core $south_ports {150 120} {-20 -60}
   budget $core $north_ports 400 0
 }
 
 # Scan ports face the top's chain wiring on the south edge and take the
-# south budget.
+# south budget. So does scan_en in shift, where it switches.
 if {$tru_mode eq "shift"} {
-  budget $core [concat $scan_ports scan_en] 3000 {15 -25}
+  budget $core [concat $scan_ports scan_en] 3000 {-20 -60}
 } else {
-  budget $core $scan_ports {150 120} {15 -25}
+  budget $core $scan_ports {150 120} {-20 -60}
 }
 
-# In the flow scan_en stays free, so that shift paths get hold repair. It
-# switches only in shift mode, whose 10 ns cycle the shift mode times, so
-# the flow drops its setup check rather than buffer the clock gates' test
-# enables for a 943 ps cycle.
+# In the flow scan_en stays free, so that shift paths get hold repair.
 if {$tru_mode eq "flow"} {
-  budget $core scan_en 150 15
+  # Drop the setup of scan_en in the flow rather than buffer the clock gates'
+  # test enables for a 943 ps cycle. It switches only in shift, which times
+  # it at 10 ns.
+  budget $core scan_en 150 -20
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -109,7 +109,7 @@ Registers of slices 2 and 3, mean      470.2      325.4
 Slice registers, latest from the pin   335.3      244.8      300
 Slice registers, skew in each slice    123.2      105.5      60
 Top registers, mean                    519.7      343.7
-Top registers off the slices' mean     -47.6 to   -61.1 to   20
+Top registers off the slices' mean     -47.6 to   -61.1 to   50
                                        +102.2     +73.9
 All 40,165 sinks, latest               600.9      441.4      595
 All sinks, skew                        168.1      157.6      100
@@ -118,7 +118,8 @@ All sinks, skew                        168.1      157.6      100
 The budgets are the implementation plan's split of the specification's
 insertion limit of 595 ps (250 ps to each slice pin, 300 ps inside the
 slice and 45 ps of margin) and of its skew limit of 100 ps over both
-levels. Run T20 misses the insertion limit by 6 ps. Its skew is about the
+levels. The 50 ps bound applies to the top's south stage registers (see
+Port budgets). Run T20 misses the insertion limit by 6 ps. Its skew is about the
 slices' own spread plus the 44 ps by which their pins differ on the routed
 trunk. The slices' mean is 492.5 ps at SS and 344.9 ps at FF. The mean
 arrival at the ``cfg_clk`` port registers is 115.8 ps at SS, 81.7 ps at TT
@@ -168,21 +169,21 @@ pins without a register.
 Edge   Input max Input min Output    Output    Derivation
                            max       min
 ====== ========= ========= ========= ========= ==========================================
-South  150 ps    15 ps     120 ps    -25 ps    The top's stage: clock to QN 49 ps, buffer
-                                               and wire 33 ps and setup 17 ps at SS, clock
-                                               to QN 24 ps, buffer 8 ps and hold 9 ps at
-                                               FF, clocked within 15 ps of the slice's
-                                               mean. Input max 97 ps and output max 65 ps
-                                               before derate and wire margin. Input min
-                                               (24 + 8) x 0.95 - 15, output min
-                                               -(9 + 15).
+South  150 ps    -20 ps    120 ps    -60 ps    The top's register stage under the slice,
+                                               one flop and one buffer, clocked within
+                                               50 ps of the slices' mean arrival at SS
+                                               and FF.
 North  400 ps    0 ps      400 ps    0 ps      The sub-core's 330 ps, a gate and a buffer
                                                in the top's port band (35 ps at SS, 15 ps
                                                at FF) and 10 ps between the top's mean and
                                                the slices', 375 ps in all.
 ====== ========= ========= ========= ========= ==========================================
 
-In shift the slice's maximums are 3.0 ns and its minimums stay.
+A stage register is every top register that is timed to or from a slice's
+south port, through any logic. ``make flat-clock`` fails when one of them
+lies more than 50 ps from the slices' mean arrival at SS or at FF. In
+shift the slice's maximums are 3.0 ns and its minimums stay, and
+``scan_en`` takes the south budget.
 
 Resets
 ------
@@ -207,9 +208,9 @@ The 256 cycles after that           The feedback cache clears itself, and record
                                     in the buffers
 ``cfg_rst_n`` low                   ``cfg_ack`` is low and the ``clk`` side of the
                                     handshake is cleared, while ``clk`` traffic goes on
-Both resets ended                   A request that is still high is served within 20
-                                    ``cfg_clk`` cycles, and a write may be performed
-                                    again
+Both resets ended                   A request that is still high and not yet
+                                    acknowledged is served within 20 ``cfg_clk``
+                                    cycles, and a write may be performed again
 =================================== ====================================================
 
 The texture pipe starts with no credits and waits for the pulses. It must
@@ -229,9 +230,13 @@ Signal          Use
                 resets.
 =============== ==========================================================
 
-Hold both low in functional use. Sign-off times two modes, func with both
-low, and shift with both high and both clocks at 10 ns. Capture
-(``scan_en`` low with ``test_mode`` high) has no mode of its own.
+Hold both low in functional use. Sign-off times two modes. In func both are
+held low. In shift ``test_mode`` is held high, both clocks run at 10 ns and
+``scan_en`` is left free, so that its paths from the west pin to every scan
+enable and clock gate test enable are timed against its 3.0 ns budget.
+Shift therefore also times capture (``scan_en`` low with ``test_mode``
+high) at 10 ns. The slices' timing models carry the setup and hold arcs of
+their ``scan_en`` pin for that purpose.
 
 The chains below are those of run T20 with run 19's slices, as the
 scan-shift check traced them on the final netlists. Every chain returned

@@ -27,6 +27,13 @@ read_sdc [file rootname $sdc_file]_func.sdc
 rename set_driving_cell {}
 rename model_set_driving_cell set_driving_cell
 
+# Free scan_en, so that the view carries its setup and hold arcs to the scan
+# enables and clock gate test enables for the top's shift mode. Held low, as
+# the func SDC has it, the pin gets no arcs. Freeing it also raises the scan
+# inputs' hold arcs by about 2 ps to their shift values, and leaves every
+# functional arc as it was.
+unset_case_analysis [get_ports scan_en]
+
 source $platform/setRC.tcl
 set corner [lindex $corners 0]
 set spef_file $build/${checkpoint}_model_$corner.spef

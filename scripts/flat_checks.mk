@@ -56,10 +56,12 @@ flat-dev-views:
 	  || { tail -20 $(DEV_DIR)/tru.log; exit 1; }
 	@grep -h "^flat_timing_dev" $(DEV_DIR)/tru_slice.log $(DEV_DIR)/tru.log
 
-# Bad and clean cases
+# Bad and clean cases. The case's slice has one input and one output,
+# which stand for its south ports.
 CASE_DIR := $(FLAT_DIR)/cases
 case_views = --top-netlist $(CASE_DIR)/$(1)/tru.v --slice-netlist $(CASE_DIR)/$(1)/tru_slice.v \
-  --top-spef $(CASE_DIR)/$(1)/tru.spef --slice-spef $(CASE_DIR)/$(1)/tru_slice.spef --out $(CASE_DIR)/$(1)/run
+  --top-spef $(CASE_DIR)/$(1)/tru.spef --slice-spef $(CASE_DIR)/$(1)/tru_slice.spef --out $(CASE_DIR)/$(1)/run \
+  --south-ports d_in q_out
 
 # Run case $(1) with command $(2), which must fail and print each line
 # pattern in $(3)
@@ -87,7 +89,13 @@ flat-checks-bad:
 	$(call expect_fail,flat_timing_faulty,python3 scripts/flat_timing.py timing $(call case_views,faulty),\
 	  '^FAIL setup ss' '^FAIL hold ss' '^FAIL hold ff' '^flat-timing: FAIL')
 	$(call expect_fail,flat_clock_faulty,python3 scripts/flat_timing.py clock $(call case_views,faulty),\
-	  '^FAIL insertion ss' '^FAIL skew ss' '^flat-clock: FAIL')
+	  '^FAIL insertion ss' '^FAIL skew ss' '^FAIL stage registers ss: .* 1 beyond' '^FAIL stage registers ff: .* 1 beyond' \
+	  'stage register late_reg at \+[0-9.]+ ps' '^flat-clock: FAIL')
+	$(call expect_fail,flat_clock_one_corner,python3 scripts/flat_timing.py clock $(call case_views,clean) --corners ss,\
+	  '^PASS stage registers ss' '^FAIL stage registers ff: no ff session' '^flat-clock: FAIL')
+	$(call expect_fail,flat_clock_no_stage,python3 scripts/flat_timing.py clock $(call case_views,clean) \
+	  --south-ports 'rsq_*' --out $(CASE_DIR)/clean/run_no_stage,\
+	  'no top register is timed to or from' '^FAIL stage registers ss: 0 registers' '^flat-clock: FAIL')
 	$(call expect_fail,flat_timing_no_spef_file,python3 scripts/flat_timing.py timing $(call case_views,clean) \
 	  --top-spef $(CASE_DIR)/clean/absent.spef,'^FAIL missing: top SPEF' '^flat-timing: FAIL')
 	$(call expect_fail,flat_timing_no_slice,python3 scripts/flat_timing.py timing $(call case_views,clean) \

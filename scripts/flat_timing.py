@@ -21,13 +21,14 @@ HOLD_CORNERS = ("ss", "ff")
 CLOCK_CORNER = "ss"
 INSERTION_LIMIT = 595.0
 SKEW_LIMIT = 100.0
-TOP_OFFSET_BUDGET = 30.0
+STAGE_CORNERS = ("ss", "ff")
 SLICES = 4
 
 TIMING_FIGURES = ["no_spef", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"]
 PARASITIC_FIGURES = ["unannotated_drivers", "partially_annotated_drivers"]
 CLOCK_FIGURES = ["clock_sinks", "clock_insertion_ps", "clock_earliest_ps", "clock_skew_ps", "slices_mean_ps",
-                 "top_registers", "top_offset_min_ps", "top_offset_max_ps", "top_registers_outside_30ps"] + \
+                 "top_registers", "top_offset_min_ps", "top_offset_max_ps", "stage_registers", "stage_offset_min_ps",
+                 "stage_offset_max_ps", "stage_registers_outside", "stage_registers_other_clock"] + \
     [f"slice{index}_{name}" for index in range(SLICES)
      for name in ("clock_pin_ps", "insertion_ps", "skew_ps", "mean_ps")]
 
@@ -55,7 +56,8 @@ def stamp(path):
 
 
 def check_inputs(args):
-    inputs = {"top netlist": args.top_netlist, "slice netlist": args.slice_netlist, "func SDC": args.sdc}
+    inputs = {"top netlist": args.top_netlist, "slice netlist": args.slice_netlist, "func SDC": args.sdc,
+              "slice SDC": args.slice_sdc}
     if not args.no_spef:
         inputs.update({"top SPEF": args.top_spef, "slice SPEF": args.slice_spef})
     missing = [f"{what} {path}" for what, path in inputs.items() if not path or not os.path.isfile(path)
@@ -78,6 +80,21 @@ def constraint_files(sdc):
     return [path for path in files if os.path.isfile(path)]
 
 
+# The bound on the top's south stage and the slice's south ports, as the
+# slice's constraints set them
+def stage_settings(args):
+    with open(args.slice_sdc) as file:
+        text = file.read()
+    bound = re.search(r"^set stage_offset ([0-9.]+)\s*$", text, re.MULTILINE)
+    ports = {name: re.search(rf"^set {name} {{([^}}]*)}}\s*$", text, re.MULTILINE)
+             for name in ("south_ports", "scan_ports")}
+    missing = [name for name, match in [("stage_offset", bound)] + list(ports.items()) if not match]
+    if missing:
+        raise Failure(f"{args.slice_sdc} sets no {', '.join(missing)}")
+    patterns = args.south_ports or " ".join(match.group(1) for match in ports.values()).split()
+    return float(bound.group(1)), patterns
+
+
 def session_key(args, corner):
     inputs = [args.top_netlist, args.slice_netlist]
     if not args.no_spef:
@@ -87,6 +104,7 @@ def session_key(args, corner):
         "no_spef": args.no_spef,
         "inputs": [stamp(path) for path in inputs],
         "scripts": fingerprint([SESSION_SCRIPT] + constraint_files(args.sdc)),
+        "stage": list(args.stage),
     }
 
 
@@ -111,7 +129,8 @@ def run_session(args, corner):
     environment = dict(os.environ, FLAT_CORNER=corner, FLAT_OUT=folder, PLATFORM_DIR=PLATFORM_DIR,
                        TOP_NETLIST=args.top_netlist, SLICE_NETLIST=args.slice_netlist,
                        TOP_SPEF=args.top_spef or "", SLICE_SPEF=args.slice_spef or "",
-                       NO_SPEF="1" if args.no_spef else "0", FUNC_SDC=args.sdc)
+                       NO_SPEF="1" if args.no_spef else "0", FUNC_SDC=args.sdc,
+                       STAGE_OFFSET=f"{args.stage[0]:g}", SOUTH_PORTS=" ".join(args.stage[1]))
     command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), SESSION_SCRIPT]
     print(f"flat_timing: {corner}: running {' '.join(command)} (log {log_path})", flush=True)
     start = time.time()
@@ -145,6 +164,7 @@ def run_session(args, corner):
 def read_session(log_path, corner, needed):
     figures = {}
     paths = []
+    stage_lines = []
     complete = False
     with open(log_path) as file:
         for line in file:
@@ -158,6 +178,8 @@ def read_session(log_path, corner, needed):
                 if len(fields) != 7:
                     raise Failure(f"{corner}: unreadable path line '{line.strip()}' in {log_path}")
                 paths.append(fields[1:])
+            elif line.startswith("flat_timing: stage register"):
+                stage_lines.append(line.strip())
             elif line.startswith("flat_timing: session complete"):
                 complete = True
     if not complete:
@@ -165,7 +187,7 @@ def read_session(log_path, corner, needed):
     missing = [name for name in needed if name not in figures]
     if missing:
         raise Failure(f"{corner}: figures missing from {log_path}: {', '.join(missing)}")
-    return figures, paths
+    return figures, paths, stage_lines
 
 
 class Report:
@@ -182,7 +204,7 @@ class Report:
 
 
 def judge_timing(sessions, report):
-    for corner, (figures, paths) in sessions.items():
+    for corner, (figures, paths, _) in sessions.items():
         if figures["no_spef"] == 0:
             report.item(f"parasitics {corner}", figures["unannotated_drivers"] == 0
                         and figures["partially_annotated_drivers"] == 0,
@@ -200,9 +222,9 @@ def judge_timing(sessions, report):
                 print(f"     {check} {corner} #{rank} {float(slack):9.1f} ps  {clock}  {start} -> {end}")
 
 
-def judge_clock(sessions, report):
+def judge_clock(sessions, report, bound):
     print(f"flat_timing: {LATENCY_RULE}")
-    for corner, (figures, _) in sessions.items():
+    for corner, (figures, _, stage_lines) in sessions.items():
         detail = (f"latest {figures['clock_insertion_ps']:.1f} ps, earliest {figures['clock_earliest_ps']:.1f} ps "
                   f"over {figures['clock_sinks']:.0f} flop and SRAM clock pins")
         if corner == CLOCK_CORNER:
@@ -220,8 +242,23 @@ def judge_clock(sessions, report):
                         f"{figures[f'slice{index}_skew_ps']:.1f} ps, mean {figures[f'slice{index}_mean_ps']:.1f} ps")
         report.info(f"top registers {corner}",
                     f"{figures['top_registers']:.0f} flops from {figures['top_offset_min_ps']:+.1f} to "
-                    f"{figures['top_offset_max_ps']:+.1f} ps off the slices' mean of {figures['slices_mean_ps']:.1f} ps, "
-                    f"{figures['top_registers_outside_30ps']:.0f} beyond {TOP_OFFSET_BUDGET:.0f} ps (plan budget)")
+                    f"{figures['top_offset_max_ps']:+.1f} ps off the slices' mean of {figures['slices_mean_ps']:.1f} ps")
+        stage_detail = (f"{figures['stage_registers']:.0f} registers from {figures['stage_offset_min_ps']:+.1f} to "
+                        f"{figures['stage_offset_max_ps']:+.1f} ps off the slices' mean, "
+                        f"{figures['stage_registers_outside']:.0f} beyond {bound:g} ps, "
+                        f"{figures['stage_registers_other_clock']:.0f} not on clk")
+        if corner in STAGE_CORNERS:
+            report.item(f"stage registers {corner}", figures["stage_registers"] > 0
+                        and figures["stage_registers_outside"] == 0 and figures["stage_registers_other_clock"] == 0,
+                        stage_detail + f", limit {bound:g} ps")
+            for line in stage_lines:
+                print(f"     {corner} {line.removeprefix('flat_timing: ')}")
+        else:
+            report.info(f"stage registers {corner}", stage_detail)
+    for corner in STAGE_CORNERS:
+        if corner not in sessions:
+            report.item(f"stage registers {corner}", False,
+                        f"no {corner} session, so the south stage is unchecked there")
 
 
 def main():
@@ -233,6 +270,9 @@ def main():
     parser.add_argument("--top-spef", default="build/tru/8_final.spef")
     parser.add_argument("--slice-spef", default="build/tru_slice/8_final.spef")
     parser.add_argument("--sdc", default="constraints/tru_func.sdc")
+    parser.add_argument("--slice-sdc", default="constraints/tru_slice.sdc",
+                        help="sets the bound on the top's south stage and the slice's south ports")
+    parser.add_argument("--south-ports", nargs="+", help="slice port patterns in place of the slice SDC's south and scan ports")
     parser.add_argument("--no-spef", action="store_true", help="development only: time without parasitics")
     parser.add_argument("--out", default="build/flat_checks/flat")
     parser.add_argument("--threads", type=int, default=4)
@@ -253,13 +293,15 @@ def main():
     report = Report()
     try:
         check_inputs(args)
+        args.stage = stage_settings(args)
+        print(f"{name}: south stage within {args.stage[0]:g} ps of the slices' mean, slice ports {' '.join(args.stage[1])}")
         sessions = {}
         for corner in args.corners:
             sessions[corner] = read_session(run_session(args, corner), corner, needed)
         if args.check == "timing":
             judge_timing(sessions, report)
         else:
-            judge_clock(sessions, report)
+            judge_clock(sessions, report, args.stage[0])
     except Failure as error:
         print(f"FAIL {error}")
         print(f"{name}: FAIL")

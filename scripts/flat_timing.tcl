@@ -262,16 +262,13 @@ foreach slice $slices {
 # Top registers against the slices' mean arrival
 set slice_mean [expr {[tcl::mathop::+ {*}$slice_times] / [llength $slice_times]}]
 set offsets {}
-set outside 0
+set top_offset [dict create]
 foreach item [dict get $groups top] {
   lassign $item time kind name
-  if {$kind ne "flop"} {
-    continue
-  }
   set offset [expr {$time - $slice_mean}]
-  lappend offsets $offset
-  if {abs($offset) > 30.0} {
-    incr outside
+  dict set top_offset [string range $name 0 [string last / $name]-1] $offset
+  if {$kind eq "flop"} {
+    lappend offsets $offset
   }
 }
 if {![llength $offsets]} {
@@ -281,7 +278,74 @@ figure slices_mean_ps $slice_mean
 figure top_registers [llength $offsets]
 figure top_offset_min_ps [tcl::mathfunc::min {*}$offsets]
 figure top_offset_max_ps [tcl::mathfunc::max {*}$offsets]
-figure top_registers_outside_30ps $outside
+
+# Find the top's south stage registers by connectivity: every top register
+# that a slice's south input is timed from, or a south output is timed to.
+# A run that finds none reports none, and flat_timing.py fails it.
+step "south stage registers"
+set stage_bound $::env(STAGE_OFFSET)
+set slice_inputs {}
+set slice_outputs {}
+foreach slice $slices {
+  foreach pattern $::env(SOUTH_PORTS) {
+    foreach pin [get_pins -quiet $slice/$pattern] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend slice_inputs $pin
+      } else {
+        lappend slice_outputs $pin
+      }
+    }
+  }
+}
+set stage_pins {}
+if {[llength $slice_inputs]} {
+  lappend stage_pins {*}[get_fanin -to $slice_inputs -flat -startpoints_only -trace_arcs all]
+}
+if {[llength $slice_outputs]} {
+  lappend stage_pins {*}[get_fanout -from $slice_outputs -flat -endpoints_only -trace_arcs all]
+}
+set stage [dict create]
+set other_clock 0
+set clock_gates 0
+foreach pin $stage_pins {
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set instance [get_full_name [$pin instance]]
+  if {[regexp {^u_slice\d+/} $instance] || [dict exists $stage $instance]} {
+    continue
+  }
+  if {[dict exists $top_offset $instance]} {
+    dict set stage $instance [dict get $top_offset $instance]
+  } elseif {[string match ICG* [get_property [$pin instance] ref_name]]} {
+    incr clock_gates
+  } else {
+    puts "flat_timing: stage register $instance ([get_property [$pin instance] ref_name]) is not a sink of clk"
+    dict set stage $instance {}
+    incr other_clock
+  }
+}
+set stage_offsets [lsearch -all -inline -not -exact [dict values $stage] {}]
+step "[llength $slice_inputs] south inputs and [llength $slice_outputs] south outputs of the slices,\
+  [llength $stage_offsets] stage registers on clk, $other_clock elsewhere, $clock_gates clock gates left out"
+set outside 0
+foreach {instance offset} [dict get $stage] {
+  if {$offset ne "" && abs($offset) > $stage_bound} {
+    if {$outside < 20} {
+      puts [format "flat_timing: stage register %s at %+.1f ps, beyond %s ps" $instance $offset $stage_bound]
+    }
+    incr outside
+  }
+}
+if {![llength $stage_offsets]} {
+  puts "flat_timing: no top register is timed to or from the slices' south pins ($::env(SOUTH_PORTS))"
+  lappend stage_offsets 0
+}
+figure stage_registers [expr {[dict size $stage] - $other_clock}]
+figure stage_offset_min_ps [tcl::mathfunc::min {*}$stage_offsets]
+figure stage_offset_max_ps [tcl::mathfunc::max {*}$stage_offsets]
+figure stage_registers_outside $outside
+figure stage_registers_other_clock $other_clock
 
 # Keep every sink's latency for inspection
 set file [open $out_dir/clock_latency.txt w]

@@ -77,7 +77,9 @@
       "+test=feedback",
       "+test=park",
       "+test=reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=drops",
+      "+test=reset_pulses"
     ]
   },
   "spec": "doc/interface.rst",

@@ -66,6 +66,8 @@
       "+test=park +cases=build/eco/tree/tests/cases",
       "+test=reset +cases=build/eco/tree/tests/cases",
       "+test=registers +cases=build/eco/tree/tests/cases",
+      "+test=drops +cases=build/eco/tree/tests/cases",
+      "+test=reset_pulses +cases=build/eco/tree/tests/cases",
       "+test=beyond +cases=build/eco/tree/tests/cases"
     ]
   },

@@ -242,3 +242,42 @@ the plan and the change.
      - A worked example with inputs (``mask = 1100``, ``lod = 3``) and the
        missing outcomes.
      - Late-change bench, directed cases.
+   * - C3-1
+     - Return drops and register port across resets, freeze: the repairs
+       change ``rtl/`` and add the slice input ``rsq_sent``, while the plan
+       still named the old freeze commit and called every later change an
+       ECO, which cannot add a pin.
+     - high
+     - The plan's RTL freeze names the commit with the repairs. Both levels
+       are laid out again from it, and the late change's ECO starts from
+       that layout.
+     - New runs of both levels and of the late change.
+   * - C3-2
+     - Register port, ``test_mode`` high: a ``cfg_rst_n`` pulse of 200 ps
+       across a ``cfg_clk`` edge and no ``clk`` edge clears the ``cfg_clk``
+       side alone, ``port_ready`` stays high and the port never links
+       again, so every later access goes unanswered.
+     - medium
+     - The ``clk`` side also drops ``port_ready`` while it sees the
+       ``cfg_clk`` side in its clear, so the ``cfg_clk`` side sees it fall
+       and rise and links again.
+     - Stand-alone sweep of the register port in test mode; ``make bench``
+       (``reset_pulses``).
+   * - C3-3
+     - Return drops, the waiting rule: the interface let a quad wait from
+       the transfer of its reissue, while the slice learns of the transfer
+       three cycles later. A stray return valid in the cycle of the transfer
+       is dropped, and by the text it would be taken.
+     - low
+     - The interface gives when a return leaves the FIFO and from which
+       cycle after a beat's or a reissue's transfer it finds its quad
+       waiting.
+     - ``make bench`` (``drops``).
+   * - C3-4
+     - Return drops, slice boundary: ``ret_slot`` and ``ret_quad`` address
+       the slot tracker before their pin register, against the plan's rule
+       that every slice port is registered at its pin.
+     - low
+     - The plan states the exception. The path is timed within the south
+       input budget like every other input.
+     - Slice sign-off, slack.

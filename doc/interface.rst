@@ -155,6 +155,9 @@ Bits     Field              Meaning
 63:52    sampler            Sampler index, passed to the reissue
 ======== ================== ==========================================================
 
+Each quad uses the fields of its own beat, and they may differ between the
+quads of a slot.
+
 Reissue descriptor (``rsq_desc``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -188,11 +191,14 @@ Returns and credits
 
 The texture pipe may drive ``ret_valid`` only while it holds a credit, and it
 spends one for each quad. It starts with none. After ``rst_n`` is released,
-the unit grants its pool of 12 credits as 12 pulses on ``ret_credit``. It
+the unit grants its pool of 12 credits as 12 pulses on ``ret_credit``. The
+12 pulses come in 12 consecutive cycles, from the third cycle after ``rst_n``
+rises. It
 later gives back one credit for every quad that it received, dropped quads
 included, one pulse per cycle at most.
 
-The credit loop is six cycles when no staging bank is busy: a quad valid in
+The credit loop is six cycles when neither a staging bank nor the descriptor
+memory is busy: a quad valid in
 cycle 0 gives its credit back on ``ret_credit`` in cycle 6. For one quad per
 cycle, the texture pipe must be able to send a quad at most four cycles after
 the pulse that gave it the credit (pulse in cycle ``p``, ``ret_valid`` in
@@ -209,6 +215,16 @@ reissue's ``mask``.
 A return is dropped, with its credit still given back and the dropped-return
 counter raised by one, when its slot is not active (no last descriptor beat
 accepted since the slot was freed) or its quad is not waiting for a return.
+A quad waits for a return from the transfer of its descriptor beat until a
+return for it is taken, and again from the transfer of each of its reissues on
+``rsq``. A return is judged, taken or dropped, when it leaves the slice's input
+FIFO, after every earlier return of its quad. A return leaves the FIFO three
+cycles after it was valid on ``ret_valid`` at the earliest, and later while
+earlier returns wait for a staging bank or the descriptor memory. It finds
+its quad waiting if it leaves in the third cycle after the transfer of the
+quad's descriptor beat or later, or in the fourth cycle after the transfer of
+the quad's reissue or later, and no other return for the quad was taken in
+between.
 A return for another sub-core's slot is judged by that sub-core's state
 alone.
 
@@ -216,7 +232,8 @@ Issue
 -----
 
 The sub-core writes one descriptor beat for each quad that has an active lane,
-in any quad order, and marks the last with ``issN_last``. An instruction
+in any quad order, and marks the last with ``issN_last``. Beats of different
+slots may interleave. An instruction
 without an active lane is never issued, because it has no beat to carry
 ``issN_last``. Quads without an
 active lane get no beat and are never returned. The sub-core owns slot
@@ -226,8 +243,9 @@ to the texture pipe only after the transfer of its last descriptor beat. A
 return may then arrive in the next cycle.
 
 ``issN_ready`` stays high while the slice's descriptor write buffer has a free
-entry. It can drop while fallback decisions use the descriptor memory, but a
-buffered beat waits at most four cycles for it.
+entry. It can drop while the descriptor memory serves a fallback decision or
+the readout of a queued reissue, but a buffered beat waits at most four cycles
+for it.
 
 Fallback decision
 -----------------
@@ -254,7 +272,10 @@ Active lanes that are resident end with code ``00`` on a first return and
 The unit never waits on the reissue port. A quad that cannot be queued for
 reissue, because the 64-entry fallback queue is full, is parked: the parked
 counter rises by one, and the quad is reissued later from its staged copy,
-with the same ``lod``, ``mask`` and ``number``. Reissues leave in any order.
+with the same ``lod``, ``mask`` and ``number``. At the slot count built (8
+slots of 8 quads in a slice) the queue holds every quad, so no quad is parked.
+Each slice's reissues leave in the order of its decisions, and the top takes
+the slices in turn.
 
 Change 1: lanes beyond the maximum LOD
 --------------------------------------
@@ -404,17 +425,23 @@ Address Name                Access Reset        Fields
 0x0B    ``FB_LOST``         RC     0x00000000   Records lost with the list full
 ======= =================== ====== ============ ==============================================
 
-The four counters stop at 0xFFFFFFFF. Any write to a counter (RC) clears it,
-and a clearing write wins over an event in the same cycle. ``PARKED`` counts
+Bits outside the fields read as zero and are ignored on writes. The four
+counters stop at 0xFFFFFFFF. RC: a read leaves the count, and any write clears
+it. A clearing write wins over an event in the same cycle. ``PARKED`` counts
 each quad once when it is parked. ``STATUS.list_full`` is high exactly while
-``FB_WPTR`` equals ``FB_SIZE``, so it reads 1 after reset. Write ``FB_WPTR``
-no higher than ``FB_SIZE``. The list address ``FB_BASE + FB_WPTR`` wraps at
-37 bits. ``flush_busy`` is high from the write
-that starts a flush until every record that reached the top before that write
-is in the list or lost. A ``FLUSH`` write while a flush is busy either joins
-it or starts another when it ends, and the same holds when ``flush_busy``
-finally falls. Change ``CTRL``, ``FB_BASE_*``, ``FB_SIZE`` and ``FB_WPTR``
-only while no sample is in flight and no flush is busy.
+``FB_WPTR`` equals ``FB_SIZE``, so it reads 1 after reset. Keep ``FB_WPTR``
+no higher than ``FB_SIZE``, also when you write ``FB_SIZE``. The list address ``FB_BASE + FB_WPTR`` wraps at
+37 bits. ``flush_busy`` is high from a ``FLUSH`` write
+until every record of a return whose credit came back on ``ret_credit`` at
+least 31 cycles before ``cfg_req`` rose for that write is in the list or
+lost, provided that since that return no flush was busy, ``l1_ready`` stayed
+high and the cache was not clearing after a reset. Records wait in the slices
+while a flush is busy, and a slice drops and counts them once it holds four.
+A ``FLUSH`` write while a flush is busy is not sure to cover them, so write
+``FLUSH`` again after ``flush_busy`` reads 0. Change ``CTRL``, ``FB_BASE_*``, ``FB_SIZE`` and ``FB_WPTR``
+only while no sample is in flight and no flush is busy. A list write already
+offered on ``l1`` keeps its address and index. Records written later use the
+registers as they are then.
 
 An event reaches its counter two cycles after the slice reports it, so read
 the counters once traffic has stopped for a few cycles. After a reset the
@@ -425,7 +452,10 @@ An access is a four-phase handshake on ``cfg_clk``: you raise ``cfg_req``
 with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, the unit performs
 the access in the ``clk`` domain and raises ``cfg_ack``, you drop
 ``cfg_req``, and the unit drops ``cfg_ack``. Raise the next request only
-after ``cfg_ack`` has fallen. A write returns zero on ``cfg_rdata``.
+after ``cfg_ack`` has fallen. Outside a reset, with ``clk`` at 943 ps,
+``cfg_ack`` rises within 6 ``cfg_clk`` cycles of ``cfg_req`` rising and falls
+within 4 of its fall. When no synchronizer resolves late, these are 4 and 2
+cycles from the ``cfg_clk`` edge that first samples the change. A write returns zero on ``cfg_rdata``.
 
 Resets
 ------
@@ -443,17 +473,21 @@ low while the ``clk`` domain is in reset. The hold starts within three
 ``cfg_clk`` cycles of ``rst_n`` falling, because the reset reaches the
 register interface through a synchronizer and two further flops. An
 acknowledge that is high in that window belongs to an access completed before
-the reset, and its read data is correct.
+the reset, and its read data is correct. Such an access is complete and is not
+served again, even if its request is still high when the reset ends, so a
+write acknowledged in that window is undone by the reset like any earlier
+write.
 
 While ``cfg_rst_n`` is low, ``cfg_ack`` is low and the ``clk`` side of the
 handshake is cleared. Registers, counters and traffic on ``clk`` go on
 unchanged.
 
-An access whose request is still high when a reset ends is served after both
-domains are out of reset, within 20 ``cfg_clk`` cycles. A write that the
-``clk`` side had already performed before the reset is then performed again.
-An access raised in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is
-served normally.
+An access that has not been acknowledged and whose request is still high when
+a reset ends is served once after both domains are out of reset, within 20
+``cfg_clk`` cycles. A write that the ``clk`` side had already performed before
+the reset is then performed again. An access whose request falls before a
+reset ends is not served after it. An access raised in the first ``cfg_clk``
+cycle after ``cfg_rst_n`` rises is served normally.
 
 Where requests meet
 -------------------
@@ -469,8 +503,8 @@ Records for one tile from two slices            Merged in the top's buffer or ca
 Return to an idle slot or a quad not waiting    Dropped and counted, credit given back
 Register access during either reset             ``cfg_ack`` stays low; served after both resets end
 Register write and counter event, same cycle    The write wins
-Flush and new records                           Records that reach the top after the flush starts may
-                                                stay in the cache
+Flush and new records                           Records of returns taken while a flush is busy wait in the
+                                                slices, and may still be there when it ends
 =============================================== =============================================================
 
 Performance
@@ -486,6 +520,7 @@ its credit turnaround:
 * A quad that needs a coarser LOD, with no other quad in flight, is valid on
   ``rsq_valid`` 8 cycles after it was valid on ``ret_valid``.
 
-One sub-core's returns in another order, or reissue results, can make its
-slice wait on a staging bank. The credits then carry the wait back to the
+One sub-core's returns in another order, or reissue results, or returns with
+missing lanes while the same sub-core issues, can make its slice wait on a
+staging bank or on the descriptor memory. The credits then carry the wait back to the
 texture pipe.

@@ -45,7 +45,7 @@ follow its last descriptor beat in the next cycle.
 
 The texture pipe returns one quad per cycle. The top registers it at the pins,
 decodes the sub-core field of the tag and passes the quad through a register
-stage placed under the target slice. The slice writes every returned quad
+stage placed under the target slice. The slice writes every quad that it takes
 into staging as received, at word ``{slot, quad[2:1]}`` of bank ``quad[0]``.
 
 A quad with an active lane that is not resident also reads its descriptor and
@@ -82,8 +82,16 @@ Hazards
 * The input FIFO pops a quad only when its staging bank grants the write, or
   the read of a merge. Credits carry any wait back to the texture pipe.
 * A slot is freed only after its last register-write beat, so no late return
-  can reach a reused slot. A return for a slot or quad that does not expect
-  one is dropped, counted, and its credit given back.
+  can reach a reused slot. A return is judged against the slot tracker when
+  it leaves the input FIFO. It is taken only when its slot is active and its
+  quad waits for a return, and is otherwise dropped, counted, and its credit
+  given back.
+* The slot tracker keeps each quad idle, waiting, deciding or pending. A
+  return taken from the FIFO makes its quad deciding at once, so a second
+  return right behind it is dropped. A quad decided for reissue stays pending
+  while the reissue is queued, parked or held in the top, and waits again
+  only when the top reports on ``rsq_sent`` that the reissue pins took it. A
+  slot is finished when all its quads are idle.
 * Descriptor reads for the fallback decision take priority over buffered
   writes, but a write that has waited four cycles takes the next SRAM cycle.
 
@@ -92,7 +100,9 @@ Slice boundary
 
 The slice does not know its own sub-core number: the top removes the
 sub-core field from returns and adds it to reissues. Every slice port is
-registered next to its pin.
+registered next to its pin. ``ret_slot`` and ``ret_quad`` also address the
+slot tracker before their register, so that the verdict on a return is ready
+when it reaches the head of the input FIFO.
 
 ======================== ===== ===== ============================================================
 Port                     Dir   Width Description
@@ -116,6 +126,7 @@ Port                     Dir   Width Description
 ``rsq_ready``            in    1     Taken by the top's arbiter
 ``rsq_data``             out   256   As at the top
 ``rsq_desc``             out   62    Bits 61:0 of the top's reissue descriptor
+``rsq_sent``             in    1     A reissue of this slice was taken at the top's reissue pins
 ``fbr_valid``            out   1     Feedback record offered
 ``fbr_ready``            in    1     Taken by the top's feedback buffer
 ``fbr_record``           out   40    Feedback record
@@ -131,6 +142,11 @@ under the slice, on the slice's south edge. The issue and register-write ports
 face the sub-core, on the north edge, and pass the top without a register.
 The top only gates ``issN_ready`` and ``rfN_valid`` with its reset and buffers
 the nets.
+
+The top registers ``rsq_sent`` at the reissue pins and again under the
+slice, and the slice registers it at its pin. A quad therefore waits again
+in the fourth cycle after its reissue's transfer, which is the first cycle in
+which the result of that reissue can leave the slice's FIFO.
 
 Fallback loop
 -------------
@@ -199,8 +215,8 @@ Slice clock pin to its sinks     300
 Margin                           45
 Insertion limit                  595
 Skew inside a slice              60
-Top registers to the slices'     20
-mean arrival
+Top south stage registers to     50
+the slices' mean arrival
 Skew limit, both levels          100
 ================================ ========
 
@@ -222,11 +238,20 @@ back the same way.
 Each domain has its own reset synchronizer, which asserts at once and
 releases on the second edge. Each domain also takes the other domain's reset
 through a synchronizer of its own, followed by two ordinary flops on the
-receiving clock. Only their output clears that domain's half of the
+receiving clock. Their output clears that domain's half of the
 handshake and holds ``cfg_ack`` low, so a reset of one domain never drives
-an asynchronous edge into running logic of the other. The synchronizers are
-the only flops with an asynchronous reset and stay out of the scan chains.
-All other flops reset synchronously, because no ASAP7 scan flop has a reset.
+an asynchronous edge into running logic of the other. After any such clear,
+the ``clk`` side keeps the handshake closed until it has seen the ``cfg_clk``
+side in its own clear and out of it again, and the ``cfg_clk`` side raises no
+request until it has seen the ``clk`` side's ready signal fall and rise. A
+fall of that ready signal also clears the ``cfg_clk`` side, which covers a
+core reset pulse that bypasses the synchronizers in test mode. Both ready
+signals cross through two-flop synchronizers without a reset, so an
+access is never served on a request left over from before the reset, and the
+read data never changes while the ``cfg_clk`` side may capture it. The reset
+synchronizers are the only flops with an asynchronous reset and stay out of
+the scan chains. All other flops reset synchronously, because no ASAP7 scan
+flop has a reset.
 Each slice gets a registered copy of the synchronized core reset. Clock gates
 are enabled during reset, so that gated flops see the edges that reset them.
 
@@ -344,9 +369,12 @@ are on M9.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8cf133e, the last commit that changes
-``rtl/``: the spare entry at the reissue pins, so that ``rsq_ready`` no
-longer crosses the strip. Every later change to the RTL is an ECO.
+The RTL is frozen at the commit that brings the return-drop and
+register-port repairs (design review, C3), the last commit that changes
+``rtl/``. They add the slice input ``rsq_sent``, so both levels are laid out
+again from that commit rather than changed by an ECO. Every later change to
+the RTL is an ECO. The outline and the pins' edges are those of the first
+freeze at commit 8cf133e.
 
 The outline that the frozen RTL gives, with the slice at the planned
 utilization of 53% and both levels 2:1 on the placement grids above:

@@ -1,23 +1,23 @@
 --- a/design.json
 +++ b/design.json
-@@ -77,7 +77,8 @@
-       "+test=feedback",
-       "+test=park",
+@@ -79,7 +79,8 @@
        "+test=reset",
--      "+test=registers"
-+      "+test=registers",
+       "+test=registers",
+       "+test=drops",
+-      "+test=reset_pulses"
++      "+test=reset_pulses",
 +      "+test=beyond"
      ]
    },
    "spec": "doc/interface.rst",
 --- a/designs/tru_slice.json
 +++ b/designs/tru_slice.json
-@@ -65,7 +65,8 @@
-       "+test=feedback",
-       "+test=park",
+@@ -67,7 +67,8 @@
        "+test=reset",
--      "+test=registers"
-+      "+test=registers",
+       "+test=registers",
+       "+test=drops",
+-      "+test=reset_pulses"
++      "+test=reset_pulses",
 +      "+test=beyond"
      ]
    },
@@ -308,8 +308,8 @@
  TB_MODELS := sim/fakeram7_64x256.sv sim/fakeram7_128x64.sv sim/fakeram_256x64.sv
  TB_FILES := tb/tru_tb_pkg.sv tb/tru_subcore_agent.sv tb/tru_tex_pipe.sv tb/tru_l1_agent.sv \
              tb/tru_cfg_master.sv tb/tru_tb.sv
--TB_RUNS := workload random:1 random:2 directed feedback park reset registers
-+TB_RUNS := workload random:1 random:2 directed feedback park reset registers beyond
+-TB_RUNS := workload random:1 random:2 directed feedback park reset registers drops reset_pulses
++TB_RUNS := workload random:1 random:2 directed feedback park reset registers drops reset_pulses beyond
  TB_PERIOD_NS := 0.943
  
  .PHONY: cases bench bench-build
@@ -553,7 +553,7 @@
        end
 --- a/tb/tru_tb.sv
 +++ b/tb/tru_tb.sv
-@@ -1533,6 +1533,125 @@
+@@ -2166,6 +2166,125 @@
      reg_expect(REG_DROP_RETURN, 32'd0, "DROP_RETURN after a clearing write");
    endtask
  
@@ -679,7 +679,7 @@
    // ------------------------------------------------------------------
    // Main
  
-@@ -1565,6 +1684,7 @@
+@@ -2203,6 +2322,7 @@
        "park":      test_park();
        "reset":     test_reset();
        "registers": test_registers();
@@ -687,7 +687,7 @@
        default:     fail($sformatf("unknown test %s", test));
      endcase
  
-@@ -1573,6 +1693,7 @@
+@@ -2211,6 +2331,7 @@
        $display("[%0d] %0d instructions finished, %0d register-write beats, %0d reissues and %0d list entries checked, %0d register accesses",
                 now(), done_total(), beats_checked[0] + beats_checked[1] + beats_checked[2] + beats_checked[3],
                 u_pipe.reissues_checked, u_l1.entry_count, u_cfg.accesses);

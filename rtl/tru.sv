@@ -141,6 +141,7 @@ module tru
   logic [3:0]            slice_rsq_ready;
   logic [3:0][255:0]     slice_rsq_data;
   logic [3:0][61:0]      slice_rsq_desc;
+  logic [3:0]            slice_rsq_sent;
   logic                  reissue_valid;
 
   logic [3:0]            slice_fbr_valid;
@@ -193,6 +194,8 @@ module tru
   logic [31:0]           request_wdata;
   logic                  done;
   logic [31:0]           done_rdata;
+  logic                  port_ready;
+  logic                  interface_ready;
   logic                  unused_scan;
 
   // reset synchronizers, own domain
@@ -271,6 +274,7 @@ module tru
     .slice_ready (slice_rsq_ready),
     .slice_data  (slice_rsq_data),
     .slice_desc  (slice_rsq_desc),
+    .slice_sent  (slice_rsq_sent),
     .rsq_valid   (reissue_valid),
     .rsq_ready   (rsq_ready),
     .rsq_data    (rsq_data),
@@ -340,7 +344,9 @@ module tru
     .request_addr      (request_addr),
     .request_wdata     (request_wdata),
     .done              (done),
-    .done_rdata        (done_rdata)
+    .done_rdata        (done_rdata),
+    .interface_ready   (interface_ready),
+    .port_ready        (port_ready)
   );
 
   tru_register_port u_register_port (
@@ -353,6 +359,8 @@ module tru
     .request_wdata      (request_wdata),
     .done               (done),
     .done_rdata         (done_rdata),
+    .port_ready         (port_ready),
+    .interface_ready    (interface_ready),
     .evt_drop_return    (slice_drop_return),
     .evt_drop_feedback  (slice_drop_feedback),
     .evt_parked         (slice_parked),
@@ -450,6 +458,7 @@ module tru
     .rsq_ready          (slice_rsq_ready[0]),
     .rsq_data           (slice_rsq_data[0]),
     .rsq_desc           (slice_rsq_desc[0]),
+    .rsq_sent           (slice_rsq_sent[0]),
     .fbr_valid          (slice_fbr_valid[0]),
     .fbr_ready          (slice_fbr_ready[0]),
     .fbr_record         (slice_fbr_record[0]),
@@ -495,6 +504,7 @@ module tru
     .rsq_ready          (slice_rsq_ready[1]),
     .rsq_data           (slice_rsq_data[1]),
     .rsq_desc           (slice_rsq_desc[1]),
+    .rsq_sent           (slice_rsq_sent[1]),
     .fbr_valid          (slice_fbr_valid[1]),
     .fbr_ready          (slice_fbr_ready[1]),
     .fbr_record         (slice_fbr_record[1]),
@@ -540,6 +550,7 @@ module tru
     .rsq_ready          (slice_rsq_ready[2]),
     .rsq_data           (slice_rsq_data[2]),
     .rsq_desc           (slice_rsq_desc[2]),
+    .rsq_sent           (slice_rsq_sent[2]),
     .fbr_valid          (slice_fbr_valid[2]),
     .fbr_ready          (slice_fbr_ready[2]),
     .fbr_record         (slice_fbr_record[2]),
@@ -585,6 +596,7 @@ module tru
     .rsq_ready          (slice_rsq_ready[3]),
     .rsq_data           (slice_rsq_data[3]),
     .rsq_desc           (slice_rsq_desc[3]),
+    .rsq_sent           (slice_rsq_sent[3]),
     .fbr_valid          (slice_fbr_valid[3]),
     .fbr_ready          (slice_fbr_ready[3]),
     .fbr_record         (slice_fbr_record[3]),

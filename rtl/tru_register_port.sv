@@ -15,6 +15,10 @@ module tru_register_port
   output logic               done,
   output logic [31:0]        done_rdata,
 
+  // link with the cfg_clk side
+  output logic               port_ready,
+  input  logic               interface_ready,
+
   // slice events
   input  logic [3:0]         evt_drop_return,
   input  logic [3:0][2:0]    evt_drop_feedback,
@@ -50,6 +54,9 @@ module tru_register_port
 
   logic               cfg_alive_first;
   logic               cfg_alive;
+  logic               clear_n;
+  logic               interface_ready_seen;
+  logic               interface_was_cleared;
   logic               handshake_rst_n;
   logic               request_seen;
   logic               pending;
@@ -86,17 +93,53 @@ module tru_register_port
     cfg_alive <= cfg_alive_first;
   end
 
-  assign handshake_rst_n = rst_n && cfg_alive;
+  assign clear_n = rst_n && cfg_alive;
 
-  // synchronize the request
+  // Keep both synchronizers out of the clear, so that after it they show
+  // the cfg_clk side as it is and not a low made up by the reset.
   tru_sync #(
     .WIDTH (1)
   ) u_request_sync (
     .clk      (clk),
-    .rst_n    (handshake_rst_n),
+    .rst_n    (1'b1),
     .async_in (request),
     .sync_out (request_seen)
   );
+
+  tru_sync #(
+    .WIDTH (1)
+  ) u_interface_ready_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (interface_ready),
+    .sync_out (interface_ready_seen)
+  );
+
+  // note a clear of the cfg_clk side
+  always_ff @(posedge clk) begin
+    if (!interface_ready_seen) begin
+      interface_was_cleared <= 1'b1;
+    end else if (port_ready) begin
+      interface_was_cleared <= 1'b0;
+    end
+  end
+
+  // Keep port_ready low after a clear until the cfg_clk side has been seen
+  // in its own clear and out of it again, with the request low. That side
+  // learns of a core reset up to three cfg_clk cycles late, and may raise a
+  // request or capture done_rdata until then. Drop port_ready also while
+  // that side is seen in its clear, because with test_mode high a cfg_clk
+  // reset pulse between two clk edges never reaches cfg_alive, and that
+  // side links again only on a fall and rise of port_ready.
+  always_ff @(posedge clk) begin
+    if (!clear_n || !interface_ready_seen) begin
+      port_ready <= 1'b0;
+    end else if (interface_was_cleared && interface_ready_seen && !request_seen) begin
+      port_ready <= 1'b1;
+    end
+  end
+
+  assign handshake_rst_n = clear_n && port_ready;
 
   // take the held fields once the request is seen
   always_ff @(posedge clk) begin
@@ -118,7 +161,7 @@ module tru_register_port
   end
 
   always_ff @(posedge clk) begin
-    if (request_seen && !done && !pending) begin
+    if (handshake_rst_n && request_seen && !done && !pending) begin
       access_write <= request_write;
       access_addr <= request_addr;
       access_wdata <= request_wdata;

@@ -11,6 +11,7 @@ module tru_reissue_arbiter
   output logic [3:0]          slice_ready,
   input  logic [3:0][255:0]   slice_data,
   input  logic [3:0][61:0]    slice_desc,
+  output logic [3:0]          slice_sent,
 
   // reissue pins
   output logic                rsq_valid,
@@ -35,6 +36,7 @@ module tru_reissue_arbiter
   logic                    spare_full;
   logic [255:0]            spare_data;
   logic [63:0]             spare_desc;
+  logic [3:0]              sent_q;
 
   // input stage under each slice
   for (genvar k = 0; k < SUBCORES; k++) begin : g_input
@@ -139,6 +141,21 @@ module tru_reissue_arbiter
         rsq_desc[RSQ_SUBCORE_LO +: 2] <= choice_index;
         rsq_desc[RSQ_SUBCORE_LO-1:0] <= choice_desc;
       end
+    end
+  end
+
+  // Tell each slice when the pins take one of its reissues. The pulse is
+  // registered at the pins and again under the slice, so that rsq_ready
+  // stays out of the strip's long wires.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_q <= '0;
+      slice_sent <= '0;
+    end else begin
+      for (int k = 0; k < SUBCORES; k++) begin
+        sent_q[k] <= rsq_valid && rsq_ready && (rsq_desc[RSQ_SUBCORE_LO +: 2] == 2'(k));
+      end
+      slice_sent <= sent_q;
     end
   end
 

@@ -17,12 +17,17 @@ module tru_return_fifo
   output logic         ret_credit,
   output logic         evt_drop_return,
 
-  // slot tracker state of the quad in the input register
-  output logic [3:0]   lookup_slot,
-  output logic [2:0]   lookup_quad,
-  input  logic         lookup_waiting,
-  input  logic [1:0]   lookup_count,
-  input  logic [3:0]   lookup_lod,
+  // slot tracker state of the quads that can be at the head next cycle
+  output logic [3:0]   kept_slot,
+  output logic [2:0]   kept_quad,
+  input  logic         kept_waiting,
+  input  logic [1:0]   kept_count,
+  input  logic [3:0]   kept_lod,
+  output logic [3:0]   behind_slot,
+  output logic [2:0]   behind_quad,
+  input  logic         behind_waiting,
+  input  logic [1:0]   behind_count,
+  input  logic [3:0]   behind_lod,
 
   // resources taken ahead of the head
   input  logic [1:0]   bank_blocked,
@@ -42,7 +47,7 @@ module tru_return_fifo
   output logic [3:0]   head_lod
 );
 
-  localparam int ENTRY_W = 256 + 32 + 4 + 4 + 4 + 3 + 3 + 2 + 4;
+  localparam int ENTRY_W = 256 + 32 + 4 + 4 + 4 + 3 + 1;
   localparam int FILL_W = $clog2(CREDITS + 1);
 
   typedef struct packed {
@@ -52,11 +57,7 @@ module tru_return_fifo
     logic [3:0]   active;
     logic [3:0]   slot;
     logic [2:0]   quad;
-    logic         drop;
-    logic         merge;
     logic         read;
-    logic [1:0]   count;
-    logic [3:0]   lod;
   } entry_t;
 
   logic              in_valid_q;
@@ -76,6 +77,19 @@ module tru_return_fifo
   logic [ENTRY_W-1:0] fifo_head;
   entry_t             head;
   logic               head_valid;
+  logic [CREDITS-1:0] second_select;
+  logic [6:0]         second_tag;
+  logic [6:0]         pin_tag;
+  logic               second_same;
+  logic               head_waiting_next;
+  logic               head_waiting_q;
+  logic [1:0]         head_count_q;
+  logic [3:0]         head_lod_q;
+  // only the tag of the entry behind the head is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t             stored;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic               pop;
   logic               push;
   logic               pop_fifo;
@@ -103,10 +117,6 @@ module tru_return_fifo
     end
   end
 
-  // judge the return against the tracker as it enters
-  assign lookup_slot = in_slot_q;
-  assign lookup_quad = in_quad_q;
-
   always_comb begin
     in_entry.data = in_data_q;
     in_entry.clamp = in_clamp_q;
@@ -114,11 +124,7 @@ module tru_return_fifo
     in_entry.active = in_active_q;
     in_entry.slot = in_slot_q;
     in_entry.quad = in_quad_q;
-    in_entry.drop = !lookup_waiting;
-    in_entry.merge = (lookup_count != 2'd0);
     in_entry.read = |(in_active_q & ~in_resident_q);
-    in_entry.count = lookup_count;
-    in_entry.lod = lookup_lod;
   end
 
   // select the head from the FIFO or, when it is empty, the input register
@@ -134,15 +140,55 @@ module tru_return_fifo
   assign head = fifo_empty ? in_entry : entry_t'(fifo_head);
   assign head_valid = fifo_empty ? in_valid_q : 1'b1;
 
+  // find the quads that can be at the head next cycle
+  assign second_select = {read_select_q[CREDITS-2:0], read_select_q[CREDITS-1]};
+  assign pin_tag = {ret_slot, ret_quad};
+
+  always_comb begin
+    second_tag = 7'd0;
+    for (int i = 0; i < CREDITS; i++) begin
+      stored = entry_t'(fifo_q[i]);
+      second_tag = second_tag | ({stored.slot, stored.quad} & {7{second_select[i]}});
+    end
+    if (fill_q == FILL_W'(1)) begin
+      second_tag = in_valid_q ? {in_slot_q, in_quad_q} : pin_tag;
+    end else if (fill_q == '0) begin
+      second_tag = pin_tag;
+    end
+  end
+
+  assign {kept_slot, kept_quad} = head_valid ? {head.slot, head.quad} : pin_tag;
+  assign {behind_slot, behind_quad} = second_tag;
+  assign second_same = (second_tag == {head.slot, head.quad});
+
+  // Judge the next head against the tracker one cycle ahead, so that the
+  // verdict is a register in the pop path. The tracker's answer already
+  // counts this cycle's reissue pulse, and a return that follows one taken
+  // now for the same quad finds it deciding.
+  assign head_waiting_next = pop ? (behind_waiting && !(head_waiting_q && second_same)) : kept_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_waiting_q <= 1'b0;
+    end else begin
+      head_waiting_q <= head_waiting_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_count_q <= pop ? behind_count : kept_count;
+    head_lod_q <= pop ? behind_lod : kept_lod;
+  end
+
   // pop when the head's bank and descriptor port are free, or to drop it
   assign pop = head_valid
-            && (head.drop
+            && (!head_waiting_q
                 || (!bank_blocked[head.quad[0]] && !(head.read && descriptor_blocked)));
   assign push = in_valid_q && !(fifo_empty && pop);
   assign pop_fifo = pop && !fifo_empty;
 
-  assign head_go = pop && !head.drop;
-  assign head_merge = head.merge;
+  assign head_go = pop && head_waiting_q;
+  assign head_merge = (head_count_q != 2'd0);
   assign head_read = head.read;
   assign head_slot = head.slot;
   assign head_quad = head.quad;
@@ -150,8 +196,8 @@ module tru_return_fifo
   assign head_resident = head.resident;
   assign head_active = head.active;
   assign head_clamp = head.clamp;
-  assign head_count = head.count;
-  assign head_lod = head.lod;
+  assign head_count = head_count_q;
+  assign head_lod = head_lod_q;
 
   // FIFO storage
   always_ff @(posedge clk) begin
@@ -201,7 +247,7 @@ module tru_return_fifo
     if (!rst_n) begin
       drop_q <= 1'b0;
     end else begin
-      drop_q <= pop && head.drop;
+      drop_q <= pop && !head_waiting_q;
     end
   end
 

@@ -30,6 +30,7 @@ module tru_slice
   input  logic         rsq_ready,
   output logic [255:0] rsq_data,
   output logic [61:0]  rsq_desc,
+  input  logic         rsq_sent,
 
   // feedback records to the top's writer
   output logic         fbr_valid,
@@ -78,12 +79,17 @@ module tru_slice
   logic [1:0]   bank_blocked;
   logic         descriptor_blocked;
 
-  // tracker lookups
-  logic [3:0]   lookup_slot;
-  logic [2:0]   lookup_quad;
-  logic         lookup_waiting;
-  logic [1:0]   lookup_count;
-  logic [3:0]   lookup_lod;
+  // tracker lookups for the next head
+  logic [3:0]   kept_slot;
+  logic [2:0]   kept_quad;
+  logic         kept_waiting;
+  logic [1:0]   kept_count;
+  logic [3:0]   kept_lod;
+  logic [3:0]   behind_slot;
+  logic [2:0]   behind_quad;
+  logic         behind_waiting;
+  logic [1:0]   behind_count;
+  logic [3:0]   behind_lod;
 
   // descriptor store
   logic         beat_valid;
@@ -153,9 +159,10 @@ module tru_slice
   logic         free_valid;
   logic [3:0]   free_slot;
 
-  // quasi-static control, registered at the pins
+  // quasi-static control and the reissue pulse, registered at the pins
   logic         fb_enable_q;
   logic         reissue_enable_q;
+  logic         rsq_sent_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,6 +171,14 @@ module tru_slice
     end else begin
       fb_enable_q <= ctl_fb_enable;
       reissue_enable_q <= ctl_reissue_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsq_sent_q <= 1'b0;
+    end else begin
+      rsq_sent_q <= rsq_sent;
     end
   end
 
@@ -185,11 +200,16 @@ module tru_slice
     .ret_quad           (ret_quad),
     .ret_credit         (ret_credit),
     .evt_drop_return    (evt_drop_return),
-    .lookup_slot        (lookup_slot),
-    .lookup_quad        (lookup_quad),
-    .lookup_waiting     (lookup_waiting),
-    .lookup_count       (lookup_count),
-    .lookup_lod         (lookup_lod),
+    .kept_slot          (kept_slot),
+    .kept_quad          (kept_quad),
+    .kept_waiting       (kept_waiting),
+    .kept_count         (kept_count),
+    .kept_lod           (kept_lod),
+    .behind_slot        (behind_slot),
+    .behind_quad        (behind_quad),
+    .behind_waiting     (behind_waiting),
+    .behind_count       (behind_count),
+    .behind_lod         (behind_lod),
     .bank_blocked       (bank_blocked),
     .descriptor_blocked (descriptor_blocked),
     .head_go            (head_go),
@@ -295,6 +315,9 @@ module tru_slice
     .beat_last      (beat_last),
     .beat_active    (beat_active),
     .beat_dest      (beat_dest),
+    .taken_valid    (head_go),
+    .taken_slot     (head_slot),
+    .taken_quad     (head_quad),
     .result_valid   (result_valid),
     .result_slot    (result_slot),
     .result_quad    (result_quad),
@@ -308,15 +331,24 @@ module tru_slice
     .unpark_valid   (unpark_valid),
     .unpark_slot    (readout_slot),
     .unpark_quad    (readout_quad),
+    .handed_valid   (rsq_valid && rsq_ready),
+    .handed_slot    (rsq_desc[RSQ_SLOT_LO +: 4]),
+    .handed_quad    (rsq_desc[RSQ_QUAD_LO +: 3]),
+    .sent_valid     (rsq_sent_q),
     .drained_valid  (drained_valid),
     .drained_slot   (drained_slot),
     .free_valid     (free_valid),
     .free_slot      (free_slot),
-    .lookup_slot    (lookup_slot),
-    .lookup_quad    (lookup_quad),
-    .lookup_waiting (lookup_waiting),
-    .lookup_count   (lookup_count),
-    .lookup_lod     (lookup_lod),
+    .kept_slot      (kept_slot),
+    .kept_quad      (kept_quad),
+    .kept_waiting   (kept_waiting),
+    .kept_count     (kept_count),
+    .kept_lod       (kept_lod),
+    .behind_slot    (behind_slot),
+    .behind_quad    (behind_quad),
+    .behind_waiting (behind_waiting),
+    .behind_count   (behind_count),
+    .behind_lod     (behind_lod),
     .reissue_slot   (readout_slot),
     .reissue_quad   (readout_quad),
     .reissue_lod    (readout_lod),

@@ -14,6 +14,11 @@ module tru_slot_tracker
   input  logic [3:0]       beat_active,
   input  logic [7:0]       beat_dest,
 
+  // return taken at the FIFO's head
+  input  logic             taken_valid,
+  input  logic [3:0]       taken_slot,
+  input  logic [2:0]       taken_quad,
+
   // outcome of a return
   input  logic             result_valid,
   input  logic [3:0]       result_slot,
@@ -31,18 +36,29 @@ module tru_slot_tracker
   input  logic [3:0]       unpark_slot,
   input  logic [2:0]       unpark_quad,
 
+  // reissue handed to the top, and one taken at the unit's reissue pins
+  input  logic             handed_valid,
+  input  logic [3:0]       handed_slot,
+  input  logic [2:0]       handed_quad,
+  input  logic             sent_valid,
+
   // slot drained into the output register, and slot freed by its last beat
   input  logic             drained_valid,
   input  logic [3:0]       drained_slot,
   input  logic             free_valid,
   input  logic [3:0]       free_slot,
 
-  // quad in the return input register
-  input  logic [3:0]       lookup_slot,
-  input  logic [2:0]       lookup_quad,
-  output logic             lookup_waiting,
-  output logic [1:0]       lookup_count,
-  output logic [3:0]       lookup_lod,
+  // quads that can be at the return FIFO's head next cycle
+  input  logic [3:0]       kept_slot,
+  input  logic [2:0]       kept_quad,
+  output logic             kept_waiting,
+  output logic [1:0]       kept_count,
+  output logic [3:0]       kept_lod,
+  input  logic [3:0]       behind_slot,
+  input  logic [2:0]       behind_quad,
+  output logic             behind_waiting,
+  output logic [1:0]       behind_count,
+  output logic [3:0]       behind_lod,
 
   // quad being reissued from the queue or its parked copy
   input  logic [3:0]       reissue_slot,
@@ -71,10 +87,26 @@ module tru_slot_tracker
 
   localparam int QUADS_ALL = SLOTS * QUADS;
 
+  // The top holds at most five of one slice's reissues between their
+  // handover and the pulse's arrival here. Its input stage, spare entry and
+  // pin register hold four and the pulse takes three cycles, but a transfer
+  // at the pins empties the spare entry, so they are never all full at once.
+  localparam int SENT_DEPTH = 5;
+  localparam int SENT_FILL_W = $clog2(SENT_DEPTH + 1);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAITING,
+    DECIDING,
+    PENDING
+  } quad_state_t;
+
   logic [SLOTS-1:0]     slot_active_q;
   logic [SLOTS-1:0]     drained_q;
   logic [7:0]           dest_q [SLOTS];
-  logic [QUADS_ALL-1:0] waiting_q;
+  quad_state_t          state_q [QUADS_ALL];
+  logic [QUADS_ALL-1:0] idle;
+  logic [QUADS_ALL-1:0] expecting;
   logic [QUADS_ALL-1:0] parked_q;
   logic [1:0]           count_q [QUADS_ALL];
   logic [3:0]           lod_q [QUADS_ALL];
@@ -85,6 +117,12 @@ module tru_slot_tracker
   logic                 parked_any_q;
   logic [3:0]           parked_slot_q;
   logic [2:0]           parked_quad_q;
+
+  logic [6:0]              sent_tag_q [SENT_DEPTH];
+  logic [SENT_DEPTH-1:0]   sent_write_q;
+  logic [SENT_DEPTH-1:0]   sent_read_q;
+  logic [SENT_FILL_W-1:0]  sent_fill_q;
+  logic [6:0]              sent_head;
 
   // per-slot state
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -116,29 +154,66 @@ module tru_slot_tracker
       end
     end
 
-    assign finished[s] = slot_active_q[s] && !drained_q[s] && !(|waiting_q[QUADS*s +: QUADS]);
+    assign finished[s] = slot_active_q[s] && !drained_q[s] && (&idle[QUADS*s +: QUADS]);
 
     // per-quad state
     for (genvar q = 0; q < QUADS; q++) begin : g_quad
       localparam int I = QUADS * s + q;
       logic quad_beat;
+      logic quad_taken;
       logic quad_result;
       logic quad_unpark;
+      logic quad_sent;
 
       assign quad_beat = beat_hit && (beat_quad == 3'(q));
+      assign quad_taken = taken_valid && (taken_slot == 4'(s)) && (taken_quad == 3'(q));
       assign quad_result = result_valid && (result_slot == 4'(s)) && (result_quad == 3'(q));
       assign quad_unpark = unpark_valid && (unpark_slot == 4'(s)) && (unpark_quad == 3'(q));
+      assign quad_sent = sent_valid && (sent_head == 7'(I));
 
-      // A slot is freed only when no quad waits, so only the lane mask
-      // needs clearing. Codes are read only for active lanes.
+      // A decided reissue stays pending, queued, parked or in the top's
+      // buffers, until the unit's pins take it. A slot is freed only when
+      // every quad is idle, so only the lane mask needs clearing. Codes are
+      // read only for active lanes.
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          waiting_q[I] <= 1'b0;
-        end else if (quad_beat) begin
-          waiting_q[I] <= 1'b1;
-        end else if (quad_result) begin
-          waiting_q[I] <= result_reissue;
+          state_q[I] <= IDLE;
+        end else begin
+          case (state_q[I])
+            IDLE: begin
+              if (quad_beat) begin
+                state_q[I] <= WAITING;
+              end
+            end
+            WAITING: begin
+              if (quad_taken) begin
+                state_q[I] <= DECIDING;
+              end
+            end
+            DECIDING: begin
+              if (quad_result) begin
+                state_q[I] <= result_reissue ? PENDING : IDLE;
+              end
+            end
+            default: begin
+              if (quad_sent) begin
+                state_q[I] <= WAITING;
+              end
+            end
+          endcase
         end
+      end
+
+      // judge a return by the state after this cycle's reissue pulse
+      assign idle[I] = (state_q[I] == IDLE);
+      assign expecting[I] = slot_active_q[s] && ((state_q[I] == WAITING) || quad_sent);
+
+      // a taken return finds its quad waiting, a result finds it deciding
+      // and a pulse finds it pending
+      always_comb begin
+        assert (!rst_n || !quad_taken || ((state_q[I] == WAITING) && slot_active_q[s]));
+        assert (!rst_n || !quad_result || (state_q[I] == DECIDING));
+        assert (!rst_n || !quad_sent || (state_q[I] == PENDING));
       end
 
       always_ff @(posedge clk) begin
@@ -184,19 +259,73 @@ module tru_slot_tracker
     end
   end
 
-  // look up the quad in the return input register
-  logic lookup_hit;
+  // look up the quads that can be at the head next cycle
+  logic kept_hit;
+  logic behind_hit;
 
   always_comb begin
-    lookup_waiting = 1'b0;
-    lookup_count = 2'd0;
-    lookup_lod = 4'd0;
+    kept_waiting = 1'b0;
+    kept_count = 2'd0;
+    kept_lod = 4'd0;
+    behind_waiting = 1'b0;
+    behind_count = 2'd0;
+    behind_lod = 4'd0;
     for (int i = 0; i < QUADS_ALL; i++) begin
-      lookup_hit = ({lookup_slot, lookup_quad} == 7'(i));
-      lookup_waiting = lookup_waiting | (lookup_hit & waiting_q[i] & slot_active_q[i/QUADS]);
-      lookup_count = lookup_count | (count_q[i] & {2{lookup_hit}});
-      lookup_lod = lookup_lod | (lod_q[i] & {4{lookup_hit}});
+      kept_hit = ({kept_slot, kept_quad} == 7'(i));
+      kept_waiting = kept_waiting | (kept_hit & expecting[i]);
+      kept_count = kept_count | (count_q[i] & {2{kept_hit}});
+      kept_lod = kept_lod | (lod_q[i] & {4{kept_hit}});
+      behind_hit = ({behind_slot, behind_quad} == 7'(i));
+      behind_waiting = behind_waiting | (behind_hit & expecting[i]);
+      behind_count = behind_count | (count_q[i] & {2{behind_hit}});
+      behind_lod = behind_lod | (lod_q[i] & {4{behind_hit}});
     end
+  end
+
+  // reissues handed to the top, oldest first
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SENT_DEPTH; i++) begin
+      if (handed_valid && sent_write_q[i]) begin
+        sent_tag_q[i] <= {handed_slot, handed_quad};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_write_q <= SENT_DEPTH'(1);
+    end else if (handed_valid) begin
+      sent_write_q <= {sent_write_q[SENT_DEPTH-2:0], sent_write_q[SENT_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_read_q <= SENT_DEPTH'(1);
+    end else if (sent_valid) begin
+      sent_read_q <= {sent_read_q[SENT_DEPTH-2:0], sent_read_q[SENT_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_fill_q <= '0;
+    end else if (handed_valid != sent_valid) begin
+      sent_fill_q <= handed_valid ? sent_fill_q + 1'b1 : sent_fill_q - 1'b1;
+    end
+  end
+
+  always_comb begin
+    sent_head = 7'd0;
+    for (int i = 0; i < SENT_DEPTH; i++) begin
+      sent_head = sent_head | (sent_tag_q[i] & {7{sent_read_q[i]}});
+    end
+  end
+
+  // every pulse has its reissue in the list, and the list never overflows
+  always_comb begin
+    assert (!rst_n || !(sent_valid && (sent_fill_q == '0)));
+    assert (!rst_n || !(handed_valid && !sent_valid && (sent_fill_q == SENT_FILL_W'(SENT_DEPTH))));
   end
 
   // look up the quad being reissued

@@ -38,8 +38,8 @@ lib = { slow = "build/eco/tru_slice/final/tru_slice_ss.lib", typical = "build/ec
 # resets (the implementation plan, section on clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["done_reg", "request_reg"]
-reason = "the register port's four-phase handshake: the request (cfg_clk) and the done (clk) each reach the other domain through a two-flop tru_sync"
+from = ["done_reg", "request_reg", "port_ready_reg", "interface_ready_reg"]
+reason = "the register port's four-phase handshake and its link after a reset: the request and interface_ready (cfg_clk), the done and port_ready (clk) each reach the other domain through a two-flop tru_sync"
 
 [[crossing]]
 scheme = "reset"
@@ -56,12 +56,12 @@ reason = "the register port's reset is asserted asynchronously and released thro
 [[crossing]]
 scheme = "qualified"
 from = ["request_write_reg", "request_wdata[*]_reg", "request_addr[*]_reg"]
-reason = "the access is held on the cfg_clk side from the request until the done returns; the core loads it when the synchronized request arrives"
+reason = "the cfg_clk side loads the access only as it raises the request and holds it until it raises the next one, which follows the done of this access or a reset after which port_ready has fallen and risen again; the core loads it when the synchronized request arrives"
 
 [[crossing]]
 scheme = "qualified"
 from = ["done_rdata[*]_reg"]
-reason = "the read data is held on the core side from the done until the request falls; the cfg_clk side loads it when the synchronized done arrives"
+reason = "the core side loads the read data only as it takes a new request, so it is held from the done until the next request rises; after a reset of either domain port_ready stays low, and no request is taken, until the cfg_clk side has been cleared; the cfg_clk side loads it when the synchronized done arrives"
 
 [[crossing]]
 scheme = "static"

@@ -6,7 +6,7 @@ TB_RTL := rtl/tru_pkg.sv $(filter-out rtl/tru_pkg.sv,$(sort $(wildcard rtl/*.sv)
 TB_MODELS := sim/fakeram7_64x256.sv sim/fakeram7_128x64.sv sim/fakeram_256x64.sv
 TB_FILES := tb/tru_tb_pkg.sv tb/tru_subcore_agent.sv tb/tru_tex_pipe.sv tb/tru_l1_agent.sv \
             tb/tru_cfg_master.sv tb/tru_tb.sv
-TB_RUNS := workload random:1 random:2 directed feedback park reset registers
+TB_RUNS := workload random:1 random:2 directed feedback park reset registers drops reset_pulses
 TB_PERIOD_NS := 0.943
 
 .PHONY: cases bench bench-build

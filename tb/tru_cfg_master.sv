@@ -18,14 +18,17 @@ module tru_cfg_master
   input  logic        write,
   input  logic [5:0]  addr,
   input  logic [31:0] wdata,
+  input  logic        abort,
   output logic        done,
   output logic [31:0] rdata
 );
 
   realtime ack_time;
   int      accesses;
+  int      aborted;
 
-  // Four-phase access: the request stays up through any reset until it is acknowledged.
+  // Four-phase access: the request stays up through any reset until it is
+  // acknowledged, unless the test program abandons it with abort.
   task automatic access(input logic is_write, input logic [5:0] address, input logic [31:0] data,
                         output logic [31:0] read_data);
     int waited = 0;
@@ -35,7 +38,14 @@ module tru_cfg_master
     cfg_wdata <= data;
     cfg_req <= 1'b1;
     do begin
-      @(posedge cfg_clk);
+      @(posedge cfg_clk or posedge abort);
+      if (abort) begin
+        cfg_req <= 1'b0;
+        read_data = 'x;
+        aborted++;
+        wait (!abort);
+        return;
+      end
       waited++;
       if (waited > 400) begin
         fail($sformatf("register access to %h not acknowledged", address));
@@ -92,6 +102,7 @@ module tru_cfg_master
     cfg_addr = '0;
     cfg_wdata = '0;
     accesses = 0;
+    aborted = 0;
     core_reset_edges = 0;
     done = 1'b0;
   end

@@ -102,6 +102,39 @@ module tru_tb;
   logic [1:0]   ctrl_value;
   int           drops_sent;
 
+  // ports driven by the test program instead of the agents
+  logic         manual = 1'b0;
+  logic         agent_rst_n;
+  logic         agent_ret_valid;
+  logic [255:0] agent_ret_data;
+  logic [3:0]   agent_ret_resident;
+  logic [3:0]   agent_ret_active;
+  logic [31:0]  agent_ret_clamp;
+  logic [8:0]   agent_ret_tag;
+  logic         agent_rsq_ready;
+  logic         agent_iss_valid [4];
+  logic [3:0]   agent_iss_slot [4];
+  logic [2:0]   agent_iss_quad [4];
+  logic         agent_iss_last [4];
+  logic [63:0]  agent_iss_desc [4];
+  logic [7:0]   agent_iss_dest [4];
+  logic         agent_rf_ready [4];
+  logic         manual_ret_valid = 1'b0;
+  logic [255:0] manual_ret_data = '0;
+  logic [3:0]   manual_ret_resident = '0;
+  logic [3:0]   manual_ret_active = '0;
+  logic [31:0]  manual_ret_clamp = '0;
+  logic [8:0]   manual_ret_tag = '0;
+  logic         manual_rsq_ready = 1'b1;
+  logic         manual_iss_valid [4] = '{default: 1'b0};
+  logic [3:0]   manual_iss_slot [4] = '{default: '0};
+  logic [2:0]   manual_iss_quad [4] = '{default: '0};
+  logic         manual_iss_last [4] = '{default: 1'b0};
+  logic [63:0]  manual_iss_desc [4] = '{default: '0};
+  logic [7:0]   manual_iss_dest [4] = '{default: '0};
+  logic         manual_rf_ready [4] = '{default: 1'b1};
+  logic         cfg_abort = 1'b0;
+
   // Unit under test
   tru dut (
     .clk          (clk),
@@ -203,20 +236,42 @@ module tru_tb;
     .rf3_pred     (rf_pred[3])
   );
 
+  // Port owners
+  // The agents stay in reset while the test program drives the ports, so
+  // that they neither drive nor check anything.
+  assign agent_rst_n = rst_n && !manual;
+  assign ret_valid = manual ? manual_ret_valid : agent_ret_valid;
+  assign ret_data = manual ? manual_ret_data : agent_ret_data;
+  assign ret_resident = manual ? manual_ret_resident : agent_ret_resident;
+  assign ret_active = manual ? manual_ret_active : agent_ret_active;
+  assign ret_clamp = manual ? manual_ret_clamp : agent_ret_clamp;
+  assign ret_tag = manual ? manual_ret_tag : agent_ret_tag;
+  assign rsq_ready = manual ? manual_rsq_ready : agent_rsq_ready;
+
+  for (genvar n = 0; n < 4; n++) begin : g_owner
+    assign iss_valid[n] = manual ? manual_iss_valid[n] : agent_iss_valid[n];
+    assign iss_slot[n] = manual ? manual_iss_slot[n] : agent_iss_slot[n];
+    assign iss_quad[n] = manual ? manual_iss_quad[n] : agent_iss_quad[n];
+    assign iss_last[n] = manual ? manual_iss_last[n] : agent_iss_last[n];
+    assign iss_desc[n] = manual ? manual_iss_desc[n] : agent_iss_desc[n];
+    assign iss_dest[n] = manual ? manual_iss_dest[n] : agent_iss_dest[n];
+    assign rf_ready[n] = manual ? manual_rf_ready[n] : agent_rf_ready[n];
+  end
+
   // Agents
   for (genvar n = 0; n < 4; n++) begin : g_subcore
     tru_subcore_agent #(.ID(n)) u_agent (
       .clk               (clk),
-      .rst_n             (rst_n),
-      .iss_valid         (iss_valid[n]),
+      .rst_n             (agent_rst_n),
+      .iss_valid         (agent_iss_valid[n]),
       .iss_ready         (iss_ready[n]),
-      .iss_slot          (iss_slot[n]),
-      .iss_quad          (iss_quad[n]),
-      .iss_last          (iss_last[n]),
-      .iss_desc          (iss_desc[n]),
-      .iss_dest          (iss_dest[n]),
+      .iss_slot          (agent_iss_slot[n]),
+      .iss_quad          (agent_iss_quad[n]),
+      .iss_last          (agent_iss_last[n]),
+      .iss_desc          (agent_iss_desc[n]),
+      .iss_dest          (agent_iss_dest[n]),
       .rf_valid          (rf_valid[n]),
-      .rf_ready          (rf_ready[n]),
+      .rf_ready          (agent_rf_ready[n]),
       .rf_data           (rf_data[n]),
       .rf_mask           (rf_mask[n]),
       .rf_codes          (rf_codes[n]),
@@ -243,16 +298,16 @@ module tru_tb;
 
   tru_tex_pipe u_pipe (
     .clk               (clk),
-    .rst_n             (rst_n),
-    .ret_valid         (ret_valid),
-    .ret_data          (ret_data),
-    .ret_resident      (ret_resident),
-    .ret_active        (ret_active),
-    .ret_clamp         (ret_clamp),
-    .ret_tag           (ret_tag),
+    .rst_n             (agent_rst_n),
+    .ret_valid         (agent_ret_valid),
+    .ret_data          (agent_ret_data),
+    .ret_resident      (agent_ret_resident),
+    .ret_active        (agent_ret_active),
+    .ret_clamp         (agent_ret_clamp),
+    .ret_tag           (agent_ret_tag),
     .ret_credit        (ret_credit),
     .rsq_valid         (rsq_valid),
-    .rsq_ready         (rsq_ready),
+    .rsq_ready         (agent_rsq_ready),
     .rsq_data          (rsq_data),
     .rsq_desc          (rsq_desc),
     .issued            (issued),
@@ -273,7 +328,7 @@ module tru_tb;
 
   tru_l1_agent u_l1 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (agent_rst_n),
     .l1_valid      (l1_valid),
     .l1_ready      (l1_ready),
     .l1_addr       (l1_addr),
@@ -300,17 +355,23 @@ module tru_tb;
     .write     (access_write),
     .addr      (access_addr),
     .wdata     (access_wdata),
+    .abort     (cfg_abort),
     .done      (access_done),
     .rdata     (access_rdata)
   );
 
   // Clocks
+  realtime clk_last_edge = 0.0;
+  realtime clk_half = 0.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.943;
     end
     forever begin
       #(period_ns / 2.0) clk = ~clk;
+      clk_half = $realtime - clk_last_edge;
+      clk_last_edge = $realtime;
     end
   end
 
@@ -359,6 +420,112 @@ module tru_tb;
     if (u_pipe.cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
     end
+  end
+
+  // ------------------------------------------------------------------
+  // Ports driven by the test program
+
+  typedef struct packed {
+    longint       cycle;
+    logic [63:0]  desc;
+    logic [255:0] data;
+  } reissue_t;
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic [7:0]   mask;
+    logic [15:0]  codes;
+    logic [1:0]   beat;
+    logic [7:0]   dest;
+    logic [3:0]   slot;
+    logic         last;
+    logic [31:0]  pred;
+  } beat_t;
+
+  longint       port_cycle = 0;
+  int           port_credits = 0;
+  longint       credit_cycles [$];
+  longint       return_cycles [$];
+  realtime      return_times [$];
+  longint       offer_cycles [$];
+  logic [63:0]  offer_descs [$];
+  reissue_t     reissues_taken [$];
+  beat_t        beats_taken [4][$];
+  logic         offer_open = 1'b0;
+
+  // Log what crosses the ports on each rising clk edge
+  always @(posedge clk) begin
+    if (manual) begin
+      port_cycle++;
+      if (ret_valid) begin
+        if (port_credits == 0) begin
+          fail($sformatf("cycle %0d: return driven without a credit", port_cycle));
+        end
+        port_credits--;
+        return_cycles.push_back(port_cycle);
+        return_times.push_back($realtime);
+      end
+      if (ret_credit) begin
+        port_credits++;
+        credit_cycles.push_back(port_cycle);
+        if (port_credits > 12) begin
+          fail($sformatf("cycle %0d: texture pipe holds %0d credits, more than 12", port_cycle,
+                         port_credits));
+        end
+      end
+      if (rsq_valid && !offer_open) begin
+        offer_cycles.push_back(port_cycle);
+        offer_descs.push_back(rsq_desc);
+      end
+      offer_open = rsq_valid && !rsq_ready;
+      if (rsq_valid && rsq_ready) begin
+        reissues_taken.push_back({port_cycle, rsq_desc, rsq_data});
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (rf_valid[n] && rf_ready[n]) begin
+          beats_taken[n].push_back({rf_data[n], rf_mask[n], rf_codes[n], rf_beat[n], rf_dest[n],
+                                    rf_slot[n], rf_last[n], rf_pred[n]});
+        end
+      end
+    end
+  end
+
+  // A core reset loses the credits held, and the unit grants a new pool.
+  always @(negedge rst_n) begin
+    port_credits = 0;
+    offer_open = 1'b0;
+  end
+
+  // Wait, then step 1 ps off a clk edge. A reset edge at the very instant
+  // of a clk edge would act before or after it by simulator order alone.
+  task automatic wait_off_clk_edge(real delay);
+    realtime since;
+    #(delay);
+    since = $realtime - clk_last_edge;
+    if (since < 0.0005 || (since > clk_half - 0.0005 && since < clk_half + 0.0005)) begin
+      #0.001;
+    end
+  endtask
+
+  // count cfg_clk edges and log each rising acknowledge
+  int           cfg_edge_count = 0;
+  realtime      ack_times [$];
+  int           ack_edges [$];
+  logic [31:0]  ack_data [$];
+
+  always @(posedge cfg_clk) begin
+    cfg_edge_count++;
+  end
+
+  always @(posedge cfg_ack) begin
+    int      edge_number;
+    realtime rise;
+    edge_number = cfg_edge_count;
+    rise = $realtime;
+    #0.05;
+    ack_times.push_back(rise);
+    ack_edges.push_back(edge_number);
+    ack_data.push_back(cfg_rdata);
   end
 
   // ------------------------------------------------------------------
@@ -1420,6 +1587,593 @@ module tru_tb;
     finish_phase(1);
   endtask
 
+  // ------------------------------------------------------------------
+  // Runs that drive the ports cycle by cycle
+
+  localparam logic [63:0] QUAD_DESC = 64'h5A5F106448804321;
+  localparam logic [7:0]  SLOT_DEST = 8'h5C;
+
+  logic [63:0] want_data [32];
+  logic [1:0]  want_code [32];
+  logic [31:0] want_mask;
+  logic        streaming = 1'b0;
+
+  function automatic void mark_ports();
+    credit_cycles.delete();
+    return_cycles.delete();
+    return_times.delete();
+    offer_cycles.delete();
+    offer_descs.delete();
+    reissues_taken.delete();
+    for (int n = 0; n < 4; n++) begin
+      beats_taken[n].delete();
+    end
+  endfunction
+
+  // Reissue descriptor of a decision on a quad issued with QUAD_DESC
+  function automatic logic [63:0] reissue_word(logic [1:0] subcore, logic [3:0] slot,
+                                               logic [2:0] quad, logic [3:0] lod, logic [3:0] mask,
+                                               logic [1:0] number);
+    logic final_sample = (number == 2'd3) || (lod == QUAD_DESC[39:36]);
+    return {subcore, final_sample, quad, slot, QUAD_DESC[47:40], QUAD_DESC[39:36], number, mask, lod,
+            QUAD_DESC[63:52], QUAD_DESC[19:0]};
+  endfunction
+
+  // Lane words: a texel unique to each return, or FP32 u and v of a missing lane
+  function automatic logic [63:0] texel_word(int sample, int lane);
+    return {16'hD0D0, 16'(sample), 16'(lane), 16'h7E7E};
+  endfunction
+
+  function automatic logic [63:0] coordinate_word(int lane);
+    return {32'h3F000000 | 32'(lane << 12), 32'h3E800000 | 32'(lane << 12)};
+  endfunction
+
+  function automatic logic [255:0] return_data(int sample, logic [3:0] resident);
+    logic [255:0] data;
+    for (int i = 0; i < 4; i++) begin
+      data[64*i +: 64] = resident[i] ? texel_word(sample, i) : coordinate_word(i);
+    end
+    return data;
+  endfunction
+
+  // Drive one return for one cycle, from the next falling clk edge unless clk is low
+  task automatic put_return(logic [8:0] tag, logic [3:0] active, logic [3:0] resident,
+                            logic [31:0] clamp, logic [255:0] data);
+    if (clk) begin
+      @(negedge clk);
+    end
+    manual_ret_valid = 1'b1;
+    manual_ret_tag = tag;
+    manual_ret_active = active;
+    manual_ret_resident = resident;
+    manual_ret_clamp = clamp;
+    manual_ret_data = data;
+    @(negedge clk);
+    manual_ret_valid = 1'b0;
+  endtask
+
+  // Issue two quads of one slot with QUAD_DESC, quads 2 and 6 unless given,
+  // the last beat on the second
+  task automatic issue_two_quads(int subcore, logic [3:0] slot, logic [2:0] first_quad = 3'd2,
+                                 logic [2:0] second_quad = 3'd6);
+    for (int n = 0; n < 2; n++) begin
+      @(negedge clk);
+      manual_iss_valid[subcore] = 1'b1;
+      manual_iss_slot[subcore] = slot;
+      manual_iss_quad[subcore] = (n == 0) ? first_quad : second_quad;
+      manual_iss_last[subcore] = (n == 1);
+      manual_iss_desc[subcore] = QUAD_DESC;
+      manual_iss_dest[subcore] = SLOT_DEST;
+      while (!iss_ready[subcore]) begin
+        @(negedge clk);
+      end
+    end
+    @(negedge clk);
+    manual_iss_valid[subcore] = 1'b0;
+  endtask
+
+  // Reset the core domain and wait for the credit pool
+  task automatic restart();
+    longint begin_cycle;
+    @(negedge clk);
+    manual_rsq_ready = 1'b1;
+    rst_n = 1'b0;
+    cycles(10);
+    rst_n = 1'b1;
+    begin_cycle = now();
+    while (port_credits != 12 && now() - begin_cycle < 200) begin
+      @(negedge clk);
+    end
+    if (port_credits != 12) begin
+      fail($sformatf("%0d of 12 credits granted after rst_n", port_credits));
+    end
+    cycles(10);
+    clear_lanes();
+  endtask
+
+  // Reset the lanes wanted to inactive
+  function automatic void clear_lanes();
+    for (int lane = 0; lane < 32; lane++) begin
+      want_data[lane] = 64'd0;
+      want_code[lane] = 2'b10;
+    end
+    want_mask = '0;
+  endfunction
+
+  function automatic void want_lanes(int quad, logic [3:0] lanes, int sample, logic [1:0] code);
+    for (int i = 0; i < 4; i++) begin
+      if (lanes[i]) begin
+        want_data[4 * quad + i] = texel_word(sample, i);
+        want_code[4 * quad + i] = code;
+        want_mask[4 * quad + i] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Compare the slot's four register-write beats with the lanes wanted
+  task automatic check_slot(int subcore, logic [3:0] slot, string what);
+    longint begin_cycle = now();
+    logic [31:0] predicate;
+    while (beats_taken[subcore].size() < 4 && now() - begin_cycle < 300) begin
+      @(negedge clk);
+    end
+    if (beats_taken[subcore].size() != 4) begin
+      fail($sformatf("%s: %0d register-write beats of slot %0d, expected 4", what,
+                     beats_taken[subcore].size(), slot));
+      return;
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      predicate[lane] = want_mask[lane] && !want_code[lane][1];
+    end
+    for (int b = 0; b < 4; b++) begin
+      beat_t beat = beats_taken[subcore][b];
+      if (beat.beat != 2'(b) || beat.slot != slot || beat.dest != SLOT_DEST || beat.last != (b == 3)
+          || beat.pred !== ((b == 3) ? predicate : 32'd0)) begin
+        fail($sformatf("%s: beat %0d of slot %0d dest %h last %0d pred %h, expected beat %0d of slot %0d dest %h pred %h",
+                       what, beat.beat, beat.slot, beat.dest, beat.last, beat.pred, b, slot,
+                       SLOT_DEST, (b == 3) ? predicate : 32'd0));
+      end
+      for (int i = 0; i < 8; i++) begin
+        int lane = 8 * b + i;
+        if (beat.mask[i] !== want_mask[lane] || beat.codes[2*i +: 2] !== want_code[lane]
+            || beat.data[64*i +: 64] !== want_data[lane]) begin
+          fail($sformatf("%s: lane %0d mask %0d code %b data %h, expected mask %0d code %b data %h",
+                         what, lane, beat.mask[i], beat.codes[2*i +: 2], beat.data[64*i +: 64],
+                         want_mask[lane], want_code[lane], want_data[lane]));
+        end
+      end
+    end
+    $display("[%0d] %s: slot %0d written, predicate %h", now(), what, slot, predicate);
+  endtask
+
+  // Each credit in order, from min to max cycles after its return
+  function automatic void check_credits(string what, int first, int count, int minimum,
+                                        int maximum);
+    for (int k = first; k < first + count; k++) begin
+      longint delay;
+      if (k >= credit_cycles.size() || k >= return_cycles.size()) begin
+        fail($sformatf("%s: %0d credits for %0d returns", what, credit_cycles.size(),
+                       return_cycles.size()));
+        return;
+      end
+      delay = credit_cycles[k] - return_cycles[k];
+      if (delay < minimum || delay > maximum) begin
+        fail($sformatf("%s: credit of return %0d in cycle %0d, %0d cycles after it, expected %0d to %0d",
+                       what, k, credit_cycles[k] - return_cycles[0], delay, minimum, maximum));
+      end
+    end
+  endfunction
+
+  // Reissues offered and taken since the mark, against those expected
+  function automatic void check_reissues(string what, int offers, int taken, logic [63:0] desc);
+    for (int k = offers; k < offer_descs.size(); k++) begin
+      fail($sformatf("%s: rsq_valid rose in cycle %0d with rsq_desc %h, no reissue expected", what,
+                     offer_cycles[k] - return_cycles[0], offer_descs[k]));
+    end
+    for (int k = 0; k < offer_descs.size() && k < offers; k++) begin
+      if (offer_descs[k] !== desc) begin
+        fail($sformatf("%s: rsq_desc %h offered, expected %h", what, offer_descs[k], desc));
+      end
+    end
+    if (offer_descs.size() < offers) begin
+      fail($sformatf("%s: %0d reissues offered, expected %0d", what, offer_descs.size(), offers));
+    end
+    if (reissues_taken.size() != taken) begin
+      string descs = "";
+      foreach (reissues_taken[k]) begin
+        descs = {descs, $sformatf(" %h", reissues_taken[k].desc)};
+      end
+      fail($sformatf("%s: %0d reissues left (%s ), expected %0d", what, reissues_taken.size(),
+                     descs, taken));
+    end
+  endfunction
+
+  task automatic expect_drops(string what, int drops);
+    logic [31:0] value;
+    reg_read(REG_DROP_RETURN, value);
+    $display("[%0d] %s: DROP_RETURN %0d", now(), what, value);
+    if (value !== drops) begin
+      fail($sformatf("%s: DROP_RETURN %0d, expected %0d", what, value, drops));
+    end
+    @(negedge clk);
+  endtask
+
+  // A second return for quad 2 of sub-core 1's slot 2, gap cycles behind
+  // the return or reissue result that finished the quad
+  task automatic drop_after_finish(bit by_reissue, int gap);
+    localparam logic [8:0] TAG = {2'd1, 4'd2, 3'd2};
+    string what = $sformatf("%s, second return %0d cycles behind",
+                            by_reissue ? "quad 2 finished by a reissue result" : "quad 2 finished by its return",
+                            gap);
+    int finishing;
+    $display("[%0d] %s", now(), what);
+    restart();
+    issue_two_quads(1, 4'd2);
+    cycles(2);
+    mark_ports();
+
+    // finish quad 2, then return it once more
+    if (by_reissue) begin
+      put_return(TAG, 4'hF, 4'h7, 32'h25000000, return_data(1, 4'h7));
+      while (reissues_taken.size() == 0 && port_cycle - return_cycles[0] < 40) begin
+        @(negedge clk);
+      end
+      check_reissues({what, ", first return"}, 1, 1, reissue_word(1, 2, 2, 3, 4'b1000, 1));
+      if (reissues_taken.size() > 0 && reissues_taken[0].data !== {coordinate_word(3), 192'd0}) begin
+        fail($sformatf("%s: rsq_data %h, expected the coordinates of lane 3 alone", what,
+                       reissues_taken[0].data));
+      end
+      cycles(2);
+      put_return(TAG, 4'h8, 4'h8, 32'd0, return_data(2, 4'h8));
+      want_lanes(2, 4'h7, 1, 2'b00);
+      want_lanes(2, 4'h8, 2, 2'b01);
+    end else begin
+      put_return(TAG, 4'hF, 4'hF, 32'd0, return_data(1, 4'hF));
+      want_lanes(2, 4'hF, 1, 2'b00);
+    end
+    finishing = return_cycles.size() - 1;
+    cycles(gap - 1);
+    put_return(TAG, by_reissue ? 4'h8 : 4'hF, by_reissue ? 4'h0 : 4'h4, 32'h30303030,
+               return_data(3, by_reissue ? 4'h0 : 4'h4));
+    cycles(40);
+
+    // check reissues, credits and the drop count
+    check_reissues(what, by_reissue, by_reissue, reissue_word(1, 2, 2, 3, 4'b1000, 1));
+    if (!by_reissue && gap > 1) begin
+      check_credits(what, 0, 2, 6, 6);
+    end else begin
+      check_credits(what, 0, finishing + 2, 6, 8);
+    end
+    if (credit_cycles.size() == finishing + 2) begin
+      $display("[%0d] %s: returns in cycles 0 and %0d, credits in cycles %0d and %0d, %0d reissues offered",
+               now(), what, return_cycles[finishing + 1] - return_cycles[finishing],
+               credit_cycles[finishing] - return_cycles[finishing],
+               credit_cycles[finishing + 1] - return_cycles[finishing], offer_cycles.size());
+    end
+    expect_drops(what, 1);
+
+    // finish the slot with quad 6
+    put_return({2'd1, 4'd2, 3'd6}, 4'hF, 4'hF, 32'd0, return_data(4, 4'hF));
+    want_lanes(6, 4'hF, 4, 2'b00);
+    check_slot(1, 4'd2, what);
+  endtask
+
+  // A return for quad 2 of sub-core 2's slot 3 while its reissue is queued
+  task automatic drop_while_queued();
+    localparam logic [8:0] TAG = {2'd2, 4'd3, 3'd2};
+    string what = "quad 2 queued for reissue";
+    logic [63:0] reissue = reissue_word(2, 3, 2, 3, 4'b1100, 1);
+    $display("[%0d] %s, second return 40 cycles behind", now(), what);
+    restart();
+    @(negedge clk);
+    manual_rsq_ready = 1'b0;
+    issue_two_quads(2, 4'd3);
+    cycles(2);
+    mark_ports();
+
+    // return lanes 2 and 3 missing, then once more while the reissue waits
+    put_return(TAG, 4'hF, 4'h3, 32'h25250000, return_data(1, 4'h3));
+    cycles(39);
+    put_return(TAG, 4'hF, 4'hE, 32'h30303030, return_data(2, 4'hE));
+    cycles(30);
+    check_reissues(what, 1, 0, reissue);
+    check_credits(what, 0, 2, 6, 8);
+    expect_drops(what, 1);
+
+    // raise rsq_ready and expect one reissue
+    @(negedge clk);
+    manual_rsq_ready = 1'b1;
+    cycles(30);
+    $display("[%0d] %s: %0d reissues left after rsq_ready rose", now(), what,
+             reissues_taken.size());
+    check_reissues({what, ", rsq_ready high"}, 1, 1, reissue);
+    if (reissues_taken.size() > 0 && reissues_taken[0].data !== {coordinate_word(3), coordinate_word(2), 128'd0}) begin
+      fail($sformatf("%s: rsq_data %h, expected the coordinates of lanes 2 and 3", what,
+                     reissues_taken[0].data));
+    end
+
+    // return the reissue result, then finish the slot with quad 6
+    put_return(TAG, 4'hC, 4'hC, 32'd0, return_data(3, 4'hC));
+    cycles(30);
+    check_reissues({what, ", reissue result"}, 1, 1, reissue);
+    expect_drops({what, ", reissue result"}, 1);
+    put_return({2'd2, 4'd3, 3'd6}, 4'hF, 4'hF, 32'd0, return_data(4, 4'hF));
+    want_lanes(2, 4'h3, 1, 2'b00);
+    want_lanes(2, 4'hC, 3, 2'b01);
+    want_lanes(6, 4'hF, 4, 2'b00);
+    check_slot(2, 4'd3, what);
+  endtask
+
+  // Wait for the reissues taken since the mark to reach a count
+  task automatic wait_reissues_taken(int taken);
+    longint begin_cycle = now();
+    while (reissues_taken.size() < taken && now() - begin_cycle < 40) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // A reissue result for quad 3 of sub-core 0's slot 6, one cycle behind the
+  // return of quad 6, that misses again. Its LOD is looked up while quad 6
+  // leaves the FIFO.
+  task automatic reissue_behind_return();
+    localparam logic [8:0] TAG = {2'd0, 4'd6, 3'd3};
+    string what = "reissue result of quad 3 one cycle behind the return of quad 6";
+    logic [63:0] first_reissue = reissue_word(0, 6, 3, 3, 4'b1000, 1);
+    logic [63:0] second_reissue = reissue_word(0, 6, 3, 4, 4'b1000, 2);
+    $display("[%0d] %s", now(), what);
+    restart();
+    issue_two_quads(0, 4'd6, 3'd3, 3'd6);
+    cycles(2);
+    mark_ports();
+
+    // miss lane 3 at clamp 2.3125, reissued at LOD 3
+    put_return(TAG, 4'hF, 4'h7, 32'h25000000, return_data(1, 4'h7));
+    wait_reissues_taken(1);
+    check_reissues({what, ", first return"}, 1, 1, first_reissue);
+    cycles(2);
+    mark_ports();
+
+    // return quad 6, then the reissue result missing lane 3 again at clamp 3.0
+    put_return({2'd0, 4'd6, 3'd6}, 4'hF, 4'hF, 32'd0, return_data(2, 4'hF));
+    put_return(TAG, 4'h8, 4'h0, 32'h30000000, return_data(3, 4'h0));
+    wait_reissues_taken(1);
+    check_reissues(what, 1, 1, second_reissue);
+    if (reissues_taken.size() > 0) begin
+      $display("[%0d] %s: second reissue lod %0d mask %b number %0d", now(), what,
+               reissues_taken[0].desc[35:32], reissues_taken[0].desc[39:36],
+               reissues_taken[0].desc[41:40]);
+      if (reissues_taken[0].data !== {coordinate_word(3), 192'd0}) begin
+        fail($sformatf("%s: rsq_data %h, expected the coordinates of lane 3 alone", what,
+                       reissues_taken[0].data));
+      end
+    end
+    check_credits(what, 0, 2, 6, 8);
+
+    // finish quad 3 with the second reissue's result
+    cycles(2);
+    put_return(TAG, 4'h8, 4'h8, 32'd0, return_data(4, 4'h8));
+    cycles(30);
+    check_reissues({what, ", second reissue result"}, 1, 1, second_reissue);
+    expect_drops(what, 0);
+    want_lanes(3, 4'h7, 1, 2'b00);
+    want_lanes(3, 4'h8, 4, 2'b01);
+    want_lanes(6, 4'hF, 2, 2'b00);
+    check_slot(0, 4'd6, what);
+  endtask
+
+  // A return one cycle behind a taken return of sub-core 0, while slot 3
+  // waits: first for slot 4's finished quad 6, which is dropped, then for
+  // slot 3's waiting quad 1, which is taken
+  task automatic stray_behind_taken();
+    string what = "finished quad 6 returned one cycle behind quad 2";
+    string other = "waiting quad 1 returned one cycle behind quad 5";
+    logic [63:0] reissue = reissue_word(0, 3, 1, 3, 4'b1100, 1);
+    $display("[%0d] %s, slot 3 waiting", now(), what);
+    restart();
+    issue_two_quads(0, 4'd4);
+    issue_two_quads(0, 4'd3, 3'd1, 3'd5);
+    cycles(2);
+    mark_ports();
+
+    // finish quad 6 of slot 4
+    put_return({2'd0, 4'd4, 3'd6}, 4'hF, 4'hF, 32'd0, return_data(1, 4'hF));
+    cycles(10);
+
+    // take quad 2, with a return for the finished quad 6 right behind it
+    put_return({2'd0, 4'd4, 3'd2}, 4'hF, 4'hF, 32'd0, return_data(2, 4'hF));
+    put_return({2'd0, 4'd4, 3'd6}, 4'hF, 4'h4, 32'h30303030, return_data(3, 4'h4));
+    cycles(40);
+    check_reissues(what, 0, 0, 64'd0);
+    check_credits(what, 0, 3, 6, 8);
+    expect_drops(what, 1);
+    want_lanes(6, 4'hF, 1, 2'b00);
+    want_lanes(2, 4'hF, 2, 2'b00);
+    check_slot(0, 4'd4, what);
+
+    // take quad 5 of slot 3, with a return for its waiting quad 1 right behind
+    $display("[%0d] %s", now(), other);
+    clear_lanes();
+    mark_ports();
+    put_return({2'd0, 4'd3, 3'd5}, 4'hF, 4'hF, 32'd0, return_data(4, 4'hF));
+    put_return({2'd0, 4'd3, 3'd1}, 4'hF, 4'h3, 32'h25250000, return_data(5, 4'h3));
+    wait_reissues_taken(1);
+    check_reissues(other, 1, 1, reissue);
+    if (reissues_taken.size() > 0 && reissues_taken[0].data !== {coordinate_word(3), coordinate_word(2), 128'd0}) begin
+      fail($sformatf("%s: rsq_data %h, expected the coordinates of lanes 2 and 3", other,
+                     reissues_taken[0].data));
+    end
+    check_credits(other, 0, 2, 6, 8);
+
+    // finish quad 1 of slot 3 with its reissue result
+    cycles(2);
+    put_return({2'd0, 4'd3, 3'd1}, 4'hC, 4'hC, 32'd0, return_data(6, 4'hC));
+    cycles(30);
+    check_reissues({other, ", reissue result"}, 1, 1, reissue);
+    expect_drops(other, 1);
+    want_lanes(5, 4'hF, 4, 2'b00);
+    want_lanes(1, 4'h3, 5, 2'b00);
+    want_lanes(1, 4'hC, 6, 2'b01);
+    check_slot(0, 4'd3, other);
+  endtask
+
+  task automatic test_drops();
+    for (int gap = 1; gap <= 3; gap++) begin
+      drop_after_finish(1'b0, gap);
+    end
+    for (int gap = 1; gap <= 2; gap++) begin
+      drop_after_finish(1'b1, gap);
+    end
+    drop_while_queued();
+    stray_behind_taken();
+    reissue_behind_return();
+  endtask
+
+  // A read of CTRL with an rst_n pulse after the clk side has read it
+  task automatic read_across_pulse(real offset, real width, output int in_window);
+    logic [31:0] rdata;
+    realtime     request_time;
+    realtime     fall;
+    int          fall_edge;
+    string       acks = "";
+    reg_write(REG_CTRL, 32'd2);
+    ack_times.delete();
+    ack_edges.delete();
+    ack_data.delete();
+    fork
+      reg_read(REG_CTRL, rdata);
+      begin
+        wait (cfg_req === 1'b1);
+        request_time = $realtime;
+        wait_off_clk_edge(offset);
+        fall = $realtime;
+        fall_edge = cfg_edge_count;
+        rst_n = 1'b0;
+        wait_off_clk_edge(width);
+        rst_n = 1'b1;
+      end
+    join
+
+    // An acknowledge before the hold starts carries the word read before the
+    // reset. A later one comes from the access served again, which reads the
+    // reset value.
+    in_window = 0;
+    foreach (ack_times[k]) begin
+      int          after = ack_edges[k] - fall_edge;
+      bit          early = (ack_times[k] < fall) || (after <= 3);
+      logic [31:0] want = early ? 32'd2 : 32'd3;
+      in_window += early;
+      acks = {acks, $sformatf(" at %0.1f ns (edge %0d after the fall) data %h", ack_times[k] - request_time,
+                              after, ack_data[k])};
+      if (ack_data[k] !== want) begin
+        fail($sformatf("%0.1f ns rst_n pulse %0.1f ns after the request: acknowledge %0.1f ns after the request, %0d cfg_clk edges after the fall, with cfg_rdata %h, expected %h",
+                       width, offset, ack_times[k] - request_time, after, ack_data[k], want));
+      end
+    end
+    $display("[%0d] %0.1f ns rst_n pulse %0.1f ns after a read of CTRL: acknowledge%s, read %h",
+             now(), width, offset, acks, rdata);
+    cycles(30);
+  endtask
+
+  // Drops on slots 8 to 15, one a cycle while streaming is set
+  task automatic stream_drops();
+    int n = 0;
+    @(negedge clk);
+    while (streaming) begin
+      if (port_credits > 0) begin
+        put_return({2'(n), 4'(8 + n % 8), 3'(n % 8)}, 4'hF, 4'hF, 32'd0, return_data(n, 4'hF));
+        n++;
+      end else begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  // A clearing write to DROP_RETURN under a stream of drops, with or
+  // without a cfg_rst_n pulse that also drops the request
+  task automatic clear_across_pulse(real offset, real width, bit pulse, output int count,
+                                    output int after_pulse);
+    logic [31:0] value;
+    realtime     request_time;
+    realtime     fall;
+    mark_ports();
+    streaming = 1'b1;
+    fork
+      stream_drops();
+      begin
+        cycles(20);
+        fork
+          reg_write(REG_DROP_RETURN, 32'd0);
+          begin
+            wait (cfg_req === 1'b1);
+            request_time = $realtime;
+            wait_off_clk_edge(offset);
+            fall = $realtime;
+            if (pulse) begin
+              cfg_rst_n = 1'b0;
+              cfg_abort = 1'b1;
+              wait_off_clk_edge(width);
+              cfg_rst_n = 1'b1;
+              cfg_abort = 1'b0;
+            end
+          end
+        join
+        #(request_time + 80.0 - $realtime);
+        streaming = 1'b0;
+      end
+    join
+    cycles(30);
+    reg_read(REG_DROP_RETURN, value);
+    count = int'(value);
+    after_pulse = 0;
+    foreach (return_times[k]) begin
+      after_pulse += (return_times[k] > fall);
+    end
+  endtask
+
+  // Pulse offsets after a clearing write's request, in ns, densest where the
+  // clk side comes out of the handshake reset before cfg_clk drops the request
+  localparam real CLEAR_OFFSETS [8] = '{17.1, 19.5, 19.8, 20.1, 20.4, 20.7, 21.6, 23.1};
+
+  task automatic test_reset_pulses();
+    int trials = 0;
+    int early = 0;
+
+    // pulse rst_n during reads of CTRL
+    for (int step = 0; step < 11; step++) begin
+      for (int w = 0; w < 4; w++) begin
+        real width = (w == 0) ? 0.3 : (w == 1) ? 1.0 : (w == 2) ? 2.0 : 4.0;
+        int  in_window;
+
+        // shift the request against clk by 0.285 ns a cfg_clk cycle
+        repeat (trials % 4) @(posedge cfg_clk);
+        read_across_pulse(14.2 + step, width, in_window);
+        trials++;
+        early += in_window;
+      end
+    end
+    $display("[%0d] %0d reads across an rst_n pulse, %0d acknowledges before the hold", now(), trials,
+             early);
+
+    // pulse cfg_rst_n after clearing writes, each beside a run without a pulse
+    for (int step = 0; step < 8; step++) begin
+      for (int w = 0; w < 2; w++) begin
+        real offset = CLEAR_OFFSETS[step];
+        real width = (w == 0) ? 0.3 : 1.0;
+        int  reference;
+        int  count;
+        int  after_pulse;
+        clear_across_pulse(offset, width, 1'b0, reference, after_pulse);
+        clear_across_pulse(offset, width, 1'b1, count, after_pulse);
+        $display("[%0d] %0.1f ns cfg_rst_n pulse %0.1f ns after a clearing write: DROP_RETURN %0d, %0d without the pulse, %0d drops sent after it",
+                 now(), width, offset, count, reference, after_pulse);
+        if (count < after_pulse || count < reference - 2) begin
+          fail($sformatf("%0.1f ns cfg_rst_n pulse %0.1f ns after a clearing write: DROP_RETURN %0d, but %0d drops came after the pulse and %0d counted without it, so the write cleared it twice",
+                         width, offset, count, after_pulse, reference));
+        end
+      end
+    end
+  endtask
+
   // register, value written, value read back
   localparam int RW_CHECKS = 14;
   localparam logic [69:0] RW_TABLE [RW_CHECKS] = '{
@@ -1549,9 +2303,12 @@ module tru_tb;
     end
     void'($urandom(seed));
     $display("test %s, cases tests/cases/%s, clk %0.3f ns", test, name, period_ns);
-    load_cases(name);
-    if (phase_count() == 0) begin
-      fail($sformatf("no cases read for %s", name));
+    manual = (test == "drops" || test == "reset_pulses");
+    if (!manual) begin
+      load_cases(name);
+      if (phase_count() == 0) begin
+        fail($sformatf("no cases read for %s", name));
+      end
     end
 
     power_up();
@@ -1562,6 +2319,8 @@ module tru_tb;
       "random":    test_random();
       "directed":  test_directed();
       "feedback":  test_feedback();
+      "drops":     test_drops();
+      "reset_pulses": test_reset_pulses();
       "park":      test_park();
       "reset":     test_reset();
       "registers": test_registers();

@@ -193,9 +193,6 @@ index); the slices inside it run from RTL.
   in an earlier build (06bd38e); in this session's build on T27 they
   differ at both levels. The cause of the earlier pair was not found.
 - Release 1.0 has not been made: the top is not signed off.
-- A reading of the RTL suggests the six-cycle credit loop may not
-  hold when a forced descriptor write holds back the return head; it was
-  not tested.
 - Seven mutants survive: four change no output under the interface's rules
   and three change only what it leaves open (`runs/own_checks.rst`).
 - `signoff/pending` lists these misses under the project's own keys, and

@@ -369,7 +369,7 @@ are on M9.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that brings the return-drop and
+The RTL is frozen at commit e3ca65e, which brings the return-drop and
 register-port repairs (design review, C3), the last commit that changes
 ``rtl/``. They add the slice input ``rsq_sent``, so both levels are laid out
 again from that commit rather than changed by an ECO. Every later change to

@@ -66,14 +66,16 @@ proc budget {reference patterns max min} {
 # buffer a short wire away. Measured at SS on LVT cells: clock to QN 49 ps,
 # BUFx4 with a short wire 33 ps, setup 17 ps. At FF: clock to QN 24 ps,
 # buffer 8 ps, hold 9 ps. The top clocks every register that times to or
-# from a south port within 50 ps of the slices' mean arrival at SS and FF,
-# the spread of its registers at FF in run T25. make flat-clock reads that
-# bound from stage_offset and fails on a stage register beyond it.
-#   input max  49 + 33 + 50 = 132, with 5% derate and wire margin: 150
-#   input min  (24 + 8) x 0.95 - 50 = -19.6: -20
-#   output max 33 + 17 + 50 = 100, with derate and wire margin: 120
-#   output min -(9 + 50) = -59: -60
-set stage_offset 50
+# from a south port within 20 ps of the slices' mean arrival at SS and FF.
+# make flat-clock reads that bound from stage_offset and fails on a stage
+# register beyond it. A wider bound costs the slice a hold buffer or more on
+# every south port (5,303 hold buffers and a south edge that no longer
+# routes at 50 ps).
+#   input max  49 + 33 + 20 = 102, with 5% derate and wire margin: 150
+#   input min  (24 + 8) x 0.95 - 20 = 10.4: 10
+#   output max 33 + 17 + 20 = 70, with derate and wire margin: 120
+#   output min -(9 + 20) = -29: -30
+set stage_offset 20
 set south_ports {ret_* rsq_* fbr_* evt_* ctl_* rst_n}
 
 # North ports pass the top without a register to its sub-core pins, whose
@@ -90,19 +92,19 @@ set scan_ports {scan_in* scan_out*}
 # Functional ports. In shift the top's stage shifts on the same clock, so
 # the minimums stay and the maximums take shift's 3 ns.
 if {$tru_mode eq "shift"} {
-  budget $core $south_ports 3000 {-20 -60}
+  budget $core $south_ports 3000 {10 -30}
   budget $core $north_ports 3000 0
 } else {
-  budget $core $south_ports {150 120} {-20 -60}
+  budget $core $south_ports {150 120} {10 -30}
   budget $core $north_ports 400 0
 }
 
 # Scan ports face the top's chain wiring on the south edge and take the
 # south budget. So does scan_en in shift, where it switches.
 if {$tru_mode eq "shift"} {
-  budget $core [concat $scan_ports scan_en] 3000 {-20 -60}
+  budget $core [concat $scan_ports scan_en] 3000 {10 -30}
 } else {
-  budget $core $scan_ports {150 120} {-20 -60}
+  budget $core $scan_ports {150 120} {10 -30}
 }
 
 # In the flow scan_en stays free, so that shift paths get hold repair.
@@ -110,6 +112,6 @@ if {$tru_mode eq "flow"} {
   # Drop the setup of scan_en in the flow rather than buffer the clock gates'
   # test enables for a 943 ps cycle. It switches only in shift, which times
   # it at 10 ns.
-  budget $core scan_en 150 -20
+  budget $core scan_en 150 10
   set_false_path -setup -from [get_ports scan_en]
 }

@@ -109,7 +109,7 @@ Registers of slices 2 and 3, mean      470.2      325.4
 Slice registers, latest from the pin   335.3      244.8      300
 Slice registers, skew in each slice    123.2      105.5      60
 Top registers, mean                    519.7      343.7
-Top registers off the slices' mean     -47.6 to   -61.1 to   50
+Top registers off the slices' mean     -47.6 to   -61.1 to   20
                                        +102.2     +73.9
 All 40,165 sinks, latest               600.9      441.4      595
 All sinks, skew                        168.1      157.6      100
@@ -118,7 +118,7 @@ All sinks, skew                        168.1      157.6      100
 The budgets are the implementation plan's split of the specification's
 insertion limit of 595 ps (250 ps to each slice pin, 300 ps inside the
 slice and 45 ps of margin) and of its skew limit of 100 ps over both
-levels. The 50 ps bound applies to the top's south stage registers (see
+levels. The 20 ps bound applies to the top's south stage registers (see
 Port budgets). Run T20 misses the insertion limit by 6 ps. Its skew is about the
 slices' own spread plus the 44 ps by which their pins differ on the routed
 trunk. The slices' mean is 492.5 ps at SS and 344.9 ps at FF. The mean
@@ -169,9 +169,9 @@ pins without a register.
 Edge   Input max Input min Output    Output    Derivation
                            max       min
 ====== ========= ========= ========= ========= ==========================================
-South  150 ps    -20 ps    120 ps    -60 ps    The top's register stage under the slice,
+South  150 ps    10 ps     120 ps    -30 ps    The top's register stage under the slice,
                                                one flop and one buffer, clocked within
-                                               50 ps of the slices' mean arrival at SS
+                                               20 ps of the slices' mean arrival at SS
                                                and FF.
 North  400 ps    0 ps      400 ps    0 ps      The sub-core's 330 ps, a gate and a buffer
                                                in the top's port band (35 ps at SS, 15 ps
@@ -181,7 +181,7 @@ North  400 ps    0 ps      400 ps    0 ps      The sub-core's 330 ps, a gate and
 
 A stage register is every top register that is timed to or from a slice's
 south port, through any logic. ``make flat-clock`` fails when one of them
-lies more than 50 ps from the slices' mean arrival at SS or at FF. In
+lies more than 20 ps from the slices' mean arrival at SS or at FF. In
 shift the slice's maximums are 3.0 ns and its minimums stay, and
 ``scan_en`` takes the south budget.
 

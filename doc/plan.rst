@@ -215,7 +215,7 @@ Slice clock pin to its sinks     300
 Margin                           45
 Insertion limit                  595
 Skew inside a slice              60
-Top south stage registers to     50
+Top south stage registers to     20
 the slices' mean arrival
 Skew limit, both levels          100
 ================================ ========

@@ -31,8 +31,8 @@ load_ff = 4
 [[timing.port]]
 name = ["ret_*", "rsq_*", "fbr_*", "evt_*", "ctl_*", "rst_n", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.020, 0.15]
-output_ns = [-0.060, 0.12]
+input_ns = [0.010, 0.15]
+output_ns = [-0.030, 0.12]
 
 [[timing.port]]
 name = ["iss_*", "rf_*"]
@@ -43,8 +43,8 @@ output_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["ret_*", "rsq_*", "fbr_*", "evt_*", "ctl_*", "rst_n", "scan_*"]
 modes = ["shift"]
-input_ns = [-0.020, 3.0]
-output_ns = [-0.060, 3.0]
+input_ns = [0.010, 3.0]
+output_ns = [-0.030, 3.0]
 
 [[timing.port]]
 name = ["iss_*", "rf_*"]

@@ -480,13 +480,16 @@ write.
 
 While ``cfg_rst_n`` is low, ``cfg_ack`` is low and the ``clk`` side of the
 handshake is cleared. Registers, counters and traffic on ``clk`` go on
-unchanged.
+unchanged. An access that the ``cfg_clk`` side had already passed to the
+``clk`` side when ``cfg_rst_n`` fell can still be performed, within three
+``clk`` cycles of the fall, and is not performed again.
 
 An access that has not been acknowledged and whose request is still high when
 a reset ends is served once after both domains are out of reset, within 20
 ``cfg_clk`` cycles. A write that the ``clk`` side had already performed before
 the reset is then performed again. An access whose request falls before a
-reset ends is not served after it. An access raised in the first ``cfg_clk``
+reset ends is not served after it, apart from one already passed to the
+``clk`` side when ``cfg_rst_n`` fell. An access raised in the first ``cfg_clk``
 cycle after ``cfg_rst_n`` rises is served normally.
 
 Where requests meet

@@ -2130,9 +2130,92 @@ module tru_tb;
     end
   endtask
 
+  // rising clk edges, to place a pulse against them
+  realtime clk_rise = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+
+  // A write of CTRL dropped by a cfg_rst_n pulse just after a cfg_clk edge
+  // early in its handshake, then a read and a write that are each served once
+  task automatic write_across_pulse(int edges, real offset, real width, output bit taken);
+    logic [31:0] rdata;
+    realtime     launch;
+    realtime     fall;
+    realtime     rise;
+    bit          in_flight;
+    int          fall_edge;
+    string       acks = "";
+    string       note = "";
+    // start from CTRL at 3
+    reg_write(REG_CTRL, 32'd3);
+    ack_times.delete();
+    ack_edges.delete();
+    ack_data.delete();
+    // The request goes to the clk side on the second cfg_clk edge after
+    // cfg_req rises. A clk edge between that edge and the fall may take the
+    // write before the reset reaches the clk side, and the write then counts
+    // as performed before the reset. Otherwise it must never be performed.
+    fork
+      reg_write(REG_CTRL, 32'd1);
+      begin
+        wait (cfg_req === 1'b1);
+        repeat (edges) @(posedge cfg_clk);
+        launch = $realtime;
+        wait_off_clk_edge(offset);
+        fall = $realtime;
+        fall_edge = cfg_edge_count;
+        in_flight = (edges >= 2) && (clk_rise > launch);
+        cfg_rst_n = 1'b0;
+        cfg_abort = 1'b1;
+        wait_off_clk_edge(width);
+        rise = $realtime;
+        cfg_rst_n = 1'b1;
+        cfg_abort = 1'b0;
+      end
+    join
+
+    // The read starts on the first cfg_clk edge after the reset ends.
+    reg_read(REG_CTRL, rdata);
+    taken = (rdata === 32'd1);
+    foreach (ack_times[k]) begin
+      acks = {acks, $sformatf(" at edge %0d after the fall with data %h", ack_edges[k] - fall_edge, ack_data[k])};
+    end
+    if (in_flight) begin
+      note = taken ? ", taken on a clk edge before the fall" : ", clk edge before the fall";
+    end
+    $display("[%0d] %0.1f ns cfg_rst_n pulse %0.1f ns after cfg_clk edge %0d of a write of CTRL%s: acknowledge%s",
+             now(), width, offset, edges, note, acks);
+    if (ack_times.size() != 1) begin
+      fail($sformatf("%0.1f ns cfg_rst_n pulse %0.1f ns after cfg_clk edge %0d of a dropped write: %0d acknowledges where the next read expects one:%s",
+                     width, offset, edges, ack_times.size(), acks));
+    end else if (ack_times[0] - rise > 20 * cfg_period_ns) begin
+      fail($sformatf("%0.1f ns cfg_rst_n pulse %0.1f ns after cfg_clk edge %0d of a dropped write: the next read served %0.1f ns after the reset ended",
+                     width, offset, edges, ack_times[0] - rise));
+    end
+    if (rdata !== 32'd3 && !(in_flight && taken)) begin
+      fail($sformatf("%0.1f ns cfg_rst_n pulse %0.1f ns after cfg_clk edge %0d of a dropped write of 1, with no clk edge between: CTRL reads %h, expected 3",
+                     width, offset, edges, rdata));
+    end
+
+    // check that a write after the reset takes effect once
+    ack_times.delete();
+    reg_write(REG_CTRL, 32'd2);
+    reg_read(REG_CTRL, rdata);
+    if (ack_times.size() != 2 || rdata !== 32'd2) begin
+      fail($sformatf("%0.1f ns cfg_rst_n pulse %0.1f ns after cfg_clk edge %0d of a dropped write: a write of 2 and a read of CTRL gave %0d acknowledges and read %h",
+                     width, offset, edges, ack_times.size(), rdata));
+    end
+  endtask
+
   // Pulse offsets after a clearing write's request, in ns, densest where the
   // clk side comes out of the handshake reset before cfg_clk drops the request
   localparam real CLEAR_OFFSETS [8] = '{17.1, 19.5, 19.8, 20.1, 20.4, 20.7, 21.6, 23.1};
+
+  // Pulse widths in ns for dropped writes, mostly shorter than a clk cycle
+  localparam int  WRITE_STEPS = 14;
+  localparam real WRITE_WIDTHS [8] = '{0.1, 0.3, 0.6, 0.2, 1.0, 0.4, 2.0, 0.5};
 
   task automatic test_reset_pulses();
     int trials = 0;
@@ -2172,6 +2255,26 @@ module tru_tb;
         end
       end
     end
+
+    // pulse cfg_rst_n just after the early edges of writes of CTRL
+    trials = 0;
+    early = 0;
+    for (int step = 0; step < WRITE_STEPS; step++) begin
+      for (int edges = 0; edges < 3; edges++) begin
+        real offset = 0.1 + 0.1 * (step % 6);
+        real width = WRITE_WIDTHS[(step + edges) % 8];
+        bit  taken;
+
+        // shift the request against clk by 0.285 ns a cfg_clk cycle
+        repeat (step % 7) @(posedge cfg_clk);
+        write_across_pulse(edges, offset, width, taken);
+        trials++;
+        early += taken;
+      end
+    end
+    reg_write(REG_CTRL, 32'd3);
+    $display("[%0d] %0d writes of CTRL dropped by a cfg_rst_n pulse, %0d taken before the reset", now(),
+             trials, early);
   endtask
 
   // register, value written, value read back

@@ -40,6 +40,30 @@ the check fails on its planted fault.
 Surviving mutants
 -----------------
 
+At commit a94626d, ``signoff run --only mutants`` leaves four mutants alive
+in the slice configuration (28 of 30 caught, 18 of 20 in control logic) and
+one in the top configuration (29 of 30, 20 of 20). The ``drops`` run's
+cases with a stray or a reissue result right behind a taken return catch
+the slot tracker's two mutants of the look-ahead verdict, and the
+``reset_pulses`` run's dropped writes across a ``cfg_rst_n`` pulse catch a
+stuck second stage of the ``cfg_rst_n`` synchronizer into ``clk``.
+
+============= ===== ======================================================= ========================================
+Configuration Draw  Mutant                                                  Outcome
+============= ===== ======================================================= ========================================
+Slice         5     ``slot_q == 4'(s)`` stuck at 1 in the register-write    Survives, changes order and latency
+                    arbiter                                                 (as draw 4 below)
+Slice         10    ``!rsq_valid_q`` stuck at 1 in the readout hint         Survives, changes timing (as draw 10)
+Slice         94    ``valid_q[1]`` stuck at 0 in the forward from the       Survives, unreachable (as draw 91)
+                    second buffer entry
+Slice         95    Address compare of the second buffer entry stuck at 0   Survives, unreachable (as draw 92)
+Top           27    A constant bit of the second buffer entry's forwarded   Survives, unreachable (as draw 26)
+                    data inverted, slice 1
+============= ===== ======================================================= ========================================
+
+The draws and arguments below are those of the runs before the return-drop
+and register-port repairs. They hold for the same mutations above.
+
 The last recorded sign-off runs left seven mutants alive in the slice
 configuration and four in the top configuration. Two bench checks were
 added for them, each at the end of an existing run.

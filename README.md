@@ -95,7 +95,7 @@ extracted layout.
 | Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T27, `make check-channels` |
 | SLVT share | at most 35% of cells | slice 6.59%, top 5.95% (pass) | runs 26 and T27, `make check-slvt` |
 | Coverage, lines and branches | 90% | pass at both levels, frozen and late change | sign-off |
-| Mutants, all and control | 26 of 30, 14 of 20 | slice 28 and 17, top 28 and 20 | `signoff run --only mutants` |
+| Mutants, all and control | 26 of 30, 14 of 20 | slice 28 and 18, top 29 and 20 (commit a94626d) | `signoff run --only mutants` |
 
 
 ## What you need
@@ -117,7 +117,7 @@ top's early sign-off on its netlist. A clean clone passed it at commit
 
 | Command | What it does |
 |---|---|
-| `make bench` | Builds the testbench with Verilator and runs its eight runs |
+| `make bench` | Builds the testbench with Verilator and runs its ten runs |
 | `make cases` | Regenerates the test cases in `tests/cases/` from the reference model |
 | `make model` | Runs the Murphi protocol models (a few minutes; not in CI) |
 | `make place-tru_slice` | Synthesis, floorplan, power grid, scan and placement of the slice |
@@ -193,7 +193,14 @@ index); the slices inside it run from RTL.
   in an earlier build (06bd38e); in this session's build on T27 they
   differ at both levels. The cause of the earlier pair was not found.
 - Release 1.0 has not been made: the top is not signed off.
-- Seven mutants survive: four change no output under the interface's rules
-  and three change only what it leaves open (`runs/own_checks.rst`).
+- With `test_mode` high, where the reset synchronizers are bypassed, a
+  `cfg_rst_n` pulse that only `clk` sees while the two sides of the
+  register port link again after an earlier reset leaves the port
+  unanswered until the next reset (a stand-alone sweep of double pulses;
+  single pulses pass in both modes). Register access in test mode is
+  outside functional use; the bench does not run it.
+- Five mutants survive: three change no output under the interface's rules
+  and two change only order or timing that it leaves open
+  (`runs/own_checks.rst`).
 - `signoff/pending` lists these misses under the project's own keys, and
   the frozen check's stop under `tru_eco:frozen`.

@@ -85,6 +85,9 @@ E28  late change on 26,     105.4 x 164.2  ECO, local       +12.9     0         
      routed locally, local                 route, final,
      round                                 GDS, sign-off
                                            (PASS)
+27a  new freeze e3ca65e,    105.4 x 164.2  global route,    ..        ..        ..        627      ..    ..     slice_run27
+     south minimums at 50                  fail (overflow)
+     ps bound
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Run 23's figures are sign-off's on its extracted final layout (setup at
@@ -205,6 +208,10 @@ T27  T25's route, ECO with      449.3 x 224.6 ECO, local       -69.0     -0.46  
      round, run 26's views                    GDS, sign-off
 T28p T25's scan database,       449.3 x 224.6 global route     -119.0    -4.27     18.1%  top_t27
      timing-driven placement
+T28  new freeze e3ca65e, run    449.3 x 224.6 placed, stopped  +6.3      0         17.4%  slice_run27
+     27's placement views                     (the tree needs
+                                              the slice's
+                                              final views)
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T27 runs the ECO stage and the local round of commit 11c2221 on T25's

@@ -138,6 +138,12 @@ report_insertion
 report_stage 7_eco
 report_worst_slack -min
 report_tns -min
+# Leave router markers to the local round where one follows, since it
+# routes their nets again; a round without a successor must end clean.
+if {$markers && $::env(ECO_LOCAL_NEXT)} {
+  puts "ECO: $markers markers left to the local round"
+  set markers 0
+}
 if {$markers || $antenna_nets} {
   error "The ECO's routing left $markers markers and $antenna_nets antenna nets"
 }

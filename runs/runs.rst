@@ -88,6 +88,9 @@ E28  late change on 26,     105.4 x 164.2  ECO, local       +12.9     0         
 27a  new freeze e3ca65e,    105.4 x 164.2  global route,    ..        ..        ..        627      ..    ..     slice_run27
      south minimums at 50                  fail (overflow)
      ps bound
+27   27a, stage at 20 ps    105.4 x 164.2  ECO stage,       met       0         -14.5     0        7     56.0%  slice_run27
+     (b40e90d)                             stopped (7
+                                           markers)
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Run 23's figures are sign-off's on its extracted final layout (setup at

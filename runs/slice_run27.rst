@@ -38,5 +38,41 @@ placement                       setup +38.7 ps
 clock tree                      mean arrival 259.1 ps at SS, 158.3 ps at
                                 FF; setup +4.0 ps after repair; 2,631
                                 hold endpoints, 3,590 hold buffers
-global route                    no overflow in the first route
+global route                    no overflow in the first route; setup
+                                -61.9 ps before repair, +0.4 ps after
+detailed route                  46.1 minutes at 8 threads, peak 16.2 GB,
+                                2 markers (``clk`` beside ``rsq_data[122]``
+                                and ``rsq_data[123]`` on M5 at the south
+                                edge, as in runs 22 to 25)
+ECO stage, before (extracted)   setup -61.7 ps, hold -3.4 ps; worst
+                                endpoint ``u_tracker.state_q[34][0]_reg``
+ECO stage, repairs              6 scan outputs buffered, 1 long wire
+                                buffered, 5 drivers up for slew, 57 cells
+                                resized for setup (repair's own estimate
+                                -65.1 to +14.6 ps, last at ``head_count``),
+                                300 hold buffers: 731 cells new, resized
+                                or moved
+ECO stage, full reroute         36,721 wires destroyed; 7 markers after
+                                the last pass (about 45 minutes at 8
+                                threads)
+ECO stage, after (extracted)    setup met, hold -14.5 ps (TNS -20.6 ps);
+                                insertion 314.9 ps, skew 69.6 ps at SS;
+                                utilization 56.0%
 =============================== =========================================
+
+The ECO stage then stopped on its own check, as it is written to do when
+markers remain::
+
+  Error: eco.tcl, 143 The ECO's routing left 7 markers and 0 antenna nets
+
+Its markers are meant for the local round that follows it
+(``7_eco_local`` reads ``reports/7_eco_drc.rpt`` and routes their nets
+again), but a failed stage now removes its database, so ``make`` stopped
+with no ``7_eco.odb`` for that round to start from. Runs 25 and 26 went on
+from such a stage only because ``make -o`` kept its database. The ECO
+stage now leaves its markers to the local round wherever one follows
+(``ECO_LOCAL_NEXT``, set by ``flow/flow.mk`` from ``FINAL_FROM``), and the
+local round keeps its own check for a clean route. Run 27 was started again
+from its route with that stage; its local round, final stage, views and
+sign-off had not ended when these records were written, so the slice of
+the new freeze is not signed off.

@@ -11,79 +11,73 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 
 <img src="doc/images/tru_slice_routed.png" width="260" alt="Routed tru_slice">
 
-*The routed slice of run 26 (`build/tru_slice/8_final.odb`, drawn by
+*The routed slice of run 26, of the RTL before e3ca65e (`build/tru_slice/8_final.odb`, drawn by
 `scripts/layout_picture.py`): the three 64x256 SRAMs in the west column,
 the rows above staging bank 0 cut back, the north pins east of the column
 and the descriptor SRAM with the LOD decision's fence at the south-east.
 The routed block of run T27 is `doc/images/tru_routed.png`.*
 
-**Status: not signed off.** The slice (run 26) and the late change on it
-(run E28) have a SIGNOFF PASS; the top does not. The newest figures come
-from runs 26, E28 and T27, built in the checkout's build folder (T27 from
-run T25's route of `make signoff` at commit 06bd38e, with the scripts of
-commit 11c2221), not from one `make signoff` on a clean checkout.
+**Status: not signed off.** The RTL is frozen again at commit e3ca65e
+(the implementation plan, section RTL freeze): returns are judged when they
+leave the slice's input FIFO, against quad states that the new slice input
+`rsq_sent` completes, and the register port serves each access once across
+a reset of either domain (design review, entries C3-1 to C3-4). Slice run 27
+is the only layout of that RTL. The late change and the top have not been
+laid out from it: runs E28 and T27 below are of the RTL before e3ca65e and
+stay as records, not as figures of the design.
 
-- Slice, run 26 (`runs/slice_run26.rst`): **SIGNOFF PASS**, 29 passed.
-  Setup +12.8 ps at SS, hold +0.7 ps at FF, port skew 46.5 ps at FF
-  against 47.15, clock skew 87.1 ps, no slew pin over (worst 319 of 320
-  ps), routing, drc and lvs clean. The margins are thin.
-- Late change E28 on run 26 (`runs/eco.rst`): **SIGNOFF PASS**
-  (`signoff/tru_slice_eco.toml`), 30 passed. The change is now routed
-  locally (every untouched net keeps its frozen wire), then repaired in a
-  local second round: setup +12.9 ps, hold +1.6 ps, 0 markers, frozen
-  passes every item, 0 of the 37,471 untouched cells moved (goal at most
-  1,876), 356 cells added, 288 removed.
+- Slice, run 27 (`runs/slice_run27.rst`), the new freeze: not signed off.
+  Built by `make` from an empty build folder; 31,032 cells after
+  synthesis, no global-route overflow, detailed route with 2 markers, then
+  the flow's ECO stage on the extracted route: setup met, hold -14.5 ps
+  (TNS -20.6 ps), 7 markers, utilization 56.0%. That stage stopped on its
+  markers and a failed stage removes its database, so the local round that
+  would route those nets again never ran; the stage now leaves its markers
+  to the local round. The local round, the final stage, the views and the
+  sign-off of run 27 had not ended when this was written. Run 27a, with the
+  south-port minimums of a 50 ps bound on the top's stage registers, put
+  5,303 hold buffers at the south pins and overflowed the global route.
+- Slice, run 26 (`runs/slice_run26.rst`), of the RTL before e3ca65e:
+  SIGNOFF PASS, 29 passed; setup +12.8 ps, hold +0.7 ps, port skew 46.5 ps
+  at FF.
+
+Of the RTL before e3ca65e (records only):
+
+- Late change E28 on run 26 (`runs/eco.rst`): SIGNOFF PASS
+  (`signoff/tru_slice_eco.toml`), 30 passed; setup +12.9 ps, hold +1.6 ps,
+  0 of the 37,471 untouched cells moved (goal at most 1,876).
 - Top, run T27 (`runs/top_t27.rst`) with run 26's views: SIGNOFF FAIL, 27
-  passed; failed: slack, electrical, record. Setup -69.0 ps at SS (21
-  endpoints; T26 -151.1), the feedback writer's pick from `hold_mask`,
-  whose cone runs about 970 ps along the strip from x = 67 to 376 um and
-  back; output setup -48.5 ps at `l1_valid`; hold -6.3 ps at FF (9 scan
-  inputs); 15 slew pins at SS. Clocks now pass (clock slew 34.1 ps at TT,
-  port skew at most 31.7 ps); drc, lvs, routing, levels and IR (0.97%)
-  pass.
-- Flat, on runs 26 and T27 (`make flat-timing`, `make flat-clock`):
-  setup -69.0 ps at SS, hold -3.7 ps at SS and -11.2 ps at FF (slice 0's
-  `rsq_data` into the reissue arbiter's skid registers); insertion 602.2
-  ps (fails 595; T26 574.3) and skew 151.3 ps at SS (fails 100): the top's
-  latest gated registers are 112.7 ps after the slices' mean. On E28 and
-  T27: setup -69.0 ps, hold -3.6 ps at SS and -11.1 ps at FF; insertion 602.2 ps and skew
-  151.4 ps at SS.
-- Top with the late change (T27 with E28, `signoff/tru_eco.toml`):
-  SIGNOFF FAIL, 27 passed; failed: slack and electrical (T27's own
-  misses), record (figures of an earlier top; a `--record` run renewed
-  them in `runs/signoff.csv`); open: frozen (signoff stops
-  on a top layout that the change leaves as frozen, a `tool:` row;
-  `make eco-top-unchanged` stands in and passes). Levels, drc, lvs, clocks
-  and IR (0.97%) pass.
-- Own checks on runs 26 and T27: scan shift and four-state at the top,
-  channels and SLVT (6.59% slice, 5.95% top) pass; the slice's own checks
-  stand from run 26. `make handoff` and its ECO variant built the hand-off
-  views (24 each) on runs 26 and T27 and on E28 and T27.
+  passed; failed: slack, electrical, record. Setup -69.0 ps at SS (the
+  feedback writer's pick from `hold_mask`, whose cone runs about 970 ps
+  along the strip), output setup -48.5 ps at `l1_valid`, hold -6.3 ps at
+  FF (9 scan inputs), 15 slew pins at SS; clocks, drc, lvs, routing,
+  levels and IR (0.97%) pass.
+- Flat, on runs 26 and T27: setup -69.0 ps at SS, hold -11.2 ps at FF
+  (slice 0's `rsq_data` into the reissue arbiter's skid registers),
+  insertion 602.2 ps (fails 595) and skew 151.3 ps at SS (fails 100). The
+  check of the top's south stage registers against 20 ps, which `make
+  flat-clock` now makes, has not run on any layout.
+- Top with the late change (T27 with E28): SIGNOFF FAIL, 27 passed, T27's
+  misses; signoff's frozen check stops on a top that the change leaves as
+  frozen (a `tool:` row), and `make eco-top-unchanged` stands in.
 
-The RTL was frozen at commit 8cf133e (the implementation plan, section RTL
-freeze). Two changes followed: each staging bank now merges its own read
-data (commit 252408a, proved equivalent to the frozen file by `make
-staging-equiv` and reviewed, entry C1-1 of the design review), and the
-feedback writer's input record loads whenever its register may take one,
-so that its clock gates' enable comes from two flops (commit 0a750b3; the
-record is read only with its valid bit, and the bench, coverage and
-mutants pass at the top).
 `signoff/pending` lists every known miss.
 
 ## Targets and results
 
 "Bench" is the testbench's workload run (`+test=workload`). Timing is at
 SS with 5% derates and 30 ps of setup uncertainty, from sign-off on the
-extracted layout.
+extracted layout. Figures of runs 26, E28 and T27 are of the RTL before
+e3ca65e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Return throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
-| Reissue throughput | 1000 quads per 1000 cycles | 1000, frozen and late change | bench |
-| Fallback latency | at most 9 cycles | 8, frozen and late change | bench |
-| Setup at 943 ps, slice | slack not negative | +12.8 ps (run 26, passes); late change +12.9 ps (E28, passes) | runs 26 and E28, sign-off |
-| Hold, slice | slack not negative | +0.7 ps at FF (run 26, passes); late change +1.6 ps (E28, passes) | runs 26 and E28, sign-off |
-| Setup and hold, top | slack not negative | setup -69.0 ps at SS (21 endpoints), output setup -48.5 ps (`l1_valid`), hold -6.3 ps at FF (9 endpoints) | run T27, sign-off |
+| Return throughput | 1000 quads per 1000 cycles | 1000 at e3ca65e; late change 1000 (E28, RTL before e3ca65e) | bench |
+| Reissue throughput | 1000 quads per 1000 cycles | 1000 at e3ca65e; late change 1000 (E28) | bench |
+| Fallback latency | at most 9 cycles | 8 at e3ca65e; late change 8 (E28) | bench |
+| Setup at 943 ps, slice | slack not negative | run 27: met at its ECO stage (flow's extraction, not signed off); +12.8 ps in run 26 and +12.9 ps in E28 (RTL before e3ca65e) | run 27 flow; runs 26 and E28, sign-off |
+| Hold, slice | slack not negative | run 27: -14.5 ps after its ECO stage, before the local round; +0.7 ps in run 26 and +1.6 ps in E28 (RTL before e3ca65e) | run 27 flow; runs 26 and E28, sign-off |
+| Setup and hold, top | slack not negative | not laid out from e3ca65e; T27 (RTL before it): setup -69.0 ps at SS, output setup -48.5 ps (`l1_valid`), hold -6.3 ps at FF | run T27, sign-off |
 | Flat timing | setup at SS, hold at SS and FF | setup -69.0 ps, hold -3.7 ps at SS and -11.2 ps at FF; with E28 -69.0, -3.6 and -11.1 ps | `make flat-timing` on 26 and T27, and on E28 and T27 |
 | Clock insertion | at most 595 ps | flat 602.2 ps at SS (fails; T26 574.3 ps); slice 272.0 ps mean from its pin (run 26) | `make flat-clock` on 26 and T27; sign-off |
 | Clock skew | at most 100 ps | flat 151.3 ps at SS (fails), 107.4 ps at FF; slice 87.1 ps (run 26) | `make flat-clock` on 26 and T27; sign-off |
@@ -113,7 +107,7 @@ needs. It runs the floorplan check on its good and bad cases, `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the slice flow
 through placement with its early sign-off and floorplan check, and the
 top's early sign-off on its netlist. A clean clone passed it at commit
-56120ae (empty HOME, 7 of 7 steps in about 13 minutes).
+e2a91a8 (empty HOME, 7 of 7 steps in about 11 minutes).
 
 | Command | What it does |
 |---|---|
@@ -164,6 +158,15 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
+- The slice of the new freeze (run 27) has not reached its local ECO
+  round, final stage or sign-off; the late change and the top have not
+  been laid out from e3ca65e. The items below that name runs 26, E28 or
+  T27 are of the RTL before it.
+- `make flat-clock` now fails when a top register timed to or from a
+  slice's south port lies more than 20 ps from the slices' mean arrival;
+  it has not run on a layout. T27's top registers lay from -25.6 to
+  +112.7 ps off that mean, so the top's tree has to hold its stage
+  registers closer than it does.
 - Top setup (run T27): -69.0 ps on the feedback writer's pick
   (`hold_mask` into `hold_mask` and the input register), whose cone runs
   about 970 ps along the strip from x = 67 to 376 um and back, one part

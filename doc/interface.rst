@@ -429,19 +429,20 @@ Bits outside the fields read as zero and are ignored on writes. The four
 counters stop at 0xFFFFFFFF. RC: a read leaves the count, and any write clears
 it. A clearing write wins over an event in the same cycle. ``PARKED`` counts
 each quad once when it is parked. ``STATUS.list_full`` is high exactly while
-``FB_WPTR`` equals ``FB_SIZE``, so it reads 1 after reset. Keep ``FB_WPTR``
-no higher than ``FB_SIZE``, also when you write ``FB_SIZE``. The list address ``FB_BASE + FB_WPTR`` wraps at
-37 bits. ``flush_busy`` is high from a ``FLUSH`` write
-until every record of a return whose credit came back on ``ret_credit`` at
-least 31 cycles before ``cfg_req`` rose for that write is in the list or
-lost, provided that since that return no flush was busy, ``l1_ready`` stayed
-high and the cache was not clearing after a reset. Records wait in the slices
-while a flush is busy, and a slice drops and counts them once it holds four.
-A ``FLUSH`` write while a flush is busy is not sure to cover them, so write
-``FLUSH`` again after ``flush_busy`` reads 0. Change ``CTRL``, ``FB_BASE_*``, ``FB_SIZE`` and ``FB_WPTR``
-only while no sample is in flight and no flush is busy. A list write already
-offered on ``l1`` keeps its address and index. Records written later use the
-registers as they are then.
+``FB_WPTR`` equals ``FB_SIZE``, so it reads 1 after reset. Keep ``FB_WPTR`` no
+higher than ``FB_SIZE``, also when you write ``FB_SIZE``. The list address
+``FB_BASE + FB_WPTR`` wraps at 37 bits. Change ``CTRL``, ``FB_BASE_*``,
+``FB_SIZE`` and ``FB_WPTR`` only while no sample is in flight and no flush is
+busy. A list write already offered on ``l1`` keeps its address and index.
+Records written later use the registers as they are then.
+
+``flush_busy`` is high from a ``FLUSH`` write until every record of a return
+whose credit came back on ``ret_credit`` at least 31 cycles before ``cfg_req``
+rose for that write is in the list or lost, provided that since that return no
+flush was busy, ``l1_ready`` stayed high and the cache was not clearing after
+a reset. Records wait in the slices while a flush is busy, and a slice drops
+and counts them once it holds four. A ``FLUSH`` write while a flush is busy is
+not sure to cover them, so write ``FLUSH`` again after ``flush_busy`` reads 0.
 
 An event reaches its counter two cycles after the slice reports it, so read
 the counters once traffic has stopped for a few cycles. After a reset the

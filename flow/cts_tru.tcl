@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl
+source $::env(FLOW_DIR)/stage_registers.tcl
 load_checkpoint 5_place
 read_constraints
 set_dont_use $dont_use_cells
@@ -34,6 +35,7 @@ proc microns {value} {
 
 # Split the clock gates into compact groups on ICGx4
 split_clock_gates 16 30 ICGx4_ASAP7_75t_L
+centre_clock_gates 30.0
 
 # Take the slices and the feedback SRAMs off the clock. The slices get
 # their own branch of the trunk, and the SRAMs go on the register tree.
@@ -205,6 +207,22 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement {*}$::env(DPL_ARGS)
 
+# Trim the leaves of the top's south stage registers towards the slices'
+# mean arrival at SS and FF. The slice's hold budgets on its south ports
+# hold only while those registers lie within the slice SDC's stage_offset
+# of that mean (make flat-clock checks it on the layout). In a trial on
+# run T28's placement with run 27's placement views (runs/top_t28.rst),
+# the builder left them from -47.6 to +103.6 ps at SS, and the trim took
+# them to -34.8 to +36.0 ps, 636 of 3,974 still beyond 20 ps, by estimate.
+# The trim aims at 12 ps.
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M6
+set stage_insts [stage_register_insts]
+set stage_bound [slice_sdc_value stage_offset]
+trim_stage_tree $stage_insts $registers 12.0 0.2
+report_stage_offsets "Stage registers after the trim" $stage_insts $stage_bound
+detailed_placement {*}$::env(DPL_ARGS)
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
@@ -228,6 +246,7 @@ estimate_parasitics -placement
 global_connect
 check_supplies
 report_insertion
+report_stage_offsets "Stage registers at 6_cts" $stage_insts $stage_bound
 report_stage 6_cts
 report_worst_slack -min
 report_tns -min

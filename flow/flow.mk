@@ -270,6 +270,9 @@ gds-%: build/%/8_final.gds ;
 build/%/6_cts.odb: build/%/5_place.odb $$(CTS_SCRIPT_$$*) $$(LATE_INPUTS_$$*) flow/clock_tree.tcl flow/clock_report.tcl constraints/%.sdc
 	$(call openroad_corners_stage,$*,6_cts,$(CTS_SCRIPT_$*),$(call late_env,$*))
 
+# The top's tree trims its south stage registers against the slice SDC's bound
+build/tru/6_cts.odb: flow/stage_registers.tcl constraints/tru_slice.sdc
+
 build/%/7_1_grt.odb: build/%/6_cts.odb flow/global_route.tcl
 	$(call openroad_corners_stage,$*,7_1_grt,flow/global_route.tcl,$(call late_env,$*))
 

@@ -365,9 +365,11 @@ proc trim_stage_tree {insts root_net trim ps_per_um {rounds 8}} {
 
 # Move each clock gate that lies more than span um from its registers'
 # centre to that centre, ahead of the tree builder. split_clock_gates moves
-# only gates that it splits; one with a compact group stays beside its
-# enable logic, and in run T28's trial two such gates stood 130 um from
-# their registers, which the trim could not bring back (+70 and +32 ps).
+# each gate to its first group's centre, but the legalizer puts a gate that
+# belongs to a slice column's fence back inside it: in run T28's trial two
+# gates stood 130 um from their registers (the feedback writer's hold
+# records, outside the fences), +94 and +63 ps late, and the trim could not
+# bring them back.
 proc centre_clock_gates {span} {
   set block [ord::get_db_block]
   set moved 0

@@ -256,14 +256,12 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
 
   # Setup, then hold. Only the touched nets are routed again, so the rest
   # keep their extracted wires; a new net is judged without wire (EST-0027),
-  # so setup keeps 10 ps and hold 3 ps (ECO_LOCAL_HOLD_MARGIN: the top's
-  # round left -1.6 ps at FF with 3 ps in run T26, so the top keeps 6).
+  # so setup keeps 10 ps and hold 6 ps at both levels: with 3 ps the top's
+  # round left -1.6 ps at FF in run T26, and the slice's -1.5 ps at FF in
+  # run 27 (fbr_record[33]_reg into rsq_desc[36]_reg/SI, a scan path).
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning {*}$setup_args
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-  set hold_margin 3
-  if {[info exists ::env(ECO_LOCAL_HOLD_MARGIN)] && $::env(ECO_LOCAL_HOLD_MARGIN) ne ""} {
-    set hold_margin $::env(ECO_LOCAL_HOLD_MARGIN)
-  }
+  set hold_margin 6
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   set_dont_use $dont_use_cells
   puts "ECO: [restore_held_masters] held cells given their masters back"

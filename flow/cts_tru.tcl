@@ -210,16 +210,18 @@ detailed_placement {*}$::env(DPL_ARGS)
 # Trim the leaves of the top's south stage registers towards the slices'
 # mean arrival at SS and FF. The slice's hold budgets on its south ports
 # hold only while those registers lie within the slice SDC's stage_offset
-# of that mean (make flat-clock checks it on the layout). In a trial on
-# run T28's placement with run 27's placement views (runs/top_t28.rst),
-# the builder left them from -47.6 to +103.6 ps at SS, and the trim took
-# them to -34.8 to +36.0 ps, 636 of 3,974 still beyond 20 ps, by estimate.
-# The trim aims at 12 ps.
+# of that mean (make flat-clock checks it on the layout). On run T28's
+# placement with run 27's final views (runs/top_t28.rst), the builder left
+# them from -63.0 to +87.9 ps at SS and -56.4 to +59.9 ps at FF, and the
+# trim took them to -17.5 to +34.1 ps and -30.1 to +18.0 ps, 734 of 3,974
+# still beyond 20 ps, by estimate. At FF the registers lie some 17 ps
+# earlier against the slices than at SS, so a leaf meets 20 ps at both
+# corners only in a narrow window; the trim aims at 17 ps.
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M6
 set stage_insts [stage_register_insts]
 set stage_bound [slice_sdc_value stage_offset]
-trim_stage_tree $stage_insts $registers 12.0 0.2
+trim_stage_tree $stage_insts $registers 17.0 0.2
 report_stage_offsets "Stage registers after the trim" $stage_insts $stage_bound
 detailed_placement {*}$::env(DPL_ARGS)
 

@@ -327,39 +327,57 @@ proc delay_clock_pin {inst input name master} {
   return $delay
 }
 
-# Trim in rounds while the count beyond the trim falls. After each round
-# the moves that left their leaf further off are undone (the estimate
-# leaves out the load that a move adds to its new net), and a round that
-# leaves more registers beyond the trim is undone whole.
+# Sum over the stage registers of the ps by which each lies beyond the trim
+# at its worse corner
+proc stage_excess {insts trim} {
+  set excess 0.0
+  dict for {inst corners} [stage_offsets $insts] {
+    set error [expr {max(abs([dict get $corners ss]), abs([dict get $corners ff]))}]
+    if {$error > $trim} {
+      set excess [expr {$excess + $error - $trim}]
+    }
+  }
+  return $excess
+}
+
+# Trim in rounds while the registers' excess beyond the trim falls. After
+# each round the moves that left their leaf further off are undone (the
+# estimate leaves out the load that a move adds to its new net), and a
+# round that leaves a larger excess is undone whole.
 proc trim_stage_tree {insts root_net trim ps_per_um {rounds 8}} {
   estimate_parasitics -placement
-  set best [report_stage_offsets "Stage registers before the trim" $insts $trim]
-  for {set round 0} {$round < $rounds && $best} {incr round} {
+  report_stage_offsets "Stage registers before the trim" $insts $trim
+  set best [stage_excess $insts $trim]
+  for {set round 0} {$round < $rounds && $best > 0} {incr round} {
     set undo [trim_stage_leaves $insts $root_net $trim $ps_per_um]
     if {![llength $undo]} {
       break
     }
-    # Undo each move that left its leaf further off than before
     estimate_parasitics -placement
     set errors [leaf_errors $insts]
     set worse {}
+    set kept {}
     foreach move $undo {
       set name [[lindex $move 0] getName]
       if {[dict exists $errors $name] && [dict get $errors $name] > [lindex $move 4]} {
         lappend worse $move
+      } else {
+        lappend kept $move
       }
     }
     undo_stage_moves $worse
-    puts "Trim $round: [llength $worse] of [llength $undo] moves undone, their leaves further off"
     estimate_parasitics -placement
-    set count [report_stage_offsets "Stage registers, trim $round" $insts $trim]
-    if {$count >= $best} {
-      undo_stage_moves $undo
+    set excess [stage_excess $insts $trim]
+    puts [format "Trim %d: %d of %d moves undone, their leaves further off; excess %.0f ps, %.0f before" \
+      $round [llength $worse] [llength $undo] $excess $best]
+    report_stage_offsets "Stage registers, trim $round" $insts $trim
+    if {$excess >= $best} {
+      undo_stage_moves $kept
       estimate_parasitics -placement
       puts "Trim $round undone"
       break
     }
-    set best $count
+    set best $excess
   }
 }
 

@@ -60,5 +60,62 @@ tree stage).
 So the trim halves the spread but does not bound it at 20 ps: at SS the
 registers' median lies 7 ps after the slices' mean and at FF 1 ps, and a
 tail of leaves has no tree net within 50 um that would move them nearer.
-Routing, the hold repair's delayed leaves and the ECO rounds move them
-again; make flat-clock judges the layout.
+
+T28's clock tree stage
+----------------------
+
+Run T28's clock tree stage ran at commit e44c748 with run 27's final
+views (``make build/tru/8_final.gds THREADS=9``; the slices' mean arrival
+behind the pin 283.5 ps at SS and 179.9 ps at FF). The branch balance left
+the top's registers 10.0 ps before the slices' registers at SS (it stops
+within 13 ps, about half a delay buffer). The stage registers lay from
+-63.0 to +87.9 ps at SS and -56.4 to +59.9 ps at FF before the trim, 3,406
+of 3,974 beyond 12 ps; the committed trim stopped after one round (its
+second left more registers beyond 12 ps, and it stopped on the count), at
+1,326 beyond 20 ps and -59.3 to +76.8 ps at SS after the stage's repairs.
+Insertion 596.8 ps at SS, setup -22.5 ps and hold -3.7 ps by estimate.
+The run was stopped in its global route, since slice run 27 failed
+sign-off by 1.5 ps of hold (``runs/slice_run27.rst``) and its views were
+to change.
+
+Trials T28d on T28's tree
+-------------------------
+
+The stage up to the trim was run again in a scratch folder with run 27's
+final views (two threads), and trim variants were judged on that database
+by estimate. With the views of the routed slice, the median offset at FF
+lies about 17 ps below that at SS (before the trim: -10.7 ps at SS, -20.6
+ps at FF): against the slices' registers, the top's tree below the branch
+point shrinks more from SS to FF than the slice's own tree does (283.5 to
+179.9 ps). A leaf then meets 20 ps at both corners only while its SS
+offset lies between about -3 and +20 ps.
+
+==================================================== ====== ====== =======
+Variant (each from the same database)                SS     FF     beyond
+                                                     range  range  20 ps
+==================================================== ====== ====== =======
+before the trim                                      -63.0  -56.4  ..
+                                                     +87.9  +59.9
+committed at e44c748 (12 ps, stop on the count)      -59.3  -60.7  1,326
+                                                     +76.8  +54.9
+rounds judged by the summed excess, 12 ps            -22.0  -31.4  1,086
+                                                     +43.1  +17.6
+the same, 15 ps                                      -20.2  -31.5  873
+                                                     +35.4  +19.3
+the same, 17 ps (committed)                          -17.5  -30.1  734
+                                                     +34.1  +18.0
+15 ps, slice branch buffers sized on the median      -22.9  -28.3  534
+first (BUFx12f chosen)                                +32.2  +20.9
+15 ps, a delay buffer first before the registers'    -21.5  -31.4  1,230
+root (BUFx2, median of SS and FF to +0.4 ps)         +56.9  +19.7
+==================================================== ====== ====== =======
+
+(The first row's 1,326 is the stage's own report after its repairs.)
+Centring on the median of both corners moved SS up and FF less (a BUFx2
+adds about 21 ps at SS and 11 at FF), which widens the corner gap to 19
+ps; sizing the slice branch changed the tree's estimate by about 1 ps and
+its result differs from the plain 15 ps trim by the trim's own scatter.
+The trim at 17 ps, judged by the summed excess, is committed; none of the
+variants bounds the registers at 20 ps at both corners. A bound that both
+corners can meet needs the top's tree below the branch point to scale with
+the corner as the slice's tree does, or a bound derived per corner.

@@ -73,6 +73,60 @@ from such a stage only because ``make -o`` kept its database. The ECO
 stage now leaves its markers to the local round wherever one follows
 (``ECO_LOCAL_NEXT``, set by ``flow/flow.mk`` from ``FINAL_FROM``), and the
 local round keeps its own check for a clean route. Run 27 was started again
-from its route with that stage; its local round, final stage, views and
-sign-off had not ended when these records were written, so the slice of
-the new freeze is not signed off.
+from its route with that stage (commit 922925c), in the next session
+from its route again at 8 threads (the first restart had died with the
+session).
+
+Run 27's second half
+--------------------
+
+=============================== =========================================
+Stage (SS unless named)         Run 27
+=============================== =========================================
+ECO stage                       as before, to the figure: hold -14.5 ps,
+                                7 markers, now left to the local round
+local round                     1 early register leaf delayed
+                                (``clkbuf_leaf_26_clk_regs``, 24
+                                registers, 251.9 ps against a mean of
+                                283.2), 6 long wires buffered, slew
+                                resizing, hold repair with a 3 ps margin
+local route                     attempt 1 stopped on DRT-1231 at
+                                ``u_return.fifo_q[11][109]_reg/SI``,
+                                attempt 2 at ``rf_data[42]_reg/D``,
+                                attempt 3 ended with 0 markers (about 55
+                                minutes for the three)
+after the round (flow,          setup -1.06 ps (``ret_slot[1]`` into
+extracted)                      ``head_lod[0]_reg``), hold -1.51 ps at FF
+                                (TNS -3.19 ps); insertion 320.3 ps, skew
+                                74.8 ps at SS, 209.5 and 59.4 ps at FF
+views                           mean arrival behind the pin 283.5 ps at
+                                SS, 179.9 ps at FF
+=============================== =========================================
+
+Sign-off, ``signoff run signoff/tru_slice.toml --out
+build/signoff/tru_slice -j 5 --record``::
+
+  SIGNOFF FAIL tru_slice (not signed off): 26 passed; failed: slack,
+  clocks; not applicable: frozen, antenna, rebuilt, levels, faults,
+  record
+
+- slack: setup passes at every corner; hold -1.5 ps at FF in both modes
+  at one endpoint, the scan path ``fbr_record[33]_reg/QN`` to
+  ``rsq_desc[36]_reg/SI``.
+- clocks: clock slew 68.5 ps at TT (limit 60) at ``rsq_desc[36]_reg/CLK``
+  in both modes, one of 8,574 pins; the register stands 12 um west of its
+  gate ``_49521__clone11`` at the south edge, which drives ten registers.
+- every other check passes: drc, lvs, routing, electrical, IR, power,
+  crossings (with the new synchronizers), equivalence, gate-level
+  simulation, bench, mutants (survivors 5, 10 and 94 as before).
+
+The ``--record`` wrote run 27's figures into ``runs/signoff.csv``.
+
+Run 27b: the local round with a 6 ps hold margin
+------------------------------------------------
+
+The local round's hold margin rose from 3 to 6 ps, the top's since run
+T26, and moved into ``flow/eco_local.tcl`` (commit d6fee36), so that
+make redoes the round; run 27b is run 27 from its ECO stage's database
+again: ``make build/tru_slice/8_final.gds final-views-tru_slice
+THREADS=8``.

@@ -207,23 +207,21 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement {*}$::env(DPL_ARGS)
 
-# Trim the leaves of the top's south stage registers towards the slices'
-# mean arrival at SS and FF. The slice's hold budgets on its south ports
-# hold only while those registers lie within the slice SDC's stage_offset
-# of that mean (make flat-clock checks it on the layout). On run T28's
-# placement with run 27's final views (runs/top_t28.rst), the builder left
-# them from -63.0 to +87.9 ps at SS and -56.4 to +59.9 ps at FF, and the
-# trim took them to -17.5 to +34.1 ps and -30.1 to +18.0 ps, 734 of 3,974
-# still beyond 20 ps, by estimate. At FF the registers lie some 17 ps
-# earlier against the slices than at SS, so a leaf meets 20 ps at both
-# corners only in a narrow window; the trim aims at 17 ps.
+# Report the top's south stage registers against the slices' mean arrival
+# at SS and FF. The slice's hold budgets on its south ports hold only
+# while those registers lie within the slice SDC's stage_offset of that
+# mean (make flat-clock checks it on the layout). A trim of their leaves by
+# this stage's estimate (commit 54fab79) took them from -63.0 to +87.9 ps
+# to -19.6 to +33.8 ps at SS on run T28's placement, but on the global
+# route's parasitics the same tree read -70.8 to +10.0 ps, 3,297 of 3,974
+# beyond 20 ps, with 92 ps of skew between neighbouring scan registers
+# (trial T29g, runs/top_t28.rst), so the trim is not run.
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M6
+estimate_parasitics -placement
 set stage_insts [stage_register_insts]
 set stage_bound [slice_sdc_value stage_offset]
-trim_stage_tree $stage_insts $registers 17.0 0.2
-report_stage_offsets "Stage registers after the trim" $stage_insts $stage_bound
-detailed_placement {*}$::env(DPL_ARGS)
+report_stage_offsets "Stage registers after the tree" $stage_insts $stage_bound
 
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

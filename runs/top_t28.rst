@@ -119,3 +119,36 @@ The trim at 17 ps, judged by the summed excess, is committed; none of the
 variants bounds the registers at 20 ps at both corners. A bound that both
 corners can meet needs the top's tree below the branch point to scale with
 the corner as the slice's tree does, or a bound derived per corner.
+
+Trial T29g: the trim through global route
+-----------------------------------------
+
+The committed stages at 54fab79 (clock tree with the 17 ps trim, then
+global route) ran on a copy of T28's placed database in a scratch folder
+with run 27's final views, at six threads.
+
+- Clock tree: stage registers -19.6 to +33.8 ps at SS and -30.7 to +17.7
+  ps at FF by the stage's estimate, 788 beyond 20 ps; insertion 553.7 ps
+  at SS; setup -22.8 ps, hold +5.8 ps.
+- Global route: 2 gcells over in the open; setup -164.8 ps before its
+  repairs and -37.4 ps after (TNS -1,296 ps; the feedback writer's pick,
+  ``hold_mask[3]_reg`` into ``in_record[*]_reg``), hold -29.5 ps at FF
+  (TNS -392 ps) after 99 hold buffers.
+- On the global route's parasitics (``estimate_parasitics
+  -global_routing``, read in a session of its own), the stage registers
+  lay from -70.8 to +10.0 ps at SS and -70.6 to +8.7 ps at FF, 3,297
+  beyond 20 ps (median -28.5 ps at SS, -45.6 ps at FF): the slices' branch
+  reads some 30 to 45 ps later against the top's registers there than by
+  the tree's estimate.
+- The worst hold path is a scan shift path inside the reissue arbiter's
+  third input, ``head_data[136]_reg`` into ``skid_data[135]_reg/SI``, with
+  its capture clock 92.7 ps after its launch clock at FF (340.1 against
+  432.8 ps): two neighbouring registers on leaves that the trim had hung
+  apart.
+
+So the trim by the tree's estimate does not survive the global route, and
+it opens skew between neighbours that the flow's hold repair then has to
+close. The clock tree stage no longer runs it (the procedures stay in
+commit 54fab79); it keeps moving the clock gates to their registers and
+reports the stage registers. A trim that holds would have to work on the
+routed clock (global-route or extracted parasitics), in the ECO stage.

@@ -198,84 +198,6 @@ proc restore_held_masters {} {
   return $restored
 }
 
-# The net that a net's buffers copy, traced back through buffers
-proc buffered_root {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# Hang each register that stands more than far um from the copy of its
-# clock gate that drives it on the nearest other copy (split_clock_gates
-# makes them; the same enable and test enable, traced back through
-# buffers), where that copy stands under half as far. In run 27,
-# rsq_desc[36]_reg stood 14.5 um from its gate's copy, among another
-# gate's registers and 5.4 um from a second copy; its clock pin's wire took
-# 22.9 ps at FF and 68.5 ps of slew at TT, and sign-off failed the clock
-# slew and 1.5 ps of hold on its scan input.
-proc rehang_far_gated_registers {far} {
-  set block [ord::get_db_block]
-  set far_dbu [ord::microns_to_dbu $far]
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set key {}
-    foreach pin {ENA SE} {
-      set net [[$inst findITerm $pin] getNet]
-      lappend key [expr {$net eq "NULL" ? "" : [[buffered_root $net] getName]}]
-    }
-    dict lappend gates $key $inst
-  }
-  set moved 0
-  dict for {key copies} $gates {
-    if {[llength $copies] < 2} {
-      continue
-    }
-    foreach gate $copies {
-      lassign [$gate getLocation] gate_x gate_y
-      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        lassign [[$iterm getInst] getLocation] x y
-        set own [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$own <= $far_dbu} {
-          continue
-        }
-        set best ""
-        set best_distance $own
-        foreach other $copies {
-          lassign [$other getLocation] other_x other_y
-          set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-          if {$other ne $gate && $distance < $best_distance} {
-            set best $other
-            set best_distance $distance
-          }
-        }
-        if {$best ne "" && 2 * $best_distance < $own} {
-          $iterm disconnect
-          $iterm connect [[$best findITerm GCLK] getNet]
-          puts [format "ECO: %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] [$gate getName] \
-            [ord::dbu_to_microns $own] [$best getName] [ord::dbu_to_microns $best_distance]]
-          incr moved
-        }
-      }
-    }
-  }
-  return $moved
-}
-
 if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
   load_checkpoint 7_eco_local_grt
 } else {
@@ -321,7 +243,6 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
     set setup_args -skip_buffer_removal
     puts "ECO: [dict size [hold_frozen_cells $change_pattern]] cells outside $change_pattern held; no leaf delayed"
   } else {
-    puts "ECO: [rehang_far_gated_registers 14.0] gated registers hung on a nearer copy of their gate"
     puts "ECO: [delay_early_leaves clk 30.0] early register leaves delayed"
     if {[info exists ::env(ECO_GATED_CLOCK_UM)] && $::env(ECO_GATED_CLOCK_UM) > 0} {
       puts "ECO: [buffer_far_gated_clocks $::env(ECO_GATED_CLOCK_UM)] far gated clock nets buffered"
@@ -339,7 +260,9 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
   # (the top's round left -1.6 ps at FF with 3 ps in run T26; the slice's
   # left five endpoints from -0.4 to -7.2 ps with 6 ps in run 27b, against
   # one at -1.5 ps with 3 ps in run 27, since each buffer reroutes its
-  # neighbours' nets).
+  # neighbours' nets). Run 27c, which also hung 18 gated registers on a
+  # nearer copy of their gate, ended with a routing marker and -12.0 ps
+  # (runs/slice_run27.rst).
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning {*}$setup_args
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   set hold_margin [expr {$::env(LEVEL) eq "tru" ? 6 : 3}]

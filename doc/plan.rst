@@ -224,8 +224,12 @@ The first split gave the slice 200 ps and the trunk 330 ps. The slice's
 tree, with its 968 clock gates on a 105 x 164 um outline, reaches 292 ps
 at SS with a spread of 61 ps, while the top's trunk and branch reach the
 slice pins in 236 ps, so the split was moved to the figures above. The
-top's registers are balanced against the slice pins' arrival plus the
-slice's mean register arrival, so they sit within the slices' own spread.
+top's registers are balanced, by their mean, against the slice pins'
+arrival plus the slice's mean register arrival. The tree does not yet hold
+the south stage registers within their 20 ps: on run T28's tree they lay
+from -63.0 to +87.9 ps at SS and -56.4 to +59.9 ps at FF (the clock tree
+stage's estimate), and at FF some 17 ps earlier against the slices than
+at SS (``runs/top_t28.rst``).
 
 The far slice then sees the same arrival as the near one, so the slice's own
 budgets hold for all four copies.

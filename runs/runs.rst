@@ -88,10 +88,22 @@ E28  late change on 26,     105.4 x 164.2  ECO, local       +12.9     0         
 27a  new freeze e3ca65e,    105.4 x 164.2  global route,    ..        ..        ..        627      ..    ..     slice_run27
      south minimums at 50                  fail (overflow)
      ps bound
-27   27a, stage at 20 ps    105.4 x 164.2  ECO stage,       met       0         -14.5     0        7     56.0%  slice_run27
-     (b40e90d)                             stopped (7
-                                           markers)
+27   27a, stage at 20 ps    105.4 x 164.2  local round,     met       0         -1.5      0        0     ..     slice_run27
+     (b40e90d)                             final, views,
+                                           sign-off (FAIL)
+27b  27, local round at 6   105.4 x 164.2  local round,     -1.7      ..        -7.2      0        0     ..     slice_run27
+     ps (d6fee36)                          final, views
+27c  27, 3 ps, 18 gated     105.4 x 164.2  local round,     +12.6     0         -12.0     0        1     ..     slice_run27
+     registers rehung                      fail (1 marker)
+     (248395d)
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
+
+Run 27's figures are sign-off's on its extracted final layout (setup at
+SS met, hold -1.5 ps at FF on one scan input); run 27b's are the flow's
+extraction timed in a session of its own, and run 27c's the local round's
+own report (``runs/slice_run27.rst``). Run T28's are its clock tree
+stage's estimate; T29g's are after the global route's repairs on its
+parasitics, where it also read hold -29.5 ps at FF (``runs/top_t28.rst``).
 
 Run 23's figures are sign-off's on its extracted final layout (setup at
 SS, hold at FF), built in the checkout's own build folder at eight
@@ -211,10 +223,11 @@ T27  T25's route, ECO with      449.3 x 224.6 ECO, local       -69.0     -0.46  
      round, run 26's views                    GDS, sign-off
 T28p T25's scan database,       449.3 x 224.6 global route     -119.0    -4.27     18.1%  top_t27
      timing-driven placement
-T28  new freeze e3ca65e, run    449.3 x 224.6 placed, stopped  +6.3      0         17.4%  slice_run27
-     27's placement views                     (the tree needs
-                                              the slice's
-                                              final views)
+T28  new freeze e3ca65e, run    449.3 x 224.6 clock tree,      -22.5     ..        ..     top_t28
+     27's views (e44c748)                     stopped in
+                                              global route
+T29g T28's placement, the trim  449.3 x 224.6 global route     -37.4     -1.30     ..     top_t28
+     of 54fab79, scratch
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T27 runs the ECO stage and the local round of commit 11c2221 on T25's

@@ -37,18 +37,18 @@ tru_slice,bench_cycles,9188
 tru_slice,bench_fallback_latency_cycles,8
 tru_slice,bench_reissue_quads_per_kcycle,1000
 tru_slice,bench_return_quads_per_kcycle,1000
-tru_slice,cell_area_um2,5962.74
+tru_slice,cell_area_um2,6061.69
 tru_slice,core_area_um2,17076.1
 tru_slice,die_area_um2,17303.8
 tru_slice,excepted_endpoints,0
 tru_slice,exceptions,1
-tru_slice,hold_slack_ns,0.000704
+tru_slice,hold_slack_ns,-0.001511
 tru_slice,period_ns,0.943
-tru_slice,power_mw,28.2726
-tru_slice,setup_slack_ns,0.012832
-tru_slice,synth_cells,29289
-tru_slice,timed_endpoints,39898
-tru_slice,wire_length_um,377469
+tru_slice,power_mw,28.3771
+tru_slice,setup_slack_ns,0.011977
+tru_slice,synth_cells,31032
+tru_slice,timed_endpoints,49432
+tru_slice,wire_length_um,398042
 tru_slice_eco,bench_cycles,9183
 tru_slice_eco,bench_fallback_latency_cycles,8
 tru_slice_eco,bench_reissue_quads_per_kcycle,1000

@@ -110,23 +110,47 @@ build/signoff/tru_slice -j 5 --record``::
   clocks; not applicable: frozen, antenna, rebuilt, levels, faults,
   record
 
-- slack: setup passes at every corner; hold -1.5 ps at FF in both modes
+- slack: setup +12.0 ps at SS; hold -1.5 ps at FF in both modes
   at one endpoint, the scan path ``fbr_record[33]_reg/QN`` to
   ``rsq_desc[36]_reg/SI``.
 - clocks: clock slew 68.5 ps at TT (limit 60) at ``rsq_desc[36]_reg/CLK``
   in both modes, one of 8,574 pins; the register stands 12 um west of its
   gate ``_49521__clone11`` at the south edge, which drives ten registers.
-- every other check passes: drc, lvs, routing, electrical, IR, power,
+- every other check passes (31,032 cells after synthesis, 28.4 mW):
+  drc, lvs, routing, electrical, IR, power,
   crossings (with the new synchronizers), equivalence, gate-level
   simulation, bench, mutants (survivors 5, 10 and 94 as before).
 
 The ``--record`` wrote run 27's figures into ``runs/signoff.csv``.
 
-Run 27b: the local round with a 6 ps hold margin
-------------------------------------------------
+Runs 27b and 27c: two local rounds that did worse
+-------------------------------------------------
 
-The local round's hold margin rose from 3 to 6 ps, the top's since run
-T26, and moved into ``flow/eco_local.tcl`` (commit d6fee36), so that
-make redoes the round; run 27b is run 27 from its ECO stage's database
-again: ``make build/tru_slice/8_final.gds final-views-tru_slice
-THREADS=8``.
+Both start from run 27's ECO stage database (``make
+build/tru_slice/8_final.gds final-views-tru_slice THREADS=8``, make
+redoing the round because ``flow/eco_local.tcl`` changed). Their local
+routes stopped on DRT-1231 at the same two pins as run 27's and ended at
+the third attempt.
+
+- Run 27b (commit d6fee36): hold margin 6 ps in place of 3. The round
+  inserted 273 hold buffers and touched 2,037 nets (1,586 of abutting
+  cells). Final stage and views completed; the flow's extraction, timed
+  in a session of its own (``report_checks`` at FF with ``8_final.spef``),
+  read hold -7.2 ps at ``rsq_desc[36]_reg/SI`` (its clock pin's wire 22.9
+  ps, slew 74.8 ps at FF), then -4.4, -3.3, -1.3, -0.5 and -0.4 ps at
+  other registers, and setup -1.7 ps at ``ret_slot[1]`` into
+  ``head_lod[0]_reg``. Not signed off. More buffers reroute more of their
+  neighbours' nets, which the round's repairs judge without wires.
+- Run 27c (commit 248395d): margin 3
+  ps again, and the round first hung each register standing more than 14
+  um from its clock gate's copy on a copy under half as far (same enable
+  and test enable through buffers), 18 registers, ``rsq_desc[36]_reg``
+  among them. Its route ended with one marker (M3 spacing between
+  ``_22506_`` and VSS at (40.2, 2.1) um, on the south edge) and the round
+  read setup +12.6 ps and hold -12.0 ps at one endpoint, so the stage
+  stopped on its own check and make with it.
+
+Commit 9b7dfed returns the round to run 27's behaviour (3 ps in the slice,
+6 ps at the top, no rehang), so ``make`` reproduces run 27, whose sign-off
+misses by 1.5 ps of hold and one clock pin's slew; the build folder at the
+end of this session holds run 27b's final database and views.

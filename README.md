@@ -22,21 +22,30 @@ The routed block of run T27 is `doc/images/tru_routed.png`.*
 leave the slice's input FIFO, against quad states that the new slice input
 `rsq_sent` completes, and the register port serves each access once across
 a reset of either domain (design review, entries C3-1 to C3-4). Slice run 27
-is the only layout of that RTL. The late change and the top have not been
-laid out from it: runs E28 and T27 below are of the RTL before e3ca65e and
+is the only finished layout of that RTL. The late change and the top have
+not been laid out from it: runs E28 and T27 below are of the RTL before e3ca65e and
 stay as records, not as figures of the design.
 
-- Slice, run 27 (`runs/slice_run27.rst`), the new freeze: not signed off.
-  Built by `make` from an empty build folder; 31,032 cells after
-  synthesis, no global-route overflow, detailed route with 2 markers, then
-  the flow's ECO stage on the extracted route: setup met, hold -14.5 ps
-  (TNS -20.6 ps), 7 markers, utilization 56.0%. That stage stopped on its
-  markers and a failed stage removes its database, so the local round that
-  would route those nets again never ran; the stage now leaves its markers
-  to the local round. The local round, the final stage, the views and the
-  sign-off of run 27 had not ended when this was written. Run 27a, with the
-  south-port minimums of a 50 ps bound on the top's stage registers, put
-  5,303 hold buffers at the south pins and overflowed the global route.
+- Slice, run 27 (`runs/slice_run27.rst`), the new freeze: SIGNOFF FAIL,
+  26 passed; failed: slack, clocks. Built by `make` from an empty build
+  folder (31,032 cells after synthesis), routed with 0 markers after its
+  local ECO round; setup +12.0 ps at SS, hold -1.5 ps at FF at one scan
+  input (`rsq_desc[36]_reg/SI`), and clock slew 68.5 ps at TT (limit 60)
+  at the same register's clock pin, whose wire from its gate's copy 14.4
+  um away takes 22.9 ps. Every other check passes (drc, lvs, routing,
+  electrical, IR, crossings, equivalence, gate-level simulation, bench,
+  mutants). Two later local rounds did worse (27b with a 6 ps hold
+  margin: -7.2 ps; 27c with the far register hung on a nearer gate copy:
+  one routing marker, -12.0 ps), so the committed round is run 27's. Run
+  27a, with the south-port minimums of a 50 ps bound on the top's stage
+  registers, put 5,303 hold buffers at the south pins and overflowed the
+  global route.
+- Top, run T28 (`runs/top_t28.rst`): clock tree on run 27's final views,
+  stopped in its global route; a scratch trial on its placement (T29g)
+  read setup -37.4 ps (the feedback writer's pick) and hold -29.5 ps at
+  global route. The top's south stage registers lie beyond the 20 ps
+  bound: -63.0 to +87.9 ps at SS by the tree's estimate, and a trim of
+  their leaves by that estimate did not survive the global route.
 - Slice, run 26 (`runs/slice_run26.rst`), of the RTL before e3ca65e:
   SIGNOFF PASS, 29 passed; setup +12.8 ps, hold +0.7 ps, port skew 46.5 ps
   at FF.
@@ -75,9 +84,9 @@ e3ca65e.
 | Return throughput | 1000 quads per 1000 cycles | 1000 at e3ca65e; late change 1000 (E28, RTL before e3ca65e) | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000 at e3ca65e; late change 1000 (E28) | bench |
 | Fallback latency | at most 9 cycles | 8 at e3ca65e; late change 8 (E28) | bench |
-| Setup at 943 ps, slice | slack not negative | run 27: met at its ECO stage (flow's extraction, not signed off); +12.8 ps in run 26 and +12.9 ps in E28 (RTL before e3ca65e) | run 27 flow; runs 26 and E28, sign-off |
-| Hold, slice | slack not negative | run 27: -14.5 ps after its ECO stage, before the local round; +0.7 ps in run 26 and +1.6 ps in E28 (RTL before e3ca65e) | run 27 flow; runs 26 and E28, sign-off |
-| Setup and hold, top | slack not negative | not laid out from e3ca65e; T27 (RTL before it): setup -69.0 ps at SS, output setup -48.5 ps (`l1_valid`), hold -6.3 ps at FF | run T27, sign-off |
+| Setup at 943 ps, slice | slack not negative | run 27: +12.0 ps (passes); +12.8 ps in run 26 and +12.9 ps in E28 (RTL before e3ca65e) | runs 27, 26 and E28, sign-off |
+| Hold, slice | slack not negative | run 27: -1.5 ps at FF at one scan input (fails); +0.7 ps in run 26 and +1.6 ps in E28 (RTL before e3ca65e) | runs 27, 26 and E28, sign-off |
+| Setup and hold, top | slack not negative | not routed from e3ca65e (T29g at global route: setup -37.4 ps, hold -29.5 ps); T27 (RTL before it): setup -69.0 ps at SS, output setup -48.5 ps (`l1_valid`), hold -6.3 ps at FF | T29g, global route; run T27, sign-off |
 | Flat timing | setup at SS, hold at SS and FF | setup -69.0 ps, hold -3.7 ps at SS and -11.2 ps at FF; with E28 -69.0, -3.6 and -11.1 ps | `make flat-timing` on 26 and T27, and on E28 and T27 |
 | Clock insertion | at most 595 ps | flat 602.2 ps at SS (fails; T26 574.3 ps); slice 272.0 ps mean from its pin (run 26) | `make flat-clock` on 26 and T27; sign-off |
 | Clock skew | at most 100 ps | flat 151.3 ps at SS (fails), 107.4 ps at FF; slice 87.1 ps (run 26) | `make flat-clock` on 26 and T27; sign-off |
@@ -158,15 +167,21 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- The slice of the new freeze (run 27) has not reached its local ECO
-  round, final stage or sign-off; the late change and the top have not
-  been laid out from e3ca65e. The items below that name runs 26, E28 or
-  T27 are of the RTL before it.
-- `make flat-clock` now fails when a top register timed to or from a
-  slice's south port lies more than 20 ps from the slices' mean arrival;
-  it has not run on a layout. T27's top registers lay from -25.6 to
-  +112.7 ps off that mean, so the top's tree has to hold its stage
-  registers closer than it does.
+- The slice of the new freeze (run 27) fails sign-off by 1.5 ps of hold
+  at one scan input and one clock pin's slew (68.5 ps against 60 at TT),
+  both at `rsq_desc[36]_reg`; a scripted fix on the routed database is
+  still to be written. The late change and the top have not been laid
+  out from e3ca65e. The items below that name runs 26, E28 or T27 are of
+  the RTL before it.
+- The top's south stage registers lie beyond the 20 ps bound that the
+  slice's south hold minimums assume (run T28's tree: -63.0 to +87.9 ps
+  at SS, -56.4 to +59.9 ps at FF by estimate, and some 17 ps earlier at FF
+  than at SS against the slices). `make flat-clock` fails on that and has
+  not run on a layout of e3ca65e. A trim of the leaves by the tree's
+  estimate read -70.8 to +10.0 ps on the global route's parasitics and
+  opened 92.7 ps of skew between neighbouring scan registers (trial T29g),
+  so the tree stage only reports them; a trim has to work on the routed
+  clock.
 - Top setup (run T27): -69.0 ps on the feedback writer's pick
   (`hold_mask` into `hold_mask` and the input register), whose cone runs
   about 970 ps along the strip from x = 67 to 376 um and back, one part

@@ -116,7 +116,7 @@ needs. It runs the floorplan check on its good and bad cases, `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the slice flow
 through placement with its early sign-off and floorplan check, and the
 top's early sign-off on its netlist. A clean clone passed it at commit
-e2a91a8 (empty HOME, 7 of 7 steps in about 11 minutes).
+af1fcca (empty HOME, 7 of 7 steps in about 18 minutes).
 
 | Command | What it does |
 |---|---|

@@ -437,12 +437,14 @@ busy. A list write already offered on ``l1`` keeps its address and index.
 Records written later use the registers as they are then.
 
 ``flush_busy`` is high from a ``FLUSH`` write until every record of a return
-whose credit came back on ``ret_credit`` at least 31 cycles before ``cfg_req``
-rose for that write is in the list or lost, provided that since that return no
-flush was busy, ``l1_ready`` stayed high and the cache was not clearing after
-a reset. Records wait in the slices while a flush is busy, and a slice drops
-and counts them once it holds four. A ``FLUSH`` write while a flush is busy is
-not sure to cover them, so write ``FLUSH`` again after ``flush_busy`` reads 0.
+whose credit came back on ``ret_credit`` at least 41 cycles before ``cfg_req``
+rose for that write, counting only cycles in which ``l1_ready`` was high, is in
+the list, lost or dropped, provided that since that return no flush was busy
+and the cache was not clearing after a reset. If ``l1_ready`` stays high from
+that return until ``flush_busy`` falls, 31 cycles are enough. Records wait in
+the slices while a flush is busy, and a slice drops and counts them once it
+holds four. A ``FLUSH`` write while a flush is busy is not sure to cover them,
+so write ``FLUSH`` again after ``flush_busy`` reads 0.
 
 An event reaches its counter two cycles after the slice reports it, so read
 the counters once traffic has stopped for a few cycles. After a reset the
@@ -483,7 +485,8 @@ While ``cfg_rst_n`` is low, ``cfg_ack`` is low and the ``clk`` side of the
 handshake is cleared. Registers, counters and traffic on ``clk`` go on
 unchanged. An access that the ``cfg_clk`` side had already passed to the
 ``clk`` side when ``cfg_rst_n`` fell can still be performed, within three
-``clk`` cycles of the fall, and is not performed again.
+``clk`` cycles of the fall, and is performed again only if its request is
+still high when the reset ends.
 
 An access that has not been acknowledged and whose request is still high when
 a reset ends is served once after both domains are out of reset, within 20

@@ -232,7 +232,9 @@ OVERFLOW_LIMIT_tru := 160
 # route ended with 0 markers and took setup from -196.5 to -172.7 ps and
 # hold from -12.6 to -1.0 ps on its extraction, runs/top_t23.rst), in its
 # second, locally routed round (runs/eco_local.rst).
-FINAL_FROM_tru_slice := 7_eco_local
+# The slice's then takes its last repairs (flow/eco_fix.tcl; run 27 left
+# one register over the clock slew limit after the local round).
+FINAL_FROM_tru_slice := 7_eco_fix
 FINAL_FROM_tru := 7_eco_local
 # Slew repair again after the global route's hold repair (the top only;
 # the slice's ECO stage repairs its few slew pins)
@@ -250,17 +252,18 @@ ECO_GATED_CLOCK_UM_tru := 40
 # found 5 pins over 320 ps after the round.
 ECO_SLEW_LIMIT_PS_tru_slice :=
 ECO_SLEW_LIMIT_PS_tru := 300
-late_env = ECO_LOCAL_NEXT=$(if $(filter 7_eco_local,$(FINAL_FROM_$(1))),1,0) ECO_GRT_REPAIR=$(ECO_GRT_REPAIR_$(1)) \
+late_env = ECO_LOCAL_NEXT=$(if $(filter 7_eco_local 7_eco_fix,$(FINAL_FROM_$(1))),1,0) ECO_GRT_REPAIR=$(ECO_GRT_REPAIR_$(1)) \
   ECO_GATED_CLOCK_UM=$(ECO_GATED_CLOCK_UM_$(1)) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS_$(1)) GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
   CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) REPAIR_AFTER_HOLD=$(REPAIR_AFTER_HOLD_$(1)) $(LATE_ENV_$(1))
 
 .PRECIOUS: build/%/6_cts.odb build/%/7_1_grt.odb build/%/7_route.odb build/%/7_eco.odb build/%/7_eco_local.odb \
-  build/%/8_final.odb
+  build/%/7_eco_fix.odb build/%/8_final.odb
 cts-%: build/%/6_cts.odb ;
 global-route-%: build/%/7_1_grt.odb ;
 route-%: build/%/7_route.odb ;
 eco-%: build/%/7_eco.odb ;
 eco-local-%: build/%/7_eco_local.odb ;
+eco-fix-%: build/%/7_eco_fix.odb ;
 final-%: build/%/8_final.odb ;
 gds-%: build/%/8_final.gds ;
 
@@ -311,6 +314,19 @@ build/%/7_eco_local.odb: build/%/7_eco.odb flow/eco_local.tcl flow/eco_lib.tcl f
 ECO_RESUME ?= 0
 eco-local-attempt-%:
 	$(call openroad_corners_stage,$*,7_eco_local,flow/eco_local.tcl,$(call late_env,$*) ECO_ACCESS_PINS=build/$*/reports/7_eco_local_access.txt ECO_RESUME=$(ECO_RESUME))
+
+# The last repairs, with the typical corner for the clock slew limit
+# (sign-off's 60 ps at TT, less 3 ps: the flow's extraction read run 27's
+# worst clock pin as sign-off did) and any hold endpoint below 1 ps
+ECO_CLOCK_SLEW_PS := 57
+ECO_FIX_HOLD_PS := 1
+build/%/7_eco_fix.odb: build/%/7_eco_local.odb flow/eco_fix.tcl flow/eco_lib.tcl
+	$(call eco_route_attempts,build/$*,eco-fix-attempt-$*,7_eco_fix,7_eco_fix_grt)
+
+eco-fix-attempt-%:
+	$(call openroad_corners_stage,$*,7_eco_fix,flow/eco_fix.tcl,$(call late_env,$*) CORNERS="ss ff tt" \
+	  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_FIX_HOLD_PS=$(ECO_FIX_HOLD_PS) \
+	  ECO_ACCESS_PINS=build/$*/reports/7_eco_fix_access.txt ECO_RESUME=$(ECO_RESUME))
 
 build/%/8_final.odb: build/%/$$(FINAL_FROM_$$*).odb flow/final.tcl
 	$(call openroad_corners_stage,$*,8_final,flow/final.tcl,$(call late_env,$*) FINAL_FROM=$(FINAL_FROM_$*))

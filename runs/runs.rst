@@ -96,9 +96,13 @@ E28  late change on 26,     105.4 x 164.2  ECO, local       +12.9     0         
 27c  27, 3 ps, 18 gated     105.4 x 164.2  local round,     +12.6     0         -12.0     0        1     ..     slice_run27
      registers rehung                      fail (1 marker)
      (248395d)
+28   27, last repairs       105.4 x 164.2  last repairs,    +12.0     0         +2.1      0        0     56.1%  slice_run28
+     stage (3fb5202)                       final, views,
+                                           sign-off (PASS)
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
-Run 27's figures are sign-off's on its extracted final layout (setup at
+Run 28's figures are sign-off's on its extracted final layout (SIGNOFF
+PASS). Run 27's figures are sign-off's on its extracted final layout (setup at
 SS met, hold -1.5 ps at FF on one scan input); run 27b's are the flow's
 extraction timed in a session of its own, and run 27c's the local round's
 own report (``runs/slice_run27.rst``). Run T28's are its clock tree

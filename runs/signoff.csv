@@ -42,13 +42,13 @@ tru_slice,core_area_um2,17076.1
 tru_slice,die_area_um2,17303.8
 tru_slice,excepted_endpoints,0
 tru_slice,exceptions,1
-tru_slice,hold_slack_ns,-0.001511
+tru_slice,hold_slack_ns,0.002134
 tru_slice,period_ns,0.943
-tru_slice,power_mw,28.3771
-tru_slice,setup_slack_ns,0.011977
+tru_slice,power_mw,28.3769
+tru_slice,setup_slack_ns,0.011967
 tru_slice,synth_cells,31032
 tru_slice,timed_endpoints,49432
-tru_slice,wire_length_um,398042
+tru_slice,wire_length_um,397998
 tru_slice_eco,bench_cycles,9183
 tru_slice_eco,bench_fallback_latency_cycles,8
 tru_slice_eco,bench_reissue_quads_per_kcycle,1000

@@ -11,7 +11,7 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 
 <img src="doc/images/tru_slice_routed.png" width="260" alt="Routed tru_slice">
 
-*The routed slice of run 26, of the RTL before e3ca65e (`build/tru_slice/8_final.odb`, drawn by
+*The routed slice of run 28 (`build/tru_slice/8_final.odb`, drawn by
 `scripts/layout_picture.py`): the three 64x256 SRAMs in the west column,
 the rows above staging bank 0 cut back, the north pins east of the column
 and the descriptor SRAM with the LOD decision's fence at the south-east.
@@ -21,25 +21,22 @@ The routed block of run T27 is `doc/images/tru_routed.png`.*
 (the implementation plan, section RTL freeze): returns are judged when they
 leave the slice's input FIFO, against quad states that the new slice input
 `rsq_sent` completes, and the register port serves each access once across
-a reset of either domain (design review, entries C3-1 to C3-4). Slice run 27
-is the only finished layout of that RTL. The late change and the top have
+a reset of either domain (design review, entries C3-1 to C3-4). Slice run 28
+is the signed-off layout of that RTL. The late change and the top have
 not been laid out from it: runs E28 and T27 below are of the RTL before e3ca65e and
 stay as records, not as figures of the design.
 
-- Slice, run 27 (`runs/slice_run27.rst`), the new freeze: SIGNOFF FAIL,
-  26 passed; failed: slack, clocks. Built by `make` from an empty build
-  folder (31,032 cells after synthesis), routed with 0 markers after its
-  local ECO round; setup +12.0 ps at SS, hold -1.5 ps at FF at one scan
-  input (`rsq_desc[36]_reg/SI`), and clock slew 68.5 ps at TT (limit 60)
-  at the same register's clock pin, whose wire from its gate's copy 14.4
-  um away takes 22.9 ps. Every other check passes (drc, lvs, routing,
-  electrical, IR, crossings, equivalence, gate-level simulation, bench,
-  mutants). Two later local rounds did worse (27b with a 6 ps hold
-  margin: -7.2 ps; 27c with the far register hung on a nearer gate copy:
-  one routing marker, -12.0 ps), so the committed round is run 27's. Run
-  27a, with the south-port minimums of a 50 ps bound on the top's stage
-  registers, put 5,303 hold buffers at the south pins and overflowed the
-  global route.
+- Slice, run 28 (`runs/slice_run28.rst`), the new freeze: SIGNOFF PASS,
+  28 passed. Run 27's layout, built by `make` from an empty build folder
+  (31,032 cells after synthesis) and routed with 0 markers after its local
+  ECO round, then the last repairs stage (`flow/eco_fix.tcl`), which moved
+  one register over the clock slew limit to a nearer copy of its clock
+  gate. Setup +12.0 ps at SS, hold +2.1 ps at FF, clock slew 42.0 ps at TT
+  (limit 60), port skew 34.7 ps, IR drop 0.43%, 28.4 mW. Own checks: scan
+  shift and four-state pass; utilization 56.07% misses the 53% target by
+  more than the check's 3 points. Its south ports' hold budgets assume the
+  top's stage registers within 20 ps of the slices' mean arrival, which no
+  top layout meets yet (row `stage_registers` of `signoff/pending`).
 - Top, run T28 (`runs/top_t28.rst`): clock tree on run 27's final views,
   stopped in its global route; a scratch trial on its placement (T29g)
   read setup -37.4 ps (the feedback writer's pick) and hold -29.5 ps at
@@ -84,17 +81,17 @@ e3ca65e.
 | Return throughput | 1000 quads per 1000 cycles | 1000 at e3ca65e; late change 1000 (E28, RTL before e3ca65e) | bench |
 | Reissue throughput | 1000 quads per 1000 cycles | 1000 at e3ca65e; late change 1000 (E28) | bench |
 | Fallback latency | at most 9 cycles | 8 at e3ca65e; late change 8 (E28) | bench |
-| Setup at 943 ps, slice | slack not negative | run 27: +12.0 ps (passes); +12.8 ps in run 26 and +12.9 ps in E28 (RTL before e3ca65e) | runs 27, 26 and E28, sign-off |
-| Hold, slice | slack not negative | run 27: -1.5 ps at FF at one scan input (fails); +0.7 ps in run 26 and +1.6 ps in E28 (RTL before e3ca65e) | runs 27, 26 and E28, sign-off |
+| Setup at 943 ps, slice | slack not negative | run 28: +12.0 ps (passes); +12.8 ps in run 26 and +12.9 ps in E28 (RTL before e3ca65e) | runs 28, 26 and E28, sign-off |
+| Hold, slice | slack not negative | run 28: +2.1 ps at FF (passes); +0.7 ps in run 26 and +1.6 ps in E28 (RTL before e3ca65e) | runs 28, 26 and E28, sign-off |
 | Setup and hold, top | slack not negative | not routed from e3ca65e (T29g at global route: setup -37.4 ps, hold -29.5 ps); T27 (RTL before it): setup -69.0 ps at SS, output setup -48.5 ps (`l1_valid`), hold -6.3 ps at FF | T29g, global route; run T27, sign-off |
 | Flat timing | setup at SS, hold at SS and FF | setup -69.0 ps, hold -3.7 ps at SS and -11.2 ps at FF; with E28 -69.0, -3.6 and -11.1 ps | `make flat-timing` on 26 and T27, and on E28 and T27 |
 | Clock insertion | at most 595 ps | flat 602.2 ps at SS (fails; T26 574.3 ps); slice 272.0 ps mean from its pin (run 26) | `make flat-clock` on 26 and T27; sign-off |
 | Clock skew | at most 100 ps | flat 151.3 ps at SS (fails), 107.4 ps at FF; slice 87.1 ps (run 26) | `make flat-clock` on 26 and T27; sign-off |
-| Port skew | 5% of the period (47.15 ps) | slice 46.5 ps at FF (run 26, passes); top at most 31.7 ps (run T27, passes) | sign-off, runs 26 and T27 |
-| Slice utilization | 53% | 55.16% (run 26, passes 53% +- 3 in `make check-utilization`) | run 26 |
+| Port skew | 5% of the period (47.15 ps) | slice 34.7 ps at SS (run 28, passes); 46.5 ps at FF in run 26; top at most 31.7 ps (run T27, passes) | sign-off, runs 28, 26 and T27 |
+| Slice utilization | 53% | 56.07% (run 28, fails 53% +- 3 in `make check-utilization`); 55.16% in run 26 (RTL before e3ca65e) | runs 28 and 26 |
 | Outline | 105.408 x 164.16 um slice, 449.28 x 224.64 um block | as specified | sign-off goals |
 | Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved (E28; sign-off frozen and the cells_moved goal pass) | run E28, sign-off |
-| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.31% (run 26); top 0.97% with the slices at their run's power (run T27) | sign-off |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.43% (run 28; 0.31% in run 26); top 0.97% with the slices at their run's power (run T27) | sign-off |
 | Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T27, `make check-channels` |
 | SLVT share | at most 35% of cells | slice 6.59%, top 5.95% (pass) | runs 26 and T27, `make check-slvt` |
 | Coverage, lines and branches | 90% | pass at both levels, frozen and late change | sign-off |

@@ -137,8 +137,7 @@ proc gclk_distance {gate x y} {
 # Hold endpoints below the limit at any corner: a delay cell at the pin
 # where setup at SS keeps 40 ps after it
 proc delay_hold_endpoints {limit cell} {
-  set ends [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
-    -slack_max [expr {$limit * 1e-12}]]
+  set ends [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $limit]
   if {[llength $ends] >= 50} {
     error "ECO: 50 or more hold endpoints below $limit ps; this stage mends a few"
   }
@@ -152,15 +151,25 @@ proc delay_hold_endpoints {limit cell} {
     }
     dict set done $name 1
     set hold [expr {1e12 * [$path_end slack]}]
-    set setup [expr {1e12 * [get_property $pin slack_max]}]
+    set setup [get_property $pin slack_max]
     if {$setup < 40.0} {
       puts [format "ECO: %s hold %.1f ps, setup %.1f ps at SS: no room for a delay cell; left" $name $hold $setup]
       continue
     }
-    lassign [pin_xy $name] x y
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location \
-      [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_fix_hold_$count -net_name eco_fix_hold_${count}_net
+    # insert_buffer crashed in its legalization on a routed database
+    # (Opendp::pointOffMacro), so the cell is made by hand at the pin
+    regexp {^(.*)/([^/]+)$} $name -> inst_name term_name
+    set iterm [[find_inst $inst_name] findITerm $term_name]
+    lassign [$iterm getAvgXY] found x y
+    set block [ord::get_db_block]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco_fix_hold_$count]
+    set delayed [odb::dbNet_create $block eco_fix_hold_${count}_net]
+    [$delay findITerm A] connect [$iterm getNet]
+    [$delay findITerm Y] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
     puts [format "ECO: %s hold %.1f ps, setup %.1f ps at SS: delay cell eco_fix_hold_%d" $name $hold $setup $count]
     incr count
   }

@@ -25,6 +25,24 @@ proc net_driver {net} {
   return NULL
 }
 
+# The nets on frozen cell pins, with their counts
+proc pin_votes {prefix pins} {
+  set block [ord::get_db_block]
+  set votes [dict create]
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst "$prefix/[database_name [string range $pin 0 [expr {$slash - 1}]]]"]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict incr votes [$iterm getNet]
+    }
+  }
+  return $votes
+}
+
 # Net of a port bit, by the parent's name. The flow swaps like pins and
 # adds buffers, so a frozen cell pin can carry another signal than the
 # netlist gives it: looked up at the pins first, input resident[0] of the
@@ -35,7 +53,7 @@ proc net_driver {net} {
 # parent's net is gone.
 proc boundary_net {prefix entry} {
   set block [ord::get_db_block]
-  lassign $entry bit direction parent pins
+  lassign $entry bit direction parent pins loads
   set net [find_net_named $parent]
   if {$net ne "NULL"} {
     if {$direction eq "input"} {
@@ -60,16 +78,20 @@ proc boundary_net {prefix entry} {
     }
   }
   # the net that most of the frozen cell pins still carry
-  set votes [dict create]
-  foreach pin $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst "$prefix/[database_name [string range $pin 0 [expr {$slash - 1}]]]"]
-    if {$inst eq "NULL"} {
-      continue
+  set votes [pin_votes $prefix $pins]
+  # an input whose frozen pins all went with a buffer that the flow
+  # removed: the net that the buffer's loads carry now, if driven from
+  # outside the instance
+  if {![dict size $votes] && $direction eq "input"} {
+    dict for {net count} [pin_votes $prefix $loads] {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match "$prefix/*" [$driver getName]]} {
+        dict set votes $net $count
+      }
     }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict incr votes [$iterm getNet]
+    set pins $loads
+    if {[dict size $votes]} {
+      puts "Patch: port bit $bit found behind a removed buffer"
     }
   }
   if {![dict size $votes]} {

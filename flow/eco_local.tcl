@@ -177,6 +177,54 @@ proc hold_frozen_cells {pattern} {
   return $::eco_held
 }
 
+# The changed cells on each output net of a held cell that a repair had
+# to give its master back move behind a buffer of their own at their
+# centre. In run E29 the held inverter _31483_ (INVx1, 8 loads, 207 ps of
+# slew) drove the patched module's inputs, and the round ended at -40.5 ps.
+proc buffer_change_loads {pattern} {
+  if {![info exists ::eco_restored]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set count 0
+  foreach name [lsort -unique $::eco_restored] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set loads {}
+      set sx 0
+      set sy 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [string match $pattern [[$load getInst] getName]]} {
+          lassign [$load getAvgXY] found x y
+          lappend loads $load
+          incr sx $x
+          incr sy $y
+        }
+      }
+      if {![llength $loads]} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master eco_change_buf_$count]
+      set buffered [odb::dbNet_create $block eco_change_buf_${count}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+      foreach load $loads {
+        $load disconnect
+        $load connect $buffered
+      }
+      $buffer setLocation [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
+      $buffer setPlacementStatus PLACED
+      puts "ECO: [llength $loads] changed cells' pins on [$net getName] of held $name behind eco_change_buf_$count"
+      incr count
+    }
+  }
+  return $count
+}
+
 # Give each held cell that a repair resized its master back
 proc restore_held_masters {} {
   set restored 0
@@ -189,9 +237,19 @@ proc restore_held_masters {} {
     if {$inst eq "NULL"} {
       error "ECO: held cell $name was removed"
     }
-    if {[[$inst getMaster] getName] ne $master} {
+    set now [$inst getMaster]
+    if {[$now getName] ne $master} {
+      # a swap of threshold voltage keeps the footprint, and the cell its
+      # place (run E29: -38.0 ps with every held cell given back)
+      set held [[ord::get_db] findMaster $master]
+      if {[$now getWidth] == [$held getWidth] && [regsub {_ASAP7_75t_[A-Z]+$} [$now getName] ""] eq
+          [regsub {_ASAP7_75t_[A-Z]+$} $master ""]} {
+        puts "ECO: held cell $name keeps its place as [$now getName], from $master"
+        continue
+      }
       puts "ECO: held cell $name back from [[$inst getMaster] getName] to $master"
       replace_cell $name $master
+      lappend ::eco_restored $name
       incr restored
     }
   }
@@ -269,6 +327,15 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   set_dont_use $dont_use_cells
   puts "ECO: [restore_held_masters] held cells given their masters back"
+  if {$change_pattern ne "" && [buffer_change_loads $change_pattern]} {
+    # repair again with the changed loads behind their buffers
+    global_connect
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning {*}$setup_args
+    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+    set_dont_use $dont_use_cells
+    puts "ECO: [restore_held_masters] held cells given their masters back after the second repair"
+  }
 
   # Legalize the new and resized cells alone
   set block [ord::get_db_block]
@@ -278,7 +345,7 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before inst $name]} {
       continue
     }
-    if {[lindex [dict get $before inst $name] 0] ne [[$inst getMaster] getName]} {
+    if {[lindex [dict get $before inst $name] 0] ne [[$inst getMaster] getName] && ![cell_is_held $name]} {
       continue
     }
     $inst setPlacementStatus LOCKED

@@ -232,9 +232,12 @@ T28  new freeze e3ca65e, run    449.3 x 224.6 clock tree,      -22.5     ..     
                                               global route
 T29g T28's placement, the trim  449.3 x 224.6 global route     -37.4     -1.30     ..     top_t28
      of 54fab79, scratch
+T30  T28's placement, run 28's  449.3 x 224.6 route, ECO        -87.4     -3.89     20.5%  top_t30
+     views (3fb5202)                          stage stopped
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
-Run T27 runs the ECO stage and the local round of commit 11c2221 on T25's
+Run T30's figures are the ECO stage's on the route's extraction, before its
+edits (``runs/top_t30.rst``). Run T27 runs the ECO stage and the local round of commit 11c2221 on T25's
 route with run 26's views (``runs/top_t27.rst``); T28p is a scratch trial
 of timing-driven global placement on T25's scan database, judged at global
 route (the same record). Runs E26 to E28 are the late change

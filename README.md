@@ -37,12 +37,12 @@ stay as records, not as figures of the design.
   more than the check's 3 points. Its south ports' hold budgets assume the
   top's stage registers within 20 ps of the slices' mean arrival, which no
   top layout meets yet (row `stage_registers` of `signoff/pending`).
-- Top, run T28 (`runs/top_t28.rst`): clock tree on run 27's final views,
-  stopped in its global route; a scratch trial on its placement (T29g)
-  read setup -37.4 ps (the feedback writer's pick) and hold -29.5 ps at
-  global route. The top's south stage registers lie beyond the 20 ps
-  bound: -63.0 to +87.9 ps at SS by the tree's estimate, and a trim of
-  their leaves by that estimate did not survive the global route.
+- Top, run T30 (`runs/top_t30.rst`): clock tree and route on run 28's
+  views, 0 markers; setup -53.1 ps (the feedback writer's pick) and hold
+  -31.2 ps at global route, -87.4 and -33.6 ps on the route's extraction.
+  Its ECO stage was stopped on a broken setup estimate (see Open items),
+  so the top has no final layout of e3ca65e. The south stage registers
+  lie beyond the 20 ps bound (-61.4 to +137.5 ps at SS at global route).
 - Slice, run 26 (`runs/slice_run26.rst`), of the RTL before e3ca65e:
   SIGNOFF PASS, 29 passed; setup +12.8 ps, hold +0.7 ps, port skew 46.5 ps
   at FF.
@@ -83,7 +83,7 @@ e3ca65e.
 | Fallback latency | at most 9 cycles | 8 at e3ca65e; late change 8 (E28) | bench |
 | Setup at 943 ps, slice | slack not negative | run 28: +12.0 ps (passes); +12.8 ps in run 26 and +12.9 ps in E28 (RTL before e3ca65e) | runs 28, 26 and E28, sign-off |
 | Hold, slice | slack not negative | run 28: +2.1 ps at FF (passes); +0.7 ps in run 26 and +1.6 ps in E28 (RTL before e3ca65e) | runs 28, 26 and E28, sign-off |
-| Setup and hold, top | slack not negative | not routed from e3ca65e (T29g at global route: setup -37.4 ps, hold -29.5 ps); T27 (RTL before it): setup -69.0 ps at SS, output setup -48.5 ps (`l1_valid`), hold -6.3 ps at FF | T29g, global route; run T27, sign-off |
+| Setup and hold, top | slack not negative | not signed off from e3ca65e (T30 on the route's extraction: setup -87.4 ps, hold -33.6 ps); T27 (RTL before it): setup -69.0 ps at SS, output setup -48.5 ps (`l1_valid`), hold -6.3 ps at FF | T30, route; run T27, sign-off |
 | Flat timing | setup at SS, hold at SS and FF | setup -69.0 ps, hold -3.7 ps at SS and -11.2 ps at FF; with E28 -69.0, -3.6 and -11.1 ps | `make flat-timing` on 26 and T27, and on E28 and T27 |
 | Clock insertion | at most 595 ps | flat 602.2 ps at SS (fails; T26 574.3 ps); slice 272.0 ps mean from its pin (run 26) | `make flat-clock` on 26 and T27; sign-off |
 | Clock skew | at most 100 ps | flat 151.3 ps at SS (fails), 107.4 ps at FF; slice 87.1 ps (run 26) | `make flat-clock` on 26 and T27; sign-off |
@@ -164,21 +164,21 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- The slice of the new freeze (run 27) fails sign-off by 1.5 ps of hold
-  at one scan input and one clock pin's slew (68.5 ps against 60 at TT),
-  both at `rsq_desc[36]_reg`; a scripted fix on the routed database is
-  still to be written. The late change and the top have not been laid
-  out from e3ca65e. The items below that name runs 26, E28 or T27 are of
-  the RTL before it.
+- The top has not been laid out past its route from e3ca65e. Run T30
+  (slice run 28's views) routed with 0 markers, and its ECO stage was
+  stopped when its setup estimate on the global route's parasitics read
+  -3,255 ps after its own edits, against -53.1 ps on the same estimate
+  before them (`runs/top_t30.rst`); the cause was not found. The items
+  below that name runs 26, E28 or T27 are of the RTL before e3ca65e.
 - The top's south stage registers lie beyond the 20 ps bound that the
-  slice's south hold minimums assume (run T28's tree: -63.0 to +87.9 ps
-  at SS, -56.4 to +59.9 ps at FF by estimate, and some 17 ps earlier at FF
-  than at SS against the slices). `make flat-clock` fails on that and has
-  not run on a layout of e3ca65e. A trim of the leaves by the tree's
-  estimate read -70.8 to +10.0 ps on the global route's parasitics and
-  opened 92.7 ps of skew between neighbouring scan registers (trial T29g),
-  so the tree stage only reports them; a trim has to work on the routed
-  clock.
+  slice's south hold minimums assume: -61.4 to +137.5 ps at SS and -61.4
+  to +107.6 ps at FF on T30's global route, 2,377 of 3,974 beyond 20 ps.
+  3,919 of them sit behind clock gate copies, and each copy's registers
+  lie within 4.5 ps, so the bound has to be met at the gates' clock pins
+  on the routed clock (a scratch trial on T30 is in its record). `make
+  flat-clock` fails on that and has not run on a layout of e3ca65e. A
+  trim of the register leaves by the tree's estimate did not survive the
+  global route (trial T29g).
 - Top setup (run T27): -69.0 ps on the feedback writer's pick
   (`hold_mask` into `hold_mask` and the input register), whose cone runs
   about 970 ps along the strip from x = 67 to 376 um and back, one part

@@ -68,6 +68,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage 7_1_grt_pre_repair
 
+# The top's south stage registers, brought towards the slices' mean
+# register arrival on the global route's clock wires, before the repairs
+# below see the new clock (STAGE_BALANCE; flow/stage_balance.tcl). The
+# tree stage's estimate did not survive the global route (trial T29g).
+if {[info exists ::env(STAGE_BALANCE)] && $::env(STAGE_BALANCE)} {
+  source $::env(FLOW_DIR)/stage_balance.tcl
+  stage_balance::run [slice_sdc_value stage_offset] 6 40
+  report_stage 7_1_grt_balanced
+}
+
 # Repair slew and fanout on global-route parasitics, then route the moved
 # nets again
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)

@@ -26,6 +26,7 @@ report_tns
 report_worst_slack -min
 report_tns -min
 set before [snapshot]
+set before_worst [sta::worst_slack_cmd max]
 
 # Repair on the extracted parasitics
 global_route -start_incremental
@@ -87,6 +88,15 @@ if {[info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR)} {
   puts "ECO: on the global route's parasitics:"
   report_worst_slack -max
   report_tns
+  # In top run T30 this estimate read -3,255 ps at 1,266 endpoints against
+  # -87.4 ps on the extraction before the edits, and the repair worked on
+  # it for an hour (RSZ-0075). An estimate that far below the extraction
+  # is no ground for a repair: the stage shows its worst path and stops.
+  set worst [sta::worst_slack_cmd max]
+  if {$worst < $before_worst - 500e-12} {
+    report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 1
+    error "ECO: the global route's estimate after the edits ([format %.1f [expr {$worst * 1e12}]] ps) lies over 500 ps below the extraction before them ([format %.1f [expr {$before_worst * 1e12}]] ps)"
+  }
   repair_timing -setup -repair_tns 100 -skip_gate_cloning
   global_route -start_incremental
   detailed_placement

@@ -322,3 +322,43 @@ from an earlier top (setup -145.2 ps, hold -28.6 ps). A third run with
 ``--record`` (``--out build/signoff/tru_eco_rec -j 12``) gave 27 passed;
 failed: slack, electrical; open: frozen; record N/A, and renewed the
 top ECO's rows of ``runs/signoff.csv``.
+
+Run E29: the late change on slice run 28
+----------------------------------------
+
+E29 is the late change on the new freeze (run 28, RTL of e3ca65e), made by
+``make -o build/eco/tree/.patched -o build/eco/tru_slice/patch.tcl
+eco-slice eco-slice-views THREADS=6`` in the checkout's build folder. Its
+attempts so far, each on run 28's final database:
+
+================================ =========================================
+Attempt                          What happened
+================================ =========================================
+E29a (scripts of 3bb1b4b)        the patch step stopped with "no net for
+                                 port bit active[0]": the flow had
+                                 removed the buffer whose pins the
+                                 frozen netlist names for that input
+E29b (commit 982b178's patch     change route: 357 cells removed, 363
+step; local round as before)     added, 38,376 untouched cells locked,
+                                 419 nets and 542 wires; after it
+                                 (extracted) setup -56.6 ps, hold
+                                 +2.04 ps. The local round gave every
+                                 resized held cell its master back and
+                                 ended at -40.5 ps behind the held
+                                 inverter ``_31483_`` (INVx1, 8 loads,
+                                 207 ps of slew) into the patched module
+E29b with the changed loads      -38.0 ps: ``forward_q_reg`` through the
+buffered                         held ``_31479_`` (INVx1) and the held
+                                 ``place5097`` (BUFx2, 24 loads) into the
+                                 module
+E29c (commit 982b178)            held cells keep threshold-voltage swaps
+                                 in place (``_31479_`` to SL,
+                                 ``place4173`` and ``place5097`` to
+                                 BUFx2 SL), ``_31483_`` given back and its
+                                 module loads behind ``eco_change_buf_0``;
+                                 cut short in its local route by the
+                                 machine's shutdown, not measured
+================================ =========================================
+
+The figures of E29b come from the stage logs of that session, whose build
+folder did not survive; they are not reproduced here.

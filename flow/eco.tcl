@@ -26,7 +26,6 @@ report_tns
 report_worst_slack -min
 report_tns -min
 set before [snapshot]
-set before_worst [sta::worst_slack_cmd max]
 
 # Repair on the extracted parasitics
 global_route -start_incremental
@@ -72,44 +71,17 @@ puts "ECO: $moved cells new, resized or moved; [dict size $touched] nets touched
 file delete -force $build/reports/7_congestion_eco.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_eco.rpt
 
-# Setup once more on the global route's parasitics (ECO_GRT_REPAIR, the
-# top). Every net is routed again below along these guides, so the
-# global route is what the detailed route will follow. In top run T25 the
-# route's extraction read -46.6 ps and this stage's -180.2 ps: the setup
-# repair above added rebuffer7127 beside its driver, 68 um from its two
-# loads on the strip, and the incremental global route took that net
-# around the crowded column at x = 160 to 200 um (36.9 fF against the
-# 18.3 fF that the repair estimated, 100 ps of wire). Judged on the
-# router's parasitics, such a detour is seen before the route. The order
-# is the one of flow/global_route.tcl: the estimate stops inside an open
-# incremental route (EST-0005).
-if {[info exists ::env(ECO_GRT_REPAIR)] && $::env(ECO_GRT_REPAIR)} {
-  estimate_parasitics -global_routing
-  puts "ECO: on the global route's parasitics:"
-  report_worst_slack -max
-  report_tns
-  # In top run T30 this estimate read -3,255 ps at 1,266 endpoints against
-  # -87.4 ps on the extraction before the edits, and the repair worked on
-  # it for an hour (RSZ-0075). An estimate that far below the extraction
-  # is no ground for a repair: the stage shows its worst path and stops.
-  set worst [sta::worst_slack_cmd max]
-  if {$worst < $before_worst - 500e-12} {
-    report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 1
-    error "ECO: the global route's estimate after the edits ([format %.1f [expr {$worst * 1e12}]] ps) lies over 500 ps below the extraction before them ([format %.1f [expr {$before_worst * 1e12}]] ps)"
-  }
-  repair_timing -setup -repair_tns 100 -skip_gate_cloning
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  file delete -force $build/reports/7_congestion_eco_setup.rpt
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/7_congestion_eco_setup.rpt
-  estimate_parasitics -global_routing
-  puts "ECO: on the global route's parasitics after the repair:"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
-  report_tns -min
-}
+# No setup repair on the global route's parasitics follows here. In this
+# process such an estimate reads no wire at all: after repair_design has
+# run on the extracted parasitics inside the incremental route, every later
+# estimate_parasitics -global_routing leaves the nets with their pin
+# capacitance only (on slice run 28's route: wire capacitance 0.0 on clk,
+# insertion 180.7 ps against 322.8 ps, setup +150.1 ps against -17.0 ps,
+# the same after a full global route), and an estimate made before the
+# extraction stops repair_design with EST-0104. Top run T30's -3,255 ps
+# most likely came from that state (not shown on the top). What the route
+# makes of the new nets is judged on its extraction by the local round
+# that follows.
 
 # Route every signal net again along its guides. Around the kept wires of
 # the untouched nets the router stopped on pins without an access point

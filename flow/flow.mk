@@ -240,10 +240,7 @@ FINAL_FROM_tru := 7_eco_local
 # the slice's ECO stage repairs its few slew pins)
 REPAIR_AFTER_HOLD_tru_slice := 0
 REPAIR_AFTER_HOLD_tru := 1
-# The ECO stage's setup repair on the global route's parasitics (the top;
-# flow/eco.tcl). The local round's hold margin is its script's.
-ECO_GRT_REPAIR_tru_slice := 0
-ECO_GRT_REPAIR_tru := 1
+# The local round's hold margin is its script's.
 # and the distance (um) beyond which a clock gate's registers get a clock
 # buffer at their centre in the local round (0: none; flow/eco_local.tcl)
 ECO_GATED_CLOCK_UM_tru_slice := 0
@@ -257,7 +254,7 @@ ECO_SLEW_LIMIT_PS_tru := 300
 # (the top; flow/stage_balance.tcl)
 STAGE_BALANCE_tru_slice := 0
 STAGE_BALANCE_tru := 1
-late_env = STAGE_BALANCE=$(STAGE_BALANCE_$(1)) ECO_LOCAL_NEXT=$(if $(filter 7_eco_local 7_eco_fix,$(FINAL_FROM_$(1))),1,0) ECO_GRT_REPAIR=$(ECO_GRT_REPAIR_$(1)) \
+late_env = STAGE_BALANCE=$(STAGE_BALANCE_$(1)) ECO_LOCAL_NEXT=$(if $(filter 7_eco_local 7_eco_fix,$(FINAL_FROM_$(1))),1,0) \
   ECO_GATED_CLOCK_UM=$(ECO_GATED_CLOCK_UM_$(1)) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS_$(1)) GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
   CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) REPAIR_AFTER_HOLD=$(REPAIR_AFTER_HOLD_$(1)) $(LATE_ENV_$(1))
 

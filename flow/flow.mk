@@ -251,9 +251,11 @@ ECO_SLEW_LIMIT_PS_tru_slice :=
 ECO_SLEW_LIMIT_PS_tru := 300
 # Balance the south stage registers against the slices' mean arrival at
 # the clock inputs of their gates, on the first global route's parasitics
-# (the top; flow/stage_balance.tcl)
+# (flow/stage_balance.tcl). Off at both levels: in top run T31 the stage's
+# first repair_design after it stopped with EST-0104 (inconsistent
+# parasitics state), also after a full global route and estimate.
 STAGE_BALANCE_tru_slice := 0
-STAGE_BALANCE_tru := 1
+STAGE_BALANCE_tru := 0
 late_env = STAGE_BALANCE=$(STAGE_BALANCE_$(1)) ECO_LOCAL_NEXT=$(if $(filter 7_eco_local 7_eco_fix,$(FINAL_FROM_$(1))),1,0) \
   ECO_GATED_CLOCK_UM=$(ECO_GATED_CLOCK_UM_$(1)) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS_$(1)) GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
   CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) REPAIR_AFTER_HOLD=$(REPAIR_AFTER_HOLD_$(1)) $(LATE_ENV_$(1))

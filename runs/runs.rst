@@ -99,6 +99,8 @@ E28  late change on 26,     105.4 x 164.2  ECO, local       +12.9     0         
 28   27, last repairs       105.4 x 164.2  last repairs,    +12.0     0         +2.1      0        0     56.1%  slice_run28
      stage (3fb5202)                       final, views,
                                            sign-off (PASS)
+28r  run 28 rebuilt from an  105.4 x 164.2  sign-off (PASS)  +12.0     0         +2.1      0        0     56.1%  slice_run28
+     empty build (7379aa0)
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Run 28's figures are sign-off's on its extracted final layout (SIGNOFF
@@ -234,10 +236,15 @@ T29g T28's placement, the trim  449.3 x 224.6 global route     -37.4     -1.30  
      of 54fab79, scratch
 T30  T28's placement, run 28's  449.3 x 224.6 route, ECO        -87.4     -3.89     20.5%  top_t30
      views (3fb5202)                          stage stopped
+T31  empty build, rebuilt run   449.3 x 224.6 global route,    -176.3    -16.05    19.8%  top_t31
+     28's views, balance                      stopped
+     (1293093)
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T30's figures are the ECO stage's on the route's extraction, before its
-edits (``runs/top_t30.rst``). Run T27 runs the ECO stage and the local round of commit 11c2221 on T25's
+edits (``runs/top_t30.rst``); run T31's are the first global route's
+estimate after the stage-register balance, before any repair, where the
+stage stopped (``runs/top_t31.rst``). Run T27 runs the ECO stage and the local round of commit 11c2221 on T25's
 route with run 26's views (``runs/top_t27.rst``); T28p is a scratch trial
 of timing-driven global placement on T25's scan database, judged at global
 route (the same record). Runs E26 to E28 are the late change

@@ -80,3 +80,36 @@ SLICE_DB=build/tru_slice/8_final.odb`` fails: 56.07% of the rows against
 been tried.
 
 The top's clock tree of run T30 reads run 28's views.
+
+Run 28 rebuilt from an empty build
+----------------------------------
+
+The machine's build folder did not survive between sessions, so run 28
+was made again by ``make final-views-tru_slice build/tru_slice/8_final.gds
+THREADS=8`` from an empty build folder at commit 7379aa0's scripts (the
+flow scripts changed after it only for the top, or with the slice's
+behaviour unchanged). Every stage gave run 27's and run 28's figures
+again:
+
+================================ =========================================
+Stage                            Rebuilt run 28
+================================ =========================================
+clock tree                       2,631 hold endpoints, 3,590 hold buffers
+detailed route                   2 markers
+ECO stage                        731 cells new, resized or moved; 36,721
+                                 wires destroyed; 7 markers; hold
+                                 -14.48 ps
+local round                      DRT-1231 at
+                                 ``u_return.fifo_q[11][109]_reg/SI``, then
+                                 ``rf_data[42]_reg/D``; 0 markers at the
+                                 third attempt; setup -1.06 ps, hold
+                                 -1.51 ps
+last repairs                     ``rsq_desc[36]_reg`` from
+                                 ``_49521__clone11`` (15.3 um) to
+                                 ``_49521__clone10`` (4.5 um); 0 markers
+final                            hold +2.13 ps; insertion 315.5 ps, skew
+                                 70.1 ps at SS; utilization 56.1%
+================================ =========================================
+
+The whole build took 4 hours 14 minutes (23:34 to 03:48 on the machine's
+clock, 8 threads, with scratch runs beside it).

@@ -40,9 +40,43 @@ only) read -3,255.3 ps, worst at
 failed) at the reissue arbiter's input registers. The same estimate on the
 routed database before the stage's edits reads -53.1 ps on the writer's
 path, so the figure comes from the stage's own edits and its incremental
-global route, not from the route. The run was stopped there; the cause
-was not found. ``build/tru/7_route.odb`` (0 markers) is kept for the next
-attempt.
+global route, not from the route. The run was stopped there.
+``build/tru/7_route.odb`` did not survive the machine's shutdown.
+
+The estimate, studied on the slice
+----------------------------------
+
+Scratch runs in the next session, on slice run 28's route as ``make``
+rebuilt it (``7_route.odb``, the ECO stage's own script with
+``ECO_GRT_REPAIR=1`` and cut-down copies of it, 2 to 6 threads), found the
+mechanism:
+
+=============================================== ========= ======== =========
+Sequence after loading ``7_route``              Setup     Hold     Insertion
+                                                (SS)      (FF)     SS
+=============================================== ========= ======== =========
+global route estimate at once                   -17.0 ps  -3.4 ps  322.8 ps
+the same after extraction, after 1,000 wires    -17.0 ps  -3.4 ps  322.8 ps
+destroyed, after 300 resizes, or after
+``repair_design`` without extraction
+extraction, then ``repair_design`` inside the   +150.1 ps -43.6 ps 180.7 ps
+incremental route, then the estimate
+the same with a full global route before the    +150.1 ps -39.0 ps 180.7 ps
+estimate
+the ECO stage itself, its edits, then the       +71.6 ps  -43.6 ps ..
+estimate (``ECO_GRT_REPAIR`` on the slice)
+=============================================== ========= ======== =========
+
+After ``repair_design`` has run on the extracted parasitics inside the
+incremental route, every later global route estimate in that process
+leaves the nets with their pin capacitance only (``clk``: wire 0.0 fF
+against 5.9 fF); resetting the estimator's source did not help, and an
+estimate made before the extraction stops ``repair_design`` with
+EST-0104. On the slice that reads optimistic; on the top, whose slices
+hang on long clock wires, T30's -3,255 ps most likely came from the same
+state, which was not shown on the top itself. Commit 6fc81ee removes the
+stage's setup repair on the global route's parasitics; the local round
+judges the new nets on the route's extraction.
 
 Stage registers at global route
 -------------------------------

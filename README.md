@@ -40,9 +40,13 @@ stay as records, not as figures of the design.
 - Top, run T30 (`runs/top_t30.rst`): clock tree and route on run 28's
   views, 0 markers; setup -53.1 ps (the feedback writer's pick) and hold
   -31.2 ps at global route, -87.4 and -33.6 ps on the route's extraction.
-  Its ECO stage was stopped on a broken setup estimate (see Open items),
-  so the top has no final layout of e3ca65e. The south stage registers
-  lie beyond the 20 ps bound (-61.4 to +137.5 ps at SS at global route).
+  Its ECO stage was stopped on a setup estimate of -3,255 ps, which came
+  from a global route estimate that reads no wire after `repair_design`
+  on extracted parasitics (shown on the slice); that repair step is gone
+  from the ECO stage (see Open items). The top has no final layout of
+  e3ca65e. Run T31 (`runs/top_t31.rst`) tried a balance of the
+  stage registers in the global route stage, which stopped the stage's
+  repairs (EST-0104); the balance is off in the flow.
 - Slice, run 26 (`runs/slice_run26.rst`), of the RTL before e3ca65e:
   SIGNOFF PASS, 29 passed; setup +12.8 ps, hold +0.7 ps, port skew 46.5 ps
   at FF.
@@ -164,21 +168,28 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- The top has not been laid out past its route from e3ca65e. Run T30
-  (slice run 28's views) routed with 0 markers, and its ECO stage was
-  stopped when its setup estimate on the global route's parasitics read
-  -3,255 ps after its own edits, against -53.1 ps on the same estimate
-  before them (`runs/top_t30.rst`); the cause was not found. The items
-  below that name runs 26, E28 or T27 are of the RTL before e3ca65e.
+- The top has not been laid out past its route from e3ca65e. Run T30's
+  ECO stage was stopped on a setup estimate of -3,255 ps. Scratch runs
+  on the slice show that, once `repair_design` has run on extracted
+  parasitics inside an incremental global route, every later global
+  route estimate in that process gives the nets no wire (`runs/top_t30.rst`);
+  the ECO stage's setup repair on that estimate (the top only) is
+  removed, and the stage has not run on the top since. The items below
+  that name runs 26, E28 or T27 are of the RTL before e3ca65e.
 - The top's south stage registers lie beyond the 20 ps bound that the
   slice's south hold minimums assume: -61.4 to +137.5 ps at SS and -61.4
   to +107.6 ps at FF on T30's global route, 2,377 of 3,974 beyond 20 ps.
   3,919 of them sit behind clock gate copies, and each copy's registers
-  lie within 4.5 ps, so the bound has to be met at the gates' clock pins
-  on the routed clock (a scratch trial on T30 is in its record). `make
-  flat-clock` fails on that and has not run on a layout of e3ca65e. A
-  trim of the register leaves by the tree's estimate did not survive the
-  global route (trial T29g).
+  lie within 4.5 ps, so the bound is met at the gates' clock inputs. A
+  balance at those inputs in the global route stage
+  (`flow/stage_balance.tcl`, run T31) took them from -103.0..+80.4 ps to
+  -24.8..+123.3 ps at SS and from -91.3..+55.2 to -26.6..+50.6 ps at FF,
+  1,641 beyond 20 ps against 3,589, on the first global route's
+  estimate: the early side mends, the late side does not, and moves onto
+  earlier nets made other registers later. The stage's `repair_design`
+  then stopped with EST-0104, cause not found, so the balance is off in
+  the flow (`STAGE_BALANCE_tru`). `make flat-clock` fails on the spread
+  and has not run on a layout of e3ca65e.
 - Top setup (run T27): -69.0 ps on the feedback writer's pick
   (`hold_mask` into `hold_mask` and the input register), whose cone runs
   about 970 ps along the strip from x = 67 to 376 um and back, one part

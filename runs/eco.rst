@@ -362,3 +362,14 @@ E29c (commit 982b178)            held cells keep threshold-voltage swaps
 
 The figures of E29b come from the stage logs of that session, whose build
 folder did not survive; they are not reproduced here.
+
+E29d is the same make on run 28 as rebuilt in the next session
+(``runs/slice_run28.rst``), at commit 6fc81ee's scripts and 4 threads:
+the patch found all 79 port bits (``active[0]`` behind the removed
+buffer), removed 357 cells and added 363, locked 38,376 untouched cells
+and destroyed 542 wires; the change route ended with 0 markers at its
+first attempt. On the local round's extraction before its repairs the
+change reads setup -206.2 ps (TNS -1.37 ns) and hold +2.06 ps, far below
+E29b's -56.6 ps at 6 threads; the path was not read. The local round
+(commit 982b178's change mode) was still running when the session
+stopped, so E29 has no figure after it and no sign-off.

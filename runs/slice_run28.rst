@@ -113,3 +113,16 @@ final                            hold +2.13 ps; insertion 315.5 ps, skew
 
 The whole build took 4 hours 14 minutes (23:34 to 03:48 on the machine's
 clock, 8 threads, with scratch runs beside it).
+
+Sign-off of the rebuilt layout, ``signoff run signoff/tru_slice.toml --out
+build/signoff/tru_slice -j 5 --record`` (beside the top's run and the late
+change)::
+
+  SIGNOFF PASS tru_slice: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+with setup +12.0 ps and hold +2.1 ps as before; ``--record`` rewrote
+``runs/signoff.csv`` with the same figures. Own checks on the rebuilt
+layout: ``make scan-shift-tru_slice`` and ``make four-state-tru_slice``
+pass, and ``make check-utilization SLICE_DB=build/tru_slice/8_final.odb``
+fails at 56.07% against 53% +- 3 points, as before.

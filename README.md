@@ -27,7 +27,8 @@ not been laid out from it: runs E28 and T27 below are of the RTL before e3ca65e 
 stay as records, not as figures of the design.
 
 - Slice, run 28 (`runs/slice_run28.rst`), the new freeze: SIGNOFF PASS,
-  28 passed. Run 27's layout, built by `make` from an empty build folder
+  28 passed, and again when `make` rebuilt it from an empty build folder
+  in a later session, to the same figures. Run 27's layout, built by `make` from an empty build folder
   (31,032 cells after synthesis) and routed with 0 markers after its local
   ECO round, then the last repairs stage (`flow/eco_fix.tcl`), which moved
   one register over the clock slew limit to a nearer copy of its clock
@@ -117,7 +118,8 @@ needs. It runs the floorplan check on its good and bad cases, `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the slice flow
 through placement with its early sign-off and floorplan check, and the
 top's early sign-off on its netlist. A clean clone passed it at commit
-af1fcca (empty HOME, 7 of 7 steps in about 18 minutes).
+858df72 (empty HOME, 7 of 7 steps in about 16 minutes); the commit after
+it changes only the README and two run records.
 
 | Command | What it does |
 |---|---|

@@ -17,6 +17,113 @@ source $::env(ECO_DIR)/patch_module.tcl
 # route (ECO_RESUME=1) with that pin's nets routed again too, as the local
 # ECO round does (flow/eco_local.tcl).
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+
+# Start positions of the patch's new cells for the detailed placer, over
+# the whole fence. Each cell first goes to the mean of the pins that it
+# shares a net with (held cells' pins fixed, new cells' pins where the last
+# pass put them; nets of more than 16 pins and clock, reset and supply
+# nets left out), in 30 passes; the cells' order in x and in y is then
+# spread evenly over the fence's width and height. Until E29f every new
+# cell started at the fence's centre, and the detailed placer packed the
+# 363 cells (40.4 um2) into the middle 11.5 um of the 21.6 um fence (81%
+# of that area against 43% over the fence in run 28); the router's
+# detours there gave nets of under 10 um 21 to 35 fF, and the change read
+# -206.2 ps on its route's extraction.
+proc place_new_cells {added fence} {
+  set x0 [$fence xMin]
+  set y0 [$fence yMin]
+  set x1 [$fence xMax]
+  set y1 [$fence yMax]
+  set new [dict create]
+  foreach inst $added {
+    dict set new [$inst getName] [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+  # per new cell: {fixed_x_sum fixed_y_sum fixed_weight} and {neighbour weight} pairs
+  set fixed [dict create]
+  set links [dict create]
+  foreach inst $added {
+    set name [$inst getName]
+    set fx 0.0
+    set fy 0.0
+    set fw 0.0
+    set pairs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK RESET}} {
+        continue
+      }
+      set pins [$net getITerms]
+      set count [expr {[llength $pins] + [llength [$net getBTerms]]}]
+      if {$count < 2 || $count > 16} {
+        continue
+      }
+      set weight [expr {1.0 / ($count - 1)}]
+      foreach other $pins {
+        set other_name [[$other getInst] getName]
+        if {$other_name eq $name} {
+          continue
+        }
+        if {[dict exists $new $other_name]} {
+          lappend pairs $other_name $weight
+        } else {
+          lassign [$other getAvgXY] found x y
+          if {!$found} {
+            lassign [[$other getInst] getLocation] x y
+          }
+          set fx [expr {$fx + $weight * $x}]
+          set fy [expr {$fy + $weight * $y}]
+          set fw [expr {$fw + $weight}]
+        }
+      }
+    }
+    dict set fixed $name [list $fx $fy $fw]
+    dict set links $name $pairs
+  }
+  for {set pass 0} {$pass < 30} {incr pass} {
+    set next [dict create]
+    dict for {name position} $new {
+      lassign [dict get $fixed $name] sx sy sw
+      foreach {other weight} [dict get $links $name] {
+        lassign [dict get $new $other] ox oy
+        set sx [expr {$sx + $weight * $ox}]
+        set sy [expr {$sy + $weight * $oy}]
+        set sw [expr {$sw + $weight}]
+      }
+      if {$sw > 0} {
+        dict set next $name [list [expr {$sx / $sw}] [expr {$sy / $sw}]]
+      } else {
+        dict set next $name $position
+      }
+    }
+    set new $next
+  }
+  # Even spread of the order in x and in y
+  set count [dict size $new]
+  set by_x [lsort -real -index 1 [lmap {name position} $new {list $name [lindex $position 0]}]]
+  set by_y [lsort -real -index 1 [lmap {name position} $new {list $name [lindex $position 1]}]]
+  set block [ord::get_db_block]
+  set spread [dict create]
+  set rank 0
+  foreach entry $by_x {
+    dict set spread [lindex $entry 0] x [expr {$x0 + ($rank + 0.5) * ($x1 - $x0) / $count}]
+    incr rank
+  }
+  set rank 0
+  foreach entry $by_y {
+    dict set spread [lindex $entry 0] y [expr {$y0 + ($rank + 0.5) * ($y1 - $y0) / $count}]
+    incr rank
+  }
+  dict for {name at} $spread {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set x [expr {int([dict get $at x] - [$master getWidth] / 2)}]
+    set y [expr {int([dict get $at y] - [$master getHeight] / 2)}]
+    set x [expr {max($x0, min($x, $x1 - [$master getWidth]))}]
+    set y [expr {max($y0, min($y, $y1 - [$master getHeight]))}]
+    $inst setLocation $x $y
+  }
+  puts "ECO: $count new cells spread over the fence from their connections"
+}
 if {$resume} {
   load_checkpoint 7_1_grt
 } else {
@@ -51,13 +158,11 @@ if {$region_group eq "NULL"} {
   error "ECO: no lod_decision group in the frozen database"
 }
 set fence [lindex [[$region_group getRegion] getBoundaries] 0]
-set center_x [expr {([$fence xMin] + [$fence xMax]) / 2}]
-set center_y [expr {([$fence yMin] + [$fence yMax]) / 2}]
 foreach inst $added {
   $region_group addInst $inst
-  $inst setLocation $center_x $center_y
   $inst setPlacementStatus PLACED
 }
+place_new_cells $added $fence
 global_connect
 
 # Place the new cells in the fence's free sites, with every other cell held

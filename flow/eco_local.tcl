@@ -178,9 +178,13 @@ proc hold_frozen_cells {pattern} {
 }
 
 # The changed cells on each output net of a held cell that a repair had
-# to give its master back move behind a buffer of their own at their
-# centre. In run E29 the held inverter _31483_ (INVx1, 8 loads, 207 ps of
-# slew) drove the patched module's inputs, and the round ended at -40.5 ps.
+# to give its master back move behind a buffer of their own, placed at
+# the held driver. In run E29 the held inverter _31483_ (INVx1, 8 loads,
+# 207 ps of slew) drove the patched module's inputs, and the round ended
+# at -40.5 ps. With the buffer at its loads' centre (E29e), the inverter
+# drove 22 um of new wire to it: 214 ps of slew, and -141.5 ps on the
+# route's extraction where the round's repair had read +1.9 ps without
+# that wire.
 proc buffer_change_loads {pattern} {
   if {![info exists ::eco_restored]} {
     return 0
@@ -195,14 +199,9 @@ proc buffer_change_loads {pattern} {
         continue
       }
       set loads {}
-      set sx 0
-      set sy 0
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [string match $pattern [[$load getInst] getName]]} {
-          lassign [$load getAvgXY] found x y
           lappend loads $load
-          incr sx $x
-          incr sy $y
         }
       }
       if {![llength $loads]} {
@@ -216,7 +215,8 @@ proc buffer_change_loads {pattern} {
         $load disconnect
         $load connect $buffered
       }
-      $buffer setLocation [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
+      lassign [[$block findInst $name] getLocation] x y
+      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       puts "ECO: [llength $loads] changed cells' pins on [$net getName] of held $name behind eco_change_buf_$count"
       incr count
@@ -297,7 +297,6 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
   set setup_margin 10
   set setup_args {}
   if {$change_pattern ne ""} {
-    set setup_margin 0
     set setup_args -skip_buffer_removal
     puts "ECO: [dict size [hold_frozen_cells $change_pattern]] cells outside $change_pattern held; no leaf delayed"
   } else {
@@ -314,7 +313,9 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)} {
 
   # Setup, then hold. Only the touched nets are routed again, so the rest
   # keep their extracted wires; a new net is judged without wire (EST-0027),
-  # so setup keeps 10 ps and hold 3 ps in the slice and 6 ps at the top
+  # so setup keeps 10 ps (in the late change's round too: with none, run
+  # E29e's repair read +1.9 ps and its route's extraction -141.5 ps) and
+  # hold 3 ps in the slice and 6 ps at the top
   # (the top's round left -1.6 ps at FF with 3 ps in run T26; the slice's
   # left five endpoints from -0.4 to -7.2 ps with 6 ps in run 27b, against
   # one at -1.5 ps with 3 ps in run 27, since each buffer reroutes its

@@ -50,3 +50,33 @@ the figure, setup -200.0 ps after the full route, and the same stop in
 route's; its cause was not found. The balance is switched off in the flow
 (``STAGE_BALANCE_tru := 0``), so ``make`` builds the top as in T30, and
 the script stays for the next attempt. T31 reached no further stage.
+
+The stop, narrowed
+------------------
+
+Three scratch copies of the global route stage in the next session, on
+T31's clock tree database (byte for byte the ``6_cts.odb`` that ``make``
+builds at e3ca65e), 3 threads, each replacing the balance by one test
+after the stage's first global route and estimate:
+
+=============================================== ==========================
+Test                                            ``repair_design`` after it
+=============================================== ==========================
+A: one delay buffer made as the balance makes   stops with EST-0104; again
+it (``odb::dbInst_create``, ``dbNet_create``,   after the buffer is taken
+connects, detailed placement inside an          back the same way
+incremental route, then its estimate), at
+``clkbuf_leaf_5_clk_regs``
+B: an incremental route with no edit, then the  runs
+estimate
+C: the same buffer by ``insert_buffer`` inside  not reached: OpenROAD
+the incremental route                           stopped on a floating
+                                                point exception in
+                                                ``insert_buffer``
+=============================================== ==========================
+
+So one buffer that the database gets directly, inside an incremental
+route, is enough for the stop; the incremental route alone is not, and
+taking the buffer back does not mend it. The balance's moves (a clock
+input connected to another net) were not tested alone. Not tried: the
+balance written to a database and the stage's repairs in a new process.

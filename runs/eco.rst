@@ -373,3 +373,99 @@ change reads setup -206.2 ps (TNS -1.37 ns) and hold +2.06 ps, far below
 E29b's -56.6 ps at 6 threads; the path was not read. The local round
 (commit 982b178's change mode) was still running when the session
 stopped, so E29 has no figure after it and no sign-off.
+
+E29e to E29g
+~~~~~~~~~~~~
+
+In the session after, the build folder had kept E29d's change route, and
+the local round ran again on it (``make -o build/eco/tree/.patched -o
+build/eco/tru_slice/patch.tcl build/eco/tru_slice/8_final.gds``; the
+patched tree's synthesis inputs were equal in content to the checkout's,
+so its copy was not made again). Figures on the flow's extraction (SS
+setup, FF hold):
+
+================================ =========================================
+Run                              Result
+================================ =========================================
+E29e (local round of 982b178, 4  the round's first setup repair, on the
+threads)                         extraction with every new net at no wire
+                                 (EST-0027), -201.8 to +0.9 ps by 47
+                                 resizes; held ``_31483_`` given back and
+                                 its six module loads behind
+                                 ``eco_change_buf_0`` at their centre, 22
+                                 um from the inverter; second repair
+                                 -65.8 to +1.9 ps. Route 0 markers. After
+                                 (extracted): setup -141.5 ps (TNS -0.96
+                                 ns), hold +3.07 ps. Worst path: the
+                                 descriptor SRAM through the held
+                                 ``_31483_`` (INVx1, 13.6 fF, 214 ps of
+                                 slew, 97 ps) and ``eco_change_buf_0``
+                                 (101 ps) into ``result_lod[0]_reg``
+E29f (the changed loads' buffer  repairs to +10.4 and +10.1 ps by their
+at the held driver; the change's estimate; route 0 markers. After
+round keeps 10 ps of setup      (extracted): setup -183.5 ps (TNS -1.04
+margin; 4 threads)               ns), hold +3.08 ps. Worst path from
+                                 ``u_pipe.decide_clamp_q[27]_reg``
+                                 inside the module: ``eco__561_``
+                                 (OR2x2, 34.6 fF, 289 ps of slew) and
+                                 ``eco__562_`` (NAND2x2, 21.2 fF, 274 ps)
+                                 on nets whose pins lie within 10 um
+================================ =========================================
+
+The module's cells explain E29f's path. In run 28 the LOD decision's 354
+cells (40.3 um2) spread over its whole fence (21.6 by 4.3 um, 43% of its
+area). The change step set every new cell at the fence's centre, and the
+detailed placer packed the 363 new cells (40.4 um2) into x = 89.0 to
+100.5 um, the middle 11.5 um (81% of that area), so the router detoured:
+nets of a few um carried 21 to 35 fF. That is also the likely cause of
+the change route's -206.2 ps before the local round (E29d), against
+E29b's -56.6 ps, whose placement was not kept. E29g starts the new cells
+at positions from their connections, spread over the whole fence
+(``place_new_cells`` in ``eco/late_change.tcl``), and runs the change
+route and local round at 6 threads.
+
+Run E29g
+~~~~~~~~
+
+E29g is ``make -o build/eco/tree/.patched -o
+build/eco/tru_slice/patch.tcl build/eco/tru_slice/8_final.gds THREADS=6``
+at commit 100408e, from the patch data of E29d, 55 minutes in all:
+
+================================ =========================================
+Step                             E29g
+================================ =========================================
+change placement                 363 new cells (39.8 um2 after the round)
+                                 over x = 83.8 to 105.3 um, the whole
+                                 fence; 38,376 untouched cells locked
+change route                     419 nets touched by the patch (424
+                                 changed), 421 of abutting cells, 542
+                                 scan-enable nets, 544 wires destroyed;
+                                 0 markers at the first attempt (22
+                                 minutes)
+after it (extracted)             setup +11.6 ps, hold +2.20 ps
+local round                      1 long wire buffered, 2 hold buffers; 3
+                                 cells new, resized or moved, 564 nets
+                                 routed again (542 scan-enable); 0
+                                 markers at the first attempt
+after it (extracted)             setup +11.8 ps, hold +3.02 ps
+================================ =========================================
+
+Its sign-off, ``signoff run signoff/tru_slice_eco.toml --out
+build/signoff/tru_slice_eco -j 6 --record`` (signoff 1.6d, about 15
+minutes beside the top's route)::
+
+  SIGNOFF PASS tru_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  figures: ... synth_cells=31030 cell_area_um2=6061.2 power_mw=28.387
+  setup_slack_ns=0.011803 hold_slack_ns=0.003021 timed_endpoints=49432
+
+Frozen: 357 cells removed, 0 untouched cells moved (goal at most 1,876);
+IR drop 0.43%, clock skew 70.1 ps, port skew 38.1 ps, clock slew 42.0 ps
+at TT. The --record run rewrote the late change's rows of
+``runs/signoff.csv`` (E21's until then). Two mutants of each kind
+survive, in ``tru_register_write.sv``, ``tru_fallback_issue.sv`` and
+``tru_descriptor_store.sv`` (the check passes). E29g's slice views
+(``make eco-slice-views``) were made after it; the top with the change
+(``eco-top``) needs a final top layout of e3ca65e, which does not exist.
+E29g ran at 6 threads; ``make signoff`` runs the late change at half its
+thread count, so at its default of 8 it repeats the change at 4 threads,
+which was not run with these scripts.

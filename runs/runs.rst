@@ -101,10 +101,23 @@ E28  late change on 26,     105.4 x 164.2  ECO, local       +12.9     0         
                                            sign-off (PASS)
 28r  run 28 rebuilt from an  105.4 x 164.2  sign-off (PASS)  +12.0     0         +2.1      0        0     56.1%  slice_run28
      empty build (7379aa0)
+E29d late change on 28r     105.4 x 164.2  change route     -206.2    -1.37     +2.06     ..       0     ..     eco
+     (6fc81ee), 4 threads
+E29e E29d, local round      105.4 x 164.2  local round,     -141.5    -0.96     +3.07     ..       0     56.1%  eco
+     (982b178)                             final, GDS
+E29f E29d, local round      105.4 x 164.2  local round,     -183.5    -1.04     +3.08     ..       0     ..     eco
+     with the buffer at the                final, GDS
+     held driver
+E29g late change on 28r,    105.4 x 164.2  ECO, local       +11.8     0         +3.0      ..       0     ..     eco
+     new cells spread over                 round, final,
+     the fence (100408e), 6                GDS, sign-off
+     threads                               (PASS)
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Run 28's figures are sign-off's on its extracted final layout (SIGNOFF
-PASS). Run 27's figures are sign-off's on its extracted final layout (setup at
+PASS). The late change's runs E29d to E29f give the flow's extraction
+(E29d's before the local round), E29g sign-off's (SIGNOFF PASS;
+``runs/eco.rst``). Run 27's figures are sign-off's on its extracted final layout (setup at
 SS met, hold -1.5 ps at FF on one scan input); run 27b's are the flow's
 extraction timed in a session of its own, and run 27c's the local round's
 own report (``runs/slice_run27.rst``). Run T28's are its clock tree

@@ -53,15 +53,15 @@ tru_slice_eco,bench_cycles,9183
 tru_slice_eco,bench_fallback_latency_cycles,8
 tru_slice_eco,bench_reissue_quads_per_kcycle,1000
 tru_slice_eco,bench_return_quads_per_kcycle,1000
-tru_slice_eco,cell_area_um2,6075.15
+tru_slice_eco,cell_area_um2,6061.21
 tru_slice_eco,core_area_um2,17076.1
 tru_slice_eco,die_area_um2,17303.8
 tru_slice_eco,excepted_endpoints,0
 tru_slice_eco,exceptions,1
-tru_slice_eco,hold_slack_ns,0.002286
+tru_slice_eco,hold_slack_ns,0.003021
 tru_slice_eco,period_ns,0.943
-tru_slice_eco,power_mw,28.2654
-tru_slice_eco,setup_slack_ns,-0.005258
-tru_slice_eco,synth_cells,29081
-tru_slice_eco,timed_endpoints,39898
-tru_slice_eco,wire_length_um,384359
+tru_slice_eco,power_mw,28.3873
+tru_slice_eco,setup_slack_ns,0.011803
+tru_slice_eco,synth_cells,31030
+tru_slice_eco,timed_endpoints,49432
+tru_slice_eco,wire_length_um,399029

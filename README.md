@@ -22,9 +22,10 @@ The routed block of run T27 is `doc/images/tru_routed.png`.*
 leave the slice's input FIFO, against quad states that the new slice input
 `rsq_sent` completes, and the register port serves each access once across
 a reset of either domain (design review, entries C3-1 to C3-4). Slice run 28
-is the signed-off layout of that RTL. The late change and the top have
-not been laid out from it: runs E28 and T27 below are of the RTL before e3ca65e and
-stay as records, not as figures of the design.
+is the signed-off layout of that RTL, and run E29g its signed-off late
+change. The top has not been laid out to a final layout from it: runs E28
+and T27 below are of the RTL before e3ca65e and stay as records, not as
+figures of the design.
 
 - Slice, run 28 (`runs/slice_run28.rst`), the new freeze: SIGNOFF PASS,
   28 passed, and again when `make` rebuilt it from an empty build folder
@@ -38,6 +39,22 @@ stay as records, not as figures of the design.
   more than the check's 3 points. Its south ports' hold budgets assume the
   top's stage registers within 20 ps of the slices' mean arrival, which no
   top layout meets yet (row `stage_registers` of `signoff/pending`).
+- Late change, run E29g on run 28 (`runs/eco.rst`): SIGNOFF PASS
+  (`signoff/tru_slice_eco.toml`), 29 passed; setup +11.8 ps, hold +3.0 ps,
+  0 of the untouched cells moved (357 removed; goal at most 1,876), IR
+  drop 0.43%. The change step now starts the patch's new cells from their
+  connections, spread over the LOD decision's fence; started at the
+  fence's centre, they were packed into its middle half, and the router's
+  detours there left the change at -141.5 to -206.2 ps (E29d to E29f).
+  Run at 6 threads; `make signoff` runs it at 4, which was not run with
+  these scripts.
+- Top, run T32 (`runs/top_t32.rst`): `make` from the clock tree on,
+  without the stage balance, at 8 threads. Global route: setup -130.7 ps
+  and hold -19.7 ps after its repairs, the worst path inside the feedback
+  writer with 218 ps of clock skew between two halves of one split
+  register leaf that the tree stage hung on different branches. Its
+  detailed route had not converged when this session's records were
+  written (see Open items).
 - Top, run T30 (`runs/top_t30.rst`): clock tree and route on run 28's
   views, 0 markers; setup -53.1 ps (the feedback writer's pick) and hold
   -31.2 ps at global route, -87.4 and -33.6 ps on the route's extraction.
@@ -83,11 +100,11 @@ e3ca65e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Return throughput | 1000 quads per 1000 cycles | 1000 at e3ca65e; late change 1000 (E28, RTL before e3ca65e) | bench |
-| Reissue throughput | 1000 quads per 1000 cycles | 1000 at e3ca65e; late change 1000 (E28) | bench |
-| Fallback latency | at most 9 cycles | 8 at e3ca65e; late change 8 (E28) | bench |
-| Setup at 943 ps, slice | slack not negative | run 28: +12.0 ps (passes); +12.8 ps in run 26 and +12.9 ps in E28 (RTL before e3ca65e) | runs 28, 26 and E28, sign-off |
-| Hold, slice | slack not negative | run 28: +2.1 ps at FF (passes); +0.7 ps in run 26 and +1.6 ps in E28 (RTL before e3ca65e) | runs 28, 26 and E28, sign-off |
+| Return throughput | 1000 quads per 1000 cycles | 1000 at e3ca65e; late change 1000 (E29g) | bench |
+| Reissue throughput | 1000 quads per 1000 cycles | 1000 at e3ca65e; late change 1000 (E29g) | bench |
+| Fallback latency | at most 9 cycles | 8 at e3ca65e; late change 8 (E29g) | bench |
+| Setup at 943 ps, slice | slack not negative | run 28: +12.0 ps (passes); late change E29g +11.8 ps (passes); +12.8 ps in run 26 and +12.9 ps in E28 (RTL before e3ca65e) | runs 28, E29g, 26 and E28, sign-off |
+| Hold, slice | slack not negative | run 28: +2.1 ps at FF (passes); E29g +3.0 ps (passes); +0.7 ps in run 26 and +1.6 ps in E28 (RTL before e3ca65e) | runs 28, E29g, 26 and E28, sign-off |
 | Setup and hold, top | slack not negative | not signed off from e3ca65e (T30 on the route's extraction: setup -87.4 ps, hold -33.6 ps); T27 (RTL before it): setup -69.0 ps at SS, output setup -48.5 ps (`l1_valid`), hold -6.3 ps at FF | T30, route; run T27, sign-off |
 | Flat timing | setup at SS, hold at SS and FF | setup -69.0 ps, hold -3.7 ps at SS and -11.2 ps at FF; with E28 -69.0, -3.6 and -11.1 ps | `make flat-timing` on 26 and T27, and on E28 and T27 |
 | Clock insertion | at most 595 ps | flat 602.2 ps at SS (fails; T26 574.3 ps); slice 272.0 ps mean from its pin (run 26) | `make flat-clock` on 26 and T27; sign-off |
@@ -95,8 +112,8 @@ e3ca65e.
 | Port skew | 5% of the period (47.15 ps) | slice 34.7 ps at SS (run 28, passes); 46.5 ps at FF in run 26; top at most 31.7 ps (run T27, passes) | sign-off, runs 28, 26 and T27 |
 | Slice utilization | 53% | 56.07% (run 28, fails 53% +- 3 in `make check-utilization`); 55.16% in run 26 (RTL before e3ca65e) | runs 28 and 26 |
 | Outline | 105.408 x 164.16 um slice, 449.28 x 224.64 um block | as specified | sign-off goals |
-| Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved (E28; sign-off frozen and the cells_moved goal pass) | run E28, sign-off |
-| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.43% (run 28; 0.31% in run 26); top 0.97% with the slices at their run's power (run T27) | sign-off |
+| Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved (E29g; sign-off frozen and the cells_moved goal pass) | run E29g, sign-off |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.43% (runs 28 and E29g; 0.31% in run 26); top 0.97% with the slices at their run's power (run T27) | sign-off |
 | Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T27, `make check-channels` |
 | SLVT share | at most 35% of cells | slice 6.59%, top 5.95% (pass) | runs 26 and T27, `make check-slvt` |
 | Coverage, lines and branches | 90% | pass at both levels, frozen and late change | sign-off |
@@ -170,14 +187,23 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- The top has not been laid out past its route from e3ca65e. Run T30's
-  ECO stage was stopped on a setup estimate of -3,255 ps. Scratch runs
-  on the slice show that, once `repair_design` has run on extracted
-  parasitics inside an incremental global route, every later global
-  route estimate in that process gives the nets no wire (`runs/top_t30.rst`);
-  the ECO stage's setup repair on that estimate (the top only) is
-  removed, and the stage has not run on the top since. The items below
-  that name runs 26, E28 or T27 are of the RTL before e3ca65e.
+- The top has no final layout of e3ca65e. Run T32 (`runs/top_t32.rst`)
+  had reached its detailed route, which converged slowly (2,400
+  violations at its 17th iteration, against T30's 0 markers in 40
+  minutes); the ECO stage without its removed setup repair has not run
+  on the top. Run T30's ECO stage was stopped on a setup estimate of
+  -3,255 ps: once `repair_design` has run on extracted parasitics inside
+  an incremental global route, every later global route estimate in that
+  process gives the nets no wire (`runs/top_t30.rst`), so that repair is
+  gone. The items below that name runs 26, E28 or T27 are of the RTL
+  before e3ca65e.
+- Top setup at global route (T32): -130.7 ps inside the feedback writer,
+  from `hold_valid[3]_reg` into `in_valid_reg`, with 218 ps of clock
+  skew between them. The two registers share one leaf before the clock
+  tree stage splits wide leaves; `balance_buffers_by_estimate`
+  (`flow/clock_tree.tcl`) then hangs the leaf's buffer under the slices'
+  branch and its copy under the top registers' branch, judging each
+  half's registers alone against the mean arrival.
 - The top's south stage registers lie beyond the 20 ps bound that the
   slice's south hold minimums assume: -61.4 to +137.5 ps at SS and -61.4
   to +107.6 ps at FF on T30's global route, 2,377 of 3,974 beyond 20 ps.
@@ -189,8 +215,10 @@ index); the slices inside it run from RTL.
   1,641 beyond 20 ps against 3,589, on the first global route's
   estimate: the early side mends, the late side does not, and moves onto
   earlier nets made other registers later. The stage's `repair_design`
-  then stopped with EST-0104, cause not found, so the balance is off in
-  the flow (`STAGE_BALANCE_tru`). `make flat-clock` fails on the spread
+  then stopped with EST-0104, so the balance is off in the flow
+  (`STAGE_BALANCE_tru`). Scratch tests narrowed the stop to one buffer
+  made on the database inside an incremental global route; the
+  incremental route alone does not cause it (`runs/top_t31.rst`). `make flat-clock` fails on the spread
   and has not run on a layout of e3ca65e.
 - Top setup (run T27): -69.0 ps on the feedback writer's pick
   (`hold_mask` into `hold_mask` and the input register), whose cone runs

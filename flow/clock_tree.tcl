@@ -411,7 +411,17 @@ proc balance_buffers {buffers root_net {tolerance 0.0} {nearest 6}} {
 # whose driver's arrival, plus the wire to the buffer and the buffer's own
 # delay to its registers, comes closest to the mean; the wire takes
 # ps_per_um of delay for each um between the driver and the buffer, up to
-# 50 um. Without a driver that near, the buffer keeps its own net.
+# 50 um. Without a driver that near, the buffer keeps its own net. Only
+# nets under the same branch of the root as the buffer's own net qualify:
+# the tree builder gives the gates and the flops a branch each, and the
+# later steps balance those branches at their roots. In run T32 the buffer
+# of a split leaf in the feedback writer went under the gates' branch and
+# its copy stayed under the flops' one, and after those steps the leaf's
+# two halves were clocked 122 ps apart by the placement estimate (218 ps
+# at global route, setup -130.7 ps between them); kept on their branch
+# in a scratch run, the top's clock tree read insertion 548.4 against
+# 605.9 ps and the global route -86.0 against -144.9 ps before repair
+# (runs/top_t32.rst).
 proc balance_buffers_by_estimate {buffers root_net tolerance ps_per_um} {
   if {![llength $buffers]} {
     return
@@ -420,6 +430,19 @@ proc balance_buffers_by_estimate {buffers root_net tolerance ps_per_um} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] name pins means
   set target [expr {1e12 * [dict get $means ss]}]
+  # net name -> the net below the root's buffer that it lies under
+  set branch_of [dict create]
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set branch [[[$iterm getInst] findITerm Y] getNet]
+    if {$branch ne "NULL"} {
+      foreach net [tree_nets $branch] {
+        dict set branch_of [$net getName] [$branch getName]
+      }
+    }
+  }
   set held {}
   set kept 0
   foreach buffer $buffers {
@@ -459,6 +482,10 @@ proc balance_buffers_by_estimate {buffers root_net tolerance ps_per_um} {
     set best_error 1e12
     foreach driver $drivers {
       lassign $driver net arrival driver_x driver_y
+      if {[dict exists $branch_of $own] && (![dict exists $branch_of [$net getName]] \
+          || [dict get $branch_of [$net getName]] ne [dict get $branch_of $own])} {
+        continue
+      }
       set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
       # a longer wire would need its own buffer, which this estimate leaves out
       if {$distance > 50.0} {

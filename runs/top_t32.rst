@@ -51,3 +51,44 @@ not see that the two halves of one leaf time against each other. By that
 estimate the path has +169.9 ps; on the global route's parasitics the
 gap grows from 122 to 218 ps and the path fails by 130.7 ps. Not changed
 in this run.
+
+Trial T32x: split leaves kept on their branch
+----------------------------------------------
+
+A scratch copy of the clock tree stage and of the global route stage's
+first route (to its report before repair, with the stage-register report
+and the writer's paths added), on T32's placement database, 6 threads,
+with ``balance_buffers_by_estimate`` hanging each split leaf's buffer only
+on nets under its own branch of the root (the tree builder makes two: the
+clock gates' and the flops'), as committed in the same session:
+
+=================================== ================== ==================
+Figure (SS unless named)            T32                T32x
+=================================== ================== ==================
+split leaves' worst offset from the 72.4 ps            43.3 ps
+mean after hanging
+clock insertion after the tree      605.9 ps (skew     548.4 ps (skew
+                                    426.4 ps)          368.9 ps)
+stage registers after the tree      -64.7 to +85.9 ps, -55.5 to +28.4 ps,
+(SS; FF)                            -57.7 to +58.1 ps; -55.6 to +21.5 ps;
+                                    2,444 beyond 20 ps 2,370 beyond 20 ps
+after the tree's repairs            setup TNS -24.5    setup TNS -5.8 ps,
+                                    ps, hold -2.0 ps   hold +4.8 ps
+global route, before repair         -144.9 ps (TNS     -86.0 ps (TNS
+                                    -13.7 ns)          -5.28 ns)
+stage registers at global route     T31: -103.0 to     -118.5 to +4.0 ps,
+(SS; FF)                            +80.4 ps, -91.3 to -116.9 to -8.6 ps;
+                                    +55.2 ps; 3,589    3,885 beyond 20 ps
+                                    beyond 20 ps
+=================================== ================== ==================
+
+The writer's pair is no longer the worst path, but the writer still has
+about 100 ps of skew between the flops' branch (``hold_valid[3]_reg`` at
+613.5 ps, behind ``clkbuf_leaf_13_clk_regs_split3``) and registers behind
+its clock gates on the gates' branch (``in_record[9]_reg`` through
+``_22738__clone1``, -69.1 ps; ``in_valid_reg`` at 505.9 ps, -53.8 ps).
+At global route the whole set of stage registers now lies early of the
+slices' mean (its centre about 57 ps early at SS), a shift between the
+placement estimate, by which the tree balances the two branches of the
+trunk, and the global route's. The trial's global route was stopped
+after that report; no repair, route or sign-off ran on it.

@@ -135,8 +135,8 @@ needs. It runs the floorplan check on its good and bad cases, `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the slice flow
 through placement with its early sign-off and floorplan check, and the
 top's early sign-off on its netlist. A clean clone passed it at commit
-858df72 (empty HOME, 7 of 7 steps in about 16 minutes); the commit after
-it changes only the README and two run records.
+e149fdf (empty HOME, 7 of 7 steps in about 14 minutes); the commits after
+it change only the README and run records.
 
 | Command | What it does |
 |---|---|

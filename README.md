@@ -52,9 +52,9 @@ figures of the design.
   without the stage balance, at 8 threads. Global route: setup -130.7 ps
   and hold -19.7 ps after its repairs, the worst path inside the feedback
   writer with 218 ps of clock skew between two halves of one split
-  register leaf that the tree stage hung on different branches. Its
-  detailed route had not converged when this session's records were
-  written (see Open items).
+  register leaf that the tree stage hung on different branches (mended
+  in the flow since, not yet laid out). Its detailed route had not
+  converged when this session's records were written (see Open items).
 - Top, run T30 (`runs/top_t30.rst`): clock tree and route on run 28's
   views, 0 markers; setup -53.1 ps (the feedback writer's pick) and hold
   -31.2 ps at global route, -87.4 and -33.6 ps on the route's extraction.
@@ -201,9 +201,13 @@ index); the slices inside it run from RTL.
   from `hold_valid[3]_reg` into `in_valid_reg`, with 218 ps of clock
   skew between them. The two registers share one leaf before the clock
   tree stage splits wide leaves; `balance_buffers_by_estimate`
-  (`flow/clock_tree.tcl`) then hangs the leaf's buffer under the slices'
-  branch and its copy under the top registers' branch, judging each
-  half's registers alone against the mean arrival.
+  (`flow/clock_tree.tcl`) then hung the leaf's buffer under the clock
+  gates' branch and its copy under the flops' branch, which later steps
+  balance apart. It now keeps them under their own branch (commit
+  cd59706); in scratch trial T32x the global route before repair read
+  -86.0 ps against -144.9 ps, with about 100 ps of skew left in the
+  writer between the flops' branch and its gated registers. No top
+  layout past that trial's first global route uses it.
 - The top's south stage registers lie beyond the 20 ps bound that the
   slice's south hold minimums assume: -61.4 to +137.5 ps at SS and -61.4
   to +107.6 ps at FF on T30's global route, 2,377 of 3,974 beyond 20 ps.

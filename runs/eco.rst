@@ -467,5 +467,27 @@ survive, in ``tru_register_write.sv``, ``tru_fallback_issue.sv`` and
 (``make eco-slice-views``) were made after it; the top with the change
 (``eco-top``) needs a final top layout of e3ca65e, which does not exist.
 E29g ran at 6 threads; ``make signoff`` runs the late change at half its
-thread count, so at its default of 8 it repeats the change at 4 threads,
-which was not run with these scripts.
+thread count, so at its default of 8 it makes the change at 4 threads.
+
+Run E29h
+~~~~~~~~
+
+E29h is the same make at 4 threads in a scratch worktree of commit
+494fe80 (the scripts of 100408e), on copies of run 28's final database and
+netlist and of the patched tree and patch data (``-o`` on each), 69
+minutes in all: the change route ended with 0 markers at its first
+attempt (32 minutes) at setup +11.65 ps and hold +2.22 ps; the local
+round buffered 1 long wire and added 2 hold buffers (3 cells, 564 nets
+routed again) and ended with 0 markers at hold +3.06 ps; the final
+stage's report reads setup +11.71 ps. Its sign-off
+(``signoff run signoff/tru_slice_eco.toml -j 8`` in the worktree, without
+--record)::
+
+  SIGNOFF PASS tru_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  figures: ... setup_slack_ns=0.011713 hold_slack_ns=0.003059 timed_endpoints=49432
+
+with 0 untouched cells moved, IR drop 0.43%, and its figures within the
+record check's tolerance of E29g's rows. The lock check had no specification
+lock to compare at the worktree's place; the worktree's files are those of
+494fe80. So the late change signs off at both thread counts with these
+scripts; ``make signoff`` itself did not run.

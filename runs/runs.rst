@@ -112,12 +112,16 @@ E29g late change on 28r,    105.4 x 164.2  ECO, local       +11.8     0         
      new cells spread over                 round, final,
      the fence (100408e), 6                GDS, sign-off
      threads                               (PASS)
+E29h E29g at 4 threads,     105.4 x 164.2  ECO, local       +11.7     0         +3.1      ..       0     ..     eco
+     scratch worktree                      round, final,
+     (494fe80)                             GDS, sign-off
+                                           (PASS)
 ==== ====================== ============== ================ ========= ========= ========= ======== ===== ====== ======================
 
 Run 28's figures are sign-off's on its extracted final layout (SIGNOFF
 PASS). The late change's runs E29d to E29f give the flow's extraction
-(E29d's before the local round), E29g sign-off's (SIGNOFF PASS;
-``runs/eco.rst``). Run 27's figures are sign-off's on its extracted final layout (setup at
+(E29d's before the local round), E29g's and E29h's sign-off's (SIGNOFF
+PASS; ``runs/eco.rst``). Run 27's figures are sign-off's on its extracted final layout (setup at
 SS met, hold -1.5 ps at FF on one scan input); run 27b's are the flow's
 extraction timed in a session of its own, and run 27c's the local round's
 own report (``runs/slice_run27.rst``). Run T28's are its clock tree
@@ -252,12 +256,20 @@ T30  T28's placement, run 28's  449.3 x 224.6 route, ECO        -87.4     -3.89 
 T31  empty build, rebuilt run   449.3 x 224.6 global route,    -176.3    -16.05    19.8%  top_t31
      28's views, balance                      stopped
      (1293093)
+T32  T31's clock tree, no       449.3 x 224.6 global route;    -130.7    -5.28     21.0%  top_t32
+     balance, 8 threads                       detailed route
+     (d8f1ba2)                                not converged
+T32x T32's placement, split     449.3 x 224.6 global route,    -86.0     -5.28     ..     top_t32
+     leaves kept on their                     before repair
+     branch, scratch
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T30's figures are the ECO stage's on the route's extraction, before its
 edits (``runs/top_t30.rst``); run T31's are the first global route's
 estimate after the stage-register balance, before any repair, where the
-stage stopped (``runs/top_t31.rst``). Run T27 runs the ECO stage and the local round of commit 11c2221 on T25's
+stage stopped (``runs/top_t31.rst``). Run T32's are its global route's
+after the stage's repairs, T32x's that trial's global route before any
+repair (``runs/top_t32.rst``). Run T27 runs the ECO stage and the local round of commit 11c2221 on T25's
 route with run 26's views (``runs/top_t27.rst``); T28p is a scratch trial
 of timing-driven global placement on T25's scan database, judged at global
 route (the same record). Runs E26 to E28 are the late change

@@ -20,6 +20,17 @@ global route                    10 gcells over in the open (limit 160);
                                 487.3 ps at FF; about 90 minutes at 8
                                 threads, most of it in the hold repair
                                 on the global route's parasitics
+detailed route                  not converged: 17,504 violations after
+                                its first pass, 944 after the 10th
+                                iteration, 2,400 after the 17th, 365
+                                after the 24th, 2,590 and 962 after the
+                                next two, about three hours in at 8
+                                threads
+                                (T30: 0 markers in 40 minutes at 6);
+                                most later iterations kept under two
+                                cores busy. Stopped with the session,
+                                so T32 has no route, ECO stage or
+                                sign-off
 =============================== =========================================
 
 The worst path at global route is the feedback writer again, from

@@ -46,8 +46,9 @@ figures of the design.
   connections, spread over the LOD decision's fence; started at the
   fence's centre, they were packed into its middle half, and the router's
   detours there left the change at -141.5 to -206.2 ps (E29d to E29f).
-  Run at 6 threads; `make signoff` runs it at 4, which was not run with
-  these scripts.
+  Run at 6 threads; at the 4 threads that `make signoff` uses, run E29h
+  (a scratch worktree of the same scripts) signs off too, with setup
+  +11.7 ps and hold +3.1 ps.
 - Top, run T32 (`runs/top_t32.rst`): `make` from the clock tree on,
   without the stage balance, at 8 threads. Global route: setup -130.7 ps
   and hold -19.7 ps after its repairs, the worst path inside the feedback
@@ -135,8 +136,9 @@ needs. It runs the floorplan check on its good and bad cases, `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the slice flow
 through placement with its early sign-off and floorplan check, and the
 top's early sign-off on its netlist. A clean clone passed it at commit
-e149fdf (empty HOME, 7 of 7 steps in about 14 minutes); the commits after
-it change only the README and run records.
+c4db275 (empty HOME, 7 of 7 steps in about 13 minutes); the commit after
+it changes only the README, run records and one reason in
+`signoff/pending`.
 
 | Command | What it does |
 |---|---|

@@ -3,6 +3,9 @@
 #
 # Usage: four_state.sh LEVEL OUT_DIR CELL_MODELS NETLIST [IVERILOG_OPTION...]
 # NETLIST is simulated only where Icarus cannot compile the level's RTL.
+# BLOCK_NETLISTS (environment, space-separated) are synthesized netlists of
+# blocks below NETLIST; a block that one of them defines is simulated from
+# it, the other blocks from RTL.
 
 set -u -o pipefail
 
@@ -41,10 +44,11 @@ else
   # Fall back on the netlist, with RTL for the blocks that it instantiates
   echo "four-state $level: Icarus cannot compile the RTL:"
   grep ": error:" "$out/compile_rtl.log" | sort -u | head -4 | sed 's/^/  /'
-  for file in "$cells" "$netlist"; do
+  read -r -a block_netlists <<< "${BLOCK_NETLISTS:-}"
+  for file in "$cells" "$netlist" "${block_netlists[@]}"; do
     [ -s "$file" ] || fail "missing input $file"
   done
-  netlist_modules=$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$netlist")
+  netlist_modules=$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$netlist" "${block_netlists[@]}")
   blocks=()
   for file in "${rtl[@]}"; do
     defined=$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$file")
@@ -52,10 +56,16 @@ else
       blocks+=("$file")
     fi
   done
-  echo "four-state $level: simulating $netlist with cell models, blocks below it from RTL"
-  iverilog -g2012 "${options[@]}" -o "$out/sim.vvp" -s "four_state_tb_$level" "$bench" "$netlist" "$cells" \
-    "${blocks[@]}" "${models[@]}" > "$out/compile_netlist.log" 2>&1 \
-    || { grep -i error "$out/compile_netlist.log" | head -5; fail "netlist does not compile"; }
+  echo "four-state $level: simulating $netlist with cell models, blocks below it from${block_netlists[*]:+ ${block_netlists[*]} and} RTL"
+  rm -f "$out/sim.vvp"
+  # Icarus has been seen to exit with 0 after elaboration errors, without
+  # writing its output: judge the output too
+  if ! iverilog -g2012 "${options[@]}" -o "$out/sim.vvp" -s "four_state_tb_$level" "$bench" "$netlist" \
+      "${block_netlists[@]}" "$cells" "${blocks[@]}" "${models[@]}" > "$out/compile_netlist.log" 2>&1 \
+      || [ ! -s "$out/sim.vvp" ]; then
+    grep -i ": error:" "$out/compile_netlist.log" | sort -u | head -5 | sed 's/^/  /'
+    fail "netlist does not compile, see $out/compile_netlist.log"
+  fi
 fi
 
 # Simulate

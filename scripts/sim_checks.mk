@@ -42,8 +42,12 @@ four-state-tru_slice: $(SIM_CELLS)
 	bash scripts/four_state.sh tru_slice $(SIM_CHECKS_DIR)/four_state_tru_slice $(SIM_CELLS) \
 	  $(FOUR_STATE_NETLIST_tru_slice)
 
+# The top's slices from the slice's synthesized netlist: Icarus cannot
+# compile the slot tracker's RTL (an enumerated state set from a
+# conditional expression, rtl/tru_slot_tracker.sv)
 four-state-tru: $(SIM_CELLS)
-	bash scripts/four_state.sh tru $(SIM_CHECKS_DIR)/four_state_tru $(SIM_CELLS) $(FOUR_STATE_NETLIST_tru)
+	BLOCK_NETLISTS="$(FOUR_STATE_NETLIST_tru_slice)" bash scripts/four_state.sh tru $(SIM_CHECKS_DIR)/four_state_tru \
+	  $(SIM_CELLS) $(FOUR_STATE_NETLIST_tru)
 
 four-state-bad: $(SIM_CELLS)
 	bash scripts/four_state_bad.sh $(SIM_CHECKS_DIR)/four_state_bad $(SIM_CELLS) \

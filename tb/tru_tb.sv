@@ -960,6 +960,16 @@ module tru_tb;
     issue_gap_percent = 20;
   endtask
 
+  // The design's assertions are off until power_up's resets have reached
+  // every register. In gate simulation the top's per-slice reset copies
+  // start from random values, so a slice can see its reset high with
+  // random state before the first clock edge, and an immediate assertion
+  // in the slot tracker fired at time 0 (sign-off's gatesim of the
+  // synthesized top, random start 2, run T33).
+  initial begin
+    $assertoff;
+  end
+
   // Bring both domains out of reset and set up the list
   // The resets fall after time zero, so that flops with an asynchronous
   // reset see an edge.
@@ -968,6 +978,9 @@ module tru_tb;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     cycles(10);
+    // the resets have reached every register: the design's assertions
+    // judge from here on (see the initial block below)
+    $asserton;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     // let the cache clear itself before traffic

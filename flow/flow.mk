@@ -235,7 +235,14 @@ OVERFLOW_LIMIT_tru := 160
 # The slice's then takes its last repairs (flow/eco_fix.tcl; run 27 left
 # one register over the clock slew limit after the local round).
 FINAL_FROM_tru_slice := 7_eco_fix
-FINAL_FROM_tru := 7_eco_local
+# The top's takes the last repairs too, then a buffer at each input port
+# that meets logic straight and a split of each register leaf over the
+# clock slew limit (flow/eco_ports.tcl; run T33 left scan_in[8] without a
+# buffer and 10 free register clock pins over the limit, which the last
+# repairs mend only behind clock gates), then threshold-voltage swaps on
+# its last setup misses (flow/eco_vt.tcl; -0.7 ps on one endpoint after
+# the port stage in T33).
+FINAL_FROM_tru := 7_eco_vt
 # Slew repair again after the global route's hold repair (the top only;
 # the slice's ECO stage repairs its few slew pins)
 REPAIR_AFTER_HOLD_tru_slice := 0
@@ -256,12 +263,12 @@ ECO_SLEW_LIMIT_PS_tru := 300
 # parasitics state), also after a full global route and estimate.
 STAGE_BALANCE_tru_slice := 0
 STAGE_BALANCE_tru := 0
-late_env = STAGE_BALANCE=$(STAGE_BALANCE_$(1)) ECO_LOCAL_NEXT=$(if $(filter 7_eco_local 7_eco_fix,$(FINAL_FROM_$(1))),1,0) \
+late_env = STAGE_BALANCE=$(STAGE_BALANCE_$(1)) ECO_LOCAL_NEXT=$(if $(filter 7_eco_local 7_eco_fix 7_eco_ports 7_eco_vt,$(FINAL_FROM_$(1))),1,0) \
   ECO_GATED_CLOCK_UM=$(ECO_GATED_CLOCK_UM_$(1)) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS_$(1)) GRT_ITERATIONS=$(GRT_ITERATIONS_$(1)) OVERFLOW_LIMIT=$(OVERFLOW_LIMIT_$(1)) ROUTE_LAYERS=$(ROUTE_LAYERS_$(1)) CLOCK_LAYERS=$(CLOCK_LAYERS_$(1)) \
   CLOCK_RC_LAYER=$(CLOCK_RC_LAYER_$(1)) REPAIR_AFTER_HOLD=$(REPAIR_AFTER_HOLD_$(1)) $(LATE_ENV_$(1))
 
 .PRECIOUS: build/%/6_cts.odb build/%/7_1_grt.odb build/%/7_route.odb build/%/7_eco.odb build/%/7_eco_local.odb \
-  build/%/7_eco_fix.odb build/%/8_final.odb
+  build/%/7_eco_fix.odb build/%/7_eco_ports.odb build/%/7_eco_vt.odb build/%/8_final.odb
 cts-%: build/%/6_cts.odb ;
 global-route-%: build/%/7_1_grt.odb ;
 route-%: build/%/7_route.odb ;
@@ -331,6 +338,24 @@ eco-fix-attempt-%:
 	$(call openroad_corners_stage,$*,7_eco_fix,flow/eco_fix.tcl,$(call late_env,$*) CORNERS="ss ff tt" \
 	  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_FIX_HOLD_PS=$(ECO_FIX_HOLD_PS) \
 	  ECO_ACCESS_PINS=build/$*/reports/7_eco_fix_access.txt ECO_RESUME=$(ECO_RESUME))
+
+# The top's port buffers (FINAL_FROM_tru)
+build/tru/7_eco_ports.odb: build/tru/7_eco_fix.odb flow/eco_ports.tcl flow/eco_lib.tcl
+	$(call eco_route_attempts,build/tru,eco-ports-attempt-tru,7_eco_ports,7_eco_ports_grt)
+
+eco-ports-attempt-%:
+	$(call openroad_corners_stage,$*,7_eco_ports,flow/eco_ports.tcl,$(call late_env,$*) CORNERS="ss ff tt" \
+	  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_ACCESS_PINS=build/$*/reports/7_eco_ports_access.txt ECO_RESUME=$(ECO_RESUME))
+
+# Threshold-voltage swaps on the setup endpoints below ECO_VT_SETUP_PS at
+# SS on the port stage's extraction, each kept only while hold through the
+# cell stays above ECO_VT_HOLD_PS at every corner. The flow's extraction
+# read T33's local round at -1.41 ps where sign-off read +0.04 ps.
+ECO_VT_SETUP_PS := 3
+ECO_VT_HOLD_PS := 3
+build/tru/7_eco_vt.odb: build/tru/7_eco_ports.odb flow/eco_vt.tcl flow/eco_lib.tcl
+	$(call openroad_corners_stage,tru,7_eco_vt,flow/eco_vt.tcl,$(call late_env,tru) CORNERS="ss ff tt" \
+	  ECO_VT_SETUP_PS=$(ECO_VT_SETUP_PS) ECO_VT_HOLD_PS=$(ECO_VT_HOLD_PS))
 
 build/%/8_final.odb: build/%/$$(FINAL_FROM_$$*).odb flow/final.tcl
 	$(call openroad_corners_stage,$*,8_final,flow/final.tcl,$(call late_env,$*) FINAL_FROM=$(FINAL_FROM_$*))

@@ -42,6 +42,12 @@ from = ["done_reg", "request_reg", "port_ready_reg", "interface_ready_reg"]
 reason = "the register port's four-phase handshake and its link after a reset: the request and interface_ready (cfg_clk), the done and port_ready (clk) each reach the other domain through a two-flop tru_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test mode: with test_mode at 1 each reset synchronizer passes its raw reset on (rtl/tru_reset_sync.sv, sync_rst_n = test_mode ? async_rst_n : second_stage), so that the tester drives the registers' resets from the pins; the tester holds both resets steady while it shifts and captures, and the functional mode judges the synchronizers"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.first_stage_reg", "u_core_reset_sync.second_stage_reg", "u_core_reset_to_cfg.first_stage_reg", "u_core_reset_to_cfg.second_stage_reg"]

@@ -491,3 +491,19 @@ record check's tolerance of E29g's rows. The lock check had no specification
 lock to compare at the worktree's place; the worktree's files are those of
 494fe80. So the late change signs off at both thread counts with these
 scripts; ``make signoff`` itself did not run.
+
+E29g on the bench of ef2c690
+----------------------------
+
+The bench now switches the design's assertions on only once its
+power-up resets have reached every register (ef2c690). The patched tree
+was made again from the checkout (``make eco-tree``), its slice and top
+synthesized again (the change's patch regenerated from them is equal to
+the committed layout's, and the tree's top netlist equal to the
+checkout's), and E29g's layout signed off again with ``signoff run
+signoff/tru_slice_eco.toml -j 3 --record``::
+
+  SIGNOFF PASS tru_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  figures: ... setup_slack_ns=0.011803 hold_slack_ns=0.003021 timed_endpoints=49432
+
+``runs/signoff.csv`` holds that run's rows.

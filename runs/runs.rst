@@ -262,6 +262,10 @@ T32  T31's clock tree, no       449.3 x 224.6 global route;    -130.7    -5.28  
 T32x T32's placement, split     449.3 x 224.6 global route,    -86.0     -5.28     ..     top_t32
      leaves kept on their                     before repair
      branch, scratch
+T33  T31's placement, split      449.3 x 224.6 route, ECO,      +4.5      0         20.3%  top_t33
+     leaves kept (e857040 and                 local round,
+     the stages after it)                     ports, Vt swaps,
+                                              GDS, sign-off
 ==== ========================== ============= ================ ========= ========= ====== ===============================
 
 Run T30's figures are the ECO stage's on the route's extraction, before its
@@ -269,7 +273,8 @@ edits (``runs/top_t30.rst``); run T31's are the first global route's
 estimate after the stage-register balance, before any repair, where the
 stage stopped (``runs/top_t31.rst``). Run T32's are its global route's
 after the stage's repairs, T32x's that trial's global route before any
-repair (``runs/top_t32.rst``). Run T27 runs the ECO stage and the local round of commit 11c2221 on T25's
+repair (``runs/top_t32.rst``). Run T33's are sign-off's on its final
+layout (``runs/top_t33.rst``). Run T27 runs the ECO stage and the local round of commit 11c2221 on T25's
 route with run 26's views (``runs/top_t27.rst``); T28p is a scratch trial
 of timing-driven global placement on T25's scan database, judged at global
 route (the same record). Runs E26 to E28 are the late change

@@ -3,36 +3,36 @@ tru,bench_cycles,9188
 tru,bench_fallback_latency_cycles,8
 tru,bench_reissue_quads_per_kcycle,1000
 tru,bench_return_quads_per_kcycle,1000
-tru,cell_area_um2,4810
+tru,cell_area_um2,4788.28
 tru,core_area_um2,100684
 tru,die_area_um2,100926
-tru,excepted_endpoints,1122
+tru,excepted_endpoints,14288
 tru,exceptions,9
-tru,hold_slack_ns,-0.006281
+tru,hold_slack_ns,0.000743
 tru,max_delays_ns,10.943
 tru,period_ns,0.943
-tru,power_mw,137.639
-tru,setup_slack_ns,-0.06897
-tru,synth_cells,15953
-tru,timed_endpoints,34088
-tru,wire_length_um,624099
+tru,power_mw,137.742
+tru,setup_slack_ns,0.004526
+tru,synth_cells,15797
+tru,timed_endpoints,40723
+tru,wire_length_um,640534
 tru_eco,bench_cycles,9183
 tru_eco,bench_fallback_latency_cycles,8
 tru_eco,bench_reissue_quads_per_kcycle,1000
 tru_eco,bench_return_quads_per_kcycle,1000
-tru_eco,cell_area_um2,4810
+tru_eco,cell_area_um2,4788.28
 tru_eco,core_area_um2,100684
 tru_eco,die_area_um2,100926
-tru_eco,excepted_endpoints,1122
+tru_eco,excepted_endpoints,14288
 tru_eco,exceptions,9
-tru_eco,hold_slack_ns,-0.006281
+tru_eco,hold_slack_ns,0.000743
 tru_eco,max_delays_ns,10.943
 tru_eco,period_ns,0.943
-tru_eco,power_mw,137.705
-tru_eco,setup_slack_ns,-0.06897
-tru_eco,synth_cells,15953
-tru_eco,timed_endpoints,34088
-tru_eco,wire_length_um,624099
+tru_eco,power_mw,137.774
+tru_eco,setup_slack_ns,0.004526
+tru_eco,synth_cells,15797
+tru_eco,timed_endpoints,40723
+tru_eco,wire_length_um,640534
 tru_slice,bench_cycles,9188
 tru_slice,bench_fallback_latency_cycles,8
 tru_slice,bench_reissue_quads_per_kcycle,1000

@@ -126,3 +126,12 @@ with setup +12.0 ps and hold +2.1 ps as before; ``--record`` rewrote
 layout: ``make scan-shift-tru_slice`` and ``make four-state-tru_slice``
 pass, and ``make check-utilization SLICE_DB=build/tru_slice/8_final.odb``
 fails at 56.07% against 53% +- 3 points, as before.
+
+On the bench of ef2c690 (the design's assertions on once the power-up
+resets have acted), ``signoff run signoff/tru_slice.toml -j 3 --record``
+on the same layout::
+
+  SIGNOFF PASS tru_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +11.97 ps and hold +2.13 ps; ``runs/signoff.csv`` holds that
+run's rows.

@@ -15,7 +15,7 @@ top level (`tru`) and four copies of one hardened slice (`tru_slice`), with
 `scripts/layout_picture.py`): the three 64x256 SRAMs in the west column,
 the rows above staging bank 0 cut back, the north pins east of the column
 and the descriptor SRAM with the LOD decision's fence at the south-east.
-The routed block of run T27 is `doc/images/tru_routed.png`.*
+The routed block of run T33 is `doc/images/tru_routed.png`.*
 
 **Status: not signed off.** The RTL is frozen again at commit e3ca65e
 (the implementation plan, section RTL freeze): returns are judged when they
@@ -23,13 +23,15 @@ leave the slice's input FIFO, against quad states that the new slice input
 `rsq_sent` completes, and the register port serves each access once across
 a reset of either domain (design review, entries C3-1 to C3-4). Slice run 28
 is the signed-off layout of that RTL, and run E29g its signed-off late
-change. The top has not been laid out to a final layout from it: runs E28
-and T27 below are of the RTL before e3ca65e and stay as records, not as
-figures of the design.
+change. Top run T33 is the first final top layout of that RTL; its sign-off
+is given below: SIGNOFF FAIL, 28 passed, on port skew at TT and FF
+alone. Runs E28 and T27 below are of the RTL before
+e3ca65e and stay as records, not as figures of the design.
 
 - Slice, run 28 (`runs/slice_run28.rst`), the new freeze: SIGNOFF PASS,
   28 passed, and again when `make` rebuilt it from an empty build folder
-  in a later session, to the same figures. Run 27's layout, built by `make` from an empty build folder
+  in a later session, to the same figures, and again on the bench of
+  ef2c690 (the design's assertions on once the resets have acted). Run 27's layout, built by `make` from an empty build folder
   (31,032 cells after synthesis) and routed with 0 markers after its local
   ECO round, then the last repairs stage (`flow/eco_fix.tcl`), which moved
   one register over the clock slew limit to a nearer copy of its clock
@@ -48,24 +50,33 @@ figures of the design.
   detours there left the change at -141.5 to -206.2 ps (E29d to E29f).
   Run at 6 threads; at the 4 threads that `make signoff` uses, run E29h
   (a scratch worktree of the same scripts) signs off too, with setup
-  +11.7 ps and hold +3.1 ps.
-- Top, run T32 (`runs/top_t32.rst`): `make` from the clock tree on,
-  without the stage balance, at 8 threads. Global route: setup -130.7 ps
-  and hold -19.7 ps after its repairs, the worst path inside the feedback
-  writer with 218 ps of clock skew between two halves of one split
-  register leaf that the tree stage hung on different branches (mended
-  in the flow since, not yet laid out). Its detailed route had not
-  converged when this session's records were written (see Open items).
-- Top, run T30 (`runs/top_t30.rst`): clock tree and route on run 28's
-  views, 0 markers; setup -53.1 ps (the feedback writer's pick) and hold
-  -31.2 ps at global route, -87.4 and -33.6 ps on the route's extraction.
-  Its ECO stage was stopped on a setup estimate of -3,255 ps, which came
-  from a global route estimate that reads no wire after `repair_design`
-  on extracted parasitics (shown on the slice); that repair step is gone
-  from the ECO stage (see Open items). The top has no final layout of
-  e3ca65e. Run T31 (`runs/top_t31.rst`) tried a balance of the
-  stage registers in the global route stage, which stopped the stage's
-  repairs (EST-0104); the balance is off in the flow.
+  +11.7 ps and hold +3.1 ps. E29g signs off again on the bench of
+  ef2c690 (29 passed; `runs/signoff.csv` holds that run's rows).
+- Top, run T33 (`runs/top_t33.rst`): `make` from the clock tree on at 8
+  threads, on T31's placement and slice run 28's views, with the clock
+  tree of cd59706: detailed route 0 markers in 49 minutes, the ECO stage,
+  the local round, the last repairs, the new port stage
+  (`flow/eco_ports.tcl`: a buffer on `scan_in[8]` and two register leaves
+  split for clock slew) and threshold-voltage swaps on the last setup
+  misses (`flow/eco_vt.tcl`, 16 cells). Sign-off: SIGNOFF FAIL, 28
+  passed; failed: clocks. Setup +4.5 ps at SS, hold +0.7 ps at FF, IR
+  drop 0.98%, clock slew 47.9 ps at TT; clock slew and
+  port skew at SS pass, port skew fails at TT (50.0 ps) and FF (54.2 ps)
+  on the per-slice reset copy `u_slice_reset0/copy_rst_n_reg` (limit
+  47.15 ps). Flat (`make flat-timing flat-clock`): setup -20.8 ps at SS,
+  hold -13.8 ps at FF, insertion 587.9 ps (passes), skew 122.5 ps (fails
+  100), stage registers -61.3 to +58.4 ps at SS (fails 20). Own checks:
+  scan shift, four-state, channels and SLVT pass.
+- Top with the late change (T33 with E29g): SIGNOFF FAIL, 28 passed; failed: clocks (T33's port skew at TT and FF); open: frozen (the tool: row); setup +4.5 ps, hold +0.7 ps; signoff's
+  frozen check still stops on a top that the change leaves as frozen (a
+  `tool:` row), and `make eco-top-unchanged` stands in and passes.
+- Top, runs T30 to T32 (`runs/top_t30.rst` to `runs/top_t32.rst`):
+  T30 routed but its ECO stage stopped on an estimate that read no wire
+  (that repair is gone from the ECO stage); T31's stage-register balance
+  stopped the global route's repairs (EST-0104; the balance is off);
+  T32's detailed route did not converge behind the global route's hold
+  buffers in one slice's north band, with 218 ps of skew inside the
+  feedback writer that cd59706 mends.
 - Slice, run 26 (`runs/slice_run26.rst`), of the RTL before e3ca65e:
   SIGNOFF PASS, 29 passed; setup +12.8 ps, hold +0.7 ps, port skew 46.5 ps
   at FF.
@@ -83,9 +94,7 @@ Of the RTL before e3ca65e (records only):
   levels and IR (0.97%) pass.
 - Flat, on runs 26 and T27: setup -69.0 ps at SS, hold -11.2 ps at FF
   (slice 0's `rsq_data` into the reissue arbiter's skid registers),
-  insertion 602.2 ps (fails 595) and skew 151.3 ps at SS (fails 100). The
-  check of the top's south stage registers against 20 ps, which `make
-  flat-clock` now makes, has not run on any layout.
+  insertion 602.2 ps (fails 595) and skew 151.3 ps at SS (fails 100).
 - Top with the late change (T27 with E28): SIGNOFF FAIL, 27 passed, T27's
   misses; signoff's frozen check stops on a top that the change leaves as
   frozen (a `tool:` row), and `make eco-top-unchanged` stands in.
@@ -106,17 +115,17 @@ e3ca65e.
 | Fallback latency | at most 9 cycles | 8 at e3ca65e; late change 8 (E29g) | bench |
 | Setup at 943 ps, slice | slack not negative | run 28: +12.0 ps (passes); late change E29g +11.8 ps (passes); +12.8 ps in run 26 and +12.9 ps in E28 (RTL before e3ca65e) | runs 28, E29g, 26 and E28, sign-off |
 | Hold, slice | slack not negative | run 28: +2.1 ps at FF (passes); E29g +3.0 ps (passes); +0.7 ps in run 26 and +1.6 ps in E28 (RTL before e3ca65e) | runs 28, E29g, 26 and E28, sign-off |
-| Setup and hold, top | slack not negative | not signed off from e3ca65e (T30 on the route's extraction: setup -87.4 ps, hold -33.6 ps); T27 (RTL before it): setup -69.0 ps at SS, output setup -48.5 ps (`l1_valid`), hold -6.3 ps at FF | T30, route; run T27, sign-off |
-| Flat timing | setup at SS, hold at SS and FF | setup -69.0 ps, hold -3.7 ps at SS and -11.2 ps at FF; with E28 -69.0, -3.6 and -11.1 ps | `make flat-timing` on 26 and T27, and on E28 and T27 |
-| Clock insertion | at most 595 ps | flat 602.2 ps at SS (fails; T26 574.3 ps); slice 272.0 ps mean from its pin (run 26) | `make flat-clock` on 26 and T27; sign-off |
-| Clock skew | at most 100 ps | flat 151.3 ps at SS (fails), 107.4 ps at FF; slice 87.1 ps (run 26) | `make flat-clock` on 26 and T27; sign-off |
-| Port skew | 5% of the period (47.15 ps) | slice 34.7 ps at SS (run 28, passes); 46.5 ps at FF in run 26; top at most 31.7 ps (run T27, passes) | sign-off, runs 28, 26 and T27 |
+| Setup and hold, top | slack not negative | T33: setup +4.5 ps at SS, hold +0.7 ps at FF (pass); T27 (RTL before e3ca65e): setup -69.0 ps, hold -6.3 ps | runs T33 and T27, sign-off |
+| Flat timing | setup at SS, hold at SS and FF | setup -20.8 ps, hold +7.0 ps at SS and -13.8 ps at FF (fails); T27 (RTL before e3ca65e): -69.0, -3.7 and -11.2 ps | `make flat-timing` on 28 and T33, and on 26 and T27 |
+| Clock insertion | at most 595 ps | flat 587.9 ps at SS (passes; T27 602.2 ps) | `make flat-clock` on 28 and T33, and on 26 and T27 |
+| Clock skew | at most 100 ps | flat 122.5 ps at SS (fails), 134.8 ps at FF; T27 151.3 ps at SS | `make flat-clock` on 28 and T33, and on 26 and T27 |
+| Port skew | 5% of the period (47.15 ps) | slice 34.7 ps at SS (run 28, passes); top T33 passes at SS, 50.0 ps at TT and 54.2 ps at FF (fails, `u_slice_reset0/copy_rst_n_reg`) | sign-off, runs 28 and T33 |
 | Slice utilization | 53% | 56.07% (run 28, fails 53% +- 3 in `make check-utilization`); 55.16% in run 26 (RTL before e3ca65e) | runs 28 and 26 |
 | Outline | 105.408 x 164.16 um slice, 449.28 x 224.64 um block | as specified | sign-off goals |
 | Late change, untouched cells moved | at most 5% of the untouched cells (1,876) | 0 moved (E29g; sign-off frozen and the cells_moved goal pass) | run E29g, sign-off |
-| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.43% (runs 28 and E29g; 0.31% in run 26); top 0.97% with the slices at their run's power (run T27) | sign-off |
-| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T27, `make check-channels` |
-| SLVT share | at most 35% of cells | slice 6.59%, top 5.95% (pass) | runs 26 and T27, `make check-slvt` |
+| Static IR drop | 2.5% (1.5% slice, 1.0% top) | slice 0.43% (runs 28 and E29g; 0.31% in run 26); top 0.98% with the slices at their run's power (run T33) | sign-off |
+| Channels between slices | at most 10 um | 6.912 um, 3.456 um at the edges (pass) | run T33, `make check-channels` |
+| SLVT share | at most 35% of cells | slice 8.43%, top 6.06% (pass) | runs 28 and T33, `make check-slvt` |
 | Coverage, lines and branches | 90% | pass at both levels, frozen and late change | sign-off |
 | Mutants, all and control | 26 of 30, 14 of 20 | slice 28 and 18, top 29 and 20 (commit a94626d) | `signoff run --only mutants` |
 
@@ -136,8 +145,8 @@ needs. It runs the floorplan check on its good and bad cases, `signoff run
 --only lock,design,bench,mutants,coverage` at both levels, the slice flow
 through placement with its early sign-off and floorplan check, and the
 top's early sign-off on its netlist. A clean clone passed it at commit
-c4db275 (empty HOME, 7 of 7 steps in about 13 minutes); the commit after
-it changes only the README, run records and one reason in
+2a3403d (empty HOME, 7 of 7 steps in about 15 minutes); the commit after
+it changes only the README, run records, the layout picture and
 `signoff/pending`.
 
 | Command | What it does |
@@ -172,9 +181,11 @@ only when the check fails on it.
 | Channel widths | `make check-channels` | at most 10 um | `make flat-checks-bad` |
 | The top's layout unchanged by the late change (in place of signoff's frozen check, see Open items) | `make eco-top-unchanged` | the top's shapes, instances and cells outside `tru_slice` equal in the frozen and the ECO's GDS | its self test, in the same command, moves one top-level shape and must find it |
 
-The top's four-state run uses its synthesized netlist, because Icarus does
-not compile `rtl/tru_feedback_writer.sv` (a variable index inside another
-index); the slices inside it run from RTL.
+The four-state runs use the synthesized netlists, because Icarus does not
+compile `rtl/tru_feedback_writer.sv` (a variable index inside another
+index) or `rtl/tru_slot_tracker.sv` (an enumerated state set from a
+conditional expression); the top's run takes its slices from the slice's
+netlist.
 
 ## Documents
 
@@ -189,64 +200,59 @@ index); the slices inside it run from RTL.
 
 ## Open items
 
-- The top has no final layout of e3ca65e. Run T32 (`runs/top_t32.rst`)
-  had reached its detailed route, which converged slowly (2,400
-  violations at its 17th iteration, against T30's 0 markers in 40
-  minutes); the ECO stage without its removed setup repair has not run
-  on the top. Run T30's ECO stage was stopped on a setup estimate of
-  -3,255 ps: once `repair_design` has run on extracted parasitics inside
-  an incremental global route, every later global route estimate in that
-  process gives the nets no wire (`runs/top_t30.rst`), so that repair is
-  gone. The items below that name runs 26, E28 or T27 are of the RTL
-  before e3ca65e.
-- Top setup at global route (T32): -130.7 ps inside the feedback writer,
-  from `hold_valid[3]_reg` into `in_valid_reg`, with 218 ps of clock
-  skew between them. The two registers share one leaf before the clock
-  tree stage splits wide leaves; `balance_buffers_by_estimate`
-  (`flow/clock_tree.tcl`) then hung the leaf's buffer under the clock
-  gates' branch and its copy under the flops' branch, which later steps
-  balance apart. It now keeps them under their own branch (commit
-  cd59706); in scratch trial T32x the global route before repair read
-  -86.0 ps against -144.9 ps, with about 100 ps of skew left in the
-  writer between the flops' branch and its gated registers. No top
-  layout past that trial's first global route uses it.
+- Top port skew (T33): 50.0 ps at TT and 54.2 ps at FF against 47.15 ps,
+  at the per-slice reset copy `u_slice_reset0/copy_rst_n_reg` (2 of 774
+  port registers at each corner); SS passes. A rehang of late port
+  registers in the port stage was tried on T33's local round and dropped
+  before use: its own set of port registers read a mean 16 ps below
+  sign-off's and would have moved 23 registers.
+- Flat timing (T33): setup -20.8 ps at SS from the reissue arbiter's
+  `in_ready` registers into slice 2's clock gate enables, hold -13.8 ps
+  at FF from the return router's `route_data` registers into the slices'
+  input registers, and skew 122.5 ps at SS. Both follow from the spread of
+  the slices' clock pins (257.2 to 293.5 ps at SS, slice 2 latest) and of
+  the top's stage registers against the slices' mean (next item); the
+  top's own sign-off, which times the slices by their Liberty views,
+  passes setup and hold.
 - The top's south stage registers lie beyond the 20 ps bound that the
-  slice's south hold minimums assume: -61.4 to +137.5 ps at SS and -61.4
-  to +107.6 ps at FF on T30's global route, 2,377 of 3,974 beyond 20 ps.
-  3,919 of them sit behind clock gate copies, and each copy's registers
-  lie within 4.5 ps, so the bound is met at the gates' clock inputs. A
-  balance at those inputs in the global route stage
-  (`flow/stage_balance.tcl`, run T31) took them from -103.0..+80.4 ps to
-  -24.8..+123.3 ps at SS and from -91.3..+55.2 to -26.6..+50.6 ps at FF,
-  1,641 beyond 20 ps against 3,589, on the first global route's
-  estimate: the early side mends, the late side does not, and moves onto
-  earlier nets made other registers later. The stage's `repair_design`
-  then stopped with EST-0104, so the balance is off in the flow
-  (`STAGE_BALANCE_tru`). Scratch tests narrowed the stop to one buffer
-  made on the database inside an incremental global route; the
-  incremental route alone does not cause it (`runs/top_t31.rst`). `make flat-clock` fails on the spread
-  and has not run on a layout of e3ca65e.
-- Top setup (run T27): -69.0 ps on the feedback writer's pick
-  (`hold_mask` into `hold_mask` and the input register), whose cone runs
-  about 970 ps along the strip from x = 67 to 376 um and back, one part
-  near each slice's held record. ECO repairs cannot mend that, and a
-  trial of timing-driven global placement (T28p) ended at -119.0 ps on the
-  same pick at global route against the committed flow's -13.1 ps: the
-  cure lies in the writer's RTL, which the freeze puts behind a review.
-  Output setup at `l1_valid` -48.5 ps (from the core reset synchronizer).
-- Top clock tree: flat insertion 602.2 ps (limit 595) and skew 151.3 ps
-  at SS. The local round's clock buffer at a far gate's registers mended
-  the top's clock slew but made that leaf later; the late gated leaves
-  need hanging on earlier tree nets.
-- Top hold -6.3 ps at FF (9 scan inputs behind a delayed register leaf,
-  judged without its input net's wire), 15 slew pins at SS; flat hold
-  -11.2 ps at FF from the slices' `rsq_data` into the skid registers.
+  slice's south hold minimums assume: -61.3 to +58.4 ps at SS and -82.5
+  to +36.4 ps at FF on T33 (`make flat-clock`), 1,648 and 2,985 of 3,974
+  beyond. The tree stage balances its trunk by the placement estimate,
+  which reads the slice branch's long wires far faster than the global
+  route and the extraction do (slice 2's pin at FF: 175.3 ps by the
+  placement estimate, 274.6 ps on the global route's, 222.7 ps
+  extracted). The balance in the global route stage
+  (`flow/stage_balance.tcl`, run T31) stopped the stage's `repair_design`
+  with EST-0104 and is off (`STAGE_BALANCE_tru`).
+- The same estimate made the global route stage's hold repair buffer the
+  sub-core inputs of one slice in its north band (193 buffers over slice
+  2 in T33, over slice 1 in T32): T32's detailed route did not converge
+  there, T33's did. On the extraction no such input misses hold. A trial
+  that held the band's nets out of that repair (T34x, `runs/top_t33.rst`)
+  is not in the flow.
+- The global route stage's overflow check reads no congestion report
+  after its incremental routes, while the last incremental route
+  rewrites the first route's report, so congestion that the repairs make
+  is not judged there; the detailed route's markers and sign-off's
+  routing check stand behind it.
+- About 100 ps of skew remain inside the feedback writer between the
+  flops' branch and its gated registers (trial T32x); T33's sign-off
+  passes setup there after the threshold-voltage swaps of
+  `flow/eco_vt.tcl`, which made 15 RVT gates and one RVT hold buffer LVT.
 - The local routes stop on DRT-1231 at pins of untouched nets beside new
   wires; the make rules route the stopping pin's nets and the scan-enable
   nets again and retry from their checkpoint (T27: three attempts, about
   70 minutes; E28's change route: two).
-- Runs 26, E28 and T27 were not made by one `make signoff` from a clean
-  checkout (about seven hours, longer than a working session here).
+- Slice run 28, the late change E29g and top T33 were not made by one
+  `make signoff` from a clean checkout (about seven hours, longer than a
+  working session here); T33 started from placement databases that an
+  earlier session's `make` had built.
+- `make eco-top` remakes the patched tree whenever any tracked file
+  under `flow/` changes, and with it the late change on the slice, since
+  the tree's rule depends on every such file. In T33's session such a
+  rebuild was stopped at the change's route (its regenerated patch equal
+  to the old one, the top's netlist in the tree equal to the checkout's)
+  and the change's signed-off databases were kept.
 - signoff's frozen check stops on the top's ECO configuration, since the
   late change leaves the top's layout byte for byte as frozen (a `tool:`
   row in `signoff/pending`); `make eco-top-unchanged` stands in and
